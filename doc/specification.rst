@@ -1,0 +1,346 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst
+.. Monetite-SCH design specification
+.. ----------------------------------------------------------------------------
+
+================================
+Monetite-SCH block specification
+================================
+
+1 Design
+========
+
+Monetite-SCH is the path scheduler of a three-stage Clos fabric of 16 ingress
+modules (IM), 16 middle-stage crossbars (CM) and 16 egress modules (OM). A path
+for the pair (IM i, OM j) in slot s uses one CM m and holds the links IM i to
+CM m and CM m to OM j in slot s of every frame. A frame has 128 slots of 8
+cycles. The block keeps the link occupancy and the connection map of the whole
+frame, carries out reserve and release requests at one every two cycles, and
+sends each slot's map to the CMs and its grants to the IMs. The periodic paths
+and the needed-versus-allocated accounting for each pair follow *Combined
+circuit and packet switching on Clos networks*, sections 2 and 3.
+
+The block is one flat level, ``monetite_sch``, in ASAP7, with 13 SRAM macros.
+The ports, bursts, registers and ordering rules are given in the interface
+description. This document gives the organization, the timing within the block
+and the derived sizes.
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The following table lists the clocks.
+
+============  ==========  ===============================================
+Clock         Period      Relation
+============  ==========  ===============================================
+``core_clk``  1.12 ns     main clock
+``ctl_clk``   2.24 ns     ``core_clk`` divided by two outside the block,
+                          rising edges aligned with every other
+                          ``core_clk`` rising edge
+``scan_clk``  10.0 ns     asynchronous to both
+============  ==========  ===============================================
+
+Paths between ``core_clk`` and ``ctl_clk`` are single-cycle synchronous paths
+and carry no exception. The constraints define ``ctl_clk`` as a clock
+generated from ``core_clk`` at the port, so the timer and the crossing check
+treat the two as one domain. A request from the AXI slave to the core is a
+level held until the core acknowledges it, so the core sees it once although
+it spans two core cycles.
+
+Each clock tree starts at a clock-mux wrapper that selects ``scan_clk`` when
+``test_mode`` is 1, so every register shifts on one clock and the chains need no
+lockup latch.
+
+2.2 Resets
+----------
+
+Each domain has its own reset input, active low and asynchronous. Its reset
+synchronizer wrapper passes both the assertion and the release through two
+flip-flops of its clock, so the reset is seen at the second edge. The second
+stage gates the domain's ready outputs directly. A third stage drives the
+synchronous reset of the domain's registers, so a ready output falls one edge
+before the registers behind it are reset, and a transfer is never taken by
+registers that are being reset. No register has an asynchronous reset, because
+the ASAP7 scan flip-flops have none. In ``test_mode`` the synchronizers are
+bypassed and the reset input drives the registers directly.
+
+The registers that steer or report the core are core-domain flip-flops reset by
+``core_rst_n`` alone. Only the AXI slave's own state is in the control domain.
+The resets of each domain alone are described in the interface description,
+section 5.
+
+2.3 Modes
+---------
+
+The three sign-off modes are set by pins, as the following table shows.
+
+========  =============  ==========  =============  ========================
+Mode      ``test_mode``  ``scan_en``  ``mbist_mode``  Clocks
+========  =============  ==========  =============  ========================
+func      0              0           0              core_clk, ctl_clk
+shift     1              1           0              scan_clk
+mbist     0              0           1              core_clk, ctl_clk
+========  =============  ==========  =============  ========================
+
+3 Time base
+===========
+
+The time base counts a phase p from 0 to 7, a slot t from 0 to 127 and a frame
+count. The period of slot t is the 8 cycles in which the slot count is t. The
+counters start at phase 0 of slot 0 of frame 0 in the cycle after the
+initialization sweep ends, and stop during BIST.
+
+The edge at the end of a cycle of phase p is called edge p. Operations read the
+SRAMs at even edges and write them at odd edges. The broadcaster reads at odd
+edges.
+
+During the period of slot t, the broadcaster reads the map of slot t+2 in beat
+order at edges 1, 3, 5 and 7, two beats an edge, and sends its map burst as it
+is read. During the period of slot t+1 it sends the grant burst of slot t+2.
+Slot s is therefore in effect at the receivers during the block's period of
+slot s, 16 cycles after its ``map_start``. The following table gives the cycle
+of each burst, counted in phases.
+
+========================  ================================  ===========================
+Event for slot s          Period                            Phases
+========================  ================================  ===========================
+map words read            slot s-2                          edges 1, 3, 5, 7
+map beats 0 to 7          slot s-2, then s-1                3 to 7, then 0 to 2
+grant beats 0 to 7        slot s-1, then s                  3 to 7, then 0 to 2
+slot in effect            slot s, then s+1                  3 to 7, then 0 to 2
+========================  ================================  ===========================
+
+The time base reports each frame boundary to the intake, whose retry queue
+uses it.
+
+4 Memories
+==========
+
+4.1 Macros
+----------
+
+The 13 macros are used as the following table shows. Each sits behind a
+wrapper that also selects the BIST controller's inputs in BIST mode.
+
+===================  ======================  =====  ============================================
+Role                 Macro                   Count  Word
+===================  ======================  =====  ============================================
+demand table         ``fakeram7_256x34``     1      pair 16i+j: needed, allocated, retries,
+                                                    moves, parity (interface, section 4.2)
+ingress occupancy    ``fakeregfile_128x64``  4      slot s of bank b: busy links of IM 4b to
+                                                    4b+3, 16 bits each
+egress occupancy     ``fakeregfile_128x64``  4      slot s of bank e: busy links into four OMs,
+                                                    16 bits each (section 4.2)
+connection map       ``fakeram_256x128``     4      word 2s+h of bank e: source IM of all 16
+                                                    CMs for two OMs (section 4.2)
+===================  ======================  =====  ============================================
+
+The two-port banks have one read and one write port and a bit write mask, so
+occupancy writes need no read. The single-port map banks have no mask, so a
+reserve rewrites the whole word that it read. The SRAM views are typical only,
+so every figure that rests on them is an estimate.
+
+4.2 Bank layout
+---------------
+
+The map and the egress occupancy are interleaved over the four banks by OM pair
+and slot, so that a run of operations on one OM, as in a rebuild, moves from
+bank to bank as its slot changes. OM pair p holds OM 2p and OM 2p+1 (p from 0
+to 7). The following table gives where each entry lies.
+
+=======================  ===============================  =======================================
+Entry                    Bank                             Word and bits
+=======================  ===============================  =======================================
+map, CM m to OM j,       e = (j/2 + s) mod 4              word 2s + j/8, bits 8m + 4(j mod 2)
+slot s                                                    + 3 to 8m + 4(j mod 2)
+egress, CM m to OM j,    e = (j/2 + s) mod 4              word s, bit 16f + m, with
+slot s                                                    f = 2(j/8) + (j mod 2)
+ingress, IM i to CM m,   b = i/4                          word s, bit 16(i mod 4) + m
+slot s
+demand, pair (i, j)      single                           word 16i + j
+=======================  ===============================  =======================================
+
+A map word is laid out as one map beat, so the broadcaster sends it as read.
+Beat k of slot s is in map bank (k + s) mod 4, and the two beats read at one
+edge are always in two different banks.
+
+A path is valid only while its egress occupancy bit is set. A release clears
+the occupancy bits and leaves the map entry, and the map banks are never
+cleared.
+
+4.3 Map write buffers
+---------------------
+
+Each map bank has a write buffer of four entries. A reserve puts its map word
+into the buffer of its bank at its write edge, and the buffer writes the bank
+at any edge at which neither an operation nor the broadcaster reads it. A word
+already in the buffer is replaced, not added again. Reads by operations and by
+the broadcaster take a word from the buffer where it is there. A reserve is
+held at issue only when the buffer of its bank could be full at its write edge.
+
+Each bank is free for draining at two of the four odd edges of a slot period
+and at every even edge at which no operation reads it. Operations spread over
+the banks keep the buffers nearly empty. Reserves with distinct map words that
+all fall in one bank drain at two words per slot period, which limits such a
+run to 250 reserves per thousand cycles once its buffer is full.
+
+4.4 Access counts
+-----------------
+
+The following table gives the accesses of each macro in one slot period (8
+cycles) at the full rate of four operations, each a reserve, spread over the
+banks.
+
+==============================  ================  ====================================
+Macro                           Accesses          Use
+==============================  ================  ====================================
+demand table                    8 of 8            4 reads at even edges, 4 writes at
+                                                  odd edges
+each ingress bank               4 reads, ≤ 4      every operation reads all four; writes
+                                writes            where IM i or the moved path's IM lies
+each egress bank                ≤ 6 reads, ≤ 4    operations' reads, 2 broadcaster reads
+                                writes
+each map bank                   2 broadcaster,    about 1 operation read and 1 write on
+                                ~2 operation      average
+==============================  ================  ====================================
+
+5 Operation pipeline
+====================
+
+5.1 Stages
+----------
+
+An operation (a reserve, a release or a demand-table read for the registers)
+is issued at an odd edge, at most once every two cycles. Its stages are given
+in the following table, counted from the edge that takes its request at the
+port (edge A).
+
+=====  ==============  ==========================================================
+Edge   Stage           Action
+=====  ==============  ==========================================================
+A      beat            the beat register takes the request words
+A+1    queue           the request enters the queue of its IM
+A+2/3  issue           the arbiter issues it at the next odd edge
++1     read            the demand table, all four ingress banks, the egress bank
+                       and the map bank of (j, s) capture the read address
++2     data            the read data is registered
++3     select          bypass, selection or release match, rearrangement
+                       candidates; the result is registered
++4     write           write data and the rearrangement choice are formed in the
+                       cycle before; every SRAM write of the operation is made at
+                       this edge
+=====  ==============  ==========================================================
+
+A lone request therefore reaches both occupancy writes 6 or 7 edges after the
+edge that took its beat, against the limit of 8.
+
+5.2 Bypass
+----------
+
+The next operation reads at the even edge before the current one writes, so its
+select cycle merges the current operation's writes into its read data: the
+ingress fields of both IMs, the egress field, the map word and the demand
+word. Older writes are already in the SRAMs or in the map write buffers.
+
+6 Selection, release and retry
+==============================
+
+6.1 Reserve
+-----------
+
+The free CMs of a reserve for (i, j, s) are those that are enabled, free on the
+link from IM i and free on the link to OM j. The choice among them uses a
+rotating priority: the search starts at CM P and goes up, wrapping at 16. The
+pointer P is 0 after reset and goes up by one after every reserve that places a
+path. The reserve sets both occupancy bits and writes its map word with IM i as
+the source of CM m's output j.
+
+6.2 Rearrangement
+-----------------
+
+When no CM is free on both sides, the candidates a are the CMs that are
+enabled, free from IM i and busy into OM j. For each, the path through a into
+OM j comes from IM i', the map entry of (a, j). The move needs a CM b that is
+enabled, free into OM j and free from IM i'. The first candidate a from P
+upwards that has such a b is taken, with the first such b from P upwards. The
+path (i', j) moves from a to b and (i, j) takes a, all at the operation's one
+write edge: the ingress bits (i, a) and (i', b) are set, (i', a) is cleared,
+the egress bit (b, j) is set, and the map word gets i at a and i' at b. The
+move is a pipeline stage, so it adds no stall.
+
+6.3 Retry and refusal
+---------------------
+
+A reserve that is not placed after the move enters the retry queue of eight
+entries, unless it has been retried ``RETRY_LIMIT`` times already or the queue is
+full, in which case it is refused. An entry becomes eligible for issue when the
+frame count next advances. An issued entry stays in the queue until its
+outcome is known at its write edge.
+
+6.4 Release
+-----------
+
+A release for (i, j, s) matches the CMs m whose egress bit (m, j) is set and
+whose map entry (m, j) is i. It frees one: the lowest disabled CM among the
+matches, otherwise the lowest CM. Both occupancy bits are cleared and the map
+entry is left. A release that matches nothing looks in the retry queue at its
+write edge for entries with the same pair and slot, and cancels the oldest. An
+entry that is in the pipeline behind the release is marked, and makes no
+writes when it reaches its own write edge. Otherwise the release counts as an
+error.
+
+6.5 Demand accounting
+---------------------
+
+The demand word is read with the occupancy and written at the operation's write
+edge with the final outcome, as the interface description, section 4.2, gives.
+A parity error on read is counted and the word is used as read.
+
+7 Intake and issue
+==================
+
+The beat register takes a beat when it is empty or is emptied at that edge.
+Each cycle it passes its pending lanes, lowest first, to the queues of their
+IMs. A lane waits while its queue is full or while a lower pending lane goes
+to the same queue. Each IM has a queue of ``QUEUE_DEPTH`` entries in
+flip-flops, and each entry carries the request and the low bits of its arrival
+edge for the latency register.
+
+The arbiter issues one operation at each odd edge at which the pipeline can
+take it. It takes, in this order, a pending demand-table read for the
+registers, the oldest eligible retry entry, and otherwise the IM queues in
+round-robin order, starting from the IM after the last one issued.
+
+8 Map broadcaster
+=================
+
+At each of edges 1, 3, 5 and 7 of the period of slot t, the broadcaster reads
+two beats of slot t+2, each a map word with the egress occupancy of its two
+OMs. The map store returns them with all operation writes up to that edge
+applied, including a write made at the same edge.
+
+An entry (m, j) is valid when its egress bit is set and CM m is not disabled.
+The broadcaster keeps, for the burst being read, the IM-to-CM links already
+shown. A later entry whose link (i, m) is already shown is sent as invalid,
+because an operation between the reads has moved or replaced a path, and two
+paths on one link would send one cell to two OMs. The valid entries go out as
+the map burst and are written, inverted, into the grant store: entry (m, j)
+with source i sets field (i, m) to OM j. The grant store has two halves, one
+filled while the other is sent as the grant burst of the previous slot.
+
+9 Test
+======
+
+Every register except the reset synchronizers' first stages is on one of 16
+scan chains, stitched by location after global placement and balanced within
+10%. Clock gates are ICG wrappers whose test enable is ``scan_en``. The scan ports
+stand in the RTL with ``scan_out`` tied low, and the flow connects the chains.
+
+Memory BIST runs March C- (10 operations an address) on all 13 macros at once,
+with a solid background of 0 and then of 1 on the data bits. The two-port banks
+write through the write port and read through the read port. The 256-word
+macros take 2,560 cycles of operations, and the 128-word banks finish in half
+that time and wait.
