@@ -248,9 +248,11 @@ Offset   Name                  Access  Reset      Content
                                                   reserve
 0x058    ``CANCELLED``         RO      0          waiting reserves cancelled by a release
 0x05C    ``PARITY_ERRORS``     RO      0          demand words read with a parity error
+0x060    ``COMPLETED``         RO      0          releases that freed a path plus reserves that
+                                                  placed one
 =======  ====================  ======  =========  ==================================================
 
-The event counters at 0x040 to 0x05C are 32 bits wide and wrap. ``RETRIED``
+The event counters at 0x040 to 0x060 are 32 bits wide and wrap. ``RETRIED``
 counts each entry into the retry queue, so a reserve that is retried twice
 counts twice.
 
