@@ -43,6 +43,7 @@ Port               Dir    Description
 ``mbist_start``    in     a rising edge starts the memory BIST while ``mbist_mode`` is 1
 ``mbist_done``     out    1 once the BIST has ended, until ``mbist_mode`` falls
 ``mbist_fail``     out    1 when any macro failed the BIST, valid while ``mbist_done``
+                          is 1
 =================  =====  ===============================================================
 
 ``mbist_mode`` and ``mbist_start`` are synchronized in the block and may change
@@ -319,8 +320,8 @@ Event                           Result
 ``core_rst_n`` alone            The core clears its queues, pipeline, counters and
                                 registers. ``req_ready`` falls at the edge at which the
                                 reset is seen, one edge before any core register is
-                                reset, and the AXI
-                                slave takes no transfer while the core is in reset.
+                                reset. The AXI slave answers no access with effect
+                                while the core is in reset.
                                 Once the reset ends, the sweep clears the demand table
                                 and the occupancy banks, so every path is gone, and the
                                 time base starts at slot 0 of frame 0. ``req_ready``
@@ -333,12 +334,16 @@ Both                            As a core reset.
 
 Each reset is seen at the second ``core_clk`` edge (core) or ``ctl_clk`` edge
 (control) after it asserts, and its end likewise. Both clocks must run while a
-reset is asserted, for at least four cycles of its clock. ``req_ready`` and the
-AXI ready outputs are 0 from the first edge at which the reset is seen until the
-domain has left reset, so no port takes a transfer that its reset would lose.
-A core reset that asserts while a register write is on its way to the core
-completes the AXI transfer with ``SLVERR`` and no effect. An AXI access in the
-first ``ctl_clk`` cycle after a reset ends is taken normally.
+reset is asserted, for at least four cycles of its clock. ``req_ready`` is 0
+from the edge at which the core reset is seen until the sweep has ended. The
+AXI ready outputs are 0 from the ``ctl_clk`` edge at which the control reset is
+seen until it ends. The slave samples the core's reset state at ``ctl_clk``
+edges, because a core edge can fall in the middle of a ``ctl_clk`` cycle and the
+port budget leaves no time to gate the readies from it directly. Its ready
+outputs therefore fall at most one ``ctl_clk`` cycle after a core reset is seen,
+and a transfer taken in that cycle, or on its way to the core when the reset
+asserts, completes with ``SLVERR`` and no effect. An AXI access in the first
+``ctl_clk`` cycle after a reset ends is taken normally.
 
 6 Ordering and shared resources
 ===============================
