@@ -23,6 +23,35 @@ sdc  = ["constraints/shift.sdc"]
 name = "mbist"
 sdc  = ["constraints/mbist.sdc"]
 
+# ------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ------------------------------------------------------------------
+
+# The chains and BIST flags are idle in func and mbist and take the
+# fabric budgets there.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name      = "mbist_*"
+modes     = ["func", "mbist"]
+output_ns = [0.0, 0.5]
+
+# In shift every register runs on scan_clk, and the tester sees all
+# data ports on that clock.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+
 [[macro]]
 name  = "fakeram7_256x34"
 model = ["sim/fakeram7_256x34.sv"]
