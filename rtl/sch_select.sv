@@ -1,0 +1,186 @@
+// ----------------------------------------------------------------------------
+// sch_select.sv
+// Operation register, free link selection and release match
+// ----------------------------------------------------------------------------
+
+module sch_select (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             bist_active,
+  input  logic             odd_cycle,
+  input  logic             even_cycle,
+
+  // issued operation
+  input  logic             issue_valid,
+  input  logic [1:0]       issue_kind,
+  input  logic [3:0]       issue_ingress,
+  input  logic [3:0]       issue_egress,
+  input  logic [6:0]       issue_slot,
+  input  logic [1:0]       issue_bank,
+  input  logic             issue_retry,
+  input  logic [2:0]       issue_entry,
+  input  logic [7:0]       issue_stamp,
+  input  logic             issue_kill,
+  input  logic             kill_next,
+
+  // operation in the select and write cycles
+  output logic             op_valid,
+  output logic [1:0]       op_kind,
+  output logic [3:0]       op_ingress,
+  output logic [3:0]       op_egress,
+  output logic [6:0]       op_slot,
+  output logic [1:0]       op_bank,
+  output logic             op_retry,
+  output logic [2:0]       op_entry,
+  output logic [7:0]       op_stamp,
+  output logic             op_kill,
+
+  // read data with the previous writes merged
+  input  logic [255:0]     ingress_busy,
+  input  logic [15:0]      egress_busy,
+  input  logic [127:0]     map_word,
+  input  logic [15:0]      cm_disable,
+
+  // rotating priority
+  input  logic             path_placed,
+  output logic [3:0]       pointer,
+
+  // results for the write cycle
+  output logic             direct_found,
+  output logic [3:0]       direct_cm,
+  output logic [15:0]      move_ready,
+  output logic [15:0][3:0] move_target,
+  output logic             release_found,
+  output logic [3:0]       release_cm
+);
+
+  // ----------------------------------------------------------------------------
+  // Helpers
+  // ----------------------------------------------------------------------------
+
+  function automatic logic [15:0] lowest(input logic [15:0] request);
+    logic [15:0] below;
+    below[0] = 1'b0;
+    for (int m = 1; m < 16; m++) begin
+      below[m] = below[m-1] | request[m-1];
+    end
+    return request & ~below;
+  endfunction
+
+  function automatic logic [15:0] pick_from(input logic [15:0] request, input logic [3:0] start);
+    logic [15:0] upper;
+    for (int m = 0; m < 16; m++) begin
+      upper[m] = request[m] & (4'(m) >= start);
+    end
+    if (|upper) begin
+      return lowest(upper);
+    end
+    return lowest(request);
+  endfunction
+
+  function automatic logic [3:0] encode(input logic [15:0] onehot);
+    logic [3:0] index;
+    index = '0;
+    for (int m = 0; m < 16; m++) begin
+      if (onehot[m]) begin
+        index = index | 4'(m);
+      end
+    end
+    return index;
+  endfunction
+
+  // ----------------------------------------------------------------------------
+  // Operation register
+  // ----------------------------------------------------------------------------
+
+
+
+  always_ff @(posedge clk) begin
+    if (rst || bist_active) begin
+      op_valid <= 1'b0;
+    end else if (odd_cycle) begin
+      op_valid <= issue_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (odd_cycle) begin
+      op_kind    <= issue_kind;
+      op_ingress <= issue_ingress;
+      op_egress  <= issue_egress;
+      op_slot    <= issue_slot;
+      op_bank    <= issue_bank;
+      op_retry   <= issue_retry;
+      op_entry   <= issue_entry;
+      op_stamp   <= issue_stamp;
+      op_kill    <= issue_kill | kill_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pointer <= '0;
+    end else if (path_placed) begin
+      pointer <= pointer + 4'd1;
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Link sets
+  // ----------------------------------------------------------------------------
+
+  logic [15:0]       enabled;
+  logic [15:0]       ingress_free;
+  logic [15:0]       egress_free;
+  logic [15:0][3:0]  source;
+  logic [15:0]       direct_set;
+  logic [15:0]       move_from;
+  logic [15:0][15:0] target_set;
+  logic [15:0]       match;
+  logic [15:0]       match_disabled;
+  logic [15:0]       release_pick;
+
+  assign enabled      = ~cm_disable;
+  assign ingress_free = ~ingress_busy[op_ingress*16 +: 16];
+  assign egress_free  = ~egress_busy;
+
+  for (genvar m = 0; m < 16; m++) begin : g_source
+    assign source[m] = op_egress[0] ? map_word[8*m+4 +: 4] : map_word[8*m +: 4];
+  end
+
+  // direct placement
+  assign direct_set = enabled & ingress_free & egress_free;
+
+  // move candidates and their targets
+  assign move_from = enabled & ingress_free & egress_busy;
+
+  for (genvar a = 0; a < 16; a++) begin : g_target
+    assign target_set[a] = enabled & egress_free & ~ingress_busy[source[a]*16 +: 16];
+  end
+
+  // release match, disabled CMs first
+  for (genvar m = 0; m < 16; m++) begin : g_match
+    assign match[m] = egress_busy[m] & (source[m] == op_ingress);
+  end
+
+  assign match_disabled = match & cm_disable;
+  assign release_pick   = (|match_disabled) ? lowest(match_disabled) : lowest(match);
+
+  // ----------------------------------------------------------------------------
+  // Result register
+  // ----------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (even_cycle) begin
+      direct_found  <= |direct_set;
+      direct_cm     <= encode(pick_from(direct_set, pointer));
+      release_found <= |match;
+      release_cm    <= encode(release_pick);
+      for (int a = 0; a < 16; a++) begin
+        move_ready[a]  <= move_from[a] & (|target_set[a]);
+        move_target[a] <= encode(pick_from(target_set[a], pointer));
+      end
+    end
+  end
+
+endmodule
