@@ -166,60 +166,68 @@ module sch_mapstore (
   // ----------------------------------------------------------------------------
 
   // Counts the reserves already issued to a bank as if each added a word, so a
-  // reserve is held only when the buffer could be full at its write edge.
+  // reserve is held only when the buffer could be full at its write edge. The
+  // flag is taken at the even edge before the arbiter uses it, and a drain at
+  // that edge only makes it more cautious.
   for (genvar b = 0; b < 4; b++) begin : g_space
     logic [2:0] held;
     logic [2:0] coming;
     logic       issue_here;
     logic       op_here;
 
-    assign held = {2'b0, buffer_valid[b][0]} + {2'b0, buffer_valid[b][1]} + {2'b0, buffer_valid[b][2]} + {2'b0, buffer_valid[b][3]};
+    assign held       = {2'b0, buffer_valid[b][0]} + {2'b0, buffer_valid[b][1]} + {2'b0, buffer_valid[b][2]} + {2'b0, buffer_valid[b][3]};
     assign issue_here = issue_valid & (issue_kind == KIND_RESERVE) & (issue_bank == 2'(b));
     assign op_here    = op_valid & ~op_kill & (op_kind == KIND_RESERVE) & (op_bank == 2'(b));
     assign coming     = {2'b0, issue_here} + {2'b0, op_here};
 
-    assign bank_full[b] = (held + coming) >= 3'd4;
+    always_ff @(posedge clk) begin
+      if (rst || bist_active) begin
+        bank_full[b] <= 1'b0;
+      end else if (even_cycle) begin
+        bank_full[b] <= (held + coming) >= 3'd4;
+      end
+    end
   end
 
   // ----------------------------------------------------------------------------
   // Operation read
   // ----------------------------------------------------------------------------
 
-  logic         read_found;
-  logic [127:0] read_buffered;
-  logic         read_clk;
-  logic         held_found;
-  logic [127:0] held_data;
-  logic         same_word;
-  logic         data_clk;
+  // The buffer entry that holds the word is found at the read edge. It cannot
+  // change before the data edge, where the operation ahead may replace it.
+  logic [3:0][3:0] read_hit;
+  logic [3:0][3:0] read_entry;
+  logic [127:0]    read_buffered;
+  logic            word_ahead;
+  logic            data_clk;
+
+  for (genvar b = 0; b < 4; b++) begin : g_read
+    for (genvar e = 0; e < 4; e++) begin : g_entry
+      assign read_hit[b][e] = buffer_valid[b][e] & (issue_bank == 2'(b)) & (buffer_addr[b][e] == issue_word);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_cycle) begin
+      read_entry <= read_hit;
+    end
+  end
 
   always_comb begin
-    read_found    = 1'b0;
     read_buffered = '0;
     for (int b = 0; b < 4; b++) begin
       for (int e = 0; e < 4; e++) begin
-        if (buffer_valid[b][e] && (issue_bank == 2'(b)) && (buffer_addr[b][e] == issue_word)) begin
-          read_found    = 1'b1;
-          read_buffered = read_buffered | buffer_data[b][e];
-        end
+        read_buffered = read_buffered | (buffer_data[b][e] & {128{read_entry[b][e]}});
       end
     end
   end
 
-  cell_clock_gate u_read_gate (
-    .clk         (clk),
-    .enable      (read_cycle),
-    .test_enable (scan_en),
-    .gated_clk   (read_clk)
-  );
-
-  always_ff @(posedge read_clk) begin
-    held_found <= read_found;
-    held_data  <= read_buffered;
-  end
-
   // bypass of the operation ahead
-  assign same_word = write_map & (op_bank == issue_bank) & (op_word == issue_word);
+  always_ff @(posedge clk) begin
+    if (even_cycle) begin
+      word_ahead <= (op_bank == issue_bank) & (op_word == issue_word);
+    end
+  end
 
   cell_clock_gate u_data_gate (
     .clk         (clk),
@@ -229,10 +237,10 @@ module sch_mapstore (
   );
 
   always_ff @(posedge data_clk) begin
-    if (same_word) begin
+    if (write_map && word_ahead) begin
       map_word <= map_update;
-    end else if (held_found) begin
-      map_word <= held_data;
+    end else if (|read_entry) begin
+      map_word <= read_buffered;
     end else begin
       map_word <= map_rdata[issue_bank];
     end
@@ -242,73 +250,60 @@ module sch_mapstore (
   // Broadcaster read
   // ----------------------------------------------------------------------------
 
-  logic [3:0]         bank_hit;
-  logic [3:0][127:0]  bank_data;
-  logic               write_first;
-  logic               write_second;
-  logic               bc_found_first;
-  logic               bc_found_second;
-  logic               bc_clk;
-  logic [127:0]       bc_held_first;
-  logic [127:0]       bc_held_second;
-  logic [3:0]         bc_select_first;
-  logic [3:0]         bc_select_second;
-  logic [127:0]       bc_raw_first;
-  logic [127:0]       bc_raw_second;
+  // An entry loaded at the read edge holds the newest copy of the word for the
+  // cycle after it, so the entry is selected rather than its data copied.
+  logic [3:0][3:0] bc_hit_first;
+  logic [3:0][3:0] bc_hit_second;
+  logic [3:0][3:0] bc_entry_first;
+  logic [3:0][3:0] bc_entry_second;
+  logic [3:0]      bc_select_first;
+  logic [3:0]      bc_select_second;
+  logic [127:0]    bc_buffered_first;
+  logic [127:0]    bc_buffered_second;
+  logic [127:0]    bc_raw_first;
+  logic [127:0]    bc_raw_second;
 
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      bank_hit[b]  = 1'b0;
-      bank_data[b] = '0;
-      for (int e = 0; e < 4; e++) begin
-        if (buffer_valid[b][e] && (buffer_addr[b][e] == bc_word)) begin
-          bank_hit[b]  = 1'b1;
-          bank_data[b] = bank_data[b] | buffer_data[b][e];
-        end
-      end
+  for (genvar b = 0; b < 4; b++) begin : g_bc
+    for (genvar e = 0; e < 4; e++) begin : g_entry
+      logic holds;
+
+      assign holds = (buffer_valid[b][e] & (buffer_addr[b][e] == bc_word)) | (buffer_load[b][e] & (op_word == bc_word));
+
+      assign bc_hit_first[b][e]  = holds & (bc_bank_first == 2'(b));
+      assign bc_hit_second[b][e] = holds & (bc_bank_second == 2'(b));
     end
   end
 
-  // same-edge write first
-  assign write_first  = write_map & (op_bank == bc_bank_first) & (op_word == bc_word);
-  assign write_second = write_map & (op_bank == bc_bank_second) & (op_word == bc_word);
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      bc_found_first   <= 1'b0;
-      bc_found_second  <= 1'b0;
+      bc_entry_first   <= '0;
+      bc_entry_second  <= '0;
       bc_select_first  <= '0;
       bc_select_second <= '0;
     end else if (bc_read) begin
-      bc_found_first   <= write_first | bank_hit[bc_bank_first];
-      bc_found_second  <= write_second | bank_hit[bc_bank_second];
+      bc_entry_first   <= bc_hit_first;
+      bc_entry_second  <= bc_hit_second;
       bc_select_first  <= 4'(1) << bc_bank_first;
       bc_select_second <= 4'(1) << bc_bank_second;
     end
   end
 
-  cell_clock_gate u_bc_gate (
-    .clk         (clk),
-    .enable      (bc_read),
-    .test_enable (scan_en),
-    .gated_clk   (bc_clk)
-  );
-
-  always_ff @(posedge bc_clk) begin
-    bc_held_first  <= write_first ? map_update : bank_data[bc_bank_first];
-    bc_held_second <= write_second ? map_update : bank_data[bc_bank_second];
-  end
-
   always_comb begin
-    bc_raw_first  = '0;
-    bc_raw_second = '0;
+    bc_buffered_first  = '0;
+    bc_buffered_second = '0;
+    bc_raw_first       = '0;
+    bc_raw_second      = '0;
     for (int b = 0; b < 4; b++) begin
+      for (int e = 0; e < 4; e++) begin
+        bc_buffered_first  = bc_buffered_first | (buffer_data[b][e] & {128{bc_entry_first[b][e]}});
+        bc_buffered_second = bc_buffered_second | (buffer_data[b][e] & {128{bc_entry_second[b][e]}});
+      end
       bc_raw_first  = bc_raw_first | (map_rdata[b] & {128{bc_select_first[b]}});
       bc_raw_second = bc_raw_second | (map_rdata[b] & {128{bc_select_second[b]}});
     end
   end
 
-  assign bc_map0 = bc_found_first ? bc_held_first : bc_raw_first;
-  assign bc_map1 = bc_found_second ? bc_held_second : bc_raw_second;
+  assign bc_map0 = (|bc_entry_first) ? bc_buffered_first : bc_raw_first;
+  assign bc_map1 = (|bc_entry_second) ? bc_buffered_second : bc_raw_second;
 
 endmodule
