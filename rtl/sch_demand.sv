@@ -135,9 +135,17 @@ module sch_demand (
   // ----------------------------------------------------------------------------
 
   // bypass of the operation ahead
+  logic pair_ahead;
+
+  always_ff @(posedge clk) begin
+    if (even_cycle) begin
+      pair_ahead <= {op_ingress, op_egress} == {issue_ingress, issue_egress};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (data_cycle) begin
-      if (word_write && {op_ingress, op_egress} == {issue_ingress, issue_egress}) begin
+      if (word_write && pair_ahead) begin
         stored <= dem_wdata;
       end else begin
         stored <= dem_rdata;

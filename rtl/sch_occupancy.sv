@@ -142,28 +142,33 @@ module sch_occupancy (
   // ----------------------------------------------------------------------------
 
   // The operation ahead writes at the edge that captures this read, so its
-  // writes are merged here rather than read back.
-  logic             same_slot;
-  logic             same_egress;
+  // writes are merged here rather than read back. The address match is taken
+  // a cycle early, while both operations already stand in their registers.
+  logic             slot_ahead;
+  logic             egress_ahead;
   logic [3:0][63:0] ingress_merged;
   logic [63:0]      egress_word;
   logic [15:0]      egress_read;
   logic [15:0]      egress_merged;
   logic             data_clk;
 
-  assign same_slot   = op_slot == issue_slot;
-  assign same_egress = same_slot & (op_egress == issue_egress);
+  always_ff @(posedge clk) begin
+    if (even_cycle) begin
+      slot_ahead   <= op_slot == issue_slot;
+      egress_ahead <= (op_slot == issue_slot) & (op_egress == issue_egress);
+    end
+  end
 
   for (genvar b = 0; b < 4; b++) begin : g_merge
     logic [63:0] mask;
 
-    assign mask              = same_slot ? ingress_write_mask[b] : '0;
+    assign mask              = slot_ahead ? ingress_write_mask[b] : '0;
     assign ingress_merged[b] = (ingress_rdata[b] & ~mask) | (ingress_write_data[b] & mask);
   end
 
   assign egress_word   = egress_rdata[issue_bank];
   assign egress_read   = egress_word[16*issue_field +: 16];
-  assign egress_merged = same_egress ? ((egress_read & ~egress_field_mask) | (egress_field_data & egress_field_mask)) : egress_read;
+  assign egress_merged = egress_ahead ? ((egress_read & ~egress_field_mask) | (egress_field_data & egress_field_mask)) : egress_read;
 
   cell_clock_gate u_data_gate (
     .clk         (clk),
@@ -188,9 +193,8 @@ module sch_occupancy (
   logic        bc_same;
   logic [63:0] bc_override_mask;
   logic [63:0] bc_override_data;
-  logic [3:0]  bc_select_first;
-  logic [3:0]  bc_select_second;
-  logic        bc_half;
+  logic [7:0]  bc_select_first;
+  logic [7:0]  bc_select_second;
   logic [31:0] bc_raw_first;
   logic [31:0] bc_raw_second;
 
@@ -204,22 +208,23 @@ module sch_occupancy (
       bc_override_data <= '0;
       bc_select_first  <= '0;
       bc_select_second <= '0;
-      bc_half          <= 1'b0;
     end else if (bc_read) begin
       bc_override_mask <= bc_write_mask;
       bc_override_data <= bc_write_data;
-      bc_select_first  <= 4'(1) << bc_bank_first;
-      bc_select_second <= 4'(1) << bc_bank_second;
-      bc_half          <= bc_pair[1];
+      bc_select_first  <= 8'(1) << {bc_bank_first, bc_pair[1]};
+      bc_select_second <= 8'(1) << {bc_bank_second, bc_pair[1]};
     end
   end
 
+  // one select for each bank and half word
   always_comb begin
     bc_raw_first  = '0;
     bc_raw_second = '0;
     for (int b = 0; b < 4; b++) begin
-      bc_raw_first  = bc_raw_first | (egress_rdata[b][32*bc_half +: 32] & {32{bc_select_first[b]}});
-      bc_raw_second = bc_raw_second | (egress_rdata[b][32*bc_half +: 32] & {32{bc_select_second[b]}});
+      for (int h = 0; h < 2; h++) begin
+        bc_raw_first  = bc_raw_first | (egress_rdata[b][32*h +: 32] & {32{bc_select_first[2*b+h]}});
+        bc_raw_second = bc_raw_second | (egress_rdata[b][32*h +: 32] & {32{bc_select_second[2*b+h]}});
+      end
     end
   end
 
