@@ -263,37 +263,37 @@ module monetite_sch #(
   // Intake and issue
   // ----------------------------------------------------------------------------
 
-  logic             intake_ready;
-  logic [3:0]       bank_full;
-  logic             issue_valid;
-  logic [1:0]       issue_kind;
-  logic [3:0]       issue_ingress;
-  logic [3:0]       issue_egress;
-  logic [6:0]       issue_slot;
-  logic [1:0]       issue_bank;
-  logic             issue_retry;
-  logic [2:0]       issue_entry;
-  logic [7:0]       issue_stamp;
-  logic             issue_kill;
-  logic             kill_next;
-  logic             op_valid;
-  logic [1:0]       op_kind;
-  logic [3:0]       op_ingress;
-  logic [3:0]       op_egress;
-  logic [6:0]       op_slot;
-  logic [1:0]       op_bank;
-  logic             op_retry;
-  logic [2:0]       op_entry;
-  logic [7:0]       op_stamp;
-  logic             op_kill;
-  logic             path_placed;
-  logic             path_moved;
-  logic             path_freed;
-  logic             reserve_failed;
-  logic             release_unmatched;
-  logic             retry_enter;
-  logic             retry_refuse;
-  logic             retry_cancel;
+  logic       intake_ready;
+  logic [3:0] bank_full;
+  logic       issue_valid;
+  logic [1:0] issue_kind;
+  logic [3:0] issue_ingress;
+  logic [3:0] issue_egress;
+  logic [6:0] issue_slot;
+  logic [1:0] issue_bank;
+  logic       issue_retry;
+  logic [2:0] issue_entry;
+  logic [7:0] issue_stamp;
+  logic       issue_kill;
+  logic       kill_next;
+  logic       op_valid;
+  logic [1:0] op_kind;
+  logic [3:0] op_ingress;
+  logic [3:0] op_egress;
+  logic [6:0] op_slot;
+  logic [1:0] op_bank;
+  logic       op_retry;
+  logic [2:0] op_entry;
+  logic [7:0] op_stamp;
+  logic       op_kill;
+  logic       path_placed;
+  logic       path_moved;
+  logic       path_freed;
+  logic       reserve_failed;
+  logic       release_unmatched;
+  logic       retry_enter;
+  logic       retry_refuse;
+  logic       retry_cancel;
 
   // ready falls with the second reset stage, one edge before the queues clear
   assign req_ready = intake_ready & ~core_rst_early & ~core_rst & running & ~bist_active;
@@ -355,27 +355,27 @@ module monetite_sch #(
   // Selection and rearrangement
   // ----------------------------------------------------------------------------
 
-  logic [255:0]     ingress_busy;
-  logic [15:0]      egress_busy;
-  logic [127:0]     map_word;
-  logic [3:0]       pointer;
-  logic             direct_found;
-  logic [3:0]       direct_cm;
-  logic [15:0]      move_ready;
-  logic [15:0][3:0] move_target;
-  logic             release_found;
-  logic [3:0]       release_cm;
-  logic             write_occupancy;
-  logic [15:0]      own_mask;
-  logic [15:0]      own_data;
-  logic             moved_valid;
-  logic [3:0]       moved_ingress;
-  logic [15:0]      moved_mask;
-  logic [15:0]      moved_data;
-  logic [15:0]      egress_field_mask;
-  logic [15:0]      egress_field_data;
-  logic             write_map;
-  logic [127:0]     map_update;
+  logic [255:0]      ingress_busy;
+  logic [15:0]       egress_busy;
+  logic [127:0]      map_word;
+  logic [15:0]       pointer_mask;
+  logic              direct_found;
+  logic [3:0]        direct_cm;
+  logic [15:0]       move_ready;
+  logic [15:0][15:0] move_target;
+  logic              release_found;
+  logic [3:0]        release_cm;
+  logic              write_occupancy;
+  logic [15:0]       own_mask;
+  logic [15:0]       own_data;
+  logic              moved_valid;
+  logic [3:0]        moved_ingress;
+  logic [15:0]       moved_mask;
+  logic [15:0]       moved_data;
+  logic [15:0]       egress_field_mask;
+  logic [15:0]       egress_field_data;
+  logic              write_map;
+  logic [127:0]      map_update;
 
   sch_select u_select (
     .clk           (core_clock),
@@ -409,7 +409,7 @@ module monetite_sch #(
     .map_word      (map_word),
     .cm_disable    (cm_disable),
     .path_placed   (path_placed),
-    .pointer       (pointer),
+    .pointer_mask  (pointer_mask),
     .direct_found  (direct_found),
     .direct_cm     (direct_cm),
     .move_ready    (move_ready),
@@ -428,7 +428,7 @@ module monetite_sch #(
     .op_egress_odd     (op_egress[0]),
     .op_kill           (op_kill),
     .map_word          (map_word),
-    .pointer           (pointer),
+    .pointer_mask      (pointer_mask),
     .direct_found      (direct_found),
     .direct_cm         (direct_cm),
     .move_ready        (move_ready),

@@ -4,53 +4,53 @@
 // ----------------------------------------------------------------------------
 
 module sch_rearrange (
-  input  logic             clk,
-  input  logic             rst,
-  input  logic             odd_cycle,
+  input  logic              clk,
+  input  logic              rst,
+  input  logic              odd_cycle,
 
   // operation in the write cycle
-  input  logic             op_valid,
-  input  logic [1:0]       op_kind,
-  input  logic [3:0]       op_ingress,
-  input  logic             op_egress_odd,
-  input  logic             op_kill,
-  input  logic [127:0]     map_word,
-  input  logic [3:0]       pointer,
+  input  logic              op_valid,
+  input  logic [1:0]        op_kind,
+  input  logic [3:0]        op_ingress,
+  input  logic              op_egress_odd,
+  input  logic              op_kill,
+  input  logic [127:0]      map_word,
+  input  logic [15:0]       pointer_mask,
 
   // select results
-  input  logic             direct_found,
-  input  logic [3:0]       direct_cm,
-  input  logic [15:0]      move_ready,
-  input  logic [15:0][3:0] move_target,
-  input  logic             release_found,
-  input  logic [3:0]       release_cm,
+  input  logic              direct_found,
+  input  logic [3:0]        direct_cm,
+  input  logic [15:0]       move_ready,
+  input  logic [15:0][15:0] move_target,
+  input  logic              release_found,
+  input  logic [3:0]        release_cm,
 
   // occupancy writes at the coming edge
-  output logic             write_occupancy,
-  output logic [15:0]      own_mask,
-  output logic [15:0]      own_data,
-  output logic             moved_valid,
-  output logic [3:0]       moved_ingress,
-  output logic [15:0]      moved_mask,
-  output logic [15:0]      moved_data,
-  output logic [15:0]      egress_field_mask,
-  output logic [15:0]      egress_field_data,
+  output logic              write_occupancy,
+  output logic [15:0]       own_mask,
+  output logic [15:0]       own_data,
+  output logic              moved_valid,
+  output logic [3:0]        moved_ingress,
+  output logic [15:0]       moved_mask,
+  output logic [15:0]       moved_data,
+  output logic [15:0]       egress_field_mask,
+  output logic [15:0]       egress_field_data,
 
   // map write at the coming edge
-  output logic             write_map,
-  output logic [127:0]     map_update,
+  output logic              write_map,
+  output logic [127:0]      map_update,
 
   // outcome at the coming edge
-  output logic             path_placed,
-  output logic             path_moved,
-  output logic             path_freed,
-  output logic             reserve_failed,
-  output logic             release_unmatched,
+  output logic              path_placed,
+  output logic              path_moved,
+  output logic              path_freed,
+  output logic              reserve_failed,
+  output logic              release_unmatched,
 
   // event pulses
-  output logic             ev_placed,
-  output logic             ev_moved,
-  output logic             ev_released
+  output logic              ev_placed,
+  output logic              ev_moved,
+  output logic              ev_released
 );
 
   localparam logic [1:0] KIND_RESERVE = 2'd0;
@@ -69,13 +69,10 @@ module sch_rearrange (
     return request & ~below;
   endfunction
 
-  function automatic logic [15:0] pick_from(input logic [15:0] request, input logic [3:0] start);
-    logic [15:0] upper;
-    for (int m = 0; m < 16; m++) begin
-      upper[m] = request[m] & (4'(m) >= start);
-    end
-    if (|upper) begin
-      return lowest(upper);
+  // lowest request at or above the start, else the lowest
+  function automatic logic [15:0] pick_from(input logic [15:0] request, input logic [15:0] start_mask);
+    if (|(request & start_mask)) begin
+      return lowest(request & start_mask);
     end
     return lowest(request);
   endfunction
@@ -114,25 +111,22 @@ module sch_rearrange (
 
   logic [15:0]      moved_from;
   logic [15:0]      moved_to;
-  logic [3:0]       moved_to_index;
   logic [15:0][3:0] source;
 
   for (genvar m = 0; m < 16; m++) begin : g_source
     assign source[m] = op_egress_odd ? map_word[8*m+4 +: 4] : map_word[8*m +: 4];
   end
 
-  assign moved_from = pick_from(move_ready, pointer);
+  assign moved_from = pick_from(move_ready, pointer_mask);
 
   always_comb begin
-    moved_to_index = '0;
-    moved_ingress  = '0;
+    moved_to      = '0;
+    moved_ingress = '0;
     for (int a = 0; a < 16; a++) begin
-      moved_to_index = moved_to_index | (move_target[a] & {4{moved_from[a]}});
-      moved_ingress  = moved_ingress | (source[a] & {4{moved_from[a]}});
+      moved_to      = moved_to | (move_target[a] & {16{moved_from[a]}});
+      moved_ingress = moved_ingress | (source[a] & {4{moved_from[a]}});
     end
   end
-
-  assign moved_to = decode(moved_to_index);
 
   // ----------------------------------------------------------------------------
   // Occupancy writes

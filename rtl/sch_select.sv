@@ -4,54 +4,54 @@
 // ----------------------------------------------------------------------------
 
 module sch_select (
-  input  logic             clk,
-  input  logic             rst,
-  input  logic             bist_active,
-  input  logic             odd_cycle,
-  input  logic             even_cycle,
+  input  logic              clk,
+  input  logic              rst,
+  input  logic              bist_active,
+  input  logic              odd_cycle,
+  input  logic              even_cycle,
 
   // issued operation
-  input  logic             issue_valid,
-  input  logic [1:0]       issue_kind,
-  input  logic [3:0]       issue_ingress,
-  input  logic [3:0]       issue_egress,
-  input  logic [6:0]       issue_slot,
-  input  logic [1:0]       issue_bank,
-  input  logic             issue_retry,
-  input  logic [2:0]       issue_entry,
-  input  logic [7:0]       issue_stamp,
-  input  logic             issue_kill,
-  input  logic             kill_next,
+  input  logic              issue_valid,
+  input  logic [1:0]        issue_kind,
+  input  logic [3:0]        issue_ingress,
+  input  logic [3:0]        issue_egress,
+  input  logic [6:0]        issue_slot,
+  input  logic [1:0]        issue_bank,
+  input  logic              issue_retry,
+  input  logic [2:0]        issue_entry,
+  input  logic [7:0]        issue_stamp,
+  input  logic              issue_kill,
+  input  logic              kill_next,
 
   // operation in the select and write cycles
-  output logic             op_valid,
-  output logic [1:0]       op_kind,
-  output logic [3:0]       op_ingress,
-  output logic [3:0]       op_egress,
-  output logic [6:0]       op_slot,
-  output logic [1:0]       op_bank,
-  output logic             op_retry,
-  output logic [2:0]       op_entry,
-  output logic [7:0]       op_stamp,
-  output logic             op_kill,
+  output logic              op_valid,
+  output logic [1:0]        op_kind,
+  output logic [3:0]        op_ingress,
+  output logic [3:0]        op_egress,
+  output logic [6:0]        op_slot,
+  output logic [1:0]        op_bank,
+  output logic              op_retry,
+  output logic [2:0]        op_entry,
+  output logic [7:0]        op_stamp,
+  output logic              op_kill,
 
   // read data with the previous writes merged
-  input  logic [255:0]     ingress_busy,
-  input  logic [15:0]      egress_busy,
-  input  logic [127:0]     map_word,
-  input  logic [15:0]      cm_disable,
+  input  logic [255:0]      ingress_busy,
+  input  logic [15:0]       egress_busy,
+  input  logic [127:0]      map_word,
+  input  logic [15:0]       cm_disable,
 
   // rotating priority
-  input  logic             path_placed,
-  output logic [3:0]       pointer,
+  input  logic              path_placed,
+  output logic [15:0]       pointer_mask,
 
   // results for the write cycle
-  output logic             direct_found,
-  output logic [3:0]       direct_cm,
-  output logic [15:0]      move_ready,
-  output logic [15:0][3:0] move_target,
-  output logic             release_found,
-  output logic [3:0]       release_cm
+  output logic              direct_found,
+  output logic [3:0]        direct_cm,
+  output logic [15:0]       move_ready,
+  output logic [15:0][15:0] move_target,
+  output logic              release_found,
+  output logic [3:0]        release_cm
 );
 
   // ----------------------------------------------------------------------------
@@ -67,15 +67,20 @@ module sch_select (
     return request & ~below;
   endfunction
 
-  function automatic logic [15:0] pick_from(input logic [15:0] request, input logic [3:0] start);
-    logic [15:0] upper;
-    for (int m = 0; m < 16; m++) begin
-      upper[m] = request[m] & (4'(m) >= start);
-    end
-    if (|upper) begin
-      return lowest(upper);
+  // lowest request at or above the start, else the lowest
+  function automatic logic [15:0] pick_from(input logic [15:0] request, input logic [15:0] start_mask);
+    if (|(request & start_mask)) begin
+      return lowest(request & start_mask);
     end
     return lowest(request);
+  endfunction
+
+  function automatic logic [15:0] at_or_above(input logic [3:0] start);
+    logic [15:0] mask;
+    for (int m = 0; m < 16; m++) begin
+      mask[m] = 4'(m) >= start;
+    end
+    return mask;
   endfunction
 
   function automatic logic [3:0] encode(input logic [15:0] onehot);
@@ -93,8 +98,6 @@ module sch_select (
   // Operation register
   // ----------------------------------------------------------------------------
 
-
-
   always_ff @(posedge clk) begin
     if (rst || bist_active) begin
       op_valid <= 1'b0;
@@ -102,6 +105,8 @@ module sch_select (
       op_valid <= issue_valid;
     end
   end
+
+  logic [15:0] ingress_select;
 
   always_ff @(posedge clk) begin
     if (odd_cycle) begin
@@ -114,14 +119,21 @@ module sch_select (
       op_entry   <= issue_entry;
       op_stamp   <= issue_stamp;
       op_kill    <= issue_kill | kill_next;
+
+      ingress_select <= 16'(1) << issue_ingress;
     end
   end
 
+  // pointer P, with the CMs from P upwards kept as a mask
+  logic [3:0] pointer;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      pointer <= '0;
+      pointer      <= '0;
+      pointer_mask <= '1;
     end else if (path_placed) begin
-      pointer <= pointer + 4'd1;
+      pointer      <= pointer + 4'd1;
+      pointer_mask <= at_or_above(pointer + 4'd1);
     end
   end
 
@@ -141,7 +153,12 @@ module sch_select (
   logic [15:0]       release_pick;
 
   assign enabled      = ~cm_disable;
-  assign ingress_free = ~ingress_busy[op_ingress*16 +: 16];
+  always_comb begin
+    ingress_free = '1;
+    for (int x = 0; x < 16; x++) begin
+      ingress_free = ingress_free & ~(ingress_busy[16*x +: 16] & {16{ingress_select[x]}});
+    end
+  end
   assign egress_free  = ~egress_busy;
 
   for (genvar m = 0; m < 16; m++) begin : g_source
@@ -173,12 +190,12 @@ module sch_select (
   always_ff @(posedge clk) begin
     if (even_cycle) begin
       direct_found  <= |direct_set;
-      direct_cm     <= encode(pick_from(direct_set, pointer));
+      direct_cm     <= encode(pick_from(direct_set, pointer_mask));
       release_found <= |match;
       release_cm    <= encode(release_pick);
       for (int a = 0; a < 16; a++) begin
         move_ready[a]  <= move_from[a] & (|target_set[a]);
-        move_target[a] <= encode(pick_from(target_set[a], pointer));
+        move_target[a] <= pick_from(target_set[a], pointer_mask);
       end
     end
   end
