@@ -76,7 +76,7 @@ module sch_intake #(
 
   localparam int POINTER_WIDTH = (QUEUE_DEPTH > 1) ? $clog2(QUEUE_DEPTH) : 1;
   localparam int COUNT_WIDTH   = $clog2(QUEUE_DEPTH + 1);
-  localparam int ENTRY_WIDTH   = 20;
+  localparam int ENTRY_WIDTH   = 22;
 
   // ----------------------------------------------------------------------------
   // Helpers
@@ -91,15 +91,20 @@ module sch_intake #(
     return request & ~below;
   endfunction
 
-  function automatic logic [15:0] pick_from(input logic [15:0] request, input logic [3:0] start);
-    logic [15:0] upper;
-    for (int m = 0; m < 16; m++) begin
-      upper[m] = request[m] & (4'(m) >= start);
-    end
-    if (|upper) begin
-      return lowest(upper);
+  // lowest request at or above the start, else the lowest
+  function automatic logic [15:0] pick_from(input logic [15:0] request, input logic [15:0] start_mask);
+    if (|(request & start_mask)) begin
+      return lowest(request & start_mask);
     end
     return lowest(request);
+  endfunction
+
+  function automatic logic [15:0] at_or_above(input logic [3:0] start);
+    logic [15:0] mask;
+    for (int m = 0; m < 16; m++) begin
+      mask[m] = 4'(m) >= start;
+    end
+    return mask;
   endfunction
 
   function automatic logic [3:0] encode(input logic [15:0] onehot);
@@ -189,7 +194,7 @@ module sch_intake #(
     logic [3:0] same;
 
     assign lane_ingress[l] = beat_data[16*l+11 +: 4];
-    assign lane_entry[l]   = {beat_data[16*l+15], beat_data[16*l+7 +: 4], beat_data[16*l +: 7], beat_stamp};
+    assign lane_entry[l]   = {bank_of(beat_data[16*l+8 +: 2], beat_data[16*l +: 2]), beat_data[16*l+15], beat_data[16*l+7 +: 4], beat_data[16*l +: 7], beat_stamp};
 
     for (genvar k = 0; k < 4; k++) begin : g_lower
       if (k < l) begin : g_compare
@@ -286,7 +291,7 @@ module sch_intake #(
 
     // reserves held for map buffer space
     assign head_reserve   = ~head_word[x][19];
-    assign queue_ready[x] = (count != '0) & ~(head_reserve & bank_full[bank_of(head_word[x][17:16], head_word[x][9:8])]);
+    assign queue_ready[x] = (count != '0) & ~(head_reserve & bank_full[head_word[x][21:20]]);
   end
 
   // ----------------------------------------------------------------------------
@@ -435,6 +440,7 @@ module sch_intake #(
   logic                   demand_pending;
   logic [7:0]             demand_pair;
   logic [3:0]             round_robin;
+  logic [15:0]            round_robin_mask;
   logic [15:0]            queue_pick;
   logic [ENTRY_WIDTH-1:0] queue_chosen;
   logic [14:0]            retry_chosen;
@@ -443,9 +449,10 @@ module sch_intake #(
   logic [3:0]             next_ingress;
   logic [3:0]             next_egress;
   logic [6:0]             next_slot;
+  logic [1:0]             next_bank;
 
   // issue priority
-  assign queue_pick   = pick_from(queue_ready, round_robin);
+  assign queue_pick   = pick_from(queue_ready, round_robin_mask);
   assign choose_read  = demand_pending;
   assign choose_retry = ~demand_pending & (|retry_ready);
   assign choose_queue = ~demand_pending & ~(|retry_ready) & (|queue_ready);
@@ -469,16 +476,19 @@ module sch_intake #(
       next_ingress = demand_pair[7:4];
       next_egress  = demand_pair[3:0];
       next_slot    = '0;
+      next_bank    = '0;
     end else if (choose_retry) begin
       next_kind    = KIND_RESERVE;
       next_ingress = retry_chosen[14:11];
       next_egress  = retry_chosen[10:7];
       next_slot    = retry_chosen[6:0];
+      next_bank    = bank_of(retry_chosen[9:8], retry_chosen[1:0]);
     end else begin
       next_kind    = queue_chosen[19] ? KIND_RELEASE : KIND_RESERVE;
       next_ingress = encode(queue_pick);
       next_egress  = queue_chosen[18:15];
       next_slot    = queue_chosen[14:8];
+      next_bank    = queue_chosen[21:20];
     end
   end
 
@@ -500,7 +510,7 @@ module sch_intake #(
       issue_ingress <= next_ingress;
       issue_egress  <= next_egress;
       issue_slot    <= next_slot;
-      issue_bank    <= bank_of(next_egress[2:1], next_slot[1:0]);
+      issue_bank    <= next_bank;
       issue_retry   <= choose_retry;
       issue_entry   <= retry_index;
       issue_stamp   <= queue_chosen[7:0];
@@ -511,11 +521,15 @@ module sch_intake #(
   // An issued operation of the cancelled entry is marked, and makes no writes.
   assign kill_next = retry_cancel & issue_valid & issue_retry & cancel_pick[issue_entry];
 
+  // the start mask is formed in the even cycle before each issue
   always_ff @(posedge clk) begin
     if (rst) begin
-      round_robin <= '0;
+      round_robin      <= '0;
+      round_robin_mask <= '1;
     end else if (odd_cycle && choose_queue) begin
       round_robin <= encode(queue_pick) + 4'd1;
+    end else if (even_cycle) begin
+      round_robin_mask <= at_or_above(round_robin);
     end
   end
 
