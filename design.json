@@ -34,7 +34,21 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=rearrange",
+      "+test=release",
+      "+test=reset_core",
+      "+test=reset_ctl",
+      "+test=registers",
+      "+test=bist",
+      "+test=bist_fault +sram_fault=fakeram7_256x34 +sram_fault_bit=5",
+      "+test=order"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/monetite_model.py",
