@@ -263,37 +263,38 @@ module monetite_sch #(
   // Intake and issue
   // ----------------------------------------------------------------------------
 
-  logic       intake_ready;
-  logic [3:0] bank_full;
-  logic       issue_valid;
-  logic [1:0] issue_kind;
-  logic [3:0] issue_ingress;
-  logic [3:0] issue_egress;
-  logic [6:0] issue_slot;
-  logic [1:0] issue_bank;
-  logic       issue_retry;
-  logic [2:0] issue_entry;
-  logic [7:0] issue_stamp;
-  logic       issue_kill;
-  logic       kill_next;
-  logic       op_valid;
-  logic [1:0] op_kind;
-  logic [3:0] op_ingress;
-  logic [3:0] op_egress;
-  logic [6:0] op_slot;
-  logic [1:0] op_bank;
-  logic       op_retry;
-  logic [2:0] op_entry;
-  logic [7:0] op_stamp;
-  logic       op_kill;
-  logic       path_placed;
-  logic       path_moved;
-  logic       path_freed;
-  logic       reserve_failed;
-  logic       release_unmatched;
-  logic       retry_enter;
-  logic       retry_refuse;
-  logic       retry_cancel;
+  logic        intake_ready;
+  logic [3:0]  bank_full;
+  logic        issue_valid;
+  logic [1:0]  issue_kind;
+  logic [3:0]  issue_ingress;
+  logic [3:0]  issue_egress;
+  logic [6:0]  issue_slot;
+  logic [1:0]  issue_bank;
+  logic        issue_retry;
+  logic [2:0]  issue_entry;
+  logic [7:0]  issue_stamp;
+  logic        issue_kill;
+  logic        kill_next;
+  logic        op_valid;
+  logic [1:0]  op_kind;
+  logic [3:0]  op_ingress;
+  logic [3:0]  op_egress;
+  logic [6:0]  op_slot;
+  logic [1:0]  op_bank;
+  logic        op_retry;
+  logic [2:0]  op_entry;
+  logic [7:0]  op_stamp;
+  logic        op_kill;
+  logic [15:0] op_egress_odd;
+  logic        path_placed;
+  logic        path_moved;
+  logic        path_freed;
+  logic        reserve_failed;
+  logic        release_unmatched;
+  logic        retry_enter;
+  logic        retry_refuse;
+  logic        retry_cancel;
 
   // ready falls with the second reset stage, one edge before the queues clear
   assign req_ready = intake_ready & ~core_rst_early & ~core_rst & running & ~bist_active;
@@ -404,6 +405,7 @@ module monetite_sch #(
     .op_entry      (op_entry),
     .op_stamp      (op_stamp),
     .op_kill       (op_kill),
+    .op_egress_odd (op_egress_odd),
     .ingress_busy  (ingress_busy),
     .egress_busy   (egress_busy),
     .map_word      (map_word),
@@ -425,7 +427,7 @@ module monetite_sch #(
     .op_valid          (op_valid),
     .op_kind           (op_kind),
     .op_ingress        (op_ingress),
-    .op_egress_odd     (op_egress[0]),
+    .op_egress_odd     (op_egress_odd),
     .op_kill           (op_kill),
     .map_word          (map_word),
     .pointer_mask      (pointer_mask),

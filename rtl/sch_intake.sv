@@ -82,12 +82,14 @@ module sch_intake #(
   // Helpers
   // ----------------------------------------------------------------------------
 
+  // lowest request, with a log-depth prefix of the requests below
   function automatic logic [15:0] lowest(input logic [15:0] request);
     logic [15:0] below;
-    below[0] = 1'b0;
-    for (int m = 1; m < 16; m++) begin
-      below[m] = below[m-1] | request[m-1];
-    end
+    below = {request[14:0], 1'b0};
+    below = below | {below[14:0], 1'b0};
+    below = below | {below[13:0], 2'b0};
+    below = below | {below[11:0], 4'b0};
+    below = below | {below[7:0], 8'b0};
     return request & ~below;
   endfunction
 
@@ -134,10 +136,10 @@ module sch_intake #(
 
   function automatic logic [7:0] lowest_entry(input logic [7:0] request);
     logic [7:0] below;
-    below[0] = 1'b0;
-    for (int e = 1; e < 8; e++) begin
-      below[e] = below[e-1] | request[e-1];
-    end
+    below = {request[6:0], 1'b0};
+    below = below | {below[6:0], 1'b0};
+    below = below | {below[5:0], 2'b0};
+    below = below | {below[3:0], 4'b0};
     return request & ~below;
   endfunction
 

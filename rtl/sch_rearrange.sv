@@ -12,7 +12,7 @@ module sch_rearrange (
   input  logic              op_valid,
   input  logic [1:0]        op_kind,
   input  logic [3:0]        op_ingress,
-  input  logic              op_egress_odd,
+  input  logic [15:0]       op_egress_odd,
   input  logic              op_kill,
   input  logic [127:0]      map_word,
   input  logic [15:0]       pointer_mask,
@@ -60,12 +60,14 @@ module sch_rearrange (
   // Helpers
   // ----------------------------------------------------------------------------
 
+  // lowest request, with a log-depth prefix of the requests below
   function automatic logic [15:0] lowest(input logic [15:0] request);
     logic [15:0] below;
-    below[0] = 1'b0;
-    for (int m = 1; m < 16; m++) begin
-      below[m] = below[m-1] | request[m-1];
-    end
+    below = {request[14:0], 1'b0};
+    below = below | {below[14:0], 1'b0};
+    below = below | {below[13:0], 2'b0};
+    below = below | {below[11:0], 4'b0};
+    below = below | {below[7:0], 8'b0};
     return request & ~below;
   endfunction
 
@@ -114,7 +116,7 @@ module sch_rearrange (
   logic [15:0][3:0] source;
 
   for (genvar m = 0; m < 16; m++) begin : g_source
-    assign source[m] = op_egress_odd ? map_word[8*m+4 +: 4] : map_word[8*m +: 4];
+    assign source[m] = op_egress_odd[m] ? map_word[8*m+4 +: 4] : map_word[8*m +: 4];
   end
 
   assign moved_from = pick_from(move_ready, pointer_mask);
@@ -175,8 +177,8 @@ module sch_rearrange (
       end
     end
 
-    assign map_update[8*m +: 4]   = op_egress_odd ? map_word[8*m +: 4] : entry;
-    assign map_update[8*m+4 +: 4] = op_egress_odd ? entry : map_word[8*m+4 +: 4];
+    assign map_update[8*m +: 4]   = op_egress_odd[m] ? map_word[8*m +: 4] : entry;
+    assign map_update[8*m+4 +: 4] = op_egress_odd[m] ? entry : map_word[8*m+4 +: 4];
   end
 
   // ----------------------------------------------------------------------------

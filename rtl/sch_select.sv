@@ -34,6 +34,7 @@ module sch_select (
   output logic [2:0]        op_entry,
   output logic [7:0]        op_stamp,
   output logic              op_kill,
+  output logic [15:0]       op_egress_odd,
 
   // read data with the previous writes merged
   input  logic [255:0]      ingress_busy,
@@ -58,12 +59,14 @@ module sch_select (
   // Helpers
   // ----------------------------------------------------------------------------
 
+  // lowest request, with a log-depth prefix of the requests below
   function automatic logic [15:0] lowest(input logic [15:0] request);
     logic [15:0] below;
-    below[0] = 1'b0;
-    for (int m = 1; m < 16; m++) begin
-      below[m] = below[m-1] | request[m-1];
-    end
+    below = {request[14:0], 1'b0};
+    below = below | {below[14:0], 1'b0};
+    below = below | {below[13:0], 2'b0};
+    below = below | {below[11:0], 4'b0};
+    below = below | {below[7:0], 8'b0};
     return request & ~below;
   endfunction
 
@@ -106,6 +109,8 @@ module sch_select (
     end
   end
 
+  // One copy of the OM parity for each CM keeps the fan-out of the field
+  // selects low.
   logic [15:0] ingress_select;
 
   always_ff @(posedge clk) begin
@@ -121,6 +126,7 @@ module sch_select (
       op_kill    <= issue_kill | kill_next;
 
       ingress_select <= 16'(1) << issue_ingress;
+      op_egress_odd  <= {16{issue_egress[0]}};
     end
   end
 
@@ -162,7 +168,7 @@ module sch_select (
   assign egress_free  = ~egress_busy;
 
   for (genvar m = 0; m < 16; m++) begin : g_source
-    assign source[m] = op_egress[0] ? map_word[8*m+4 +: 4] : map_word[8*m +: 4];
+    assign source[m] = op_egress_odd[m] ? map_word[8*m+4 +: 4] : map_word[8*m +: 4];
   end
 
   // direct placement
