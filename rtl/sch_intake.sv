@@ -145,7 +145,7 @@ module sch_intake #(
 
   logic flush;
 
-  assign flush      = rst | bist_active;
+  assign flush = rst | bist_active;
 
   // ----------------------------------------------------------------------------
   // Edge counter
