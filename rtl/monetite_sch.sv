@@ -157,6 +157,8 @@ module monetite_sch #(
   logic [7:0]        bist_map_addr;
   logic [127:0]      bist_map_wdata;
   logic [33:0]       dem_rdata;
+  logic              bist_done;
+  logic              bist_fail;
   logic [3:0][63:0]  ingress_rdata;
   logic [3:0][63:0]  egress_rdata;
   logic [3:0][127:0] map_rdata;
@@ -167,8 +169,8 @@ module monetite_sch #(
     .mbist_mode     (mbist_mode),
     .mbist_start    (mbist_start),
     .bist_active    (bist_active),
-    .mbist_done     (mbist_done),
-    .mbist_fail     (mbist_fail),
+    .mbist_done     (bist_done),
+    .mbist_fail     (bist_fail),
     .bist_result    (bist_result),
     .bist_dem_ce    (bist_dem_ce),
     .bist_dem_we    (bist_dem_we),
@@ -254,10 +256,14 @@ module monetite_sch #(
     .running          (running),
     .retry_count      (retry_count),
     .frame            (frame),
-    .bist_done        (mbist_done),
-    .bist_fail        (mbist_fail),
+    .bist_done        (bist_done),
+    .bist_fail        (bist_fail),
     .bist_result      (bist_result)
   );
+
+  // The result stays in STATUS after the mode ends; the pins show it only in mode
+  assign mbist_done = bist_done & bist_active;
+  assign mbist_fail = bist_fail & bist_active;
 
   // ----------------------------------------------------------------------------
   // Intake and issue
