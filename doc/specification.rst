@@ -240,10 +240,12 @@ edge that took its beat, against the limit of 8.
 5.2 Bypass
 ----------
 
-The next operation reads at the even edge before the current one writes, so its
-select cycle merges the current operation's writes into its read data: the
-ingress fields of both IMs, the egress field, the map word and the demand
-word. Older writes are already in the SRAMs or in the map write buffers.
+The next operation reads at the even edge before the current one writes, so the
+current operation's writes are merged into its read data as that data is
+registered: the ingress fields of both IMs, the egress field, the map word and
+the demand word. The address comparisons are made a cycle early, so the merge
+costs one multiplexer level. Older writes are already in the SRAMs or in the
+map write buffers.
 
 6 Selection, release and retry
 ==============================
@@ -308,6 +310,11 @@ IMs. A lane waits while its queue is full or while a lower pending lane goes
 to the same queue. Each IM has a queue of ``QUEUE_DEPTH`` entries in
 flip-flops, and each entry carries the request and the low bits of its arrival
 edge for the latency register.
+
+When the BIST mode starts, the beat register, the queues, the retry queue,
+the pipeline and the map write buffers are emptied, because the BIST overwrites
+every macro. A pending demand-table read for the registers and the pointer P
+are kept.
 
 The arbiter issues one operation at each odd edge at which the pipeline can
 take it. It takes, in this order, a pending demand-table read for the
