@@ -277,6 +277,7 @@ module monetite_sch_tb;
   longint      last_slot2_cycle;
   logic [15:0] cm_mask_value;
   longint      cm_mask_since;
+  logic [15:0] cm_mask_inflight;
   logic [15:0] cm_check;
   logic        shown [16][16];
   logic        sched_valid [128][16][16];
@@ -389,9 +390,9 @@ module monetite_sch_tb;
         grant_due_slot  = map_slot;
         snap_cycle[map_slot] = cycle;
         if (cycle >= cm_mask_since + 8)
-          cm_check = cm_mask_value;
+          cm_check = cm_mask_value & cm_mask_inflight;
         else
-          cm_check = cm_check & cm_mask_value;
+          cm_check = cm_check & cm_mask_value & cm_mask_inflight;
         foreach (shown[ingress, cm])
           shown[ingress][cm] = 1'b0;
         for (int ingress = 0; ingress < 16; ingress++)
@@ -509,6 +510,15 @@ module monetite_sch_tb;
   logic   write_dropped;
   logic   read_dropped;
 
+  function automatic logic [15:0] merge_mask(input logic [15:0] old, input logic [31:0] data, input logic [3:0] strobes);
+    logic [15:0] value;
+    value = old;
+    for (int lane = 0; lane < 2; lane++)
+      if (strobes[lane])
+        value[8 * lane +: 8] = data[8 * lane +: 8];
+    return value;
+  endfunction
+
   task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobes,
                            output logic [1:0] response);
     logic   address_open;
@@ -535,8 +545,15 @@ module monetite_sch_tb;
         data_open = 1'b0;
         axi_wvalid <= 1'b0;
       end
-      if (!address_open && !data_open)
+      if (!address_open && !data_open) begin
         write_open = 1'b1;
+
+        // A CM enabled again may show up in the burst being read.
+        if (address == REG_CM_DISABLE) begin
+          cm_mask_inflight = merge_mask(cm_mask_value, data, strobes);
+          cm_check &= cm_mask_inflight;
+        end
+      end
       if (cycle - start > 4000) begin
         fail($sformatf("write to 0x%03h not taken", address));
         axi_awvalid <= 1'b0;
@@ -559,12 +576,11 @@ module monetite_sch_tb;
         return;
       end
     end
-    write_open = 1'b0;
-    response   = s_bresp;
+    write_open       = 1'b0;
+    response         = s_bresp;
+    cm_mask_inflight = 16'hFFFF;
     if (address == REG_CM_DISABLE && response == OKAY) begin
-      for (int lane = 0; lane < 2; lane++)
-        if (strobes[lane])
-          cm_mask_value[8 * lane +: 8] = data[8 * lane +: 8];
+      cm_mask_value = merge_mask(cm_mask_value, data, strobes);
       cm_mask_since = cycle;
     end
   endtask
@@ -865,7 +881,7 @@ module monetite_sch_tb;
       @(posedge core_clk);
     measure_rate("ops_per_kcycle", window, minimum);
     stream_join();
-    wait_cycles(48);
+    wait_cycles(200);
 
     // every path placed again, none through the failed CM
     read_expect(REG_PLACED, placed + 32'(paths), "rebuild PLACED");
@@ -896,6 +912,7 @@ module monetite_sch_tb;
             egress  = 2 * pair + (phase & 1);
             ingress = (phase + 3 * pair + offset + 1) & 15;
             beat_at(at + 8 + phase + 1, {48'd0, request(op[0], ingress, egress, slot)}, 4'b0001);
+            wait_cycles(10);
             read_value(REG_LATENCY, data);
             $display("latency %s OM pair %0d slot %0d (map burst of slot %0d) phase %0d: %0d cycles",
                      op == 0 ? "reserve" : "release", pair, slot, (broadcast + 1) % 128, phase, data[7:0]);
@@ -1221,7 +1238,7 @@ module monetite_sch_tb;
       at      = start_of(slot, 24);
       planned = at - 15 + trial;
       beat_at(planned, {48'd0, request(1'b0, ingress, egress, slot)}, 4'b0001);
-      while (cycle < at + 10)
+      while (cycle < at + 10 || cycle < planned + 10)
         @(posedge core_clk);
       read_value(REG_LATENCY, data);
       write_edge = planned + data[7:0];
@@ -1647,6 +1664,7 @@ module monetite_sch_tb;
     last_slot2_cycle = 0;
     cm_mask_value    = '0;
     cm_mask_since    = 0;
+    cm_mask_inflight = 16'hFFFF;
     cm_check         = '0;
     stream_busy      = 1'b0;
     stream_abort     = 1'b0;

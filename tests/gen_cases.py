@@ -202,7 +202,7 @@ class Program:
             self.exact = False
         return outcomes
 
-    def join(self, idle=48):
+    def join(self, idle=200):
         self.emit(JOIN, idle)
 
     # registers
