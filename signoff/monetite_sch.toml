@@ -49,6 +49,80 @@ input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
 # ------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------
+
+# Bumps on M9: VDD on a 50 um grid from (12.5, 12.5), VSS half a pitch
+# further in both directions. Each 16 um bump pad feeds the three M9
+# straps of its net that run under it, at four points on each.
+[power]
+sources.VDD = [
+    ["M9",   6.944,    6.5], ["M9",   6.944,   10.5], ["M9",   6.944,   14.5], ["M9",   6.944,   18.5],
+    ["M9",  12.500,    6.5], ["M9",  12.500,   10.5], ["M9",  12.500,   14.5], ["M9",  12.500,   18.5],
+    ["M9",  18.056,    6.5], ["M9",  18.056,   10.5], ["M9",  18.056,   14.5], ["M9",  18.056,   18.5],
+    ["M9",   6.944,   56.5], ["M9",   6.944,   60.5], ["M9",   6.944,   64.5], ["M9",   6.944,   68.5],
+    ["M9",  12.500,   56.5], ["M9",  12.500,   60.5], ["M9",  12.500,   64.5], ["M9",  12.500,   68.5],
+    ["M9",  18.056,   56.5], ["M9",  18.056,   60.5], ["M9",  18.056,   64.5], ["M9",  18.056,   68.5],
+    ["M9",   6.944,  106.5], ["M9",   6.944,  110.5], ["M9",   6.944,  114.5], ["M9",   6.944,  118.5],
+    ["M9",  12.500,  106.5], ["M9",  12.500,  110.5], ["M9",  12.500,  114.5], ["M9",  12.500,  118.5],
+    ["M9",  18.056,  106.5], ["M9",  18.056,  110.5], ["M9",  18.056,  114.5], ["M9",  18.056,  118.5],
+    ["M9",  56.944,    6.5], ["M9",  56.944,   10.5], ["M9",  56.944,   14.5], ["M9",  56.944,   18.5],
+    ["M9",  62.500,    6.5], ["M9",  62.500,   10.5], ["M9",  62.500,   14.5], ["M9",  62.500,   18.5],
+    ["M9",  68.056,    6.5], ["M9",  68.056,   10.5], ["M9",  68.056,   14.5], ["M9",  68.056,   18.5],
+    ["M9",  56.944,   56.5], ["M9",  56.944,   60.5], ["M9",  56.944,   64.5], ["M9",  56.944,   68.5],
+    ["M9",  62.500,   56.5], ["M9",  62.500,   60.5], ["M9",  62.500,   64.5], ["M9",  62.500,   68.5],
+    ["M9",  68.056,   56.5], ["M9",  68.056,   60.5], ["M9",  68.056,   64.5], ["M9",  68.056,   68.5],
+    ["M9",  56.944,  106.5], ["M9",  56.944,  110.5], ["M9",  56.944,  114.5], ["M9",  56.944,  118.5],
+    ["M9",  62.500,  106.5], ["M9",  62.500,  110.5], ["M9",  62.500,  114.5], ["M9",  62.500,  118.5],
+    ["M9",  68.056,  106.5], ["M9",  68.056,  110.5], ["M9",  68.056,  114.5], ["M9",  68.056,  118.5],
+    ["M9", 106.944,    6.5], ["M9", 106.944,   10.5], ["M9", 106.944,   14.5], ["M9", 106.944,   18.5],
+    ["M9", 112.500,    6.5], ["M9", 112.500,   10.5], ["M9", 112.500,   14.5], ["M9", 112.500,   18.5],
+    ["M9", 118.056,    6.5], ["M9", 118.056,   10.5], ["M9", 118.056,   14.5], ["M9", 118.056,   18.5],
+    ["M9", 106.944,   56.5], ["M9", 106.944,   60.5], ["M9", 106.944,   64.5], ["M9", 106.944,   68.5],
+    ["M9", 112.500,   56.5], ["M9", 112.500,   60.5], ["M9", 112.500,   64.5], ["M9", 112.500,   68.5],
+    ["M9", 118.056,   56.5], ["M9", 118.056,   60.5], ["M9", 118.056,   64.5], ["M9", 118.056,   68.5],
+    ["M9", 106.944,  106.5], ["M9", 106.944,  110.5], ["M9", 106.944,  114.5], ["M9", 106.944,  118.5],
+    ["M9", 112.500,  106.5], ["M9", 112.500,  110.5], ["M9", 112.500,  114.5], ["M9", 112.500,  118.5],
+    ["M9", 118.056,  106.5], ["M9", 118.056,  110.5], ["M9", 118.056,  114.5], ["M9", 118.056,  118.5],
+    ["M9", 156.944,    6.5], ["M9", 156.944,   10.5], ["M9", 156.944,   14.5], ["M9", 156.944,   18.5],
+    ["M9", 162.500,    6.5], ["M9", 162.500,   10.5], ["M9", 162.500,   14.5], ["M9", 162.500,   18.5],
+    ["M9", 168.056,    6.5], ["M9", 168.056,   10.5], ["M9", 168.056,   14.5], ["M9", 168.056,   18.5],
+    ["M9", 156.944,   56.5], ["M9", 156.944,   60.5], ["M9", 156.944,   64.5], ["M9", 156.944,   68.5],
+    ["M9", 162.500,   56.5], ["M9", 162.500,   60.5], ["M9", 162.500,   64.5], ["M9", 162.500,   68.5],
+    ["M9", 168.056,   56.5], ["M9", 168.056,   60.5], ["M9", 168.056,   64.5], ["M9", 168.056,   68.5],
+    ["M9", 156.944,  106.5], ["M9", 156.944,  110.5], ["M9", 156.944,  114.5], ["M9", 156.944,  118.5],
+    ["M9", 162.500,  106.5], ["M9", 162.500,  110.5], ["M9", 162.500,  114.5], ["M9", 162.500,  118.5],
+    ["M9", 168.056,  106.5], ["M9", 168.056,  110.5], ["M9", 168.056,  114.5], ["M9", 168.056,  118.5],
+]
+
+sources.VSS = [
+    ["M9",  31.944,   31.5], ["M9",  31.944,   35.5], ["M9",  31.944,   39.5], ["M9",  31.944,   43.5],
+    ["M9",  37.500,   31.5], ["M9",  37.500,   35.5], ["M9",  37.500,   39.5], ["M9",  37.500,   43.5],
+    ["M9",  43.056,   31.5], ["M9",  43.056,   35.5], ["M9",  43.056,   39.5], ["M9",  43.056,   43.5],
+    ["M9",  31.944,   81.5], ["M9",  31.944,   85.5], ["M9",  31.944,   89.5], ["M9",  31.944,   93.5],
+    ["M9",  37.500,   81.5], ["M9",  37.500,   85.5], ["M9",  37.500,   89.5], ["M9",  37.500,   93.5],
+    ["M9",  43.056,   81.5], ["M9",  43.056,   85.5], ["M9",  43.056,   89.5], ["M9",  43.056,   93.5],
+    ["M9",  81.944,   31.5], ["M9",  81.944,   35.5], ["M9",  81.944,   39.5], ["M9",  81.944,   43.5],
+    ["M9",  87.500,   31.5], ["M9",  87.500,   35.5], ["M9",  87.500,   39.5], ["M9",  87.500,   43.5],
+    ["M9",  93.056,   31.5], ["M9",  93.056,   35.5], ["M9",  93.056,   39.5], ["M9",  93.056,   43.5],
+    ["M9",  81.944,   81.5], ["M9",  81.944,   85.5], ["M9",  81.944,   89.5], ["M9",  81.944,   93.5],
+    ["M9",  87.500,   81.5], ["M9",  87.500,   85.5], ["M9",  87.500,   89.5], ["M9",  87.500,   93.5],
+    ["M9",  93.056,   81.5], ["M9",  93.056,   85.5], ["M9",  93.056,   89.5], ["M9",  93.056,   93.5],
+    ["M9", 131.944,   31.5], ["M9", 131.944,   35.5], ["M9", 131.944,   39.5], ["M9", 131.944,   43.5],
+    ["M9", 137.500,   31.5], ["M9", 137.500,   35.5], ["M9", 137.500,   39.5], ["M9", 137.500,   43.5],
+    ["M9", 143.056,   31.5], ["M9", 143.056,   35.5], ["M9", 143.056,   39.5], ["M9", 143.056,   43.5],
+    ["M9", 131.944,   81.5], ["M9", 131.944,   85.5], ["M9", 131.944,   89.5], ["M9", 131.944,   93.5],
+    ["M9", 137.500,   81.5], ["M9", 137.500,   85.5], ["M9", 137.500,   89.5], ["M9", 137.500,   93.5],
+    ["M9", 143.056,   81.5], ["M9", 143.056,   85.5], ["M9", 143.056,   89.5], ["M9", 143.056,   93.5],
+    ["M9", 181.944,   31.5], ["M9", 181.944,   35.5], ["M9", 181.944,   39.5], ["M9", 181.944,   43.5],
+    ["M9", 187.500,   31.5], ["M9", 187.500,   35.5], ["M9", 187.500,   39.5], ["M9", 187.500,   43.5],
+    ["M9", 193.056,   31.5], ["M9", 193.056,   35.5], ["M9", 193.056,   39.5], ["M9", 193.056,   43.5],
+    ["M9", 181.944,   81.5], ["M9", 181.944,   85.5], ["M9", 181.944,   89.5], ["M9", 181.944,   93.5],
+    ["M9", 187.500,   81.5], ["M9", 187.500,   85.5], ["M9", 187.500,   89.5], ["M9", 187.500,   93.5],
+    ["M9", 193.056,   81.5], ["M9", 193.056,   85.5], ["M9", 193.056,   89.5], ["M9", 193.056,   93.5],
+]
+
+# ------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------
 
@@ -63,6 +137,40 @@ model = ["sim/fakeregfile_128x64.sv"]
 [[macro]]
 name  = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
+
+# ------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------
+
+# Each reset passes two flip-flops of its own clock before it reaches
+# any register. In test_mode the synchronizers are bypassed, so the
+# functional modes check the scheme and shift has an entry of its own.
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ctl_rst_n"]
+modes  = ["func", "mbist"]
+reason = "outside resets, synchronized in u_core_reset and u_ctl_reset"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "ctl_rst_n"]
+modes  = ["shift"]
+reason = "in test_mode the tester drives the resets straight to the registers, and they stay still during a shift"
+
+# The BIST controls are levels from outside, each taken by a two-flop
+# synchronizer. In shift those flops are chain flops fed by their
+# neighbours' scan outputs, which the scheme cannot follow.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["mbist_mode", "mbist_start"]
+modes  = ["func", "mbist"]
+reason = "outside BIST pins, synchronized in u_mbist.u_sync_mode and u_mbist.u_sync_start"
+
+[[crossing]]
+scheme = "other"
+from   = ["mbist_mode", "mbist_start"]
+modes  = ["shift"]
+reason = "the BIST pins stay still during a shift, and their synchronizer flops shift as chain flops"
 
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }

@@ -1,0 +1,147 @@
+# ----------------------------------------------------------------------------
+# Makefile
+# Build and check targets of monetite_sch
+# ----------------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+TOP         := monetite_sch
+BUILD       := build/$(TOP)
+FLOW_HOME   ?= /opt/orfs/flow
+export FLOW_HOME
+
+include flow/config.mk
+include tools/tools.mk
+
+RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILES   := $(wildcard constraints/*.sdc)
+export RTL_FILES TOP
+
+settings = $(foreach name,$(1),$(name)=$($(name)))
+empty   :=
+space   := $(empty) $(empty)
+comma   := ,
+
+# The build folder is a link that may point at a folder not made yet.
+$(shell mkdir -p $$(readlink -m build))
+
+.PHONY: all synth floorplan place eqcheck early check-floorplan check-flow drop picture bench ci FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage is redone when the contents of its inputs or its settings change.
+SYNTH_INPUTS     = design.json $(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILES)
+SYNTH_SETTINGS   = TOP QUEUE_DEPTH DONT_USE_CELLS SLOW_LIB_FILES MACRO_LIB_FILES \
+                   TECH_LEF SC_LEF SYNTH_SDC SYNTH_VERSION
+
+FLOORPLAN_INPUTS   = $(BUILD)/synth/synth.v flow/common.tcl flow/floorplan.tcl flow/macros.tcl \
+                     flow/pdn.tcl flow/pins.tcl flow/scan_swap.tcl $(SDC_FILES)
+FLOORPLAN_SETTINGS = DESIGN_NAME TECH_LEF SC_LEF MACRO_LEF SLOW_LIB_FILES MACRO_LIB_FILES \
+                     FLOW_SDC PLACE_SITE CORE_UTILIZATION DIE_ASPECT_RATIO CORE_MARGIN \
+                     MIN_ROUTING_LAYER MAX_ROUTING_LAYER TAP_CELL_NAME TAP_DISTANCE \
+                     MACRO_DEMAND MACRO_INGRESS MACRO_EGRESS MACRO_MAP MACRO_MIN_CHANNEL \
+                     MACRO_HALO PIN_LAYER_NORTH PIN_LAYER_WEST BUMP_PITCH BUMP_OFFSET MESH_PITCH \
+                     VT_TAGS SCAN_FLOP_MAP SCAN_EXCLUDE ROUTER_VERSION
+
+PLACE_INPUTS     = $(BUILD)/floorplan/floorplan.odb flow/common.tcl flow/place.tcl \
+                   flow/scan_stitch.tcl flow/report.tcl $(SDC_FILES)
+PLACE_SETTINGS   = DESIGN_NAME SLOW_LIB_FILES MACRO_LIB_FILES FLOW_SDC DONT_USE_CELLS \
+                   MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY SCAN_CHAINS SCAN_BAND \
+                   SCAN_NO_TAIL ROUTER_VERSION
+
+$(BUILD)/%/inputs.sha: FORCE
+	@scripts/stamp $@ $($(call upper,$*)_INPUTS) -- $(call settings,$($(call upper,$*)_SETTINGS))
+
+upper = $(shell echo $(1) | tr a-z A-Z)
+
+# Each stamp is taken after the stage before it is up to date.
+$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/synth.v
+$(BUILD)/place/inputs.sha: $(BUILD)/floorplan/floorplan.odb
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth: $(BUILD)/synth/synth.v
+
+$(BUILD)/synth/synth.v: $(BUILD)/synth/inputs.sha
+	rm -rf $(@D)/stages
+	SYNTH_DIR=$(@D) SYNTH_STAGES=$(@D)/stages SYNTH_NETLIST=$@ \
+	    $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	grep -A12 '^cells ' $(@D)/synth.log
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+floorplan: $(BUILD)/floorplan/floorplan.odb
+
+$(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/inputs.sha
+	STAGE_DIR=$(@D) SYNTH_NETLIST=$(BUILD)/synth/synth.v \
+	    $(ROUTER_RUN) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 || { tail -30 $(@D)/floorplan.log; exit 1; }
+	grep -E '^(outline|macro channels|scan swap)' $(@D)/floorplan.log
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+place: $(BUILD)/place/place.odb
+
+$(BUILD)/place/place.odb: $(BUILD)/place/inputs.sha
+	STAGE_DIR=$(@D) FLOORPLAN_DB=$(BUILD)/floorplan/floorplan.odb \
+	    $(ROUTER_RUN) flow/place.tcl > $(@D)/place.log 2>&1 || { tail -30 $(@D)/place.log; exit 1; }
+	grep -E '^scan stitch' $(@D)/place.log
+	cat $(@D)/summary.txt
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+EQUIV_DIR := $(shell readlink -m build)/$(TOP)/equiv
+
+eqcheck: $(BUILD)/synth/synth.v
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH_REF) --top $(TOP) $(addprefix --lib ,$(SLOW_LIB_FILES) $(MACRO_LIB_FILES)) \
+	    -G QUEUE_DEPTH=$(QUEUE_DEPTH) --findings $(EQUIV_DIR)/in/findings.txt \
+	    -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	cp $(BUILD)/synth/synth.v $(EQUIV_DIR)/in/netlist.v
+	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
+	{ cat $(EQUIV_JOB); echo "liberty_files: ['$(subst $(space),'$(comma) ',$(strip $(SLOW_LIB_FILES) $(MACRO_LIB_FILES)))']"; } > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > run.log 2>&1 || { tail -30 run.log; exit 1; }
+	tail -3 $(EQUIV_DIR)/run.log
+
+early: $(BUILD)/place/place.odb
+	signoff run signoff/$(TOP).toml --early $(BUILD)/place/place.def
+
+check-floorplan: $(BUILD)/place/place.odb
+	python3 scripts/check_floorplan.py --netlist $(BUILD)/synth/synth.v $(BUILD)/place/place.def
+	python3 scripts/check_floorplan.py --broken-copy --netlist $(BUILD)/synth/synth.v $(BUILD)/place/place.def
+
+drop: $(BUILD)/place/place.odb
+	mkdir -p $(BUILD)/drop
+	STAGE_DIR=$(BUILD)/drop DROP_DEF=$(BUILD)/place/place.def QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init -no_splash -threads $(THREADS) flow/drop.tcl > $(BUILD)/drop/drop.log 2>&1 || { tail -30 $(BUILD)/drop/drop.log; exit 1; }
+	grep -E '^drop:|IR drop|Percentage|Total power|Net  ' $(BUILD)/drop/drop.log
+
+picture: $(BUILD)/place/place.odb
+	PICTURE_DEF=$(BUILD)/place/place.def PICTURE_PNG=runs/place.png PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/place/picture.log 2>&1 || { tail -20 $(BUILD)/place/picture.log; exit 1; }
+	ls -l runs/place.png
+
+check-flow: $(BUILD)/place/place.odb
+	mkdir -p $(BUILD)/faults
+	STAGE_DIR=$(BUILD)/faults PLACE_DB=$(BUILD)/place/place.odb \
+	    $(ROUTER_RUN) flow/fault_checks.tcl > $(BUILD)/faults/faults.log 2>&1 || { tail -20 $(BUILD)/faults/faults.log; exit 1; }
+	grep '^fault check' $(BUILD)/faults/faults.log
+
+bench:
+	signoff run signoff/$(TOP).toml --only lock,design,bench
+
+ci: bench place eqcheck early check-floorplan check-flow

@@ -1,0 +1,85 @@
+# ----------------------------------------------------------------------------
+# pdn.tcl
+# Power grid from the M1 rails to the M9 bump mesh
+# ----------------------------------------------------------------------------
+
+# The current enters at bumps on M9 (VDD on a BUMP_PITCH grid, VSS offset by
+# half a pitch both ways) and spreads down through M8, M7, M6 and M5 to the
+# M1 and M2 rails. The SRAM row along the south edge draws most of the
+# current (the two-port banks near 16 uA/um2), so every macro gets its own
+# close M5 strap set over its M4 supply pins, and M7 to M9 are sized for the
+# path from the macros to the nearest bump.
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+
+# Offsets put each strap pair between the M5 and M7 signal tracks.
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 5.4
+
+# M8 and M9 carry no signals, so they form a close mesh of VDD and VSS
+# straps, MESH_PITCH apart for each net. VDD straps are centred on the bump
+# offset and VSS straps half a mesh pitch further, which puts every VSS bump
+# (half a bump pitch from the VDD bumps) on a VSS strap as well. Strap
+# offsets count from the core edge to the strap centre.
+set mesh_width   1.6
+set mesh_pitch   $::env(MESH_PITCH)
+set mesh_spacing [expr {$mesh_pitch / 2.0 - $mesh_width}]
+set mesh_x       [expr {fmod($::env(BUMP_OFFSET) - $core_x0, $mesh_pitch)}]
+set mesh_y       [expr {fmod($::env(BUMP_OFFSET) - $core_y0, $mesh_pitch)}]
+if {$mesh_x < $mesh_width} {
+    set mesh_x [expr {$mesh_x + $mesh_pitch}]
+}
+if {$mesh_y < $mesh_width} {
+    set mesh_y [expr {$mesh_y + $mesh_pitch}]
+}
+
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_y
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_x
+
+# V6 and V7 cuts need 0.078 um pitch and V8 cuts 0.114 um, wider than the
+# generator's default arrays, to meet the cut spacing rules.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# Macro grids
+# ----------------------------------------------------------------------------
+
+# The core straps run right up to each macro, with no halo. Stopping them at
+# the placement keep-out left the first row above a macro fed only along its
+# rails, the worst drop of the floorplan.
+define_pdn_grid -name macros -macro -cells $::env(MACRO_NAMES) -voltage_domains CORE \
+    -halo {0 0 0 0}
+add_pdn_stripe -grid macros -layer M5 -width 0.120 -spacing 0.072 -pitch 2.16 -offset 0.54
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+
+pdngen
