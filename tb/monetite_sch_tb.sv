@@ -223,6 +223,7 @@ module monetite_sch_tb;
 
   // AXI protocol state of the bench's master
   logic        axi_checks_on;
+  longint      mbist_low_cycles;
   logic        write_open;
   logic        read_open;
   longint      handshake_edges [$];
@@ -242,6 +243,9 @@ module monetite_sch_tb;
     s_arvalid    = axi_arvalid;
     s_mbist_done = mbist_done;
     s_mbist_fail = mbist_fail;
+    mbist_low_cycles = mbist_mode ? 0 : mbist_low_cycles + 1;
+    if (axi_checks_on && mbist_low_cycles > 4 && mbist_done)
+      fail("mbist_done high outside BIST mode");
     if (axi_checks_on) begin
       if (axi_bvalid && !write_open)
         fail("bvalid with no write open");
@@ -1647,6 +1651,7 @@ module monetite_sch_tb;
     mbist_mode       = 1'b0;
     mbist_start      = 1'b0;
     axi_checks_on    = 1'b0;
+    mbist_low_cycles = 0;
     write_open       = 1'b0;
     read_open        = 1'b0;
     write_dropped    = 1'b0;

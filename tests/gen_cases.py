@@ -631,7 +631,8 @@ def rearrange():
     program.read(STATUS)
     program.demand(2, 5)
 
-    # refusal with a full retry queue, then every entry cancelled
+    # refusal with a full retry queue; a second round saturates the pair's
+    # retry count before every entry is cancelled
     program.label("queue full")
     program.write(RETRY_LIMIT, 3)
     program.sync_frame()
@@ -641,6 +642,10 @@ def rearrange():
     program.reserve(2, 7, 15, expect="refused")
     program.read(REFUSED)
     program.demand(2, 7)
+    outcomes = program.sync_frame()
+    assert [o.kind for _key, o in outcomes] == ["retry"] * 8
+    program.read(STATUS)
+    program.demand(2, 6)
     for _entry in range(8):
         program.release(2, 6, 15, expect="cancelled")
     program.unframe()
@@ -667,6 +672,17 @@ def rearrange():
     program.release(0, 0, 17, expect="cancelled")
     program.unframe()
     program.write(CM_DISABLE, 0)
+
+    # sixteen moves of one pair saturate its move count
+    program.label("many moves")
+    slots = list(range(60, 76))
+    program.layout([(2, 0, slot, 0) for slot in slots] + [(3, 4, slot, 1) for slot in slots])
+    program.write(CM_DISABLE, ALL_CMS & ~0x3)
+    for slot in slots:
+        program.reserve(3, 0, slot, expect="moved")
+    program.write(CM_DISABLE, 0)
+    program.demand(3, 0)
+    program.demand(2, 0)
 
     # settled schedule and accounting
     program.label("settled")
