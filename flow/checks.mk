@@ -1,0 +1,97 @@
+# ----------------------------------------------------------------------------
+# checks.mk
+# Project checks: unknown start
+# ----------------------------------------------------------------------------
+
+include tools/simulate.mk
+
+OWN          := build/own-checks
+OWN_TIMEOUT  := 600
+
+# The latest netlist with scan chains; the final one once it exists.
+OWN_NETLIST  ?= $(firstword $(wildcard $(BUILD)/final/final.v) $(BUILD)/place/place.v)
+
+CELL_MODELS  := $(OWN)/cells/cells.v
+SRAM_MODELS  := $(wildcard sim/*.sv)
+
+OWN_CHECKS   := xprop-rtl xprop-netlist
+OWN_BAD      := xprop-bad cells-bad
+
+.PHONY: own-checks $(OWN_CHECKS) $(OWN_BAD)
+
+# ----------------------------------------------------------------------------
+# Collection
+# ----------------------------------------------------------------------------
+
+# Every check runs, even after a failure, so that each leaves its summary.
+own-checks:
+	mkdir -p $(OWN)
+	status=0; \
+	for check in $(OWN_CHECKS) $(OWN_BAD); do \
+	    $(MAKE) --no-print-directory $$check > $(OWN)/$$check.make.log 2>&1 || status=1; \
+	done; \
+	for check in $(OWN_CHECKS) $(OWN_BAD); do \
+	    if [[ -s $(OWN)/$$check.txt ]]; then summary=$$(cat $(OWN)/$$check.txt); \
+	    else summary="FAIL no summary, see $(OWN)/$$check.make.log"; status=1; fi; \
+	    printf '%-16s %s\n' $$check "$$summary"; \
+	done; \
+	exit $$status
+
+# The verdict of a check from its exit status and log.
+# $(call own_record,PREFIX,LOG,NAME[,REASON])
+own_record = python3 scripts/own_result.py --prefix $(1) --status $$status --log $(2) \
+             --summary $(OWN)/$(3).txt $(if $(4),--expect-fail '$(4)')
+
+# ----------------------------------------------------------------------------
+# Cell models
+# ----------------------------------------------------------------------------
+
+# The kit ships RVT models only; each threshold in use gets a renamed copy.
+$(CELL_MODELS): scripts/cell_models.py
+	mkdir -p $(@D)
+	python3 scripts/cell_models.py --kit $(PLATFORM_DIR)/verilog/stdcell --flavours $(VT_TAGS) --out $@
+
+# $(call cell_cover,NETLIST,LOG)
+cell_cover = python3 scripts/cell_models.py --netlist $(1) --models $(CELL_MODELS) $(SRAM_MODELS) > $(2) 2>&1
+
+cells-bad: $(CELL_MODELS)
+	rm -f $(OWN)/$@.txt
+	mkdir -p $(OWN)/$@
+	status=0; $(call cell_cover,tests/cases/cells_missing.v,$(OWN)/$@/cells.log) || status=$$?; \
+	$(call own_record,cells,$(OWN)/$@/cells.log,$@,have no model)
+
+# ----------------------------------------------------------------------------
+# Unknown start
+# ----------------------------------------------------------------------------
+
+XPROP_CYCLES := 6000
+
+xprop-rtl: $(CELL_MODELS)
+	rm -f $(OWN)/$@.txt
+	mkdir -p $(OWN)/$@
+	printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(RTL_FILES) tests/xprop_tb.sv > $(OWN)/$@/files.f
+	status=0; \
+	timeout $(OWN_TIMEOUT) $(call sim_bench,xprop_tb,$(OWN)/$@/files.f,QUEUE_DEPTH=$(QUEUE_DEPTH),+cycles=$(XPROP_CYCLES)) \
+	    > $(OWN)/$@/sim.log 2>&1 || status=$$?; \
+	$(call own_record,xprop,$(OWN)/$@/sim.log,$@)
+
+# $(call xprop_netlist,NAME,NETLIST[,REASON])
+define xprop_netlist
+	rm -f $(OWN)/$(1).txt
+	mkdir -p $(OWN)/$(1)
+	printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(2) tests/xprop_tb.sv > $(OWN)/$(1)/files.f
+	status=0; \
+	{ $(call cell_cover,$(2),$(OWN)/$(1)/sim.log) && \
+	  timeout $(OWN_TIMEOUT) $(call sim_netlist,xprop_tb,$(OWN)/$(1)/files.f,,+cycles=$(XPROP_CYCLES)) \
+	      >> $(OWN)/$(1)/sim.log 2>&1; } || status=$$?; \
+	$(call own_record,xprop,$(OWN)/$(1)/sim.log,$(1),$(3))
+endef
+
+xprop-netlist: $(CELL_MODELS)
+	$(call xprop_netlist,$@,$(OWN_NETLIST))
+
+# The driver of req_ready loses its input, so req_ready is unknown.
+xprop-bad: $(CELL_MODELS)
+	mkdir -p $(OWN)/$@
+	python3 scripts/netlist_fault.py tests/cases/xprop_open_ready.fault $(OWN_NETLIST) $(OWN)/$@/netlist.v
+	$(call xprop_netlist,$@,$(OWN)/$@/netlist.v,req_ready has 1 unknown)
