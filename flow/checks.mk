@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # checks.mk
-# Project checks: unknown start
+# Project checks: unknown start, scan shift
 # ----------------------------------------------------------------------------
 
 include tools/simulate.mk
@@ -14,8 +14,8 @@ OWN_NETLIST  ?= $(firstword $(wildcard $(BUILD)/final/final.v) $(BUILD)/place/pl
 CELL_MODELS  := $(OWN)/cells/cells.v
 SRAM_MODELS  := $(wildcard sim/*.sv)
 
-OWN_CHECKS   := xprop-rtl xprop-netlist
-OWN_BAD      := xprop-bad cells-bad
+OWN_CHECKS   := xprop-rtl xprop-netlist scan-shift
+OWN_BAD      := xprop-bad scan-bad cells-bad
 
 .PHONY: own-checks $(OWN_CHECKS) $(OWN_BAD)
 
@@ -95,3 +95,29 @@ xprop-bad: $(CELL_MODELS)
 	mkdir -p $(OWN)/$@
 	python3 scripts/netlist_fault.py tests/cases/xprop_open_ready.fault $(OWN_NETLIST) $(OWN)/$@/netlist.v
 	$(call xprop_netlist,$@,$(OWN)/$@/netlist.v,req_ready has 1 unknown)
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+# $(call scan_shift,NAME,NETLIST[,REASON])
+define scan_shift
+	rm -f $(OWN)/$(1).txt
+	mkdir -p $(OWN)/$(1)
+	printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(2) tests/scan_tb.sv > $(OWN)/$(1)/files.f
+	status=0; \
+	{ $(call cell_cover,$(2),$(OWN)/$(1)/sim.log) && \
+	  flops=$$(grep -cE '^\s*SDF\w+ ' $(2)) && \
+	  timeout $(OWN_TIMEOUT) $(call sim_netlist,scan_tb,$(OWN)/$(1)/files.f,,+scan_flops=$$flops) \
+	      >> $(OWN)/$(1)/sim.log 2>&1; } || status=$$?; \
+	$(call own_record,scan,$(OWN)/$(1)/sim.log,$(1),$(3))
+endef
+
+scan-shift: $(CELL_MODELS)
+	$(call scan_shift,$@,$(OWN_NETLIST))
+
+# One flop's scan input is left open, which cuts its chain.
+scan-bad: $(CELL_MODELS)
+	mkdir -p $(OWN)/$@
+	python3 scripts/netlist_fault.py tests/cases/scan_cut_chain.fault $(OWN_NETLIST) $(OWN)/$@/netlist.v
+	$(call scan_shift,$@,$(OWN)/$@/netlist.v,^scan: chain [0-9]+: scan_out)
