@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # checks.mk
-# Project checks: unknown start, scan shift
+# Project checks: unknown start, scan shift, SLVT share
 # ----------------------------------------------------------------------------
 
 include tools/simulate.mk
@@ -14,8 +14,8 @@ OWN_NETLIST  ?= $(firstword $(wildcard $(BUILD)/final/final.v) $(BUILD)/place/pl
 CELL_MODELS  := $(OWN)/cells/cells.v
 SRAM_MODELS  := $(wildcard sim/*.sv)
 
-OWN_CHECKS   := xprop-rtl xprop-netlist scan-shift
-OWN_BAD      := xprop-bad scan-bad cells-bad
+OWN_CHECKS   := xprop-rtl xprop-netlist scan-shift slvt-share
+OWN_BAD      := xprop-bad scan-bad cells-bad slvt-bad slvt-unreadable
 
 .PHONY: own-checks $(OWN_CHECKS) $(OWN_BAD)
 
@@ -121,3 +121,26 @@ scan-bad: $(CELL_MODELS)
 	mkdir -p $(OWN)/$@
 	python3 scripts/netlist_fault.py tests/cases/scan_cut_chain.fault $(OWN_NETLIST) $(OWN)/$@/netlist.v
 	$(call scan_shift,$@,$(OWN)/$@/netlist.v,^scan: chain [0-9]+: scan_out)
+
+# ----------------------------------------------------------------------------
+# SLVT share
+# ----------------------------------------------------------------------------
+
+SLVT_LIMIT := 32
+
+# $(call slvt_share,NAME,NETLIST[,REASON])
+define slvt_share
+	rm -f $(OWN)/$(1).txt
+	mkdir -p $(OWN)/$(1)
+	status=0; python3 scripts/slvt_share.py --limit $(SLVT_LIMIT) $(2) > $(OWN)/$(1)/slvt.log 2>&1 || status=$$?; \
+	$(call own_record,slvt,$(OWN)/$(1)/slvt.log,$(1),$(3))
+endef
+
+slvt-share:
+	$(call slvt_share,$@,$(OWN_NETLIST))
+
+slvt-bad:
+	$(call slvt_share,$@,tests/cases/slvt_over.v,SLVT [0-9.]+% of)
+
+slvt-unreadable:
+	$(call slvt_share,$@,tests/cases/slvt_unreadable.v,unreadable statements)
