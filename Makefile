@@ -145,3 +145,5 @@ bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench
 
 ci: bench place eqcheck early check-floorplan check-flow
+
+include flow/checks.mk
