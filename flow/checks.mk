@@ -25,9 +25,10 @@ OWN_BAD      := xprop-bad scan-bad cells-bad slvt-bad slvt-unreadable
 
 # Every check runs, even after a failure, so that each leaves its summary.
 own-checks:
-	mkdir -p $(OWN)
-	status=0; \
+	@mkdir -p $(OWN)
+	@status=0; \
 	for check in $(OWN_CHECKS) $(OWN_BAD); do \
+	    rm -f $(OWN)/$$check.txt; \
 	    $(MAKE) --no-print-directory $$check > $(OWN)/$$check.make.log 2>&1 || status=1; \
 	done; \
 	for check in $(OWN_CHECKS) $(OWN_BAD); do \
@@ -46,8 +47,8 @@ own_record = python3 scripts/own_result.py --prefix $(1) --status $$status --log
 # Cell models
 # ----------------------------------------------------------------------------
 
-# The kit ships RVT models only; each threshold in use gets a renamed copy.
-$(CELL_MODELS): scripts/cell_models.py
+# The kit ships RVT models only, so each threshold in use gets a renamed copy.
+$(CELL_MODELS): scripts/cell_models.py flow/config.mk
 	mkdir -p $(@D)
 	python3 scripts/cell_models.py --kit $(PLATFORM_DIR)/verilog/stdcell --flavours $(VT_TAGS) --out $@
 
