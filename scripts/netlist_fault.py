@@ -18,6 +18,9 @@ import sys
 
 OPEN_NET = "fault_open"
 
+# output pins of the kit's cells
+OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
+
 
 def open_pin(text, pin, number):
     matches = list(re.finditer(rf"\.{re.escape(pin)}\(([^()]*)\)", text))
@@ -30,9 +33,17 @@ def open_pin(text, pin, number):
 
 
 def open_driver(text, port):
-    match = re.search(rf"\.(\w+)\(\s*{re.escape(port)}\s*\)", text)
-    if not match:
+    net = port
+    while True:
+        alias = re.search(rf"^\s*assign\s+{re.escape(net)}\s*=\s*(\S+)\s*;", text, re.M)
+        if not alias:
+            break
+        net = alias.group(1)
+    drivers = [match for match in re.finditer(rf"\.(\w+)\(\s*{re.escape(net)}\s*\)", text)
+               if match.group(1) in OUTPUT_PINS]
+    if not drivers:
         sys.exit(f"netlist_fault: no cell pin drives {port}")
+    match = drivers[0]
     start = text.rfind(";", 0, match.start()) + 1
     end = text.find(";", match.end())
     statement = text[start:end]
