@@ -5,7 +5,7 @@
 
 SIM_THREADS  = 3
 
-# Four-state run of a bench from an unknown start; exits non-zero on $error.
+# Four-state run of a bench from an unknown start, failing on $error
 # $(call sim_bench,TOP,FILE_LIST,DEFINES,PLUSARGS)
 sim_bench    = $(SIM) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed 1 \
                $(addprefix -D,$(3)) -f $(2) --top $(1) $(4)
