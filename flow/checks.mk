@@ -8,7 +8,7 @@ include tools/simulate.mk
 OWN          := build/own-checks
 OWN_TIMEOUT  := 600
 
-# The latest netlist with scan chains; the final one once it exists.
+# The final netlist once it exists, otherwise the placed one with scan chains
 OWN_NETLIST  ?= $(firstword $(wildcard $(BUILD)/final/final.v) $(BUILD)/place/place.v)
 
 CELL_MODELS  := $(OWN)/cells/cells.v

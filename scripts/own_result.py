@@ -4,12 +4,7 @@
 # One-line verdict of a project check from its log
 # ----------------------------------------------------------------------------
 
-"""Read the exit status and the log of a check and write its one-line summary.
-
-A check passes only when it exited 0 and its log ends with a PASS line. A
-missing log, a missing result line or a non-zero exit is a failure. With
---expect-fail the roles turn: the check must have exited non-zero with a FAIL
-line, and the log must hold the expected reason."""
+"""Write the one-line summary of a check from its exit status and log."""
 
 import argparse
 import re
@@ -42,6 +37,9 @@ def main():
 
     found, lines = result_line(args.log, args.prefix)
 
+    # A check passes only on exit 0 with a PASS line, so a missing log or
+    # result line is a failure. A bad input must end non-zero with a FAIL
+    # line and the expected reason, so that a crash does not count.
     if args.expect_fail is None:
         if found is None:
             last = next((line.strip() for line in reversed(lines) if line.strip()), "empty log")

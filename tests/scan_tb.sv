@@ -169,7 +169,7 @@ module scan_tb;
     for (int chain = 0; chain < CHAINS; chain++)
       lfsr[chain] = 16'hACE1 ^ (16'h1F35 * (chain + 1));
 
-    // Flush zeros; each output then settles at its chain's parity.
+    // After a flush of zeros each output shows its chain's parity.
     repeat (flush)
       shift('0);
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -180,7 +180,7 @@ module scan_tb;
       end
     end
 
-    // Flush ones; the first change gives the chain length.
+    // During a flush of ones the first change gives the chain length.
     for (int step = 0; step < flush; step++)
       shift('1);
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -200,7 +200,8 @@ module scan_tb;
     // Two patterns, each long enough to pass through the longest chain.
     for (int step = 0; step < flush; step++)
       shift(random_bits());
-    compare("random", flush, 3 * flush, length, parity);
+    compare("ones", flush, 2 * flush, length, parity);
+    compare("random", 2 * flush, 3 * flush, length, parity);
     for (int step = 0; step < flush; step++)
       shift(stepped_bits(step));
     compare("stepped", 3 * flush, 4 * flush, length, parity);
