@@ -198,7 +198,7 @@ module sch_occupancy (
   logic [31:0] bc_raw_first;
   logic [31:0] bc_raw_second;
 
-  assign bc_same       = (op_slot == bc_slot) & (op_egress[3:2] == bc_pair);
+  assign bc_same       = write_occupancy & (op_slot == bc_slot) & (op_egress[3:2] == bc_pair);
   assign bc_write_mask = bc_same ? 64'(egress_field_mask) << (16 * op_egress[1:0]) : '0;
   assign bc_write_data = bc_same ? 64'(egress_field_data) << (16 * op_egress[1:0]) : '0;
 
