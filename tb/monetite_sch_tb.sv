@@ -432,7 +432,6 @@ module monetite_sch_tb;
   logic        stream_busy;
   logic        stream_abort;
   longint      stream_requests;
-  longint      beat_edge;
 
   // Call right after a core edge; returns right after the edge that took it.
   task automatic send_beat(input logic [63:0] data, input logic [3:0] valid, input logic abortable);
@@ -451,7 +450,6 @@ module monetite_sch_tb;
         break;
       end
     end
-    beat_edge = cycle;
     req_valid <= 4'd0;
   endtask
 
@@ -465,7 +463,6 @@ module monetite_sch_tb;
     @(posedge core_clk);
     if (!s_req_ready)
       fail($sformatf("beat not taken at its planned edge %0d", planned));
-    beat_edge = cycle;
     req_valid <= 4'd0;
   endtask
 
