@@ -44,8 +44,9 @@ export TYP_LIB_FILES  = $(call corner_libs,TT)
 export QUEUE_DEPTH   ?= 6
 export SYNTH_SDC      = constraints/func.sdc
 
-# DFFHQx4, the low-active and set-reset flops and the latches have no scan
-# twin. The x1p and xp sizes are left out for routability.
+# DFFHQx4, DFFLQx4, the set-reset flop and the latches have no scan twin. The
+# falling-edge flops are barred too, so that every register maps to SDFH. The
+# x1p and xp sizes are left out for routability.
 export DONT_USE_CELLS = DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DHL* DLL* \
                         *x1p*_ASAP7* *xp*_ASAP7*
 
