@@ -1,0 +1,539 @@
+# ----------------------------------------------------------------------------
+# backend.tcl
+# Modes, scenes, clock pins and reports of the back end
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Router options
+# ----------------------------------------------------------------------------
+
+# Options that only the installed router has come from its hooks file. Any
+# other OpenROAD-compatible router runs the steps without them.
+proc router_options {step} {
+    return {}
+}
+if {[info exists ::env(ROUTER_HOOKS)] && [file exists $::env(ROUTER_HOOKS)]} {
+    source $::env(ROUTER_HOOKS)
+}
+
+# ----------------------------------------------------------------------------
+# Modes and scenes
+# ----------------------------------------------------------------------------
+
+# A mode's scenes must stand before its constraints are read, because the
+# port budgets measure the clock arrival at each of them.
+proc read_mode_sdc {mode corners} {
+    set_mode $mode
+    set scenes [lmap scene [sta::scenes] {$scene name}]
+    foreach corner $corners {
+        if {"${mode}_$corner" ni $scenes} {
+            define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
+        }
+    }
+    read_flow_sdc $::env(SDC_DIR)/$mode.sdc
+}
+
+# The SRAMs have one view, which serves both corners.
+proc corner_libraries {corner} {
+    switch $corner {
+        slow    { set libraries $::env(SLOW_LIB_FILES) }
+        fast    { set libraries $::env(FAST_LIB_FILES) }
+        typical { set libraries $::env(TYP_LIB_FILES) }
+    }
+    concat $libraries $::env(MACRO_LIB_FILES)
+}
+
+proc propagate_all_clocks {modes} {
+    foreach mode $modes {
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+    }
+    set_mode [lindex $modes 0]
+}
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+proc is_repeater {inst} {
+    set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
+    if {$cell eq ""} {
+        return 0
+    }
+    set cell [lindex $cell 0]
+    expr {[$cell is_buffer] || [$cell is_inverter]}
+}
+
+# A port must meet a buffer or an inverter alone. A clock port may also meet
+# exactly one cell, here its clock mux. The buffer stands at the port, with
+# the port on one side and all the logic on the other.
+proc buffer_bare_ports {buffer} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer]
+    set added  0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set iterms [$net getITerms]
+        if {![llength $iterms]} continue
+        set bare [lsearch -all -inline -not [lmap iterm $iterms {is_repeater [$iterm getInst]}] 1]
+        if {![llength $bare]} continue
+        if {[llength $iterms] == 1 && [$bterm getName] in $::env(CLOCK_PORTS)} continue
+
+        set cell  [odb::dbInst_create $block $master "port_buffer_$added"]
+        set inner [odb::dbNet_create $block "port_net_$added"]
+        lassign [buffer_pins $cell] input output
+        if {[$bterm getIoType] eq "INPUT"} {
+            foreach iterm $iterms {
+                $iterm connect $inner
+            }
+        } else {
+            $bterm connect $inner
+        }
+        $input  connect $net
+        $output connect $inner
+        lassign [pin_center $bterm] x y
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        incr added
+    }
+    puts "ports: $added port buffers added"
+    return $added
+}
+
+proc buffer_pins {inst} {
+    set input  ""
+    set output ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            set input $iterm
+        } elseif {[$iterm isOutputSignal]} {
+            set output $iterm
+        }
+    }
+    list $input $output
+}
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+
+proc detach_macro_clock_pins {} {
+    set detached {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            lappend detached [list $inst [[$iterm getMTerm] getName] [$net getName]]
+            $iterm disconnect
+        }
+    }
+    return $detached
+}
+
+# Leaf buffers are the tree's buffers that drive register clock pins, found
+# by walking down from the original clock net.
+proc clock_leaf_buffers {root} {
+    set leaves {}
+    set nets [list $root]
+    set seen {}
+    while {[llength $nets]} {
+        set net   [lindex $nets 0]
+        set nets  [lrange $nets 1 end]
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} continue
+            if {[is_repeater $inst]} {
+                if {[dict exists $seen [$inst getName]]} continue
+                dict set seen [$inst getName] 1
+                set out [[$inst getFirstOutput] getNet]
+                if {$out ne "NULL"} {
+                    lappend nets $out
+                }
+            } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+                incr sinks
+            }
+        }
+        if {$sinks} {
+            set driver [$net getFirstOutput]
+            if {$driver ne "NULL" && [is_repeater [$driver getInst]]} {
+                lappend leaves [$driver getInst]
+            }
+        }
+    }
+    return $leaves
+}
+
+# Each SRAM gets a buffer of its own beside its clock pins, fed from the
+# input of the nearest leaf buffer, so it sees the latency of the registers
+# around it, or from levels_up tree levels higher to clock it that much
+# earlier.
+proc attach_macro_clock_pins {detached buffer levels_up} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer]
+    set macros {}
+    foreach entry $detached {
+        lassign $entry inst pin net
+        dict lappend macros [$inst getName] $entry
+    }
+    set added {}
+    set leaves {}
+    dict for {name entries} $macros {
+        lassign [lindex $entries 0] inst pin root
+        if {![dict exists $leaves $root]} {
+            dict set leaves $root [clock_leaf_buffers [$block findNet $root]]
+        }
+        set iterm [$inst findITerm $pin]
+        lassign [pin_center $iterm] px py
+        set nearest ""
+        set best 1e18
+        foreach leaf [dict get $leaves $root] {
+            lassign [$leaf getLocation] lx ly
+            set distance [expr {abs($lx - $px) + abs($ly - $py)}]
+            if {$distance < $best} {
+                set best $distance
+                set nearest $leaf
+            }
+        }
+        if {$nearest eq ""} {
+            error "no leaf buffer found below $root for $name"
+        }
+        set index  [llength $added]
+        set feed   [input_net $nearest]
+        for {set level 0} {$level < $levels_up} {incr level} {
+            set driver [$feed getFirstOutput]
+            if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} break
+            set feed [input_net [$driver getInst]]
+        }
+        set cell   [odb::dbInst_create $block $master "sram_clock_buffer_$index"]
+        set output [odb::dbNet_create $block "sram_clock_$index"]
+        $output setSigType CLOCK
+        lassign [buffer_pins $cell] input_pin output_pin
+        $input_pin  connect $feed
+        $output_pin connect $output
+        foreach entry $entries {
+            lassign $entry inst pin
+            [$inst findITerm $pin] connect $output
+        }
+        lassign [macro_edge_spot $inst $px $py [$master getWidth]] x y
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        lappend added $cell
+    }
+    return $added
+}
+
+proc input_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    error "[$inst getName] has no input"
+}
+
+proc pin_center {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# A spot just outside the macro edge that holds the pin, on the pin's row.
+proc macro_edge_spot {inst px py width} {
+    set box   [$inst getBBox]
+    set block [ord::get_db_block]
+    set gap   [expr {int($::env(MACRO_HALO) * [$block getDbUnitsPerMicron])}]
+    if {abs($px - [$box xMax]) < abs($px - [$box xMin])} {
+        set x [expr {[$box xMax] + $gap}]
+    } else {
+        set x [expr {[$box xMin] - $gap - $width}]
+    }
+    list $x $py
+}
+
+# ----------------------------------------------------------------------------
+# Latency balance
+# ----------------------------------------------------------------------------
+
+# Delays the tree of a clock by a chain of buffers at its root until its mean
+# register latency is within half a buffer of the reference clock's. The
+# chain stands at the clock mux, so it serves scan_clk as well.
+proc balance_clock_latency {clock mux reference buffer} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set mux   [$block findInst $mux]
+    lassign [$mux getLocation] x y
+    set spot  [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    set first [expr {[mean_clock_arrival $reference] - [mean_clock_arrival $clock]}]
+    puts [format "balance: %s is %.1f ps ahead of %s" $clock $first $reference]
+
+    # The mux is dont_touch, which would also bar a buffer after it.
+    unset_dont_touch [$mux getName]
+
+    # The step is the delay of one buffer of the chain, as measured so far.
+    set gap   $first
+    set step  0.0
+    set chain 0
+    while {$gap > $step / 2} {
+        set root [[$mux getFirstOutput] getNet]
+        insert_buffer -net [$root getName] -buffer_cell $buffer \
+            -buffer_name ${clock}_delay -net_name ${clock}_delay_net -location $spot
+        incr chain
+        estimate_parasitics -placement
+        set gap  [expr {[mean_clock_arrival $reference] - [mean_clock_arrival $clock]}]
+        set step [expr {($first - $gap) / $chain}]
+        if {$chain > 40} {
+            error "balance: $clock still [format %.1f $gap] ps ahead after $chain buffers"
+        }
+    }
+    set_dont_touch [$mux getName]
+    puts [format "balance: %d buffers on %s, %.1f ps left" $chain $clock $gap]
+    return $chain
+}
+
+# ----------------------------------------------------------------------------
+# SRAM pin columns
+# ----------------------------------------------------------------------------
+
+# Where an SRAM's pin column falls on a track of the layer above, the router
+# drops vias from every pin onto that one track, and they short. Blocking
+# the column on that layer leaves the pins to escape on their own layer.
+proc block_pin_columns {pin_layer above} {
+    set block  [ord::get_db_block]
+    set tech   [ord::get_db_tech]
+    set layer  [$tech findLayer $above]
+    set tracks {}
+    foreach x [[$block findTrackGrid $layer] getGridX] {
+        dict set tracks $x 1
+    }
+    set blocked 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set columns {}
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+            foreach box [iterm_boxes $iterm $pin_layer] {
+                lassign $box x0 y0 x1 y1
+                if {![dict exists $tracks [expr {($x0 + $x1) / 2}]]} continue
+                set key "$x0 $x1"
+                if {[dict exists $columns $key]} {
+                    lassign [dict get $columns $key] low high
+                    dict set columns $key [list [expr {min($low, $y0)}] [expr {max($high, $y1)}]]
+                } else {
+                    dict set columns $key [list $y0 $y1]
+                }
+            }
+        }
+        dict for {key span} $columns {
+            lassign $key x0 x1
+            lassign $span y0 y1
+            odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
+            incr blocked
+        }
+    }
+    puts "route: $blocked SRAM pin columns blocked on $above"
+}
+
+# The placed box of an instance pin that lies on one layer alone.
+proc iterm_boxes {iterm layer_name} {
+    foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach geometry [$mpin getGeometry] {
+            if {[[$geometry getTechLayer] getName] ne $layer_name} {
+                return {}
+            }
+        }
+    }
+    set box [$iterm getBBox]
+    list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# ----------------------------------------------------------------------------
+# ECO helpers
+# ----------------------------------------------------------------------------
+
+# Reads sign-off's SPEF of each corner into the scenes of that corner, or
+# extracts afresh where the folder holds none. Returns where they came from.
+proc read_eco_parasitics {folder} {
+    set files {}
+    foreach pair $::env(SIGNOFF_CORNERS) {
+        lassign [split $pair :] corner name
+        set file $folder/$name.spef
+        if {[file exists $file]} {
+            dict set files $corner $file
+        }
+    }
+    if {[dict size $files] == 0} {
+        extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+        return extraction
+    }
+    foreach scene [lmap scene [sta::scenes] {$scene name}] {
+        set corner [lindex [split $scene _] end]
+        if {![dict exists $files $corner]} {
+            error "no sign-off parasitics for the $corner corner in $folder"
+        }
+        read_spef -corner $scene [dict get $files $corner]
+    }
+    return $folder
+}
+
+proc worst_slack_all {side} {
+    set worst 1e9
+    foreach scene [lmap scene [sta::scenes] {$scene name}] {
+        set worst [expr {min($worst, [worst_slack -$side -scene $scene])}]
+    }
+    return $worst
+}
+
+proc count_limit_violations {} {
+    set count 0
+    foreach kind {max_slew max_capacitance max_fanout} {
+        with_output_to_variable text {
+            report_check_types -$kind -violators
+        }
+        incr count [regexp -all -line {VIOLATED} $text]
+    }
+    return $count
+}
+
+# Master and place of every instance, and the pins on every net.
+proc layout_snapshot {} {
+    set cells {}
+    set nets  {}
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    foreach net [$block getNets] {
+        dict set nets [$net getName] [net_pins $net]
+    }
+    list $cells $nets
+}
+
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] {
+        string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]
+}
+
+proc changed_cells {snapshot} {
+    set cells [lindex $snapshot 0]
+    set changed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells $name]
+            || [lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+        }
+    }
+    return $changed
+}
+
+# Nets whose pins changed, or whose cells were resized or moved.
+proc changed_nets {snapshot} {
+    lassign $snapshot cells nets
+    set changed {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set name [$net getName]
+        set pins [net_pins $net]
+        if {![dict exists $nets $name] || [dict get $nets $name] ne $pins} {
+            lappend changed $net
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set now  [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+            if {[dict get $cells [$inst getName]] ne $now} {
+                lappend changed $net
+                break
+            }
+        }
+    }
+    return $changed
+}
+
+proc lock_cells_except {cells} {
+    set free {}
+    foreach inst $cells {
+        dict set free [$inst getName] 1
+    }
+    set ::eco_locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $free [$inst getName]]} continue
+        $inst setPlacementStatus LOCKED
+        lappend ::eco_locked $inst
+    }
+}
+
+proc unlock_cells {} {
+    foreach inst $::eco_locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Gates and counts
+# ----------------------------------------------------------------------------
+
+proc check_route_gate {gate} {
+    foreach scene [lmap scene [sta::scenes] {$scene name}] {
+        foreach side {max min} {
+            set slack [worst_slack -$side -scene $scene]
+            if {$slack < -$gate} {
+                error [format "%s %s slack %.1f ps is past the gate of -%s ps" $scene $side $slack $gate]
+            }
+        }
+    }
+}
+
+# Worst slew at a register or macro clock pin, over the scenes loaded.
+proc worst_clock_pin_slew {} {
+    set worst 0.0
+    foreach pin [all_registers -clock_pins] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+proc count_route_markers {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set stream [open $report]
+    set count [regexp -all -line {^\s*violation type} [read $stream]]
+    close $stream
+    return $count
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+# Slack of every scene, into the stage's report and summary. Extra figures
+# come as a list of names and values.
+proc report_stage {stage {extra {}}} {
+    set report  $::env(STAGE_DIR)/$stage.rpt
+    set summary [open $::env(STAGE_DIR)/$stage.summary w]
+    report_checks -path_delay max -sort_by_slack -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report
+    report_checks -path_delay min -sort_by_slack -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
+    foreach scene [lmap scene [sta::scenes] {$scene name}] {
+        report_checks -path_delay max -scenes $scene -group_path_count 20 -format end -digits 1 >> $report
+        report_checks -path_delay min -scenes $scene -group_path_count 20 -format end -digits 1 >> $report
+        foreach side {max min} {
+            set name [dict get {max setup min hold} $side]
+            set line [format "%-12s %-6s wns %8.1f ps  tns %10.1f ps" $scene $name \
+                [worst_slack -$side -scene $scene] [total_negative_slack -$side -scene $scene]]
+            puts $summary $line
+            puts "$stage: $line"
+        }
+    }
+    report_clock_skew -digits 1 >> $report
+    report_design_area >> $report
+    foreach {name value} $extra {
+        puts $summary [format "%-12s %s" $name $value]
+    }
+    close $summary
+}
