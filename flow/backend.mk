@@ -1,0 +1,194 @@
+# ----------------------------------------------------------------------------
+# backend.mk
+# Clock tree, routing, ECO, final and view stages
+# ----------------------------------------------------------------------------
+
+# Stage folders of the back end and the placed database they start from
+BACKEND  ?= $(BUILD)
+PLACE_DB ?= $(BUILD)/place/place.odb
+
+.PHONY: cts route eco final views signoff-full
+
+# ----------------------------------------------------------------------------
+# Settings by stage
+# ----------------------------------------------------------------------------
+
+export MODES            = func shift mbist
+export SDC_DIR          = constraints
+export CLOCK_PORTS      = core_clk ctl_clk scan_clk
+export ROUTER_HOOKS     = tools/backend_hooks.tcl
+
+# Port buffers
+export PORT_BUFFER      = BUFx2_ASAP7_75t_L
+
+# Clock trees, in ps
+export CTS_MIN_LAYER    = M4
+export CTS_BUFFERS      = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_ROOT_BUFFER  = BUFx16f_ASAP7_75t_L
+export CTS_SRAM_BUFFER  = BUFx12f_ASAP7_75t_L
+export CTS_SRAM_LEVELS_UP = 1
+export CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+export CTL_CLOCK_MUX    = u_ctl_clock_mux.u_mux
+export CTS_MAX_SLEW     = 40
+export CTS_MAX_SKEW     = 30
+export CTS_CLUSTER_SIZE = 32
+
+# Timing repair, in ps
+export CTS_SETUP_MARGIN = 10
+export HOLD_MARGIN      = 5
+export HOLD_CELLS       = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+
+# Routing, in ps where a time
+# Share of each layer's tracks held back from global routing. Over the SRAMs
+# M1 to M4 are blocked and M6 is the only horizontal layer, where the read
+# buses of the egress banks cross the map banks. M6 and M7 have no pins to
+# reach, so they keep less back: at 0.25 on every layer 1,556 gcell edges
+# overflowed, at 0.15 on M6 and M7 33, and at 0.10 none.
+export GRT_ADJUSTMENT   = M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.10 M7 0.10
+export GRT_SETUP_MARGIN = 5
+
+# The tree stage kept HOLD_MARGIN, so global routes mend only real misses.
+# At 0 the router also pads every end that meets hold narrowly, which took
+# 1,600 buffers; a margin just under 0 leaves that out.
+export GRT_HOLD_MARGIN  = -0.01
+export ROUTE_GATE       = 20
+export ANTENNA_MARGIN   = 10
+fill_cells              = DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
+export FILL_CELLS       = $(foreach vt,$(VT_TAGS),$(addsuffix _ASAP7_75t_$(vt),$(fill_cells)))
+
+# ECO on the routed database, with the parasitics of the last whole sign-off
+# run where it left them. Sign-off names its corners by the kit's libraries.
+SIGNOFF_OUT            ?= build/signoff-full
+export ECO_SPEF_DIR     = $(SIGNOFF_OUT)/parasitics
+export SIGNOFF_CORNERS  = slow:SS typical:TT fast:FF
+export ECO_HOLD_MARGIN  = 2
+
+# Final files. Cells without logic stay out of the netlist, and the SRAM
+# stand-ins, which have no layout, stay empty in the GDS.
+export PHYSICAL_CELLS   = TAPCELL* FILLER* DECAP*
+GDS_FILES               = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY         = fake.*
+KLAYOUT_TECH            = $(PLATFORM_DIR)/KLayout/asap7.lyt
+PYTHON_EXE             ?= python3
+
+# Hand-off views, one timing session for each corner, the first of which also
+# writes the abstract, the netlist and the constraints
+export VIEW_CORNERS     = slow typical fast
+VIEWS                   = $(BACKEND)/views
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+BACKEND_COMMON   = flow/common.tcl flow/backend.tcl $(ROUTER_HOOKS) $(SDC_FILES)
+
+CTS_INPUTS       = $(PLACE_DB) flow/cts.tcl $(BACKEND_COMMON)
+CTS_SETTINGS     = DESIGN_NAME SLOW_LIB_FILES FAST_LIB_FILES MACRO_LIB_FILES DONT_USE_CELLS \
+                   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_HALO MODES CLOCK_PORTS PORT_BUFFER \
+                   CTS_MIN_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_SRAM_BUFFER CTS_SRAM_LEVELS_UP CTS_DELAY_BUFFER CTL_CLOCK_MUX CTS_MAX_SLEW \
+                   CTS_MAX_SKEW CTS_CLUSTER_SIZE CTS_SETUP_MARGIN HOLD_MARGIN HOLD_CELLS ROUTER_VERSION
+
+ROUTE_INPUTS     = $(BACKEND)/cts/cts.odb flow/route.tcl $(BACKEND_COMMON)
+ROUTE_SETTINGS   = DESIGN_NAME SLOW_LIB_FILES FAST_LIB_FILES MACRO_LIB_FILES DONT_USE_CELLS \
+                   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MODES CTS_MIN_LAYER HOLD_MARGIN HOLD_CELLS \
+                   GRT_ADJUSTMENT GRT_SETUP_MARGIN GRT_HOLD_MARGIN ROUTE_GATE ANTENNA_MARGIN FILL_CELLS ROUTER_VERSION
+
+ECO_INPUTS       = $(BACKEND)/route/route.odb flow/eco.tcl $(BACKEND_COMMON) \
+                   $(wildcard $(ECO_SPEF_DIR)/*.spef)
+ECO_SETTINGS     = $(ROUTE_SETTINGS) SIGNOFF_CORNERS ECO_HOLD_MARGIN
+
+FINAL_INPUTS     = $(BACKEND)/eco/eco.odb flow/final.tcl scripts/merge_gds.py $(BACKEND_COMMON)
+FINAL_SETTINGS   = DESIGN_NAME SLOW_LIB_FILES FAST_LIB_FILES MACRO_LIB_FILES MODES PHYSICAL_CELLS \
+                   TECH_LEF SC_LEF MACRO_LEF GDS_FILES GDS_ALLOW_EMPTY KLAYOUT_TECH ROUTER_VERSION
+
+$(BACKEND)/%/inputs.sha: FORCE
+	@scripts/stamp $@ $($(call upper,$*)_INPUTS) -- $(call settings,$($(call upper,$*)_SETTINGS))
+
+# A stage's run time and peak memory go to the end of its log.
+run_stage = /usr/bin/time -f 'stage: wall %e s, peak %M kB' $(ROUTER_RUN)
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+cts: $(BACKEND)/cts/cts.odb
+
+$(BACKEND)/cts/cts.odb: $(BACKEND)/cts/inputs.sha
+	STAGE_DIR=$(@D) PLACE_DB=$(PLACE_DB) \
+	    $(run_stage) flow/cts.tcl > $(@D)/cts.log 2>&1 || { tail -30 $(@D)/cts.log; exit 1; }
+	grep -E '^(ports|balance|tree|cts|stage):' $(@D)/cts.log
+
+$(BACKEND)/route/inputs.sha: $(BACKEND)/cts/cts.odb
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+route: $(BACKEND)/route/route.odb
+
+$(BACKEND)/route/route.odb: $(BACKEND)/route/inputs.sha
+	STAGE_DIR=$(@D) CTS_DB=$(BACKEND)/cts/cts.odb \
+	    $(run_stage) flow/route.tcl > $(@D)/route.log 2>&1 || { tail -30 $(@D)/route.log; exit 1; }
+	grep -E '^(groute|repair|route|stage):' $(@D)/route.log
+
+$(BACKEND)/eco/inputs.sha: $(BACKEND)/route/route.odb
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+eco: $(BACKEND)/eco/eco.odb
+
+$(BACKEND)/eco/eco.odb: $(BACKEND)/eco/inputs.sha
+	STAGE_DIR=$(@D) ROUTE_DB=$(BACKEND)/route/route.odb \
+	    $(run_stage) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -30 $(@D)/eco.log; exit 1; }
+	grep -E '^(before|eco|stage):' $(@D)/eco.log
+
+$(BACKEND)/final/inputs.sha: $(BACKEND)/eco/eco.odb
+
+# ----------------------------------------------------------------------------
+# Final files and GDS
+# ----------------------------------------------------------------------------
+
+final: $(BACKEND)/final/final.gds
+
+$(BACKEND)/final/final.def: $(BACKEND)/final/inputs.sha
+	STAGE_DIR=$(@D) ROUTED_DB=$(BACKEND)/eco/eco.odb \
+	    $(run_stage) flow/final.tcl > $(@D)/final.log 2>&1 || { tail -30 $(@D)/final.log; exit 1; }
+	grep -E '^(final|stage):' $(@D)/final.log
+
+$(BACKEND)/final/final.gds: $(BACKEND)/final/final.def
+	$(PYTHON_EXE) scripts/merge_gds.py --def $< --top $(DESIGN_NAME) --tech $(KLAYOUT_TECH) \
+	    --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) --gds $(GDS_FILES) \
+	    --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(@D)/merge.log 2>&1 || { tail -20 $(@D)/merge.log; exit 1; }
+	cat $(@D)/merge.log
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+views: $(VIEWS)/$(DESIGN_NAME).gds $(VIEWS)/$(DESIGN_NAME)_pins.txt \
+       $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_NAME)_$(corner).lib)
+	ls -l $(VIEWS)
+
+$(VIEWS)/$(DESIGN_NAME).gds: $(BACKEND)/final/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN_NAME)_pins.txt: $(BACKEND)/final/final.def scripts/pin_order.py
+	mkdir -p $(@D)
+	python3 scripts/pin_order.py $< $@
+
+# The models are timed without the input driving cells of the constraints,
+# since a model would count that cell into every arc from an input.
+$(VIEWS)/sdc/func.sdc: $(SDC_FILES)
+	mkdir -p $(@D)
+	for file in $(SDC_FILES); do \
+	    grep -v '^set_driving_cell' $$file > $(@D)/$$(basename $$file); \
+	done
+
+$(VIEWS)/$(DESIGN_NAME)_%.lib: $(BACKEND)/final/final.def $(VIEWS)/sdc/func.sdc flow/views.tcl $(BACKEND_COMMON)
+	STAGE_DIR=$(@D) VIEWS_DIR=$(@D) VIEW_CORNER=$* VIEW_SDC=$(VIEWS)/sdc/func.sdc \
+	    FINAL_DB=$(BACKEND)/final/final.odb \
+	    $(run_stage) flow/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -30 $(@D)/views_$*.log; exit 1; }
+	grep -E '^(views|stage):' $(@D)/views_$*.log
