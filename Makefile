@@ -147,3 +147,4 @@ bench:
 ci: bench place eqcheck early check-floorplan check-flow
 
 include flow/checks.mk
+include flow/backend.mk
