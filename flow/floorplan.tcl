@@ -36,9 +36,9 @@ foreach inst [$block getInsts] {
 set margin    $::env(CORE_MARGIN)
 set aspect    $::env(DIE_ASPECT_RATIO)
 set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-set b         [expr {2.0 * $margin * ($aspect + 1)}]
-set c         [expr {4.0 * $margin * $margin - $core_area}]
-set die_h     [expr {(-(-$b) + sqrt($b * $b - 4 * $aspect * $c)) / (2 * $aspect)}]
+set linear    [expr {2.0 * $margin * ($aspect + 1)}]
+set constant  [expr {4.0 * $margin * $margin - $core_area}]
+set die_h     [expr {($linear + sqrt($linear * $linear - 4 * $aspect * $constant)) / (2 * $aspect)}]
 set die_h     [expr {ceil($die_h / 0.27) * 0.27}]
 set die_w     [expr {ceil($aspect * $die_h / 0.054) * 0.054}]
 
