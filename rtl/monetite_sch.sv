@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------------
 
 module monetite_sch #(
-  parameter int QUEUE_DEPTH = 4
+  parameter int QUEUE_DEPTH = 6
 ) (
   // clocks and resets
   input  logic         core_clk,
