@@ -882,7 +882,7 @@ module monetite_sch_tb;
       @(posedge core_clk);
     measure_rate("ops_per_kcycle", window, minimum);
     stream_join();
-    wait_cycles(200);
+    wait_cycles(300);
 
     // every path placed again, none through the failed CM
     read_expect(REG_PLACED, placed + 32'(paths), "rebuild PLACED");

@@ -197,7 +197,7 @@ class Program:
             self.exact = False
         return outcomes
 
-    def join(self, idle=200):
+    def join(self, idle=300):
         self.emit(JOIN, idle)
 
     # registers
