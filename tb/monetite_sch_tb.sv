@@ -1483,9 +1483,11 @@ module monetite_sch_tb;
           mask = line[63:32];
           if (response !== line[81:80])
             fail($sformatf("line %0d: read of 0x%03h: response %0d, expected %0d", pc - 1, line[75:64], response, line[81:80]));
-          else if (line[82] ? (data & mask) == 32'd0 : (data & mask) !== line[31:0])
-            fail($sformatf("line %0d: register 0x%03h reads 0x%08h, expected 0x%08h under 0x%08h%s",
-                           pc - 1, line[75:64], data, line[31:0], mask, line[82] ? " (nonzero)" : ""));
+          else if (line[82] && (data & mask) == 32'd0)
+            fail($sformatf("line %0d: register 0x%03h reads 0, expected a nonzero value", pc - 1, line[75:64]));
+          else if (!line[82] && (data & mask) !== line[31:0])
+            fail($sformatf("line %0d: register 0x%03h reads 0x%08h, expected 0x%08h under 0x%08h",
+                           pc - 1, line[75:64], data, line[31:0], mask));
         end
 
         OP_POLL: begin
