@@ -289,7 +289,9 @@ module sch_intake #(
     end
 
     assign queue_full[x] = count == COUNT_WIDTH'(QUEUE_DEPTH);
-    assign head_word[x]  = store[head];
+    // The pointer never passes QUEUE_DEPTH - 1, but with a depth that is not a
+    // power of two the unused codes would read outside the array.
+    assign head_word[x]  = (head < POINTER_WIDTH'(QUEUE_DEPTH)) ? store[head] : '0;
 
     // reserves held for map buffer space
     assign head_reserve   = ~head_word[x][19];

@@ -24,7 +24,29 @@ module sync_reset (
   end
 
   // scan bypass
-  assign rst_early = test_mode ? ~rst_n_in : stage2;
-  assign rst       = test_mode ? ~rst_n_in : stage3;
+  logic rst_in;
+  logic functional;
+
+  assign rst_in     = ~rst_n_in;
+  assign functional = ~test_mode;
+
+  // The bypass stands on fixed kit cells. Left to synthesis it was merged into
+  // the logic behind it, and the timer then saw the raw reset reach registers
+  // past the synchronizer with test_mode held at 0.
+  AO22x1_ASAP7_75t_L u_bypass_early (
+    .A1 (rst_in),
+    .A2 (test_mode),
+    .B1 (stage2),
+    .B2 (functional),
+    .Y  (rst_early)
+  );
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1 (rst_in),
+    .A2 (test_mode),
+    .B1 (stage3),
+    .B2 (functional),
+    .Y  (rst)
+  );
 
 endmodule
