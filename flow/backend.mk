@@ -47,10 +47,9 @@ export HOLD_CELLS       = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_
 export GRT_ADJUSTMENT   = M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.10 M7 0.10
 export GRT_SETUP_MARGIN = 5
 
-# The tree stage kept HOLD_MARGIN, so global routes mend only real misses.
-# At 0 the router also pads every end that meets hold narrowly, which took
-# 1,600 buffers; a margin just under 0 leaves that out.
-export GRT_HOLD_MARGIN  = -0.01
+# Sign-off read hold at the fast corner 3 ps below the router's extraction,
+# so global routes and the ECO keep that much.
+export GRT_HOLD_MARGIN  = 3
 export ROUTE_GATE       = 20
 export ANTENNA_MARGIN   = 10
 fill_cells              = DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
@@ -61,7 +60,7 @@ export FILL_CELLS       = $(foreach vt,$(VT_TAGS),$(addsuffix _ASAP7_75t_$(vt),$
 SIGNOFF_OUT            ?= build/signoff-full
 export ECO_SPEF_DIR     = $(SIGNOFF_OUT)/parasitics
 export SIGNOFF_CORNERS  = slow:SS typical:TT fast:FF
-export ECO_HOLD_MARGIN  = 2
+export ECO_HOLD_MARGIN  = 3
 
 # Final files. Cells without logic stay out of the netlist, and the SRAM
 # stand-ins, which have no layout, stay empty in the GDS.

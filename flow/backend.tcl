@@ -66,11 +66,13 @@ proc is_repeater {inst} {
 
 # A port must meet a buffer or an inverter alone. A clock port may also meet
 # exactly one cell, here its clock mux. The buffer stands at the port, with
-# the port on one side and all the logic on the other.
+# the port on one side and all the logic on the other. The port keeps its
+# own net, since a netlist names that net after the port.
 proc buffer_bare_ports {buffer} {
     set block  [ord::get_db_block]
     set master [[ord::get_db] findMaster $buffer]
     set added  0
+    set kept   {}
     foreach bterm [$block getBTerms] {
         set net [$bterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
@@ -83,19 +85,28 @@ proc buffer_bare_ports {buffer} {
         set cell  [odb::dbInst_create $block $master "port_buffer_$added"]
         set inner [odb::dbNet_create $block "port_net_$added"]
         lassign [buffer_pins $cell] input output
-        if {[$bterm getIoType] eq "INPUT"} {
-            foreach iterm $iterms {
-                $iterm connect $inner
-            }
-        } else {
-            $bterm connect $inner
+        foreach iterm $iterms {
+            $iterm connect $inner
         }
-        $input  connect $net
-        $output connect $inner
+        if {[$bterm getIoType] eq "INPUT"} {
+            $input  connect $net
+            $output connect $inner
+        } else {
+            $input  connect $inner
+            $output connect $net
+        }
         lassign [pin_center $bterm] x y
         $cell setLocation $x $y
         $cell setPlacementStatus PLACED
+        lappend kept [$cell getName] [$net getName]
         incr added
+    }
+
+    # Timing repair takes out buffers that gain no time, such as those of the
+    # asynchronous inputs, and may hang logic on a port net, so the buffers
+    # and the port nets are kept by dont_touch.
+    if {$added} {
+        set_dont_touch $kept
     }
     puts "ports: $added port buffers added"
     return $added
@@ -355,13 +366,15 @@ proc iterm_boxes {iterm layer_name} {
 # ----------------------------------------------------------------------------
 
 # Reads sign-off's SPEF of each corner into the scenes of that corner, or
-# extracts afresh where the folder holds none. Returns where they came from.
-proc read_eco_parasitics {folder} {
+# extracts afresh where the folder holds none. A SPEF older than the routed
+# database belongs to an earlier layout and is not read. Returns where the
+# parasitics came from.
+proc read_eco_parasitics {folder database} {
     set files {}
     foreach pair $::env(SIGNOFF_CORNERS) {
         lassign [split $pair :] corner name
         set file $folder/$name.spef
-        if {[file exists $file]} {
+        if {[file exists $file] && [file mtime $file] > [file mtime $database]} {
             dict set files $corner $file
         }
     }

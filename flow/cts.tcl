@@ -104,7 +104,7 @@ detailed_placement
 set cells_before [llength [[ord::get_db_block] getInsts]]
 estimate_parasitics -placement
 unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}[router_options repair_hold]
 set_dont_use $::env(HOLD_CELLS)
 set hold_buffers [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]
 puts "cts: $hold_buffers hold buffers"

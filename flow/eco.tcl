@@ -33,7 +33,7 @@ foreach {layer share} $::env(GRT_ADJUSTMENT) {
 
 # Sign-off's own extraction is used where a sign-off run has left one, so
 # the ECO works on the slack that sign-off reported.
-set spef_source [read_eco_parasitics $::env(ECO_SPEF_DIR)]
+set spef_source [read_eco_parasitics $::env(ECO_SPEF_DIR) $::env(ROUTE_DB)]
 puts "eco: parasitics from $spef_source"
 report_stage before
 
@@ -52,9 +52,9 @@ if {[count_limit_violations]} {
 if {[worst_slack_all max] < 0} {
     repair_timing -setup -setup_margin 0
 }
-if {[worst_slack_all min] < 0} {
+if {[worst_slack_all min] < $::env(ECO_HOLD_MARGIN)} {
     unset_dont_use $::env(HOLD_CELLS)
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}[router_options repair_hold]
     set_dont_use $::env(HOLD_CELLS)
 }
 

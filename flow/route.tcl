@@ -63,7 +63,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN)
 unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) {*}[router_options repair_hold]
 set_dont_use $::env(HOLD_CELLS)
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_repair.rpt
