@@ -143,14 +143,35 @@ module monetite_sch_tb;
   logic         mbist_done;
   logic         mbist_fail;
 
+  // Inputs reach the design at the falling edge after the bench sets them.
+  // Values driven at a rising edge would race the design's muxed and gated
+  // clocks, so registers on different clock branches could take them in
+  // different cycles.
+  logic [63:0]  pin_req_data;
+  logic [3:0]   pin_req_valid;
+  logic [11:0]  pin_axi_awaddr;
+  logic         pin_axi_awvalid;
+  logic [31:0]  pin_axi_wdata;
+  logic [3:0]   pin_axi_wstrb;
+  logic         pin_axi_wvalid;
+  logic         pin_axi_bready;
+  logic [11:0]  pin_axi_araddr;
+  logic         pin_axi_arvalid;
+  logic         pin_axi_rready;
+  logic         pin_test_mode;
+  logic         pin_scan_en;
+  logic [15:0]  pin_scan_in;
+  logic         pin_mbist_mode;
+  logic         pin_mbist_start;
+
   monetite_sch dut (
     .core_clk    (core_clk),
     .ctl_clk     (ctl_clk),
     .scan_clk    (scan_clk),
     .core_rst_n  (core_rst_n),
     .ctl_rst_n   (ctl_rst_n),
-    .req_data    (req_data),
-    .req_valid   (req_valid),
+    .req_data    (pin_req_data),
+    .req_valid   (pin_req_valid),
     .req_ready   (req_ready),
     .grant_data  (grant_data),
     .grant_valid (grant_valid),
@@ -160,29 +181,29 @@ module monetite_sch_tb;
     .map_valid   (map_valid),
     .map_start   (map_start),
     .map_slot    (map_slot),
-    .axi_awaddr  (axi_awaddr),
-    .axi_awvalid (axi_awvalid),
+    .axi_awaddr  (pin_axi_awaddr),
+    .axi_awvalid (pin_axi_awvalid),
     .axi_awready (axi_awready),
-    .axi_wdata   (axi_wdata),
-    .axi_wstrb   (axi_wstrb),
-    .axi_wvalid  (axi_wvalid),
+    .axi_wdata   (pin_axi_wdata),
+    .axi_wstrb   (pin_axi_wstrb),
+    .axi_wvalid  (pin_axi_wvalid),
     .axi_wready  (axi_wready),
     .axi_bresp   (axi_bresp),
     .axi_bvalid  (axi_bvalid),
-    .axi_bready  (axi_bready),
-    .axi_araddr  (axi_araddr),
-    .axi_arvalid (axi_arvalid),
+    .axi_bready  (pin_axi_bready),
+    .axi_araddr  (pin_axi_araddr),
+    .axi_arvalid (pin_axi_arvalid),
     .axi_arready (axi_arready),
     .axi_rdata   (axi_rdata),
     .axi_rresp   (axi_rresp),
     .axi_rvalid  (axi_rvalid),
-    .axi_rready  (axi_rready),
-    .test_mode   (test_mode),
-    .scan_en     (scan_en),
-    .scan_in     (scan_in),
+    .axi_rready  (pin_axi_rready),
+    .test_mode   (pin_test_mode),
+    .scan_en     (pin_scan_en),
+    .scan_in     (pin_scan_in),
     .scan_out    (scan_out),
-    .mbist_mode  (mbist_mode),
-    .mbist_start (mbist_start),
+    .mbist_mode  (pin_mbist_mode),
+    .mbist_start (pin_mbist_start),
     .mbist_done  (mbist_done),
     .mbist_fail  (mbist_fail)
   );
@@ -229,6 +250,23 @@ module monetite_sch_tb;
   longint      handshake_edges [$];
 
   always @(negedge core_clk) begin
+    pin_req_data    = req_data;
+    pin_req_valid   = req_valid;
+    pin_axi_awaddr  = axi_awaddr;
+    pin_axi_awvalid = axi_awvalid;
+    pin_axi_wdata   = axi_wdata;
+    pin_axi_wstrb   = axi_wstrb;
+    pin_axi_wvalid  = axi_wvalid;
+    pin_axi_bready  = axi_bready;
+    pin_axi_araddr  = axi_araddr;
+    pin_axi_arvalid = axi_arvalid;
+    pin_axi_rready  = axi_rready;
+    pin_test_mode   = test_mode;
+    pin_scan_en     = scan_en;
+    pin_scan_in     = scan_in;
+    pin_mbist_mode  = mbist_mode;
+    pin_mbist_start = mbist_start;
+
     s_req_ready  = req_ready;
     s_awready    = axi_awready;
     s_wready     = axi_wready;
@@ -437,8 +475,8 @@ module monetite_sch_tb;
   task automatic send_beat(input logic [63:0] data, input logic [3:0] valid, input logic abortable);
     longint start;
     start = cycle;
-    req_data  <= data;
-    req_valid <= valid;
+    req_data  = data;
+    req_valid = valid;
     forever begin
       @(posedge core_clk);
       if (s_req_ready)
@@ -450,7 +488,7 @@ module monetite_sch_tb;
         break;
       end
     end
-    req_valid <= 4'd0;
+    req_valid = 4'd0;
   endtask
 
   task automatic beat_at(input longint planned, input logic [63:0] data, input logic [3:0] valid);
@@ -458,12 +496,12 @@ module monetite_sch_tb;
       fail($sformatf("planned beat edge %0d already passed", planned));
     while (cycle < planned - 1)
       @(posedge core_clk);
-    req_data  <= data;
-    req_valid <= valid;
+    req_data  = data;
+    req_valid = valid;
     @(posedge core_clk);
     if (!s_req_ready)
       fail($sformatf("beat not taken at its planned edge %0d", planned));
-    req_valid <= 4'd0;
+    req_valid = 4'd0;
   endtask
 
   task automatic stream_run();
@@ -528,23 +566,23 @@ module monetite_sch_tb;
     @(posedge ctl_clk);
     start         = cycle;
     write_dropped = 1'b0;
-    axi_awaddr  <= address;
-    axi_awvalid <= 1'b1;
-    axi_wdata   <= data;
-    axi_wstrb   <= strobes;
-    axi_wvalid  <= 1'b1;
+    axi_awaddr  = address;
+    axi_awvalid = 1'b1;
+    axi_wdata   = data;
+    axi_wstrb   = strobes;
+    axi_wvalid  = 1'b1;
     address_open = 1'b1;
     data_open    = 1'b1;
     while (address_open || data_open) begin
       @(posedge ctl_clk);
       if (address_open && s_awready) begin
         address_open = 1'b0;
-        axi_awvalid <= 1'b0;
+        axi_awvalid = 1'b0;
         aw_edge = cycle;
       end
       if (data_open && s_wready) begin
         data_open = 1'b0;
-        axi_wvalid <= 1'b0;
+        axi_wvalid = 1'b0;
       end
       if (!address_open && !data_open) begin
         write_open = 1'b1;
@@ -557,8 +595,8 @@ module monetite_sch_tb;
       end
       if (cycle - start > 4000) begin
         fail($sformatf("write to 0x%03h not taken", address));
-        axi_awvalid <= 1'b0;
-        axi_wvalid  <= 1'b0;
+        axi_awvalid = 1'b0;
+        axi_wvalid  = 1'b0;
         response = 2'bxx;
         return;
       end
@@ -591,22 +629,22 @@ module monetite_sch_tb;
     @(posedge ctl_clk);
     start        = cycle;
     read_dropped = 1'b0;
-    axi_araddr  <= address;
-    axi_arvalid <= 1'b1;
+    axi_araddr  = address;
+    axi_arvalid = 1'b1;
     forever begin
       @(posedge ctl_clk);
       if (s_arready)
         break;
       if (cycle - start > 4000) begin
         fail($sformatf("read of 0x%03h not taken", address));
-        axi_arvalid <= 1'b0;
+        axi_arvalid = 1'b0;
         data     = 'x;
         response = 2'bxx;
         return;
       end
     end
     ar_edge = cycle;
-    axi_arvalid <= 1'b0;
+    axi_arvalid = 1'b0;
     read_open = 1'b1;
     forever begin
       @(posedge ctl_clk);
@@ -1090,7 +1128,7 @@ module monetite_sch_tb;
     finished = 1'b0;
     if (variant == 0) begin
       hold_rready = 1'b1;
-      axi_rready <= 1'b0;
+      axi_rready = 1'b0;
       fork
         axi_read(REG_COMPLETED, old_data, old_response);
       join_none
@@ -1098,7 +1136,7 @@ module monetite_sch_tb;
         @(posedge core_clk);
     end else begin
       hold_bready = 1'b1;
-      axi_bready <= 1'b0;
+      axi_bready = 1'b0;
       fork
         axi_write(REG_RETRY_LIMIT, {28'd0, retry_limit}, 4'hF, old_response);
       join_none
@@ -1118,8 +1156,8 @@ module monetite_sch_tb;
     write_open    = 1'b0;
     hold_rready   = 1'b0;
     hold_bready   = 1'b0;
-    axi_rready   <= 1'b1;
-    axi_bready   <= 1'b1;
+    axi_rready   = 1'b1;
+    axi_bready   = 1'b1;
     wait_cycles(2);
 
     // a new access is held through the reset
@@ -1163,16 +1201,16 @@ module monetite_sch_tb;
     longint      start;
     logic [31:0] data;
     @(posedge core_clk);
-    mbist_mode <= 1'b1;
+    mbist_mode = 1'b1;
     bursts_suspended = 1'b1;
     wait_cycles(32);
     if (s_req_ready)
       fail("bist: req_ready high in BIST mode");
     if (s_mbist_done)
       fail("bist: mbist_done high before the start");
-    mbist_start <= 1'b1;
+    mbist_start = 1'b1;
     wait_cycles(8);
-    mbist_start <= 1'b0;
+    mbist_start = 1'b0;
     start = cycle;
     while (!s_mbist_done) begin
       @(posedge core_clk);
@@ -1194,7 +1232,7 @@ module monetite_sch_tb;
     if (!s_mbist_done || s_mbist_fail !== expect_fail)
       fail("bist: mbist_done or mbist_fail did not hold");
     @(posedge core_clk);
-    mbist_mode <= 1'b0;
+    mbist_mode = 1'b0;
     bursts_suspended = 1'b0;
     start = cycle;
     while (s_mbist_done) begin
@@ -1234,8 +1272,9 @@ module monetite_sch_tb;
     for (int trial = 0; trial < 24; trial++) begin
       next_map_start(at, broadcast);
       slot    = (broadcast + 5) % 128;
+      // The slot comes round again after 16 trials, so the pair must differ.
       ingress = trial % 16;
-      egress  = (5 * trial) % 16;
+      egress  = (5 * trial + trial / 16) % 16;
       at      = start_of(slot, 24);
       planned = at - 15 + trial;
       beat_at(planned, {48'd0, request(1'b0, ingress, egress, slot)}, 4'b0001);

@@ -218,9 +218,9 @@ class Program:
         self.emit(POLL, (address << 64) | (mask << 32) | value)
         self.spend(COST_ACCESS * 4)
 
-    def read_counters(self):
+    def read_counters(self, nonzero=()):
         for offset in COUNTERS:
-            self.read(offset)
+            self.read(offset, nonzero=offset in nonzero)
 
     def demand(self, ingress, egress):
         pair = ingress * MODULES + egress
@@ -1019,9 +1019,10 @@ def bist(fault):
     name = "bist_fault" if fault else "bist"
     program = Program(name, watchdog=40000)
 
+    # The stuck bit is there from the start, so demand reads already fail parity.
     program.label("before")
     some_paths(program)
-    program.read_counters()
+    program.read_counters(nonzero=(PARITY_ERRORS,) if fault else ())
 
     # the demand table is macro 0; the fault is injected there
     program.label("bist")
