@@ -117,6 +117,7 @@ $(BACKEND)/cts/cts.odb: $(BACKEND)/cts/inputs.sha
 	    $(run_stage) flow/cts.tcl > $(@D)/cts.log 2>&1 || { tail -30 $(@D)/cts.log; exit 1; }
 	grep -E '^(ports|balance|tree|cts|stage):' $(@D)/cts.log
 
+$(BACKEND)/cts/inputs.sha: $(PLACE_DB)
 $(BACKEND)/route/inputs.sha: $(BACKEND)/cts/cts.odb
 
 # ----------------------------------------------------------------------------
