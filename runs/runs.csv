@@ -9,3 +9,11 @@ place_grid_b,6803c34,place,63.9,0,-7.6,,,,floorplan_drop.rst
 place_grid_c,b1c7ae7,place,72.4,0,-7.6,,,,floorplan_drop.rst
 place_ci,62cfb85,place,60.8,0,-7.3,,,15334,place_timing.rst
 drop_e,211d490,place,65.7,0,-7.4,,,,floorplan_drop.rst
+groute_share_a,b024db5,groute,,,,1556,,,backend_first.rst
+groute_share_b,b024db5,groute,,,,33,,,backend_first.rst
+groute_share_d,b024db5,groute,,,,0,,,backend_first.rst
+route_pin_tracks,b024db5,route,45.9,0,3.5,0,673,15828,backend_first.rst
+route_pin_blocked,b024db5,route,46.0,0,3.8,0,0,15828,backend_first.rst
+signoff_a,3b31166,signoff,137.8,0,-0.6,0,0,15828,backend_first.rst
+eco_b,43c8351,eco,118.3,0,2.9,0,0,15710,backend_first.rst
+signoff_b,43c8351,signoff,126.9,0,2.3,0,0,15710,backend_first.rst
