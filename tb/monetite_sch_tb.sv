@@ -1041,7 +1041,9 @@ module monetite_sch_tb;
   endfunction
 
   // Variant 0 asserts the reset in mid-traffic with a register write on its
-  // way to the core; variant 1 asserts it with the block idle.
+  // way to the core; variant 1 asserts it with the block idle; variant 2 also
+  // holds a beat of four reserves from IM 0 for slot 2, OMs 12 to 15, so that
+  // the first is placed in time for the first map burst after the sweep.
   task automatic core_reset(input int variant);
     logic [1:0]  write_response;
     logic [1:0]  read_response;
@@ -1085,6 +1087,18 @@ module monetite_sch_tb;
       end
     join_none
     wait_cycles(20);
+    if (variant == 2) begin
+      req_data  = {request(1'b0, 0, 15, 2), request(1'b0, 0, 14, 2), request(1'b0, 0, 13, 2), request(1'b0, 0, 12, 2)};
+      req_valid = 4'hF;
+      fork
+        begin
+          do
+            @(posedge core_clk);
+          while (!(s_req_ready && cycle > core_release_seen));
+          req_valid = 4'd0;
+        end
+      join_none
+    end
     release_core_reset();
     while (!read_done)
       @(posedge core_clk);
@@ -1098,6 +1112,17 @@ module monetite_sch_tb;
     await_sweep("core reset");
     stream_join();
     stream_abort = 1'b0;
+    if (variant == 2) begin
+      int shown;
+      wait_cycles(8);
+      shown = 0;
+      for (int egress = 12; egress < 16; egress++)
+        if (snap_cycle[2] == map_start_cycle - 8 * ((map_burst_slot - 2 + 128) % 128) && path_shown(2, 0, egress))
+          shown++;
+      $display("first burst after the sweep: %0d of 4 waiting reserves shown", shown);
+      if (shown == 0)
+        fail("first burst after the sweep shows none of the reserves taken at the first ready edge");
+    end
   endtask
 
   // Asserts or releases the control reset in the middle of a cycle and
@@ -1208,9 +1233,9 @@ module monetite_sch_tb;
       fail("bist: req_ready high in BIST mode");
     if (s_mbist_done)
       fail("bist: mbist_done high before the start");
+    // The start pin stays high until the BIST ends, because only its rising
+    // edge may start it.
     mbist_start = 1'b1;
-    wait_cycles(8);
-    mbist_start = 1'b0;
     start = cycle;
     while (!s_mbist_done) begin
       @(posedge core_clk);
@@ -1221,7 +1246,8 @@ module monetite_sch_tb;
         return;
       end
     end
-    $display("bist: done after %0d cycles, fail %0d", cycle - start, s_mbist_fail);
+    mbist_start = 1'b0;
+    $display("bist: done %0d cycles after mbist_start rose, fail %0d", cycle - start, s_mbist_fail);
     if (s_mbist_fail !== expect_fail)
       fail($sformatf("bist: mbist_fail %0d, expected %0d", s_mbist_fail, expect_fail));
     read_expect(REG_BIST_RESULT, {19'd0, result}, "bist BIST_RESULT");
@@ -1300,8 +1326,39 @@ module monetite_sch_tb;
     $display("slot timing: %0d paths shown in the burst being read, %0d in the next frame", shown_count, hidden_count);
     if (shown_count == 0 || hidden_count == 0)
       fail("slot timing: the trials did not straddle the read edge");
+    settle_and_release(slots, ingresses, egresses);
 
-    // every path in the next frame, then gone again
+    // A write at the very edge of the read comes from the map write buffer,
+    // which the bank has not drained yet. Every bank and beat pair is tried.
+    for (int pair = 0; pair < 4; pair++)
+      for (int bank = 0; bank < 4; bank++) begin
+        next_map_start(at, broadcast);
+        slot = (broadcast + 5) % 128;
+        while ((2 * pair + slot) % 4 != bank)
+          slot = (slot + 1) % 128;
+        ingress   = 4 * pair + bank;
+        egress    = 4 * pair + (bank & 1);
+        at        = start_of(slot, 24);
+        read_edge = at - 1 + 2 * pair;
+        planned   = read_edge - 6;
+        beat_at(planned, {48'd0, request(1'b0, ingress, egress, slot)}, 4'b0001);
+        while (cycle < at + 10)
+          @(posedge core_clk);
+        read_value(REG_LATENCY, data);
+        if (data[7:0] != 8'd6)
+          fail($sformatf("slot timing: latency %0d where 6 puts the write at the read edge", data[7:0]));
+        if (snap_cycle[slot] != at || !path_shown(slot, ingress, egress))
+          fail($sformatf("slot timing: reserve (%0d, %0d) slot %0d written at the read edge %0d of bank %0d not shown",
+                         ingress, egress, slot, read_edge, bank));
+        slots.push_back(slot);
+        ingresses.push_back(ingress);
+        egresses.push_back(egress);
+      end
+    settle_and_release(slots, ingresses, egresses);
+  endtask
+
+  // every path in the next frame, then gone again
+  task automatic settle_and_release(ref int slots [$], ref int ingresses [$], ref int egresses [$]);
     wait_fresh_frame();
     foreach (slots[index])
       if (!path_shown(slots[index], ingresses[index], egresses[index]))
@@ -1314,6 +1371,9 @@ module monetite_sch_tb;
     foreach (slots[index])
       if (path_shown(slots[index], ingresses[index], egresses[index]))
         fail($sformatf("slot timing: path (%0d, %0d) slot %0d not released", ingresses[index], egresses[index], slots[index]));
+    slots.delete();
+    ingresses.delete();
+    egresses.delete();
   endtask
 
   // ==========================================================================
@@ -1522,8 +1582,8 @@ module monetite_sch_tb;
           mask = line[63:32];
           if (response !== line[81:80])
             fail($sformatf("line %0d: read of 0x%03h: response %0d, expected %0d", pc - 1, line[75:64], response, line[81:80]));
-          else if (line[82] && (data & mask) == 32'd0)
-            fail($sformatf("line %0d: register 0x%03h reads 0, expected a nonzero value", pc - 1, line[75:64]));
+          else if (line[82] && ((data & mask) == 32'd0 || (data & mask) > line[31:0]))
+            fail($sformatf("line %0d: register 0x%03h reads %0d, expected 1 to %0d", pc - 1, line[75:64], data & mask, line[31:0]));
           else if (!line[82] && (data & mask) !== line[31:0])
             fail($sformatf("line %0d: register 0x%03h reads 0x%08h, expected 0x%08h under 0x%08h",
                            pc - 1, line[75:64], data, line[31:0], mask));

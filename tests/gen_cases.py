@@ -98,6 +98,7 @@ class Program:
         self.exact = True
         self.framed = False
         self.frame_cost = 0
+        self.demand_reads = 0
         self.emit(HEADER, (MAGIC << 32) | watchdog)
 
     # encoding
@@ -140,6 +141,7 @@ class Program:
         self.emit(IDLE, gap)
         self.spend(gap + 2)
         outcome = self.model.operate(word)
+        self.demand_reads += 1
         if expect is not None:
             assert outcome.kind == expect, "%s: (%d, %d, %d) gave %r, not %s" % (
                 self.name, ingress, egress, slot, outcome, expect)
@@ -159,6 +161,7 @@ class Program:
         if gap:
             self.emit(IDLE, gap)
         self.spend(gap + 2)
+        self.demand_reads += len(mm.port_order([words]))
         return [self.model.operate(word) for word in mm.port_order([words])]
 
     def layout(self, paths):
@@ -192,6 +195,7 @@ class Program:
         for lanes in beats:
             self.lines.append(beat_line(lanes))
         outcomes = [self.model.operate(word) for word in mm.port_order(beats)]
+        self.demand_reads += len(outcomes)
         ingresses = {mm.decode_request(word)[1] for word in requests}
         if len(ingresses) > 1 and not ordered:
             self.exact = False
@@ -203,12 +207,17 @@ class Program:
     # registers
     def write(self, address, data, strobes=0xF):
         response = self.model.write(address, data, strobes)
+        if address == CONTROL and strobes & 1 and data & 1:
+            self.demand_reads = 0
         self.emit(WRITE, (response << 80) | (strobes << 76) | (address << 64) | data)
         self.spend(COST_ACCESS)
 
     def read(self, address, mask=0xFFFFFFFF, nonzero=False):
+        """Read and compare; nonzero accepts 1 to the demand reads made so far."""
         value, response = self.model.read(address)
-        if nonzero or (address == FRAME and mask == 0xFFFF0000):
+        if nonzero:
+            value = self.demand_reads
+        elif address == FRAME and mask == 0xFFFF0000:
             value = 0
         assert value is not None
         self.emit(READ, (int(nonzero) << 82) | (response << 80) | (address << 64) | (mask << 32) | (value & mask))
@@ -225,6 +234,7 @@ class Program:
     def demand(self, ingress, egress):
         pair = ingress * MODULES + egress
         self.model.write(DEMAND_ADDR, pair)
+        self.demand_reads += 1
         count = self.model.demand_count
         status = self.model.demand_status
         self.emit(DEMAND, (pair << 64) | (status << 32) | count)
@@ -243,7 +253,9 @@ class Program:
         self.emit(SYNC_FRAME, after)
         self.framed = True
         self.frame_cost = after
-        return self.model.frame_advance()
+        outcomes = self.model.frame_advance()
+        self.demand_reads += len(outcomes)
+        return outcomes
 
     def unframe(self):
         assert not self.model.retry_queue
@@ -279,10 +291,16 @@ class Program:
 
     # resets and test modes
     def core_reset(self, variant):
+        """Variant 0 in mid-traffic, 1 idle, 2 with a beat waiting for the sweep."""
         self.emit(CORE_RESET, variant)
         self.model.core_reset()
         self.exact = True
         self.framed = False
+        self.demand_reads = 0
+        if variant == 2:
+            for egress in range(12, 16):
+                assert self.model.reserve(0, egress, 2).kind == "placed"
+            self.demand_reads += 4
 
     def ctl_reset(self, variant, retry_limit):
         self.emit(CTL_RESET, (retry_limit << 8) | variant)
@@ -823,11 +841,15 @@ def reset_core():
     program.check_map()
     program.read_counters()
 
-    # a reset with no traffic, then an access in the first cycle
+    # a reset with no traffic, then a reset with a beat waiting for the sweep
     program.label("quiet reset")
     program.core_reset(1)
     program.register_reset_values()
     program.check_map()
+    program.label("first burst")
+    program.core_reset(2)
+    program.check_map()
+    program.read(PLACED)
     program.end()
     return program
 
