@@ -43,8 +43,11 @@ export HOLD_CELLS       = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_
 # M1 to M4 are blocked and M6 is the only horizontal layer, where the read
 # buses of the egress banks cross the map banks. M6 and M7 have no pins to
 # reach, so they keep less back: at 0.25 on every layer 1,556 gcell edges
-# overflowed, at 0.15 on M6 and M7 33, and at 0.10 none.
-export GRT_ADJUSTMENT   = M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.10 M7 0.10
+# overflowed, at 0.15 on M6 and M7 33, and at 0.10 none. Above the corner of
+# the first map bank the routes round the macro on M2 and M4, where the
+# repaired route of 57fbefc left two edges a track over at 0.25 and one at
+# 0.20 on M4 alone.
+export GRT_ADJUSTMENT   = M2 0.20 M3 0.25 M4 0.20 M5 0.25 M6 0.10 M7 0.10
 export GRT_SETUP_MARGIN = 5
 
 # Sign-off read hold at the fast corner 3 ps below the router's extraction,

@@ -46,7 +46,6 @@ foreach report {congestion.rpt congestion_repair.rpt drc.rpt} {
     file delete -force $::env(STAGE_DIR)/$report
 }
 
-# Without -allow_congestion the route stops here if any overflow is left.
 global_route -congestion_iterations 100 -verbose \
     -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
 write_guides $::env(STAGE_DIR)/route.guide
@@ -77,6 +76,17 @@ report_stage repair
 # nearly met.
 set overflow [count_route_markers $::env(STAGE_DIR)/congestion_repair.rpt]
 puts "route: $overflow gcells over capacity after repair"
+
+# The incremental route gives up after a few passes, and once left two gcell
+# edges one track over. A full route with its congestion rounds clears such
+# remains.
+if {$overflow} {
+    file delete -force $::env(STAGE_DIR)/congestion_repair.rpt
+    global_route -congestion_iterations 100 \
+        -congestion_report_file $::env(STAGE_DIR)/congestion_repair.rpt
+    set overflow [count_route_markers $::env(STAGE_DIR)/congestion_repair.rpt]
+    puts "route: $overflow gcells over capacity after a full route"
+}
 if {$overflow} {
     error "global route leaves $overflow gcells over capacity"
 }
