@@ -1328,33 +1328,44 @@ module monetite_sch_tb;
       fail("slot timing: the trials did not straddle the read edge");
     settle_and_release(slots, ingresses, egresses);
 
-    // A write at the very edge of the read comes from the map write buffer,
-    // which the bank has not drained yet. Every bank and beat pair is tried.
-    for (int pair = 0; pair < 4; pair++)
-      for (int bank = 0; bank < 4; bank++) begin
-        next_map_start(at, broadcast);
-        slot = (broadcast + 5) % 128;
-        while ((2 * pair + slot) % 4 != bank)
-          slot = (slot + 1) % 128;
-        ingress   = 4 * pair + bank;
-        egress    = 4 * pair + (bank & 1);
-        at        = start_of(slot, 24);
-        read_edge = at - 1 + 2 * pair;
-        planned   = read_edge - 6;
-        beat_at(planned, {48'd0, request(1'b0, ingress, egress, slot)}, 4'b0001);
-        while (cycle < at + 10)
-          @(posedge core_clk);
-        read_value(REG_LATENCY, data);
-        if (data[7:0] != 8'd6)
-          fail($sformatf("slot timing: latency %0d where 6 puts the write at the read edge", data[7:0]));
-        if (snap_cycle[slot] != at || !path_shown(slot, ingress, egress))
-          fail($sformatf("slot timing: reserve (%0d, %0d) slot %0d written at the read edge %0d of bank %0d not shown",
-                         ingress, egress, slot, read_edge, bank));
-        slots.push_back(slot);
-        ingresses.push_back(ingress);
-        egresses.push_back(egress);
-      end
-    settle_and_release(slots, ingresses, egresses);
+    // A reserve written at the very edge of the broadcaster's read must be
+    // shown (pass 0). In pass 1 two releases that match nothing follow it
+    // from the same IM, and the second reads the same bank at the next edge,
+    // so the word is still in the bank's write buffer when the broadcaster
+    // reads it two edges after the write. Every bank and beat pair is tried.
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int pair = 0; pair < 4; pair++)
+        for (int bank = 0; bank < 4; bank++) begin
+          next_map_start(at, broadcast);
+          slot = (broadcast + 5) % 128;
+          while ((2 * pair + slot) % 4 != bank)
+            slot = (slot + 1) % 128;
+          ingress   = 4 * pair + bank;
+          egress    = 4 * pair + (bank & 1);
+          at        = start_of(slot, 24);
+          read_edge = at - 1 + 2 * pair;
+          if (pass == 0) begin
+            planned = read_edge - 6;
+            beat_at(planned, {48'd0, request(1'b0, ingress, egress, slot)}, 4'b0001);
+          end else begin
+            planned = read_edge - 8;
+            beat_at(planned, {16'd0, request(1'b1, ingress, egress ^ 8, slot), request(1'b1, ingress, egress ^ 8, slot),
+                              request(1'b0, ingress, egress, slot)}, 4'b0111);
+          end
+          while (cycle < at + 12)
+            @(posedge core_clk);
+          read_value(REG_LATENCY, data);
+          if (data[7:0] != (pass == 0 ? 8'd6 : 8'd10))
+            fail($sformatf("slot timing: latency %0d of the last request of the beat at edge %0d", data[7:0], planned));
+          if (snap_cycle[slot] != at || !path_shown(slot, ingress, egress))
+            fail($sformatf("slot timing: reserve (%0d, %0d) slot %0d written at edge %0d, read at %0d from bank %0d, not shown",
+                           ingress, egress, slot, planned + 6, read_edge, bank));
+          slots.push_back(slot);
+          ingresses.push_back(ingress);
+          egresses.push_back(egress);
+        end
+      settle_and_release(slots, ingresses, egresses);
+    end
   endtask
 
   // every path in the next frame, then gone again
