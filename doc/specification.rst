@@ -184,8 +184,10 @@ held at issue only when the buffer of its bank could be full at its write edge.
 Each bank is free for draining at two of the four odd edges of a slot period
 and at every even edge at which no operation reads it. Operations spread over
 the banks keep the buffers nearly empty. Reserves with distinct map words that
-all fall in one bank drain at two words per slot period, which limits such a
-run to 250 reserves per thousand cycles once its buffer is full.
+all fall in one bank drain at two words per slot period at the least, so such
+a run keeps at least 250 reserves per thousand cycles once its buffer is full.
+Issue slots that a held reserve leaves free give the bank further drain edges,
+and the testbench measured 376 (``test=order``).
 
 4.4 Access counts
 -----------------
