@@ -340,10 +340,12 @@ AXI ready outputs are 0 from the ``ctl_clk`` edge at which the control reset is
 seen until it ends. The slave samples the core's reset state at ``ctl_clk``
 edges, because a core edge can fall in the middle of a ``ctl_clk`` cycle and the
 port budget leaves no time to gate the readies from it directly. Its ready
-outputs therefore fall at most one ``ctl_clk`` cycle after a core reset is seen,
-and a transfer taken in that cycle, or on its way to the core when the reset
-asserts, completes with ``SLVERR`` and no effect. An AXI access in the first
-``ctl_clk`` cycle after a reset ends is taken normally.
+outputs therefore fall at most one ``ctl_clk`` cycle after a core reset is seen.
+A transfer taken in that cycle, or on its way to the core when the reset
+asserts, completes with a response (``SLVERR`` or ``OKAY``), and whatever it
+wrote is cleared by the reset. An AXI access presented in the first ``ctl_clk``
+cycle after a reset ends is taken, with the ready outputs rising within three
+``ctl_clk`` cycles.
 
 6 Ordering and shared resources
 ===============================
