@@ -157,23 +157,49 @@ from   = ["core_rst_n", "ctl_rst_n"]
 modes  = ["shift"]
 reason = "in test_mode the tester drives the resets straight to the registers, and they stay still during a shift"
 
-# The BIST controls are levels from outside, each taken by a two-flop
-# synchronizer. In shift those flops are chain flops fed by their
-# neighbours' scan outputs, which the scheme cannot follow.
+# The BIST start is a level from outside, taken by a two-flop
+# synchronizer. mbist_mode goes through the same kind of synchronizer,
+# but every timed mode holds it by case analysis, so it is no crossing.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["mbist_mode", "mbist_start"]
+from   = ["mbist_start"]
 modes  = ["func", "mbist"]
-reason = "outside BIST pins, synchronized in u_mbist.u_sync_mode and u_mbist.u_sync_start"
-
-[[crossing]]
-scheme = "other"
-from   = ["mbist_mode", "mbist_start"]
-modes  = ["shift"]
-reason = "the BIST pins stay still during a shift, and their synchronizer flops shift as chain flops"
+reason = "outside BIST start pin, synchronized in u_mbist.u_sync_start"
 
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+# ------------------------------------------------------------------
+# Coverage
+# ------------------------------------------------------------------
+
+# The head pointer wraps from QUEUE_DEPTH - 1 to 0, so at a depth of 6
+# it never holds 6 or 7, and the guard that keeps those codes inside
+# the array never takes its else arm.
+[[coverage.exclude]]
+module = "sch_intake"
+text   = ["(head < POINTER_WIDTH'(QUEUE_DEPTH)) ? store[head] : '0"]
+reason = "the head pointer wraps at QUEUE_DEPTH - 1, so the out-of-range codes that select 0 never occur"
+
+# ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+
+# The slave answers OKAY (0) or SLVERR (2), never EXOKAY or DECERR.
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the AXI4-Lite slave returns only OKAY and SLVERR, whose low bit is 0"
+
+# No register of the map has bits above 15.
+[[allow]]
+what   = "unread_input"
+names  = ["axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]",
+          "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]",
+          "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]",
+          "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]",
+          "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "no writable register has bits above 15, so the upper write data and its strobes are not read"
