@@ -14,11 +14,13 @@ The back end (``make final views``, ``flow/backend.mk``) was first built on a
 copy of the placed database in ``build/backend/``, then on
 ``build/monetite_sch/`` from the placement of commit 57fbefc. Every stage runs
 on 8 threads with all six scenes loaded (func, shift and mbist at the SS and
-FF corners). Two whole sign-off runs followed, each with ``-j 8`` into
+FF corners). Three whole sign-off runs followed, each with ``-j 8`` into
 ``build/signoff-full``:
 
 * run A on the layout of commit 3b31166,
-* run B on the layout of commit 43c8351, which holds the fixes of section 5.
+* run B on the layout of commit 43c8351, which holds the fixes of section 5,
+* run C on the layout of commit 04c487b, built afresh from the RTL of
+  commit d02f496.
 
 2 Clock trees
 =============
@@ -208,3 +210,69 @@ no crossing found for ``mbist_mode``), structure (two constant outputs and
 18 unread inputs of the RTL), mutants (25 of 30 caught), coverage and goals
 (the workload run fails on the RTL), and record (no row in
 ``runs/signoff.csv`` yet).
+
+7 Sign-off run C
+================
+
+The layout of run C was built from synthesis on, through every stage of
+the back end. Its first global route left two gcell edges one track over,
+just above the north-east corner of ``g_map[0]``, where routes round the
+macro on M2 and M4. Holding back 0.20 of M2 and M4 instead of 0.25 cleared
+them, and the route stage now also routes in full once more where the
+incremental route leaves overflow. The following table gives the stage
+results of this layout, in ps.
+
+==========  ========  ======  ========  ======  ========  ======
+Scene       Tree              Route             ECO
+----------  ----------------  ----------------  ----------------
+\           Setup     Hold    Setup     Hold    Setup     Hold
+==========  ========  ======  ========  ======  ========  ======
+func SS     +134.9    +6.7    +128.4    -4.0    +128.4    +5.0
+func FF     +315.3    +5.1    +359.3    -1.5    +359.3    +3.1
+shift SS    +2648.1   +11.8   +2692.7   +2.1    +2692.7   +11.0
+shift FF    +2810.5   +5.1    +2834.9   +1.4    +2834.9   +3.1
+==========  ========  ======  ========  ======  ========  ======
+
+mbist has the slack of func in every stage. The tree took 1,595 hold cells
+and an 8-cell chain on ``ctl_clk``, the repair on global routes 166 cells,
+and the ECO changed 19 cells and rerouted 38 nets, with no router violation
+before or after. The stages took 55 s, 70 s, 32 s and 21 s, in at most
+4.5 GB.
+
+Run C took 25 minutes and ended ``SIGNOFF FAIL`` with 25 checks passed,
+among them every timing check, routing, drc, lvs, equiv, rtl, gatesim,
+power (106.1 mW) and goals. The following table gives sign-off's slack, in
+ps, setup over hold.
+
+=====  ==============  ==============  ==============
+Mode   SS              TT              FF
+=====  ==============  ==============  ==============
+func   +134.5 / +1.7   +313.0 / +2.0   +379.6 / +2.3
+shift  +2700.1 / +7.1  +2788.3 / +5.9  +2838.7 / +2.3
+mbist  +134.5 / +1.7   +313.0 / +2.0   +379.6 / +2.3
+=====  ==============  ==============  ==============
+
+Sign-off read setup 6 ps better and hold up to 3 ps worse than the flow's
+own extraction. Clock skew was 52 ps, port skew 27 ps, clock latency
+311 ps and the worst clock-pin slew at TT 30.1 ps.
+
+The four checks that failed lie outside the back end:
+
+* structure, the two constant outputs and 18 unread inputs of the RTL,
+* crossings, where no crossing is found for ``mbist_mode`` and
+  ``mbist_start``,
+* ir, whose sources still fall on straps of the other rail (section 6),
+* record, since ``runs/signoff.csv`` has no row yet.
+
+8 Checks seen to fail
+=====================
+
+Each check that the back end adds was seen to fail once:
+
+* The overflow gate of the route stage stopped the first build of run C
+  with 2 gcells over capacity.
+* With ``ROUTE_GATE=-500`` the route stage stopped on func SS setup slack
+  of +110.9 ps.
+* ``scripts/merge_gds.py`` without the SLVT cell GDS stopped on each SLVT
+  cell that had no layout.
+* ``scripts/pin_order.py`` stopped on a DEF with a pin that has no place.

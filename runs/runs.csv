@@ -17,3 +17,5 @@ route_pin_blocked,b024db5,route,46.0,0,3.8,0,0,15828,backend_first.rst
 signoff_a,3b31166,signoff,137.8,0,-0.6,0,0,15828,backend_first.rst
 eco_b,43c8351,eco,118.3,0,2.9,0,0,15710,backend_first.rst
 signoff_b,43c8351,signoff,126.9,0,2.3,0,0,15710,backend_first.rst
+route_c,04c487b,groute,128.4,0,-4.0,0,0,15647,backend_first.rst
+signoff_c,04c487b,signoff,134.5,0,1.7,0,0,15648,backend_first.rst
