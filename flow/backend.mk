@@ -7,7 +7,7 @@
 BACKEND  ?= $(BUILD)
 PLACE_DB ?= $(BUILD)/place/place.odb
 
-.PHONY: cts route eco final views signoff-full
+.PHONY: cts route eco eco-signoff final views
 
 # ----------------------------------------------------------------------------
 # Settings by stage
@@ -59,7 +59,8 @@ fill_cells              = DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLER
 export FILL_CELLS       = $(foreach vt,$(VT_TAGS),$(addsuffix _ASAP7_75t_$(vt),$(fill_cells)))
 
 # ECO on the routed database, with the parasitics of the last whole sign-off
-# run where it left them. Sign-off names its corners by the kit's libraries.
+# run where they belong to the same layout. Sign-off names its corners by the
+# kit's libraries.
 SIGNOFF_OUT            ?= build/signoff-full
 export ECO_SPEF_DIR     = $(SIGNOFF_OUT)/parasitics
 export SIGNOFF_CORNERS  = slow:SS typical:TT fast:FF
@@ -95,8 +96,7 @@ ROUTE_SETTINGS   = DESIGN_NAME SLOW_LIB_FILES FAST_LIB_FILES MACRO_LIB_FILES DON
                    MIN_ROUTING_LAYER MAX_ROUTING_LAYER MODES CTS_MIN_LAYER HOLD_MARGIN HOLD_CELLS \
                    GRT_ADJUSTMENT GRT_SETUP_MARGIN GRT_HOLD_MARGIN ROUTE_GATE ANTENNA_MARGIN FILL_CELLS ROUTER_VERSION
 
-ECO_INPUTS       = $(BACKEND)/route/route.odb flow/eco.tcl $(BACKEND_COMMON) \
-                   $(wildcard $(ECO_SPEF_DIR)/*.spef)
+ECO_INPUTS       = $(BACKEND)/route/route.odb flow/eco.tcl $(BACKEND_COMMON)
 ECO_SETTINGS     = $(ROUTE_SETTINGS) SIGNOFF_CORNERS ECO_HOLD_MARGIN
 
 FINAL_INPUTS     = $(BACKEND)/eco/eco.odb flow/final.tcl scripts/merge_gds.py $(BACKEND_COMMON)
@@ -146,6 +146,14 @@ $(BACKEND)/eco/eco.odb: $(BACKEND)/eco/inputs.sha
 	STAGE_DIR=$(@D) ROUTE_DB=$(BACKEND)/route/route.odb \
 	    $(run_stage) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -30 $(@D)/eco.log; exit 1; }
 	grep -E '^(before|eco|stage):' $(@D)/eco.log
+
+# A further round on the database that sign-off judged, with sign-off's own
+# parasitics. Its result stands in for the ECO stage's, so that make final
+# takes it up, until the routed database changes.
+eco-signoff: $(BACKEND)/final/final.def
+	STAGE_DIR=$(BACKEND)/eco ROUTE_DB=$(BACKEND)/final/final.odb ECO_NEEDS_SIGNOFF=1 \
+	    $(run_stage) flow/eco.tcl > $(BACKEND)/eco/eco.log 2>&1 || { tail -30 $(BACKEND)/eco/eco.log; exit 1; }
+	grep -E '^(before|eco|stage):' $(BACKEND)/eco/eco.log
 
 $(BACKEND)/final/inputs.sha: $(BACKEND)/eco/eco.odb
 

@@ -33,8 +33,11 @@ foreach {layer share} $::env(GRT_ADJUSTMENT) {
 
 # Sign-off's own extraction is used where a sign-off run has left one, so
 # the ECO works on the slack that sign-off reported.
-set spef_source [read_eco_parasitics $::env(ECO_SPEF_DIR) $::env(ROUTE_DB)]
+set spef_source [read_eco_parasitics $::env(ECO_SPEF_DIR)]
 puts "eco: parasitics from $spef_source"
+if {[info exists ::env(ECO_NEEDS_SIGNOFF)] && $spef_source eq "extraction"} {
+    error "no sign-off parasitics of this layout in $::env(ECO_SPEF_DIR)"
+}
 report_stage before
 
 # ----------------------------------------------------------------------------
