@@ -276,3 +276,15 @@ Each check that the back end adds was seen to fail once:
 * ``scripts/merge_gds.py`` without the SLVT cell GDS stopped on each SLVT
   cell that had no layout.
 * ``scripts/pin_order.py`` stopped on a DEF with a pin that has no place.
+
+9 ECO on sign-off's parasitics
+==============================
+
+The ECO stage reads sign-off's SPEF only where its count of nets equals the
+database's routed nets, since sign-off extracts the layout after the ECO and
+not the routed database before it. On the final database of run C with run
+C's parasitics (``make eco-signoff``, tried in ``build/backend/ecotest``) it
+read hold at func SS as +3.5 ps and at FF as +2.2 ps, against sign-off's
++1.7 ps and +2.3 ps, and with its 3 ps margin it changed 10 cells and
+rerouted 20 nets with no router violation. That result was not judged by a
+further sign-off run.
