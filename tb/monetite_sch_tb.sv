@@ -45,6 +45,7 @@ module monetite_sch_tb;
   localparam logic [7:0] OP_LINK_FILTER   = 8'h25;
   localparam logic [7:0] OP_OVERTAKE      = 8'h26;
   localparam logic [7:0] OP_SLOT_TIMING   = 8'h27;
+  localparam logic [7:0] OP_TEST_MODE     = 8'h28;
 
   // registers
   localparam logic [11:0] REG_ID            = 12'h000;
@@ -75,21 +76,27 @@ module monetite_sch_tb;
   logic   core_clk;
   logic   ctl_clk;
   logic   scan_clk;
+  logic   clocks_on;
+  logic   ctl_phase;
   longint cycle;
 
   // The control clock toggles on every core rising edge, so its rising edges
-  // fall on odd cycle numbers in the same time step as the core edge.
+  // fall on odd cycle numbers in the same time step as the core edge. Both
+  // stay low while clocks_on is 0, and the cycle count goes on.
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.12;
-    core_clk = 1'b0;
-    ctl_clk  = 1'b0;
-    cycle    = 0;
+    core_clk  = 1'b0;
+    ctl_clk   = 1'b0;
+    ctl_phase = 1'b0;
+    clocks_on = 1'b1;
+    cycle     = 0;
     forever begin
       #(period_ns / 2.0);
-      cycle    = cycle + 1;
-      core_clk = 1'b1;
-      ctl_clk  = ~ctl_clk;
+      cycle     = cycle + 1;
+      ctl_phase = ~ctl_phase;
+      core_clk  = clocks_on;
+      ctl_clk   = clocks_on & ctl_phase;
       #(period_ns / 2.0);
       core_clk = 1'b0;
     end
@@ -244,12 +251,13 @@ module monetite_sch_tb;
 
   // AXI protocol state of the bench's master
   logic        axi_checks_on;
+  logic        scan_clocked;
   longint      mbist_low_cycles;
   logic        write_open;
   logic        read_open;
   longint      handshake_edges [$];
 
-  always @(negedge core_clk) begin
+  function automatic void drive_pins();
     pin_req_data    = req_data;
     pin_req_valid   = req_valid;
     pin_axi_awaddr  = axi_awaddr;
@@ -266,6 +274,17 @@ module monetite_sch_tb;
     pin_scan_in     = scan_in;
     pin_mbist_mode  = mbist_mode;
     pin_mbist_start = mbist_start;
+  endfunction
+
+  // While the functional clocks are stopped in test mode, the inputs follow
+  // the falling edge of scan_clk instead.
+  always @(negedge scan_clk) begin
+    if (scan_clocked)
+      drive_pins();
+  end
+
+  always @(negedge core_clk) begin
+    drive_pins();
 
     s_req_ready  = req_ready;
     s_awready    = axi_awready;
@@ -420,6 +439,10 @@ module monetite_sch_tb;
           else if (map_slot != 7'((map_burst_slot + 1) % 128))
             fail($sformatf("map slot %0d follows slot %0d", map_slot, map_burst_slot));
         end else begin
+          // No run can show the reset value of the broadcaster's swap flag.
+          // The fill half that an early swap clears holds no entry before the
+          // first beat, and the send half that it loads stays masked until the
+          // first whole burst replaces it.
           if (map_slot != 7'd2)
             fail($sformatf("first map burst after the sweep is for slot %0d, not 2", map_slot));
           frames_seen = 0;
@@ -1044,6 +1067,8 @@ module monetite_sch_tb;
   // way to the core; variant 1 asserts it with the block idle; variant 2 also
   // holds a beat of four reserves from IM 0 for slot 2, OMs 12 to 15, so that
   // the first is placed in time for the first map burst after the sweep.
+  // Variant 3 presents a read that first reaches the slave at the ctl_clk
+  // edge after the core edge that sees the reset.
   task automatic core_reset(input int variant);
     logic [1:0]  write_response;
     logic [1:0]  read_response;
@@ -1051,9 +1076,11 @@ module monetite_sch_tb;
     longint      read_taken;
     logic        write_done;
     logic        read_done;
+    logic        read_held;
 
     write_done = 1'b0;
     read_done  = 1'b0;
+    read_held  = 1'b0;
     handshake_edges.delete();
     if (variant == 0) begin
       wait_cycles(200);
@@ -1071,6 +1098,31 @@ module monetite_sch_tb;
       if (write_response !== OKAY && write_response !== SLVERR)
         fail($sformatf("core reset: write response %0d", write_response));
       $display("core reset: the write in flight ended with response %0d", write_response);
+    end else if (variant == 3) begin
+      wait_cycles(40);
+      @(posedge ctl_clk);
+      fork
+        begin
+          axi_read(REG_ID, data, read_response);
+          read_taken = ar_edge;
+          read_done  = 1'b1;
+        end
+      join_none
+      assert_core_reset("core reset under a read");
+
+      // The readies may fall one ctl_clk cycle late, so the read can still be
+      // taken and must then end with a response. A read not taken is held
+      // through the reset instead.
+      while (cycle < core_reset_seen + 8 || (read_open && !read_done))
+        @(posedge core_clk);
+      read_held = !read_done;
+      if (read_done) begin
+        if (read_response !== SLVERR && !(read_response === OKAY && data === ID_VALUE))
+          fail($sformatf("core reset: read taken at edge %0d gives 0x%08h response %0d", read_taken, data, read_response));
+        $display("core reset: read taken at edge %0d, reset seen at %0d, ended with response %0d",
+                 read_taken, core_reset_seen, read_response);
+        read_done = 1'b0;
+      end
     end else begin
       wait_cycles(40);
       assert_core_reset("quiet core reset");
@@ -1079,13 +1131,15 @@ module monetite_sch_tb;
     // a read held through the reset is taken only after it ends
     while (cycle < core_reset_seen + 4)
       @(posedge core_clk);
-    fork
-      begin
-        axi_read(REG_ID, data, read_response);
-        read_taken = ar_edge;
-        read_done  = 1'b1;
-      end
-    join_none
+    if (!read_held) begin
+      fork
+        begin
+          axi_read(REG_ID, data, read_response);
+          read_taken = ar_edge;
+          read_done  = 1'b1;
+        end
+      join_none
+    end
     wait_cycles(20);
     if (variant == 2) begin
       req_data  = {request(1'b0, 0, 15, 2), request(1'b0, 0, 14, 2), request(1'b0, 0, 13, 2), request(1'b0, 0, 12, 2)};
@@ -1216,6 +1270,158 @@ module monetite_sch_tb;
     if (!bursts_running || !stream_busy)
       fail("ctl reset: the core stopped");
     $display("ctl reset %0d: seen at edge %0d, end seen at %0d, access taken at %0d", variant, seen, ended, taken);
+  endtask
+
+  // ==========================================================================
+  // test=reset_ctl: test mode
+  // ==========================================================================
+
+  // One register access on scan_clk. Inputs change at a falling edge of
+  // scan_clk and outputs are sampled there, so each rising edge sees both.
+  task automatic scan_access(input logic write, input logic [11:0] address, input logic [31:0] value,
+                             output logic [31:0] data, output logic [1:0] response);
+    int waited;
+    @(negedge scan_clk);
+    if (write) begin
+      axi_awaddr  = address;
+      axi_awvalid = 1'b1;
+      axi_wdata   = value;
+      axi_wstrb   = 4'hF;
+      axi_wvalid  = 1'b1;
+    end else begin
+      axi_araddr  = address;
+      axi_arvalid = 1'b1;
+    end
+    drive_pins();
+
+    waited = 0;
+    while (!(write ? (axi_awready && axi_wready) : axi_arready)) begin
+      @(negedge scan_clk);
+      waited++;
+      if (waited > 16) begin
+        fail($sformatf("test mode: access to 0x%03h not taken", address));
+        axi_awvalid = 1'b0;
+        axi_wvalid  = 1'b0;
+        axi_arvalid = 1'b0;
+        drive_pins();
+        data     = 'x;
+        response = 2'bxx;
+        return;
+      end
+    end
+    @(negedge scan_clk);
+    axi_awvalid = 1'b0;
+    axi_wvalid  = 1'b0;
+    axi_arvalid = 1'b0;
+    drive_pins();
+
+    waited = 0;
+    while (!(write ? axi_bvalid : axi_rvalid)) begin
+      @(negedge scan_clk);
+      waited++;
+      if (waited > 16) begin
+        fail($sformatf("test mode: no response for 0x%03h", address));
+        data     = 'x;
+        response = 2'bxx;
+        return;
+      end
+    end
+    data     = write ? 32'd0 : axi_rdata;
+    response = write ? axi_bresp : axi_rresp;
+    @(negedge scan_clk);
+  endtask
+
+  // Both resets are held while test_mode changes, and only scan_clk runs in
+  // between. Every register then runs on scan_clk and each reset input
+  // reaches the registers without its synchronizer, so the ready outputs
+  // follow the reset inputs before the next clock edge.
+  task automatic test_mode_capture();
+    logic [31:0] data;
+    logic [1:0]  response;
+    int          waited;
+
+    // resets, then test_mode while scan_clk is low
+    @(posedge core_clk);
+    #(period_ns * 0.3);
+    core_rst_n       = 1'b0;
+    ctl_rst_n        = 1'b0;
+    bursts_suspended = 1'b1;
+    axi_checks_on    = 1'b0;
+    cm_mask_value    = 16'd0;
+    cm_check         = 16'd0;
+    wait_cycles(8);
+    @(negedge scan_clk);
+    test_mode = 1'b1;
+    @(negedge core_clk);
+    clocks_on    = 1'b0;
+    scan_clocked = 1'b1;
+    repeat (4) @(negedge scan_clk);
+
+    // the control reset ends while the core is already out of reset
+    core_rst_n = 1'b1;
+    @(negedge scan_clk);
+    ctl_rst_n = 1'b1;
+    #0.5;
+    if (!axi_arready || !axi_awready)
+      fail("test mode: AXI ready low after ctl_rst_n rose");
+
+    scan_access(1'b0, REG_ID, 32'd0, data, response);
+    if (response !== OKAY || data !== ID_VALUE)
+      fail($sformatf("test mode: ID reads 0x%08h response %0d", data, response));
+    scan_access(1'b1, REG_RETRY_LIMIT, 32'd6, data, response);
+    if (response !== OKAY)
+      fail($sformatf("test mode: RETRY_LIMIT write response %0d", response));
+    scan_access(1'b0, REG_RETRY_LIMIT, 32'd0, data, response);
+    if (response !== OKAY || data !== 32'd6)
+      fail($sformatf("test mode: RETRY_LIMIT reads 0x%08h response %0d", data, response));
+
+    // sweep and bursts on scan_clk
+    waited = 0;
+    while (!req_ready) begin
+      @(negedge scan_clk);
+      waited++;
+      if (waited > 400) begin
+        fail("test mode: req_ready never rose");
+        break;
+      end
+    end
+    waited = 0;
+    while (!map_start && waited <= 16) begin
+      @(negedge scan_clk);
+      waited++;
+    end
+    if (!map_start || map_slot != 7'd2)
+      fail($sformatf("test mode: first map burst for slot %0d, started %0d", map_slot, map_start));
+    repeat (8) @(negedge scan_clk);
+    if (!map_start || map_slot != 7'd3)
+      fail($sformatf("test mode: second map burst for slot %0d, started %0d", map_slot, map_start));
+    $display("test mode: req_ready rose and the bursts started on scan_clk");
+
+    // each reset drops its ready outputs at once
+    @(negedge scan_clk);
+    core_rst_n = 1'b0;
+    #0.5;
+    if (req_ready)
+      fail("test mode: req_ready high after core_rst_n fell");
+    ctl_rst_n = 1'b0;
+    #0.5;
+    if (axi_arready || axi_awready)
+      fail("test mode: AXI ready high after ctl_rst_n fell");
+    repeat (4) @(negedge scan_clk);
+
+    // back to the functional clocks, then a reset as at power-on
+    @(negedge scan_clk);
+    test_mode = 1'b0;
+    drive_pins();
+    scan_clocked = 1'b0;
+    clocks_on    = 1'b1;
+    wait_cycles(16);
+    #(period_ns * 0.3);
+    ctl_rst_n = 1'b1;
+    release_core_reset();
+    repeat (4) @(posedge ctl_clk);
+    axi_checks_on = 1'b1;
+    await_sweep("test mode");
   endtask
 
   // ==========================================================================
@@ -1708,6 +1914,9 @@ module monetite_sch_tb;
         OP_SLOT_TIMING:
           slot_timing();
 
+        OP_TEST_MODE:
+          test_mode_capture();
+
         default: begin
           fail($sformatf("line %0d: unknown command 0x%02h", pc - 1, opcode));
           return;
@@ -1760,6 +1969,7 @@ module monetite_sch_tb;
     mbist_mode       = 1'b0;
     mbist_start      = 1'b0;
     axi_checks_on    = 1'b0;
+    scan_clocked     = 1'b0;
     mbist_low_cycles = 0;
     write_open       = 1'b0;
     read_open        = 1'b0;

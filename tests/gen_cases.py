@@ -56,6 +56,7 @@ BIST = 0x24
 LINK_FILTER = 0x25
 OVERTAKE = 0x26
 SLOT_TIMING = 0x27
+TEST_MODE = 0x28
 END = 0x00
 
 MAGIC = 0x4D534348
@@ -291,7 +292,8 @@ class Program:
 
     # resets and test modes
     def core_reset(self, variant):
-        """Variant 0 in mid-traffic, 1 idle, 2 with a beat waiting for the sweep."""
+        """Variant 0 in mid-traffic, 1 idle, 2 with a beat waiting for the
+        sweep, 3 with a read reaching the slave as the reset is seen."""
         self.emit(CORE_RESET, variant)
         self.model.core_reset()
         self.exact = True
@@ -305,6 +307,14 @@ class Program:
     def ctl_reset(self, variant, retry_limit):
         self.emit(CTL_RESET, (retry_limit << 8) | variant)
         self.model.write(RETRY_LIMIT, retry_limit)
+
+    def test_mode(self):
+        """A stretch on scan_clk alone in test mode, left through a core reset."""
+        self.emit(TEST_MODE)
+        self.model.core_reset()
+        self.exact = True
+        self.framed = False
+        self.demand_reads = 0
 
     def bist(self, result):
         self.emit(BIST, (int(result != 0) << 16) | result)
@@ -850,6 +860,13 @@ def reset_core():
     program.core_reset(2)
     program.check_map()
     program.read(PLACED)
+
+    # a read taken in the ctl_clk cycle after the reset is seen
+    program.label("read at reset")
+    program.write(CM_DISABLE, 0x0030)
+    program.core_reset(3)
+    program.read(CM_DISABLE)
+    program.read(PLACED)
     program.end()
     return program
 
@@ -892,6 +909,13 @@ def reset_ctl():
     program.write(CM_DISABLE, 0)
     program.check_counts()
     program.cm_empty(0x8000, reuse=True)
+
+    # scan_clk alone in test mode, where the resets bypass their synchronizers
+    program.label("test mode")
+    program.test_mode()
+    program.read(RETRY_LIMIT)
+    program.read(ID)
+    program.check_map()
     program.end()
     return program
 
@@ -1046,7 +1070,10 @@ def bist(fault):
     some_paths(program)
     program.read_counters(nonzero=(PARITY_ERRORS,) if fault else ())
 
-    # the demand table is macro 0; the fault is injected there
+    # The demand table is macro 0, and the fault is injected there. It is the
+    # only macro that takes a fault in the run list, so a BIST that never
+    # compares the occupancy banks passes every run. Showing that needs a run
+    # with +sram_fault=fakeregfile_128x64.
     program.label("bist")
     result = 1 if fault else 0
     program.bist(result)
