@@ -141,9 +141,13 @@ check-flow: $(BUILD)/place/place.odb
 	    $(ROUTER_RUN) flow/fault_checks.tcl > $(BUILD)/faults/faults.log 2>&1 || { tail -20 $(BUILD)/faults/faults.log; exit 1; }
 	grep '^fault check' $(BUILD)/faults/faults.log
 
-bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench
+BENCH_CHECKS := lock,design,bench
 
+bench:
+	signoff run signoff/$(TOP).toml --only $(BENCH_CHECKS)
+
+# CI adds the mutant draw and the coverage of the same runs.
+ci: BENCH_CHECKS := lock,design,bench,mutants,coverage
 ci: bench place eqcheck early check-floorplan check-flow
 
 include flow/checks.mk
