@@ -57,8 +57,9 @@ if {$mesh_y < $mesh_width} {
     set mesh_y [expr {$mesh_y + $mesh_pitch}]
 }
 
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_y
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_x
+# The generator starts a strap pair with ground unless told otherwise.
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_y -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_x -starts_with POWER
 
 # V6 and V7 cuts need 0.078 um pitch and V8 cuts 0.114 um, wider than the
 # generator's default arrays, to meet the cut spacing rules.

@@ -80,8 +80,14 @@ puts "route: $overflow gcells over capacity after repair"
 # The incremental route gives up after a few passes, and once left two gcell
 # edges one track over. A full route with its congestion rounds clears such
 # remains.
+# The router keeps the incremental route's markers and writes them into the
+# next report when a route adds none, so they are removed first.
 if {$overflow} {
     file delete -force $::env(STAGE_DIR)/congestion_repair.rpt
+    set old_markers [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$old_markers ne "NULL"} {
+        odb::dbMarkerCategory_destroy $old_markers
+    }
     global_route -congestion_iterations 100 \
         -congestion_report_file $::env(STAGE_DIR)/congestion_repair.rpt
     set overflow [count_route_markers $::env(STAGE_DIR)/congestion_repair.rpt]
