@@ -203,3 +203,13 @@ $(VIEWS)/$(DESIGN_NAME)_%.lib: $(BACKEND)/final/final.def $(VIEWS)/sdc/func.sdc 
 	    FINAL_DB=$(BACKEND)/final/final.odb \
 	    $(run_stage) flow/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -30 $(@D)/views_$*.log; exit 1; }
 	grep -E '^(views|stage):' $(@D)/views_$*.log
+
+# ----------------------------------------------------------------------------
+# Picture of the routed layout
+# ----------------------------------------------------------------------------
+
+picture-routed: $(BACKEND)/final/final.def flow/picture_routed.tcl
+	PICTURE_DEF=$< PICTURE_PNG=runs/final.png PICTURE_WIDTH=480 QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init -no_splash flow/picture_routed.tcl > $(BACKEND)/final/picture.log 2>&1 \
+	    || { tail -20 $(BACKEND)/final/picture.log; exit 1; }
+	ls -l runs/final.png
