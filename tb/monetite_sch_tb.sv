@@ -1869,6 +1869,7 @@ module monetite_sch_tb;
             8'd1:    measure_rate("one_group_ops_per_kcycle", line[31:0], minimum);
             8'd2:    measure_rate("two_group_ops_per_kcycle", line[31:0], minimum);
             8'd3:    measure_rate("one_bank_ops_per_kcycle", line[31:0], minimum);
+            8'd4:    measure_rate("mixed_bank_ops_per_kcycle", line[31:0], minimum);
             default: measure_rate("ops_per_kcycle", line[31:0], minimum);
           endcase
         end

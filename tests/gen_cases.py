@@ -66,6 +66,7 @@ FIGURE_WORKLOAD = 0
 FIGURE_ONE_GROUP = 1
 FIGURE_TWO_GROUPS = 2
 FIGURE_ONE_BANK = 3
+FIGURE_MIXED_BANKS = 4
 
 # serialized request: idle cycles after the beat, longer than the pipeline
 GAP = 12
@@ -493,6 +494,17 @@ def latency():
     program.read(COMPLETED)
     program.read(RELEASE_ERRORS)
     program.check_map()
+
+    # a lone request of every IM on every lane, each lane alone in its beat
+    program.label("lanes")
+    for op in (RESERVE, RELEASE):
+        for lane in range(4):
+            for ingress in range(MODULES):
+                lanes = [None] * 4
+                lanes[lane] = request_word(op, ingress, (ingress + 5 * lane) % MODULES, 64 + 16 * lane + ingress)
+                program.beat(lanes, gap=GAP)
+                program.read_latency()
+    program.check_map()
     program.end()
     return program
 
@@ -501,9 +513,27 @@ def latency():
 # test=random
 # ----------------------------------------------------------------------------
 
+def every_link(program):
+    """IM x to every OM in slot x, and every IM to OM y in slot 16 + y, so
+    that all 16 links of each IM and of each OM are busy in some slot."""
+    program.label("every link")
+    paths = [(ingress, egress, ingress) for ingress in range(MODULES) for egress in range(MODULES)]
+    paths += [(ingress, egress, MODULES + egress) for egress in range(MODULES) for ingress in range(MODULES)]
+    requests = [request_word(RESERVE, *path) for path in paths]
+    assert_all(program.stream(requests), ("placed",))
+    program.join()
+    program.check_counts()
+    requests = [request_word(RELEASE, *path) for path in paths]
+    assert_all(program.stream(requests), ("freed",))
+    program.join()
+    program.check_counts()
+
+
 def random_run(seed):
     program = Program("random_%d" % seed, watchdog=60000)
     rng = random.Random(seed * 7919)
+    if seed == 1:
+        every_link(program)
     tracker = LoadTracker()
     batches = (
         ("few slots", rng.sample(range(SLOTS), 4), 900),
@@ -706,6 +736,33 @@ def rearrange():
     program.write(CM_DISABLE, 0)
     program.demand(3, 0)
     program.demand(2, 0)
+
+    # Waiting reserves for a full OM, the first cancelled and two more added,
+    # so a new entry reuses the freed place. One link is then freed, and the
+    # oldest remaining reserve takes it.
+    program.label("oldest")
+    for ingress, copies in ((10, 3), (11, 3), (12, 3), (13, 3), (14, 2), (15, 2)):
+        for _copy in range(copies):
+            program.reserve(ingress, 3, 110, expect="placed")
+    program.sync_frame()
+    for ingress in range(5):
+        program.reserve(ingress, 3, 110, expect="retry")
+    program.release(0, 3, 110, expect="cancelled")
+    program.reserve(5, 3, 110, expect="retry")
+    program.reserve(6, 3, 110, expect="retry")
+    program.read(STATUS)
+    program.release(10, 3, 110, expect="freed")
+    outcomes = program.sync_frame()
+    assert [key[0] for key, _o in outcomes] == [1, 2, 3, 4, 5, 6]
+    assert [o.kind for _key, o in outcomes] == ["placed"] + ["retry"] * 5
+    for ingress in range(2, 7):
+        program.release(ingress, 3, 110, expect="cancelled")
+    program.unframe()
+    program.read(RETRIED)
+    program.read(CANCELLED)
+    program.read(STATUS)
+    for ingress in range(7):
+        program.demand(ingress, 3)
 
     # settled schedule and accounting
     program.label("settled")
@@ -1105,7 +1162,7 @@ def bist(fault):
 # ----------------------------------------------------------------------------
 
 def order():
-    program = Program("order", watchdog=60000)
+    program = Program("order", watchdog=80000)
 
     # (c) reserves in OM order on one OM pair, banks rotating with the slot
     program.label("one group")
@@ -1150,6 +1207,62 @@ def order():
     program.join()
     program.check_counts()
     program.read(PLACED)
+
+    # Five of every eight reserves fall in bank 0 and three in bank 2, all on
+    # distinct words. Bank 0 takes 2.5 words a slot period and drains at two
+    # odd edges and at the 1.5 even edges that read bank 2, so no reserve is
+    # held and the rate stays at one operation every two cycles.
+    program.label("bank mix")
+    program.core_reset(1)
+    tracker = LoadTracker()
+    pattern = (0, 2, 0, 0, 2, 0, 2, 0)
+    queues = {bank: [(slot, pair) for slot in range(SLOTS) for pair in range(8) if (pair + slot) % 4 == bank]
+              for bank in (0, 2)}
+    requests = []
+    step = 0
+    while len(requests) < 1200:
+        bank = pattern[len(requests) % 8]
+        slot, pair = queues[bank].pop(0)
+        queues[bank].append((slot, pair))
+        ingress = step % MODULES
+        egress = 2 * pair + (step // MODULES) % 2
+        step += 1
+        if tracker.can_reserve(ingress, egress, slot):
+            tracker.reserve(ingress, egress, slot)
+            requests.append(request_word(RESERVE, ingress, egress, slot))
+    program.stream(requests)
+    program.emit(RATE, (200 << 72) | (FIGURE_MIXED_BANKS << 64) | (50000 << 32) | 1000)
+    program.join()
+    program.check_counts()
+    program.read(PLACED)
+
+    # words of one bank read again while their writes wait in its buffer
+    program.label("reread")
+    program.core_reset(1)
+    rng = random.Random(11)
+    tracker = LoadTracker()
+    words = [(slot, pair) for slot in range(0, 32, 4) for pair in (0, 4)]
+    recent = []
+    requests = []
+    while len(requests) < 240:
+        if recent and rng.random() < 0.7:
+            slot, pair = rng.choice(recent[-4:])
+        else:
+            slot, pair = rng.choice(words)
+        ingress = rng.randrange(MODULES)
+        egress = 2 * pair + rng.randrange(2)
+        if tracker.can_reserve(ingress, egress, slot):
+            tracker.reserve(ingress, egress, slot)
+            requests.append(request_word(RESERVE, ingress, egress, slot))
+            recent.append((slot, pair))
+    program.stream(requests)
+    program.join()
+    program.check_counts()
+    releases = [word | (RELEASE << 15) for word in requests]
+    rng.shuffle(releases)
+    assert_all(program.stream(releases), ("freed",))
+    program.join()
+    program.check_counts()
 
     # (d), (a) and (b) on a clean fabric
     program.label("slot timing")
