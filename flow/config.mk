@@ -84,6 +84,10 @@ export PIN_LAYER_WEST    = M4
 export BUMP_PITCH        = 50
 export BUMP_OFFSET       = 12.5
 
+# The rows start lower than the columns, so that both rails get three rows on
+# the 132 um die and a row of each stands 12.5 um from the SRAM row's middle.
+export BUMP_OFFSET_Y     = 6.5
+
 # Pitch of each net's M8 and M9 straps, a ninth of the bump pitch. Half a
 # bump pitch must be an odd number of half mesh pitches, so that the VSS
 # bumps land on VSS straps.

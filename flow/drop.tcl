@@ -85,16 +85,16 @@ puts [format "drop: logic %.2f mW, SRAMs %.2f mW, margin %.2f included" $logic_m
 # Bumps
 # ----------------------------------------------------------------------------
 
-# VDD bumps stand on a BUMP_PITCH grid from BUMP_OFFSET, VSS bumps half a
+# VDD bumps stand on a BUMP_PITCH grid from (BUMP_OFFSET, BUMP_OFFSET_Y), VSS bumps half a
 # pitch further in both directions, every one inside the die. Each bump pad
 # feeds the M9 straps of its net that lie under it, at points 4 um apart.
-proc write_bumps {file start width height voltage} {
+proc write_bumps {file start start_y width height voltage} {
     set pitch $::env(BUMP_PITCH)
     set reach [expr {$::env(BUMP_PAD) / 2.0 - 0.8}]
     set out [open $file w]
     set count 0
     for {set x $start} {$x < $width} {set x [expr {$x + $pitch}]} {
-        for {set y $start} {$y < $height} {set y [expr {$y + $pitch}]} {
+        for {set y $start_y} {$y < $height} {set y [expr {$y + $pitch}]} {
             for {set strap -4} {$strap <= 4} {incr strap} {
                 set along [expr {$x + $strap * $::env(MESH_PITCH)}]
                 if {abs($along - $x) > $reach || $along < 0 || $along > $width} continue
@@ -109,8 +109,9 @@ proc write_bumps {file start width height voltage} {
     return $count
 }
 
-set vdd_bumps [write_bumps $::env(STAGE_DIR)/vdd_bumps.txt $::env(BUMP_OFFSET) $die_w $die_h $supply]
-set vss_bumps [write_bumps $::env(STAGE_DIR)/vss_bumps.txt [expr {$::env(BUMP_OFFSET) + $::env(BUMP_PITCH) / 2.0}] $die_w $die_h 0]
+set half      [expr {$::env(BUMP_PITCH) / 2.0}]
+set vdd_bumps [write_bumps $::env(STAGE_DIR)/vdd_bumps.txt $::env(BUMP_OFFSET) $::env(BUMP_OFFSET_Y) $die_w $die_h $supply]
+set vss_bumps [write_bumps $::env(STAGE_DIR)/vss_bumps.txt [expr {$::env(BUMP_OFFSET) + $half}] [expr {$::env(BUMP_OFFSET_Y) + $half}] $die_w $die_h 0]
 
 # ----------------------------------------------------------------------------
 # Analysis

@@ -35,10 +35,13 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
-# Offsets put each strap pair between the M5 and M7 signal tracks.
+# Offsets put each strap pair between the M5 and M7 signal tracks. The
+# sign-off drop of the first routed layout came mostly from M6, M7 and their
+# vias above the two-port banks (3.7% on VSS), so M6 takes a wider strap and
+# M7, which carries few signals, twice as many at its widest allowed width.
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core -layer M6 -width 0.416 -spacing 0.096 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 2.7
 
 # M8 and M9 carry no signals, so they form a close mesh of VDD and VSS
 # straps, MESH_PITCH apart for each net. VDD straps are centred on the bump
@@ -49,7 +52,7 @@ set mesh_width   1.6
 set mesh_pitch   $::env(MESH_PITCH)
 set mesh_spacing [expr {$mesh_pitch / 2.0 - $mesh_width}]
 set mesh_x       [expr {fmod($::env(BUMP_OFFSET) - $core_x0, $mesh_pitch)}]
-set mesh_y       [expr {fmod($::env(BUMP_OFFSET) - $core_y0, $mesh_pitch)}]
+set mesh_y       [expr {fmod($::env(BUMP_OFFSET_Y) - $core_y0, $mesh_pitch)}]
 if {$mesh_x < $mesh_width} {
     set mesh_x [expr {$mesh_x + $mesh_pitch}]
 }
@@ -79,7 +82,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # rails, the worst drop of the floorplan.
 define_pdn_grid -name macros -macro -cells $::env(MACRO_NAMES) -voltage_domains CORE \
     -halo {0 0 0 0}
-add_pdn_stripe -grid macros -layer M5 -width 0.120 -spacing 0.072 -pitch 2.16 -offset 0.54
+add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.072 -pitch 2.16 -offset 0.54
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 

@@ -52,74 +52,80 @@ output_ns = [0.0, 2.0]
 # Power
 # ------------------------------------------------------------------
 
-# Bumps on M9: VDD on a 50 um grid from (12.5, 12.5), VSS half a pitch
-# further in both directions. Each 16 um bump pad feeds the three M9
-# straps of its net that run under it, at four points on each.
+# Bumps on M9: VDD on a 50 um grid from (12.5, 6.5) um, VSS half a pitch
+# further in both directions, so each rail has three rows. Each 16 um bump pad
+# feeds the three M9 straps of its net that run under it, at four points on
+# each inside the core. The lists are written by scripts/bump_sources.py with
+# the floorplan's figures (--offset-x 12.5 --offset-y 6.5 --mesh-pitch 5.556
+# --die-width 211.734 --die-height 132.3 --strap-low 2.151 --strap-high
+# 129.976).
 [power]
 sources.VDD = [
-    ["M9",   6.944,    6.5], ["M9",   6.944,   10.5], ["M9",   6.944,   14.5], ["M9",   6.944,   18.5],
-    ["M9",  12.500,    6.5], ["M9",  12.500,   10.5], ["M9",  12.500,   14.5], ["M9",  12.500,   18.5],
-    ["M9",  18.056,    6.5], ["M9",  18.056,   10.5], ["M9",  18.056,   14.5], ["M9",  18.056,   18.5],
-    ["M9",   6.944,   56.5], ["M9",   6.944,   60.5], ["M9",   6.944,   64.5], ["M9",   6.944,   68.5],
-    ["M9",  12.500,   56.5], ["M9",  12.500,   60.5], ["M9",  12.500,   64.5], ["M9",  12.500,   68.5],
-    ["M9",  18.056,   56.5], ["M9",  18.056,   60.5], ["M9",  18.056,   64.5], ["M9",  18.056,   68.5],
-    ["M9",   6.944,  106.5], ["M9",   6.944,  110.5], ["M9",   6.944,  114.5], ["M9",   6.944,  118.5],
-    ["M9",  12.500,  106.5], ["M9",  12.500,  110.5], ["M9",  12.500,  114.5], ["M9",  12.500,  118.5],
-    ["M9",  18.056,  106.5], ["M9",  18.056,  110.5], ["M9",  18.056,  114.5], ["M9",  18.056,  118.5],
-    ["M9",  56.944,    6.5], ["M9",  56.944,   10.5], ["M9",  56.944,   14.5], ["M9",  56.944,   18.5],
-    ["M9",  62.500,    6.5], ["M9",  62.500,   10.5], ["M9",  62.500,   14.5], ["M9",  62.500,   18.5],
-    ["M9",  68.056,    6.5], ["M9",  68.056,   10.5], ["M9",  68.056,   14.5], ["M9",  68.056,   18.5],
-    ["M9",  56.944,   56.5], ["M9",  56.944,   60.5], ["M9",  56.944,   64.5], ["M9",  56.944,   68.5],
-    ["M9",  62.500,   56.5], ["M9",  62.500,   60.5], ["M9",  62.500,   64.5], ["M9",  62.500,   68.5],
-    ["M9",  68.056,   56.5], ["M9",  68.056,   60.5], ["M9",  68.056,   64.5], ["M9",  68.056,   68.5],
-    ["M9",  56.944,  106.5], ["M9",  56.944,  110.5], ["M9",  56.944,  114.5], ["M9",  56.944,  118.5],
-    ["M9",  62.500,  106.5], ["M9",  62.500,  110.5], ["M9",  62.500,  114.5], ["M9",  62.500,  118.5],
-    ["M9",  68.056,  106.5], ["M9",  68.056,  110.5], ["M9",  68.056,  114.5], ["M9",  68.056,  118.5],
-    ["M9", 106.944,    6.5], ["M9", 106.944,   10.5], ["M9", 106.944,   14.5], ["M9", 106.944,   18.5],
-    ["M9", 112.500,    6.5], ["M9", 112.500,   10.5], ["M9", 112.500,   14.5], ["M9", 112.500,   18.5],
-    ["M9", 118.056,    6.5], ["M9", 118.056,   10.5], ["M9", 118.056,   14.5], ["M9", 118.056,   18.5],
-    ["M9", 106.944,   56.5], ["M9", 106.944,   60.5], ["M9", 106.944,   64.5], ["M9", 106.944,   68.5],
-    ["M9", 112.500,   56.5], ["M9", 112.500,   60.5], ["M9", 112.500,   64.5], ["M9", 112.500,   68.5],
-    ["M9", 118.056,   56.5], ["M9", 118.056,   60.5], ["M9", 118.056,   64.5], ["M9", 118.056,   68.5],
-    ["M9", 106.944,  106.5], ["M9", 106.944,  110.5], ["M9", 106.944,  114.5], ["M9", 106.944,  118.5],
-    ["M9", 112.500,  106.5], ["M9", 112.500,  110.5], ["M9", 112.500,  114.5], ["M9", 112.500,  118.5],
-    ["M9", 118.056,  106.5], ["M9", 118.056,  110.5], ["M9", 118.056,  114.5], ["M9", 118.056,  118.5],
-    ["M9", 156.944,    6.5], ["M9", 156.944,   10.5], ["M9", 156.944,   14.5], ["M9", 156.944,   18.5],
-    ["M9", 162.500,    6.5], ["M9", 162.500,   10.5], ["M9", 162.500,   14.5], ["M9", 162.500,   18.5],
-    ["M9", 168.056,    6.5], ["M9", 168.056,   10.5], ["M9", 168.056,   14.5], ["M9", 168.056,   18.5],
-    ["M9", 156.944,   56.5], ["M9", 156.944,   60.5], ["M9", 156.944,   64.5], ["M9", 156.944,   68.5],
-    ["M9", 162.500,   56.5], ["M9", 162.500,   60.5], ["M9", 162.500,   64.5], ["M9", 162.500,   68.5],
-    ["M9", 168.056,   56.5], ["M9", 168.056,   60.5], ["M9", 168.056,   64.5], ["M9", 168.056,   68.5],
-    ["M9", 156.944,  106.5], ["M9", 156.944,  110.5], ["M9", 156.944,  114.5], ["M9", 156.944,  118.5],
-    ["M9", 162.500,  106.5], ["M9", 162.500,  110.5], ["M9", 162.500,  114.5], ["M9", 162.500,  118.5],
-    ["M9", 168.056,  106.5], ["M9", 168.056,  110.5], ["M9", 168.056,  114.5], ["M9", 168.056,  118.5],
+    ["M9",    6.944,    4.50], ["M9",    6.944,    8.50], ["M9",    6.944,   12.50], ["M9",   12.500,    4.50],
+    ["M9",   12.500,    8.50], ["M9",   12.500,   12.50], ["M9",   18.056,    4.50], ["M9",   18.056,    8.50],
+    ["M9",   18.056,   12.50], ["M9",   56.944,    4.50], ["M9",   56.944,    8.50], ["M9",   56.944,   12.50],
+    ["M9",   62.500,    4.50], ["M9",   62.500,    8.50], ["M9",   62.500,   12.50], ["M9",   68.056,    4.50],
+    ["M9",   68.056,    8.50], ["M9",   68.056,   12.50], ["M9",  106.944,    4.50], ["M9",  106.944,    8.50],
+    ["M9",  106.944,   12.50], ["M9",  112.500,    4.50], ["M9",  112.500,    8.50], ["M9",  112.500,   12.50],
+    ["M9",  118.056,    4.50], ["M9",  118.056,    8.50], ["M9",  118.056,   12.50], ["M9",  156.944,    4.50],
+    ["M9",  156.944,    8.50], ["M9",  156.944,   12.50], ["M9",  162.500,    4.50], ["M9",  162.500,    8.50],
+    ["M9",  162.500,   12.50], ["M9",  168.056,    4.50], ["M9",  168.056,    8.50], ["M9",  168.056,   12.50],
+    ["M9",    6.944,   50.50], ["M9",    6.944,   54.50], ["M9",    6.944,   58.50], ["M9",    6.944,   62.50],
+    ["M9",   12.500,   50.50], ["M9",   12.500,   54.50], ["M9",   12.500,   58.50], ["M9",   12.500,   62.50],
+    ["M9",   18.056,   50.50], ["M9",   18.056,   54.50], ["M9",   18.056,   58.50], ["M9",   18.056,   62.50],
+    ["M9",   56.944,   50.50], ["M9",   56.944,   54.50], ["M9",   56.944,   58.50], ["M9",   56.944,   62.50],
+    ["M9",   62.500,   50.50], ["M9",   62.500,   54.50], ["M9",   62.500,   58.50], ["M9",   62.500,   62.50],
+    ["M9",   68.056,   50.50], ["M9",   68.056,   54.50], ["M9",   68.056,   58.50], ["M9",   68.056,   62.50],
+    ["M9",  106.944,   50.50], ["M9",  106.944,   54.50], ["M9",  106.944,   58.50], ["M9",  106.944,   62.50],
+    ["M9",  112.500,   50.50], ["M9",  112.500,   54.50], ["M9",  112.500,   58.50], ["M9",  112.500,   62.50],
+    ["M9",  118.056,   50.50], ["M9",  118.056,   54.50], ["M9",  118.056,   58.50], ["M9",  118.056,   62.50],
+    ["M9",  156.944,   50.50], ["M9",  156.944,   54.50], ["M9",  156.944,   58.50], ["M9",  156.944,   62.50],
+    ["M9",  162.500,   50.50], ["M9",  162.500,   54.50], ["M9",  162.500,   58.50], ["M9",  162.500,   62.50],
+    ["M9",  168.056,   50.50], ["M9",  168.056,   54.50], ["M9",  168.056,   58.50], ["M9",  168.056,   62.50],
+    ["M9",    6.944,  100.50], ["M9",    6.944,  104.50], ["M9",    6.944,  108.50], ["M9",    6.944,  112.50],
+    ["M9",   12.500,  100.50], ["M9",   12.500,  104.50], ["M9",   12.500,  108.50], ["M9",   12.500,  112.50],
+    ["M9",   18.056,  100.50], ["M9",   18.056,  104.50], ["M9",   18.056,  108.50], ["M9",   18.056,  112.50],
+    ["M9",   56.944,  100.50], ["M9",   56.944,  104.50], ["M9",   56.944,  108.50], ["M9",   56.944,  112.50],
+    ["M9",   62.500,  100.50], ["M9",   62.500,  104.50], ["M9",   62.500,  108.50], ["M9",   62.500,  112.50],
+    ["M9",   68.056,  100.50], ["M9",   68.056,  104.50], ["M9",   68.056,  108.50], ["M9",   68.056,  112.50],
+    ["M9",  106.944,  100.50], ["M9",  106.944,  104.50], ["M9",  106.944,  108.50], ["M9",  106.944,  112.50],
+    ["M9",  112.500,  100.50], ["M9",  112.500,  104.50], ["M9",  112.500,  108.50], ["M9",  112.500,  112.50],
+    ["M9",  118.056,  100.50], ["M9",  118.056,  104.50], ["M9",  118.056,  108.50], ["M9",  118.056,  112.50],
+    ["M9",  156.944,  100.50], ["M9",  156.944,  104.50], ["M9",  156.944,  108.50], ["M9",  156.944,  112.50],
+    ["M9",  162.500,  100.50], ["M9",  162.500,  104.50], ["M9",  162.500,  108.50], ["M9",  162.500,  112.50],
+    ["M9",  168.056,  100.50], ["M9",  168.056,  104.50], ["M9",  168.056,  108.50], ["M9",  168.056,  112.50],
 ]
-
 sources.VSS = [
-    ["M9",  31.944,   31.5], ["M9",  31.944,   35.5], ["M9",  31.944,   39.5], ["M9",  31.944,   43.5],
-    ["M9",  37.500,   31.5], ["M9",  37.500,   35.5], ["M9",  37.500,   39.5], ["M9",  37.500,   43.5],
-    ["M9",  43.056,   31.5], ["M9",  43.056,   35.5], ["M9",  43.056,   39.5], ["M9",  43.056,   43.5],
-    ["M9",  31.944,   81.5], ["M9",  31.944,   85.5], ["M9",  31.944,   89.5], ["M9",  31.944,   93.5],
-    ["M9",  37.500,   81.5], ["M9",  37.500,   85.5], ["M9",  37.500,   89.5], ["M9",  37.500,   93.5],
-    ["M9",  43.056,   81.5], ["M9",  43.056,   85.5], ["M9",  43.056,   89.5], ["M9",  43.056,   93.5],
-    ["M9",  81.944,   31.5], ["M9",  81.944,   35.5], ["M9",  81.944,   39.5], ["M9",  81.944,   43.5],
-    ["M9",  87.500,   31.5], ["M9",  87.500,   35.5], ["M9",  87.500,   39.5], ["M9",  87.500,   43.5],
-    ["M9",  93.056,   31.5], ["M9",  93.056,   35.5], ["M9",  93.056,   39.5], ["M9",  93.056,   43.5],
-    ["M9",  81.944,   81.5], ["M9",  81.944,   85.5], ["M9",  81.944,   89.5], ["M9",  81.944,   93.5],
-    ["M9",  87.500,   81.5], ["M9",  87.500,   85.5], ["M9",  87.500,   89.5], ["M9",  87.500,   93.5],
-    ["M9",  93.056,   81.5], ["M9",  93.056,   85.5], ["M9",  93.056,   89.5], ["M9",  93.056,   93.5],
-    ["M9", 131.944,   31.5], ["M9", 131.944,   35.5], ["M9", 131.944,   39.5], ["M9", 131.944,   43.5],
-    ["M9", 137.500,   31.5], ["M9", 137.500,   35.5], ["M9", 137.500,   39.5], ["M9", 137.500,   43.5],
-    ["M9", 143.056,   31.5], ["M9", 143.056,   35.5], ["M9", 143.056,   39.5], ["M9", 143.056,   43.5],
-    ["M9", 131.944,   81.5], ["M9", 131.944,   85.5], ["M9", 131.944,   89.5], ["M9", 131.944,   93.5],
-    ["M9", 137.500,   81.5], ["M9", 137.500,   85.5], ["M9", 137.500,   89.5], ["M9", 137.500,   93.5],
-    ["M9", 143.056,   81.5], ["M9", 143.056,   85.5], ["M9", 143.056,   89.5], ["M9", 143.056,   93.5],
-    ["M9", 181.944,   31.5], ["M9", 181.944,   35.5], ["M9", 181.944,   39.5], ["M9", 181.944,   43.5],
-    ["M9", 187.500,   31.5], ["M9", 187.500,   35.5], ["M9", 187.500,   39.5], ["M9", 187.500,   43.5],
-    ["M9", 193.056,   31.5], ["M9", 193.056,   35.5], ["M9", 193.056,   39.5], ["M9", 193.056,   43.5],
-    ["M9", 181.944,   81.5], ["M9", 181.944,   85.5], ["M9", 181.944,   89.5], ["M9", 181.944,   93.5],
-    ["M9", 187.500,   81.5], ["M9", 187.500,   85.5], ["M9", 187.500,   89.5], ["M9", 187.500,   93.5],
-    ["M9", 193.056,   81.5], ["M9", 193.056,   85.5], ["M9", 193.056,   89.5], ["M9", 193.056,   93.5],
+    ["M9",   31.944,   25.50], ["M9",   31.944,   29.50], ["M9",   31.944,   33.50], ["M9",   31.944,   37.50],
+    ["M9",   37.500,   25.50], ["M9",   37.500,   29.50], ["M9",   37.500,   33.50], ["M9",   37.500,   37.50],
+    ["M9",   43.056,   25.50], ["M9",   43.056,   29.50], ["M9",   43.056,   33.50], ["M9",   43.056,   37.50],
+    ["M9",   81.944,   25.50], ["M9",   81.944,   29.50], ["M9",   81.944,   33.50], ["M9",   81.944,   37.50],
+    ["M9",   87.500,   25.50], ["M9",   87.500,   29.50], ["M9",   87.500,   33.50], ["M9",   87.500,   37.50],
+    ["M9",   93.056,   25.50], ["M9",   93.056,   29.50], ["M9",   93.056,   33.50], ["M9",   93.056,   37.50],
+    ["M9",  131.944,   25.50], ["M9",  131.944,   29.50], ["M9",  131.944,   33.50], ["M9",  131.944,   37.50],
+    ["M9",  137.500,   25.50], ["M9",  137.500,   29.50], ["M9",  137.500,   33.50], ["M9",  137.500,   37.50],
+    ["M9",  143.056,   25.50], ["M9",  143.056,   29.50], ["M9",  143.056,   33.50], ["M9",  143.056,   37.50],
+    ["M9",  181.944,   25.50], ["M9",  181.944,   29.50], ["M9",  181.944,   33.50], ["M9",  181.944,   37.50],
+    ["M9",  187.500,   25.50], ["M9",  187.500,   29.50], ["M9",  187.500,   33.50], ["M9",  187.500,   37.50],
+    ["M9",  193.056,   25.50], ["M9",  193.056,   29.50], ["M9",  193.056,   33.50], ["M9",  193.056,   37.50],
+    ["M9",   31.944,   75.50], ["M9",   31.944,   79.50], ["M9",   31.944,   83.50], ["M9",   31.944,   87.50],
+    ["M9",   37.500,   75.50], ["M9",   37.500,   79.50], ["M9",   37.500,   83.50], ["M9",   37.500,   87.50],
+    ["M9",   43.056,   75.50], ["M9",   43.056,   79.50], ["M9",   43.056,   83.50], ["M9",   43.056,   87.50],
+    ["M9",   81.944,   75.50], ["M9",   81.944,   79.50], ["M9",   81.944,   83.50], ["M9",   81.944,   87.50],
+    ["M9",   87.500,   75.50], ["M9",   87.500,   79.50], ["M9",   87.500,   83.50], ["M9",   87.500,   87.50],
+    ["M9",   93.056,   75.50], ["M9",   93.056,   79.50], ["M9",   93.056,   83.50], ["M9",   93.056,   87.50],
+    ["M9",  131.944,   75.50], ["M9",  131.944,   79.50], ["M9",  131.944,   83.50], ["M9",  131.944,   87.50],
+    ["M9",  137.500,   75.50], ["M9",  137.500,   79.50], ["M9",  137.500,   83.50], ["M9",  137.500,   87.50],
+    ["M9",  143.056,   75.50], ["M9",  143.056,   79.50], ["M9",  143.056,   83.50], ["M9",  143.056,   87.50],
+    ["M9",  181.944,   75.50], ["M9",  181.944,   79.50], ["M9",  181.944,   83.50], ["M9",  181.944,   87.50],
+    ["M9",  187.500,   75.50], ["M9",  187.500,   79.50], ["M9",  187.500,   83.50], ["M9",  187.500,   87.50],
+    ["M9",  193.056,   75.50], ["M9",  193.056,   79.50], ["M9",  193.056,   83.50], ["M9",  193.056,   87.50],
+    ["M9",   31.944,  125.50], ["M9",   31.944,  129.50], ["M9",   37.500,  125.50], ["M9",   37.500,  129.50],
+    ["M9",   43.056,  125.50], ["M9",   43.056,  129.50], ["M9",   81.944,  125.50], ["M9",   81.944,  129.50],
+    ["M9",   87.500,  125.50], ["M9",   87.500,  129.50], ["M9",   93.056,  125.50], ["M9",   93.056,  129.50],
+    ["M9",  131.944,  125.50], ["M9",  131.944,  129.50], ["M9",  137.500,  125.50], ["M9",  137.500,  129.50],
+    ["M9",  143.056,  125.50], ["M9",  143.056,  129.50], ["M9",  181.944,  125.50], ["M9",  181.944,  129.50],
+    ["M9",  187.500,  125.50], ["M9",  187.500,  129.50], ["M9",  193.056,  125.50], ["M9",  193.056,  129.50],
 ]
 
 # ------------------------------------------------------------------

@@ -1,0 +1,60 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# bump_sources.py
+# Supply source points of the bump array for sign-off
+# ----------------------------------------------------------------------------
+
+import argparse
+
+
+def rail_points(origin_x, origin_y, args):
+    points = []
+    bump_y = origin_y
+    while bump_y < args.die_height:
+        bump_x = origin_x
+        while bump_x < args.die_width:
+            for strap in (-1, 0, 1):
+                x = bump_x + strap * args.mesh_pitch
+                for step in range(4):
+                    y = bump_y - 0.375 * args.pad + step * args.pad / 4.0
+                    if args.strap_low <= y <= args.strap_high and 0.0 < x < args.die_width:
+                        points.append((x, y))
+            bump_x += args.pitch
+        bump_y += args.pitch
+    return points
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--pitch", type=float, default=50.0)
+    parser.add_argument("--offset-x", type=float, required=True)
+    parser.add_argument("--offset-y", type=float, required=True)
+    parser.add_argument("--mesh-pitch", type=float, required=True)
+    parser.add_argument("--pad", type=float, default=16.0)
+    parser.add_argument("--die-width", type=float, required=True)
+    parser.add_argument("--die-height", type=float, required=True)
+    parser.add_argument("--strap-low", type=float, required=True)
+    parser.add_argument("--strap-high", type=float, required=True)
+    parser.add_argument("--format", choices=("toml", "tcl"), default="toml")
+    args = parser.parse_args()
+
+    # VSS bumps sit half a pitch from the VDD bumps in both directions.
+    half = args.pitch / 2.0
+    rails = {
+        "VDD": rail_points(args.offset_x, args.offset_y, args),
+        "VSS": rail_points(args.offset_x + half, args.offset_y + half, args),
+    }
+
+    for net, points in rails.items():
+        if args.format == "tcl":
+            print(net, " ".join(f"{x:.3f} {y:.3f}" for x, y in points))
+            continue
+        print(f"sources.{net} = [")
+        for index in range(0, len(points), 4):
+            row = ", ".join(f'["M9", {x:8.3f}, {y:7.2f}]' for x, y in points[index:index + 4])
+            print(f"    {row},")
+        print("]")
+
+
+if __name__ == "__main__":
+    main()
