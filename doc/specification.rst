@@ -353,3 +353,61 @@ with a solid background of 0 and then of 1 on the data bits. The two-port banks
 write through the write port and read through the read port. The 256-word
 macros take 2,560 cycles of operations, and the 128-word banks finish in half
 that time and wait.
+
+10 Floorplan and derived sizes
+==============================
+
+10.1 Outline
+------------
+
+The die is a 1.6:1 rectangle with the long edge north. The first synthesis at
+``QUEUE_DEPTH`` 6 gave about 39,300 cells (7,100 um2 of cell area), and the 13
+macros take 8,240 um2. At 54% starting utilization the core is 207.4 by
+128.0 um inside a margin of 2.16 um, which gives the figures of the following
+table.
+
+=================================  ==========================
+Figure                             Value
+=================================  ==========================
+Die                                211.734 x 132.300 um
+Core                               207.414 x 127.980 um
+Utilization at the floorplan       53.8%
+Utilization after placement        58.0%
+Macro area                         8,240 um2 (31% of the core)
+=================================  ==========================
+
+The macros stand along the south core edge with a halo of 1.08 um and
+channels of at least 5.4 um. The ingress banks lie in the west, split two and
+two around the channel that leads to the selector logic above them, and each
+map bank faces the egress bank of the same index across one channel, because
+every reserve and every broadcaster read touches that pair together.
+
+10.2 Pins
+---------
+
+The 405 pins of the three fabric buses stand on the north edge in the order
+of the interface description, section 7, on M5 tracks (pitch 0.048 um), which
+gives an average pitch of 0.51 um over the edge. The AXI4-Lite port, the
+clocks, the resets and the test pins stand on the west edge on M4.
+
+10.3 Power grid and drop budget
+-------------------------------
+
+Each rail's bumps lie on a 50 um grid, VDD from (12.5, 6.5) um and VSS half a
+pitch further in both directions, so each rail has 12 bumps and three rows on
+this die. The grid has M1 and M2 rails, M5 and M6 straps every 10.8 um, M7
+straps every 5.4 um, and a mesh of M8 and M9 straps every 5.556 um for each
+net, a ninth of the bump pitch, so that the bumps of both rails land on straps
+of their own net. The SRAMs have their own M5 straps every 2.16 um.
+
+The drop limit is 3% per rail at 1.25 times the peak-workload power, which is
+2.4% at the workload's own power. The two-port banks are the densest load, so
+the worst drop lies at their supply pins along the south edge.
+
+10.4 RTL freeze
+---------------
+
+The RTL is frozen at commit 57fbefc, with the die of section 10.1 (211.734 x
+132.300 um, 28,012 um2) and 54% starting utilization. From then on a change
+to ``rtl/`` needs a reason from a sign-off report, a review finding or a
+failing test.
