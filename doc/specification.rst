@@ -376,8 +376,8 @@ Utilization after placement        58.0%
 Macro area                         8,240 um2 (31% of the core)
 =================================  ==========================
 
-The macros stand along the south core edge with a halo of 1.08 um and
-channels of at least 5.4 um. The ingress banks lie in the west, split two and
+The macros stand along the south core edge, the demand table at the west
+end, with a halo of 1.08 um and channels of at least 5.4 um. The ingress banks lie in the west, split two and
 two around the channel that leads to the selector logic above them, and each
 map bank faces the egress bank of the same index across one channel, because
 every reserve and every broadcaster read touches that pair together.
