@@ -152,3 +152,18 @@ ci: bench place eqcheck early check-floorplan check-flow
 
 include flow/checks.mk
 include flow/backend.mk
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# The whole run judges the layout that make has just brought up to date. The
+# project's checks run even when it fails, and either failure fails the target.
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff
+signoff: final views
+	status=0; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP) || status=$$?; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
