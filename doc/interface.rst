@@ -24,27 +24,27 @@ Numbers are decimal unless written with ``0x``. A cycle is one period of
 
 The following table lists the clock, reset and test pins, all on the west edge.
 
-=================  =====  ===============================================================
-Port               Dir    Description
-=================  =====  ===============================================================
-``core_clk``       in     core clock, 1.12 ns
-``ctl_clk``        in     control clock, 2.24 ns, divided from ``core_clk`` outside the
-                          block, rising edges on every other ``core_clk`` rising edge
-``scan_clk``       in     scan shift clock, 10 ns, asynchronous to both
-``core_rst_n``     in     core reset, active low, asynchronous to ``core_clk``
-``ctl_rst_n``      in     control reset, active low, asynchronous to ``ctl_clk``
-``test_mode``      in     1 selects ``scan_clk`` for every register and bypasses the
-                          reset synchronizers
-``scan_en``        in     1 shifts the scan chains, and enables every clock gate
-``scan_in[15:0]``  in     scan chain inputs
-``scan_out[15:0]`` out    scan chain outputs
-``mbist_mode``     in     1 stops scheduling and hands the memories to the BIST
-                          controller
-``mbist_start``    in     a rising edge starts the memory BIST while ``mbist_mode`` is 1
-``mbist_done``     out    1 once the BIST has ended, until ``mbist_mode`` falls
-``mbist_fail``     out    1 when any macro failed the BIST, valid while ``mbist_done``
-                          is 1
-=================  =====  ===============================================================
+==================  =====  ===============================================================
+Port                Dir    Description
+==================  =====  ===============================================================
+``core_clk``        in     core clock, 1.12 ns
+``ctl_clk``         in     control clock, 2.24 ns, divided from ``core_clk`` outside the
+                           block, rising edges on every other ``core_clk`` rising edge
+``scan_clk``        in     scan shift clock, 10 ns, asynchronous to both
+``core_rst_n``      in     core reset, active low, asynchronous to ``core_clk``
+``ctl_rst_n``       in     control reset, active low, asynchronous to ``ctl_clk``
+``test_mode``       in     1 selects ``scan_clk`` for every register and bypasses the
+                           reset synchronizers
+``scan_en``         in     1 shifts the scan chains, and enables every clock gate
+``scan_in[15:0]``   in     scan chain inputs
+``scan_out[15:0]``  out    scan chain outputs
+``mbist_mode``      in     1 stops scheduling and hands the memories to the BIST
+                           controller
+``mbist_start``     in     a rising edge starts the memory BIST while ``mbist_mode`` is 1
+``mbist_done``      out    1 once the BIST has ended, until ``mbist_mode`` falls
+``mbist_fail``      out    1 when any macro failed the BIST, valid while ``mbist_done``
+                           is 1
+==================  =====  ===============================================================
 
 ``mbist_mode`` and ``mbist_start`` are synchronized in the block and may change
 at any time. ``test_mode`` and ``scan_en`` are static in functional operation
@@ -148,14 +148,14 @@ wrapping at 128.
 In beat k of the burst for slot s, lane m describes the outputs 2k and 2k+1 of
 CM m, which lead to OM 2k and OM 2k+1. The following table gives the lane's bits.
 
-=====================  =====================================================
-Bits of lane m         Meaning
-=====================  =====================================================
-``map_data[8m+3:8m]``    source IM of CM m's output 2k
-``map_data[8m+7:8m+4]``  source IM of CM m's output 2k+1
-``map_valid[2m]``        output 2k carries a path in slot s
-``map_valid[2m+1]``      output 2k+1 carries a path in slot s
-=====================  =====================================================
+=========================  =====================================================
+Bits of lane m             Meaning
+=========================  =====================================================
+``map_data[8m+3:8m]``      source IM of CM m's output 2k
+``map_data[8m+7:8m+4]``    source IM of CM m's output 2k+1
+``map_valid[2m]``          output 2k carries a path in slot s
+``map_valid[2m+1]``        output 2k+1 carries a path in slot s
+=========================  =====================================================
 
 The data bits of an entry whose valid bit is 0 are 0.
 
@@ -169,14 +169,14 @@ starts exactly 8 cycles after the map burst for slot s.
 In beat k of the burst for slot s, lane i tells IM i where its links to CM 2k
 and CM 2k+1 lead. The following table gives the lane's bits.
 
-=======================  ===================================================
-Bits of lane i           Meaning
-=======================  ===================================================
-``grant_data[8i+3:8i]``    OM that IM i reaches through CM 2k
-``grant_data[8i+7:8i+4]``  OM that IM i reaches through CM 2k+1
-``grant_valid[2i]``        IM i has a path through CM 2k in slot s
-``grant_valid[2i+1]``      IM i has a path through CM 2k+1 in slot s
-=======================  ===================================================
+===========================  ===================================================
+Bits of lane i               Meaning
+===========================  ===================================================
+``grant_data[8i+3:8i]``      OM that IM i reaches through CM 2k
+``grant_data[8i+7:8i+4]``    OM that IM i reaches through CM 2k+1
+``grant_valid[2i]``          IM i has a path through CM 2k in slot s
+``grant_valid[2i+1]``        IM i has a path through CM 2k+1 in slot s
+===========================  ===================================================
 
 The grant burst of slot s is the inverse of its map burst: IM i has a grant for
 OM j through CM m exactly where the map gives IM i as the source of CM m's
@@ -221,37 +221,37 @@ release and place them again.
 All registers are 32 bits wide and lie in the core domain, reset by
 ``core_rst_n``. The following table gives the map. Bits not named read as 0.
 
-=======  ====================  ======  =========  ==================================================
-Offset   Name                  Access  Reset      Content
-=======  ====================  ======  =========  ==================================================
-0x000    ``ID``                RO      0x4D530001 block identity and revision
-0x004    ``CONTROL``           WO      0          bit 0 clears the event counters, bit 1 clears
-                                                  ``LATENCY`` (reads as 0)
-0x008    ``STATUS``            RO      0          bit 0 initialization done, bit 1 BIST done,
-                                                  bit 2 BIST failed, bits 11:8 retry queue entries
-0x00C    ``CM_DISABLE``        RW      0          bits 15:0, 1 disables CM m
-0x010    ``RETRY_LIMIT``       RW      3          bits 3:0, retries before a reserve is refused
-0x014    ``LATENCY``           RO      0          bits 7:0 latency of the last request taken from
-                                                  the port, bits 15:8 the largest since cleared
-0x018    ``DEMAND_ADDR``       RW      0          bits 7:0 pair 16i+j; a write starts a read of
-                                                  that demand word
-0x01C    ``DEMAND_COUNT``      RO      0          bits 11:0 needed, bits 23:12 allocated
-0x020    ``DEMAND_STATUS``     RO      0          bits 3:0 retries, bits 7:4 moves, bits 9:8
-                                                  parity, bit 31 read complete
-0x024    ``BIST_RESULT``       RO      0          bit n is 1 when macro n failed (section 4.3)
-0x028    ``FRAME``             RO      0          bits 15:0 frame count since the sweep ended
-0x040    ``PLACED``            RO      0          reserves that placed a path
-0x044    ``RELEASED``          RO      0          releases that freed a path
-0x048    ``MOVED``             RO      0          reserves placed by moving another path
-0x04C    ``RETRIED``           RO      0          reserves that entered the retry queue
-0x050    ``REFUSED``           RO      0          reserves refused
-0x054    ``RELEASE_ERRORS``    RO      0          releases that matched no path and no waiting
-                                                  reserve
-0x058    ``CANCELLED``         RO      0          waiting reserves cancelled by a release
-0x05C    ``PARITY_ERRORS``     RO      0          demand words read with a parity error
-0x060    ``COMPLETED``         RO      0          releases that freed a path plus reserves that
-                                                  placed one
-=======  ====================  ======  =========  ==================================================
+=======  ====================  ======  ==========  ==================================================
+Offset   Name                  Access  Reset       Content
+=======  ====================  ======  ==========  ==================================================
+0x000    ``ID``                RO      0x4D530001  block identity and revision
+0x004    ``CONTROL``           WO      0           bit 0 clears the event counters, bit 1 clears
+                                                   ``LATENCY`` (reads as 0)
+0x008    ``STATUS``            RO      0           bit 0 initialization done, bit 1 BIST done,
+                                                   bit 2 BIST failed, bits 11:8 retry queue entries
+0x00C    ``CM_DISABLE``        RW      0           bits 15:0, 1 disables CM m
+0x010    ``RETRY_LIMIT``       RW      3           bits 3:0, retries before a reserve is refused
+0x014    ``LATENCY``           RO      0           bits 7:0 latency of the last request taken from
+                                                   the port, bits 15:8 the largest since cleared
+0x018    ``DEMAND_ADDR``       RW      0           bits 7:0 pair 16i+j; a write starts a read of
+                                                   that demand word
+0x01C    ``DEMAND_COUNT``      RO      0           bits 11:0 needed, bits 23:12 allocated
+0x020    ``DEMAND_STATUS``     RO      0           bits 3:0 retries, bits 7:4 moves, bits 9:8
+                                                   parity, bit 31 read complete
+0x024    ``BIST_RESULT``       RO      0           bit n is 1 when macro n failed (section 4.3)
+0x028    ``FRAME``             RO      0           bits 15:0 frame count since the sweep ended
+0x040    ``PLACED``            RO      0           reserves that placed a path
+0x044    ``RELEASED``          RO      0           releases that freed a path
+0x048    ``MOVED``             RO      0           reserves placed by moving another path
+0x04C    ``RETRIED``           RO      0           reserves that entered the retry queue
+0x050    ``REFUSED``           RO      0           reserves refused
+0x054    ``RELEASE_ERRORS``    RO      0           releases that matched no path and no waiting
+                                                   reserve
+0x058    ``CANCELLED``         RO      0           waiting reserves cancelled by a release
+0x05C    ``PARITY_ERRORS``     RO      0           demand words read with a parity error
+0x060    ``COMPLETED``         RO      0           releases that freed a path plus reserves that
+                                                   placed one
+=======  ====================  ======  ==========  ==================================================
 
 The event counters at 0x040 to 0x060 are 32 bits wide and wrap. ``RETRIED``
 counts each entry into the retry queue, so a reserve that is retried twice

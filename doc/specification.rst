@@ -77,13 +77,13 @@ section 5.
 
 The three sign-off modes are set by pins, as the following table shows.
 
-========  =============  ==========  =============  ========================
+========  =============  ===========  ==============  ========================
 Mode      ``test_mode``  ``scan_en``  ``mbist_mode``  Clocks
-========  =============  ==========  =============  ========================
-func      0              0           0              core_clk, ctl_clk
-shift     1              1           0              scan_clk
-mbist     0              0           1              core_clk, ctl_clk
-========  =============  ==========  =============  ========================
+========  =============  ===========  ==============  ========================
+func      0              0            0               core_clk, ctl_clk
+shift     1              1            0               scan_clk
+mbist     0              0            1               core_clk, ctl_clk
+========  =============  ===========  ==============  ========================
 
 3 Time base
 ===========

@@ -19,3 +19,5 @@ eco_b,43c8351,eco,118.3,0,2.9,0,0,15710,backend_first.rst
 signoff_b,43c8351,signoff,126.9,0,2.3,0,0,15710,backend_first.rst
 route_c,04c487b,groute,128.4,0,-4.0,0,0,15647,backend_first.rst
 signoff_c,04c487b,signoff,134.5,0,1.7,0,0,15648,backend_first.rst
+signoff_d,deeeae6,signoff,134.0,0,0.8,0,0,15497,signoff_runs.rst
+signoff_e,2257d7a,signoff,136.0,0,2.4,0,0,15502,signoff_runs.rst
