@@ -26,7 +26,7 @@ comma   := ,
 # The build folder is a link that may point at a folder not made yet.
 $(shell mkdir -p $$(readlink -m build))
 
-.PHONY: all synth floorplan place eqcheck early check-floorplan check-flow drop picture bench ci FORCE
+.PHONY: all synth floorplan place equiv early check-floorplan check-flow drop picture bench ci FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -105,7 +105,7 @@ $(BUILD)/place/place.odb: $(BUILD)/place/inputs.sha
 
 EQUIV_DIR := $(shell readlink -m build)/$(TOP)/equiv
 
-eqcheck: $(BUILD)/synth/synth.v
+equiv: $(BUILD)/synth/synth.v
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	$(SYNTH_REF) --top $(TOP) $(addprefix --lib ,$(SLOW_LIB_FILES) $(MACRO_LIB_FILES)) \
@@ -148,7 +148,7 @@ bench:
 
 # CI adds the mutant draw and the coverage of the same runs.
 ci: BENCH_CHECKS := lock,design,bench,mutants,coverage
-ci: bench place eqcheck early check-floorplan check-flow
+ci: bench place equiv early check-floorplan check-flow
 
 include flow/checks.mk
 include flow/backend.mk
