@@ -89,3 +89,10 @@ min    = 500
 [[goal]]
 figure = "bench_max_idle_latency_cycles"
 max    = 8
+
+# Outline frozen with the RTL: a 1.6:1 die of 211.734 x 132.300 um
+# (28,012 um2) at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 27990
+max    = 28035
