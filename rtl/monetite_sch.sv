@@ -85,7 +85,12 @@ module monetite_sch #(
     .clk_out  (control_clock)
   );
 
-  sync_reset u_core_reset (
+  // The AXI slave samples the core's early reset on ctl_clk and may take a
+  // transfer up to two core edges after it rises. Three edges of delay let
+  // that transfer act on the core before its registers are reset.
+  sync_reset #(
+    .DELAY (3)
+  ) u_core_reset (
     .clk       (core_clock),
     .rst_n_in  (core_rst_n),
     .test_mode (test_mode),

@@ -107,7 +107,6 @@ module sch_csr (
   logic        write_error;
   logic        read_error;
   logic [31:0] read_data;
-  logic        core_in_reset;
   logic        acknowledge;
   logic        core_write_error;
   logic        core_read_error;
@@ -116,12 +115,11 @@ module sch_csr (
   // The core reset flops can change at a core edge between two ctl edges,
   // which leaves no output budget for a ready gated by them directly. They
   // are sampled on ctl_clk instead, so a transfer can still be taken one ctl
-  // edge after the core reset is seen. It then ends with SLVERR.
+  // edge after the early core reset. The core's registers enter reset three
+  // core edges after the early reset, once that transfer has acted.
   always_ff @(posedge ctl_clk) begin
     core_ready <= ~rst_early & ~rst;
   end
-
-  assign core_in_reset = rst_early | rst;
 
   assign slave_ready = ~request & ~write_response & ~read_response & core_ready & ~ctl_rst_early & ~ctl_rst;
   assign take_write  = axi_awvalid & axi_wvalid & slave_ready;
@@ -143,13 +141,13 @@ module sch_csr (
         request       <= 1'b1;
         request_write <= take_write;
         request_read  <= take_read;
-      end else if (request && (acknowledge || core_in_reset)) begin
+      end else if (request && acknowledge) begin
         request        <= 1'b0;
         write_response <= request_write;
         read_response  <= request_read;
-        write_error    <= core_in_reset | core_write_error;
-        read_error     <= core_in_reset | core_read_error;
-        read_data      <= core_in_reset ? '0 : core_read_data;
+        write_error    <= core_write_error;
+        read_error     <= core_read_error;
+        read_data      <= core_read_data;
       end
       if (write_response && axi_bready)
         write_response <= 1'b0;
@@ -191,7 +189,7 @@ module sch_csr (
   // The request is a level that spans two core edges. The acknowledge stays
   // set until the slave drops the request, so the core acts at the first edge
   // only.
-  assign act       = request & ~acknowledge & ~rst_early;
+  assign act       = request & ~acknowledge;
   assign act_write = act & request_write;
 
   always_ff @(posedge clk) begin

@@ -3,7 +3,9 @@
 // Reset synchronizer with early and registered outputs
 // ----------------------------------------------------------------------------
 
-module sync_reset (
+module sync_reset #(
+  parameter int DELAY = 1
+) (
   input  logic clk,
   input  logic rst_n_in,
   input  logic test_mode,
@@ -11,16 +13,23 @@ module sync_reset (
   output logic rst
 );
 
-  logic stage1;
-  logic stage2;
-  logic stage3;
+  logic             stage1;
+  logic             stage2;
+  logic [DELAY-1:0] delay;
 
   // Assertion is synchronous as well, because the scan flops have no
   // asynchronous reset. The clock must run while the reset input is low.
   always_ff @(posedge clk) begin
     stage1 <= ~rst_n_in;
     stage2 <= stage1;
-    stage3 <= stage2;
+  end
+
+  // The registered reset follows the early one by DELAY edges, so that the
+  // ready outputs have fallen before any register behind them is reset.
+  always_ff @(posedge clk) begin
+    delay[0] <= stage2;
+    for (int index = 1; index < DELAY; index++)
+      delay[index] <= delay[index - 1];
   end
 
   // scan bypass
@@ -44,7 +53,7 @@ module sync_reset (
   AO22x1_ASAP7_75t_L u_bypass (
     .A1 (rst_in),
     .A2 (test_mode),
-    .B1 (stage3),
+    .B1 (delay[DELAY-1]),
     .B2 (functional),
     .Y  (rst)
   );
