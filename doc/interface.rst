@@ -318,10 +318,10 @@ The following table gives what a reset of each domain alone does.
 Event                           Result
 ==============================  =========================================================
 ``core_rst_n`` alone            The core clears its queues, pipeline, counters and
-                                registers. ``req_ready`` falls at the edge at which the
-                                reset is seen, one edge before any core register is
-                                reset. The AXI slave answers no access with effect
-                                while the core is in reset.
+                                registers. ``req_ready`` and the AXI ready outputs
+                                fall before any core register is reset, and an AXI
+                                transfer taken before they fall completes on the
+                                core registers with its own response.
                                 Once the reset ends, the sweep clears the demand table
                                 and the occupancy banks, so every path is gone, and the
                                 time base starts at slot 0 of frame 0. ``req_ready``
@@ -332,20 +332,38 @@ Event                           Result
 Both                            As a core reset.
 ==============================  =========================================================
 
-Each reset is seen at the second ``core_clk`` edge (core) or ``ctl_clk`` edge
-(control) after it asserts, and its end likewise. Both clocks must run while a
-reset is asserted, for at least four cycles of its clock. ``req_ready`` is 0
-from the edge at which the core reset is seen until the sweep has ended. The
-AXI ready outputs are 0 from the ``ctl_clk`` edge at which the control reset is
-seen until it ends. The slave samples the core's reset state at ``ctl_clk``
-edges, because a core edge can fall in the middle of a ``ctl_clk`` cycle and the
-port budget leaves no time to gate the readies from it directly. Its ready
-outputs therefore fall at most one ``ctl_clk`` cycle after a core reset is seen.
-A transfer taken in that cycle, or on its way to the core when the reset
-asserts, completes with a response (``SLVERR`` or ``OKAY``), and whatever it
-wrote is cleared by the reset. An AXI access presented in the first ``ctl_clk``
-cycle after a reset ends is taken, with the ready outputs rising within three
-``ctl_clk`` cycles.
+The following table gives the timing of a core reset in ``core_clk`` edges.
+Edge E1 is the first edge at which ``core_rst_n`` is sampled low, and edge R1 the
+first at which it is sampled high again.
+
+=================================================  ==================================
+Event                                              Edge
+=================================================  ==================================
+``req_ready`` falls                                after E2
+AXI ready outputs fall                             after the first ``ctl_clk`` edge
+                                                   at or after E3
+last AXI transfer that can be taken                E3 or E4
+core registers reset                               E6 and every later edge up to R5
+core registers leave reset                         R6
+AXI ready outputs rise                             after the first ``ctl_clk`` edge
+                                                   at or after R6
+``req_ready`` rises                                when the sweep ends
+=================================================  ==================================
+
+The slave samples the core's reset state at ``ctl_clk`` edges, because a core
+edge can fall in the middle of a ``ctl_clk`` cycle and the port budget leaves
+no time to gate the readies from a core register directly. A transfer taken at
+E4 or earlier acts on the core registers at the next core edge, before they
+are reset, and completes with its own response (``OKAY``, or ``SLVERR`` for an
+address that no register decodes). What it wrote is then cleared by the reset.
+No transfer is taken from E5 until the readies rise after the reset.
+
+A control reset is seen at the second ``ctl_clk`` edge after it asserts, and its
+end likewise. The AXI ready outputs are 0 from the ``ctl_clk`` edge at which the
+control reset is seen until it ends, and the slave's registers are reset one
+``ctl_clk`` edge later. Both clocks must run while a reset is asserted, for at
+least four cycles of its clock. An AXI access presented in the first
+``ctl_clk`` cycle after the readies rise is taken.
 
 6 Ordering and shared resources
 ===============================

@@ -59,13 +59,17 @@ lockup latch.
 
 Each domain has its own reset input, active low and asynchronous. Its reset
 synchronizer wrapper passes both the assertion and the release through two
-flip-flops of its clock, so the reset is seen at the second edge. The second
-stage gates the domain's ready outputs directly. A third stage drives the
-synchronous reset of the domain's registers, so a ready output falls one edge
-before the registers behind it are reset, and a transfer is never taken by
-registers that are being reset. No register has an asynchronous reset, because
-the ASAP7 scan flip-flops have none. In ``test_mode`` the synchronizers are
-bypassed and the reset input drives the registers directly.
+flip-flops of its clock, so the reset is seen at the second edge. This early
+reset gates the domain's ready outputs. Further stages delay it into the
+synchronous reset of the domain's registers, so a ready output falls before
+the registers behind it are reset, and a transfer is never taken by registers
+that are being reset. The control domain has one further stage. The core
+domain has three, because the AXI slave takes the core's early reset through a
+``ctl_clk`` register and can accept a transfer up to two core edges after it.
+That transfer acts on the core registers one core edge later, while they are
+still out of reset. No register has an asynchronous reset, because the ASAP7
+scan flip-flops have none. In ``test_mode`` the synchronizers are bypassed and
+the reset input drives the registers directly.
 
 The registers that steer or report the core are core-domain flip-flops reset by
 ``core_rst_n`` alone. Only the AXI slave's own state is in the control domain.
