@@ -7,7 +7,7 @@
 BACKEND  ?= $(BUILD)
 PLACE_DB ?= $(BUILD)/place/place.odb
 
-.PHONY: cts route eco eco-signoff final views
+.PHONY: cts route eco final views
 
 # ----------------------------------------------------------------------------
 # Settings by stage
@@ -58,13 +58,11 @@ export ANTENNA_MARGIN   = 10
 fill_cells              = DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
 export FILL_CELLS       = $(foreach vt,$(VT_TAGS),$(addsuffix _ASAP7_75t_$(vt),$(fill_cells)))
 
-# ECO on the routed database, with the parasitics of the last whole sign-off
-# run where they belong to the same layout. Sign-off names its corners by the
-# kit's libraries.
-SIGNOFF_OUT            ?= build/signoff-full
-export ECO_SPEF_DIR     = $(SIGNOFF_OUT)/parasitics
-export SIGNOFF_CORNERS  = slow:SS typical:TT fast:FF
-export ECO_HOLD_MARGIN  = 3
+# ECO on the routed database, on the router's own extraction. On the same
+# layout, sign-off's extraction read hold at the fast corner up to 4.1 ps
+# worse at one endpoint and 2.5 ps at 99 in 100 (make compare-extraction), so
+# the ECO repairs hold to 5 ps.
+export ECO_HOLD_MARGIN  = 5
 
 # Final files. Cells without logic stay out of the netlist, and the SRAM
 # stand-ins, which have no layout, stay empty in the GDS.
@@ -97,7 +95,7 @@ ROUTE_SETTINGS   = DESIGN_NAME SLOW_LIB_FILES FAST_LIB_FILES MACRO_LIB_FILES DON
                    GRT_ADJUSTMENT GRT_SETUP_MARGIN GRT_HOLD_MARGIN ROUTE_GATE ANTENNA_MARGIN FILL_CELLS ROUTER_VERSION
 
 ECO_INPUTS       = $(BACKEND)/route/route.odb flow/eco.tcl $(BACKEND_COMMON)
-ECO_SETTINGS     = $(ROUTE_SETTINGS) SIGNOFF_CORNERS ECO_HOLD_MARGIN
+ECO_SETTINGS     = $(ROUTE_SETTINGS) ECO_HOLD_MARGIN
 
 FINAL_INPUTS     = $(BACKEND)/eco/eco.odb flow/final.tcl scripts/merge_gds.py $(BACKEND_COMMON)
 FINAL_SETTINGS   = DESIGN_NAME SLOW_LIB_FILES FAST_LIB_FILES MACRO_LIB_FILES MODES PHYSICAL_CELLS \
@@ -147,14 +145,6 @@ $(BACKEND)/eco/eco.odb: $(BACKEND)/eco/inputs.sha
 	    $(run_stage) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -30 $(@D)/eco.log; exit 1; }
 	grep -E '^(before|eco|stage):' $(@D)/eco.log
 
-# A further round on the database that sign-off judged, with sign-off's own
-# parasitics. Its result stands in for the ECO stage's, so that make final
-# takes it up, until the routed database changes.
-eco-signoff: $(BACKEND)/final/final.def
-	STAGE_DIR=$(BACKEND)/eco ROUTE_DB=$(BACKEND)/final/final.odb ECO_NEEDS_SIGNOFF=1 \
-	    $(run_stage) flow/eco.tcl > $(BACKEND)/eco/eco.log 2>&1 || { tail -30 $(BACKEND)/eco/eco.log; exit 1; }
-	grep -E '^(before|eco|stage):' $(BACKEND)/eco/eco.log
-
 $(BACKEND)/final/inputs.sha: $(BACKEND)/eco/eco.odb
 
 # ----------------------------------------------------------------------------
@@ -203,6 +193,34 @@ $(VIEWS)/$(DESIGN_NAME)_%.lib: $(BACKEND)/final/final.def $(VIEWS)/sdc/func.sdc 
 	    FINAL_DB=$(BACKEND)/final/final.odb \
 	    $(run_stage) flow/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -30 $(@D)/views_$*.log; exit 1; }
 	grep -E '^(views|stage):' $(@D)/views_$*.log
+
+# ----------------------------------------------------------------------------
+# Extraction against sign-off's
+# ----------------------------------------------------------------------------
+
+# The ECO times the routed database on the router's own extraction. This
+# target times the final layout on that and on the SPEF of the last whole
+# sign-off run, endpoint by endpoint: hold at the fast corner, setup at the
+# slow one.
+SIGNOFF_PARASITICS ?= build/signoff/$(DESIGN_NAME)/parasitics
+COMPARE_DIR         = $(BACKEND)/compare
+compare_run = STAGE_DIR=$(COMPARE_DIR) FINAL_DB=$(BACKEND)/final/final.odb \
+    COMPARE_PATHS=20000 $(ROUTER_RUN) flow/extraction_compare.tcl
+
+.PHONY: compare-extraction
+compare-extraction: $(BACKEND)/final/final.def
+	mkdir -p $(COMPARE_DIR)
+	test -s $(SIGNOFF_PARASITICS)/FF.spef && test -s $(SIGNOFF_PARASITICS)/SS.spef
+	COMPARE_CORNER=fast COMPARE_SIDE=hold COMPARE_WINDOW=40 COMPARE_SPEF=extraction \
+	    COMPARE_OUT=$(COMPARE_DIR)/hold_router.txt $(compare_run) > $(COMPARE_DIR)/hold_router.log 2>&1
+	COMPARE_CORNER=fast COMPARE_SIDE=hold COMPARE_WINDOW=40 COMPARE_SPEF=$(SIGNOFF_PARASITICS)/FF.spef \
+	    COMPARE_OUT=$(COMPARE_DIR)/hold_signoff.txt $(compare_run) > $(COMPARE_DIR)/hold_signoff.log 2>&1
+	COMPARE_CORNER=slow COMPARE_SIDE=setup COMPARE_WINDOW=300 COMPARE_SPEF=extraction \
+	    COMPARE_OUT=$(COMPARE_DIR)/setup_router.txt $(compare_run) > $(COMPARE_DIR)/setup_router.log 2>&1
+	COMPARE_CORNER=slow COMPARE_SIDE=setup COMPARE_WINDOW=300 COMPARE_SPEF=$(SIGNOFF_PARASITICS)/SS.spef \
+	    COMPARE_OUT=$(COMPARE_DIR)/setup_signoff.txt $(compare_run) > $(COMPARE_DIR)/setup_signoff.log 2>&1
+	python3 scripts/compare_slacks.py --side hold $(COMPARE_DIR)/hold_router.txt $(COMPARE_DIR)/hold_signoff.txt
+	python3 scripts/compare_slacks.py --side setup $(COMPARE_DIR)/setup_router.txt $(COMPARE_DIR)/setup_signoff.txt
 
 # ----------------------------------------------------------------------------
 # Picture of the routed layout

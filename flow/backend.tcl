@@ -365,64 +365,6 @@ proc iterm_boxes {iterm layer_name} {
 # ECO helpers
 # ----------------------------------------------------------------------------
 
-# Reads sign-off's SPEF of each corner into the scenes of that corner, or
-# extracts afresh where the folder holds none, or where the SPEF belongs to
-# another layout, told by its count of nets. Returns where the parasitics
-# came from.
-proc read_eco_parasitics {folder} {
-    set files {}
-    foreach pair $::env(SIGNOFF_CORNERS) {
-        lassign [split $pair :] corner name
-        set file $folder/$name.spef
-        if {[file exists $file]} {
-            dict set files $corner $file
-        }
-    }
-    set source extraction
-    if {[dict size $files]} {
-        set spef_nets   [spef_net_count [lindex [dict values $files] 0]]
-        set routed_nets [routed_net_count]
-        if {$spef_nets == $routed_nets} {
-            set source $folder
-        } else {
-            puts "eco: sign-off parasitics hold $spef_nets nets and the database $routed_nets, so they are not read"
-        }
-    }
-    if {$source eq "extraction"} {
-        extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-        return $source
-    }
-    foreach scene [lmap scene [sta::scenes] {$scene name}] {
-        set corner [lindex [split $scene _] end]
-        if {![dict exists $files $corner]} {
-            error "no sign-off parasitics for the $corner corner in $folder"
-        }
-        read_spef -corner $scene [dict get $files $corner]
-    }
-    return $source
-}
-
-proc spef_net_count {file} {
-    set stream [open $file]
-    set count 0
-    while {[gets $stream line] >= 0} {
-        if {[string match {\*D_NET *} $line]} {
-            incr count
-        }
-    }
-    close $stream
-    return $count
-}
-
-proc routed_net_count {} {
-    set count 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-        incr count
-    }
-    return $count
-}
-
 proc worst_slack_all {side} {
     set worst 1e9
     foreach scene [lmap scene [sta::scenes] {$scene name}] {
