@@ -157,13 +157,32 @@ include flow/backend.mk
 # Sign-off
 # ----------------------------------------------------------------------------
 
+# The chip places the block on its own bump grid. The drop at another grid
+# origin is judged by sign-off's drop check on a copy of the configuration
+# that differs only in its bump sources.
+ORIGIN_X   ?= 12.5
+ORIGIN_Y   ?= 6.5
+ORIGIN_TAG  = $(TOP)_origin_$(ORIGIN_X)_$(ORIGIN_Y)
+
+.PHONY: ir-origin
+ir-origin:
+	mkdir -p build/origins
+	python3 scripts/origin_config.py --config signoff/$(TOP).toml \
+	    --offset-x $(ORIGIN_X) --offset-y $(ORIGIN_Y) --out build/origins/$(ORIGIN_TAG).toml
+	signoff run build/origins/$(ORIGIN_TAG).toml --only ir -j 2 --out build/origins/$(ORIGIN_TAG)
+
 # The whole run judges the layout that make has just brought up to date. The
 # project's checks run even when it fails, and either failure fails the target.
-SIGNOFF_JOBS ?= 8
+# A release run adds the release bars, under which nothing may be open.
+SIGNOFF_JOBS  ?= 8
+SIGNOFF_FLAGS ?=
 
-.PHONY: signoff
+.PHONY: signoff release
 signoff: final views
 	status=0; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP) || status=$$?; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) || status=$$?; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
+
+release: SIGNOFF_FLAGS = --release
+release: signoff

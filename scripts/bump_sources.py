@@ -7,14 +7,28 @@
 import argparse
 
 
-def rail_points(origin_x, origin_y, args):
+def strap_positions(first, args):
+    positions = []
+    x = first % args.mesh_pitch
+    while x < args.die_width:
+        positions.append(x)
+        x += args.mesh_pitch
+    return positions
+
+
+def rail_points(origin_x, origin_y, straps, args):
+    # A pad feeds every M9 strap of its net that runs under it, at four
+    # points along the pad, where the strap lies inside the core. Only pads
+    # centred on the die count.
+    reach = args.pad / 2.0 - args.strap_width / 2.0
     points = []
-    bump_y = origin_y
+    bump_y = origin_y % args.pitch
     while bump_y < args.die_height:
-        bump_x = origin_x
+        bump_x = origin_x % args.pitch
         while bump_x < args.die_width:
-            for strap in (-1, 0, 1):
-                x = bump_x + strap * args.mesh_pitch
+            for x in straps:
+                if abs(x - bump_x) > reach + 1e-6:
+                    continue
                 for step in range(4):
                     y = bump_y - 0.375 * args.pad + step * args.pad / 4.0
                     if args.strap_low <= y <= args.strap_high and 0.0 < x < args.die_width:
@@ -35,14 +49,21 @@ def main():
     parser.add_argument("--die-height", type=float, required=True)
     parser.add_argument("--strap-low", type=float, required=True)
     parser.add_argument("--strap-high", type=float, required=True)
+    parser.add_argument("--strap-width", type=float, default=1.6)
+    parser.add_argument("--mesh-x", type=float,
+                        help="centre of a VDD M9 strap; the default puts one under each VDD bump")
     parser.add_argument("--format", choices=("toml", "tcl"), default="toml")
     args = parser.parse_args()
 
-    # VSS bumps sit half a pitch from the VDD bumps in both directions.
+    # VSS bumps sit half a pitch from the VDD bumps in both directions, and
+    # VSS straps half a mesh pitch from the VDD straps.
     half = args.pitch / 2.0
+    mesh_x = args.offset_x if args.mesh_x is None else args.mesh_x
     rails = {
-        "VDD": rail_points(args.offset_x, args.offset_y, args),
-        "VSS": rail_points(args.offset_x + half, args.offset_y + half, args),
+        "VDD": rail_points(args.offset_x, args.offset_y,
+                           strap_positions(mesh_x, args), args),
+        "VSS": rail_points(args.offset_x + half, args.offset_y + half,
+                           strap_positions(mesh_x + args.mesh_pitch / 2.0, args), args),
     }
 
     for net, points in rails.items():
