@@ -12,6 +12,9 @@ SYNTH_SCRIPT   = tools/synth.tcl
 SYNTH_RUN      = $(SYNTH) $(SYNTH_SCRIPT)
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
 
+# Units kept apart, for the count of cells by unit
+SYNTH_UNITS_RUN = $(SYNTH) tools/synth_units.tcl
+
 # Reference of the RTL for the equivalence check
 SYNTH_REF      = $(SYNTH) ref --threads $(THREADS)
 
