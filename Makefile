@@ -77,6 +77,26 @@ $(BUILD)/synth/synth.v: $(BUILD)/synth/inputs.sha
 	grep -A12 '^cells ' $(@D)/synth.log
 
 # ----------------------------------------------------------------------------
+# Cells by unit
+# ----------------------------------------------------------------------------
+
+# A second synthesis keeps the units apart, and its sum is compared with the
+# flat count. Kept borders stop logic from merging across units, and a change
+# of the text draws the cells anew, so the two agree only within a share.
+UNITS_DIR           ?= $(BUILD)/units
+UNIT_CELL_TOLERANCE ?= 8
+
+.PHONY: unit-cells
+
+unit-cells: $(BUILD)/synth/synth.v
+	rm -rf $(UNITS_DIR)
+	mkdir -p $(UNITS_DIR)
+	SYNTH_DIR=$(UNITS_DIR) SYNTH_STAGES=$(UNITS_DIR)/stages SYNTH_NETLIST=$(UNITS_DIR)/units.v \
+	    $(SYNTH_UNITS_RUN) > $(UNITS_DIR)/synth.log 2>&1 || { tail -30 $(UNITS_DIR)/synth.log; exit 1; }
+	python3 scripts/unit_cells.py $(UNITS_DIR)/units.v --flat $< --top $(TOP) --units $(UNIT_MODULES) \
+	    --macros $(MACRO_NAMES) --tolerance $(UNIT_CELL_TOLERANCE) | tee $(UNITS_DIR)/unit_cells.txt
+
+# ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
 

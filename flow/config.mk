@@ -44,6 +44,10 @@ export TYP_LIB_FILES  = $(call corner_libs,TT)
 export QUEUE_DEPTH   ?= 6
 export SYNTH_SDC      = constraints/func.sdc
 
+# Units of the specification, kept apart only for the count of cells by unit
+export UNIT_MODULES   = sch_intake sch_demand sch_occupancy sch_select sch_rearrange \
+                        sch_mapstore sch_broadcast sch_timebase sch_csr sch_mbist
+
 # DFFHQx4, DFFLQx4, the set-reset flop and the latches have no scan twin. The
 # falling-edge flops are barred too, so that every register maps to SDFH. The
 # x1p and xp sizes are left out for routability.
