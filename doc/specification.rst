@@ -20,7 +20,8 @@ sends each slot's map to the CMs and its grants to the IMs. The periodic paths
 and the needed-versus-allocated accounting for each pair follow *Combined
 circuit and packet switching on Clos networks*, sections 2 and 3.
 
-The block is one flat level, ``monetite_sch``, in ASAP7, with 13 SRAM macros.
+The block is one flat level, ``monetite_sch``, in ASAP7, with 13 SRAM macros
+and about 40,000 standard cells (section 10.5).
 The ports, bursts, registers and ordering rules are given in the interface
 description. This document gives the organization, the timing within the block
 and the derived sizes.
@@ -390,8 +391,8 @@ every reserve and every broadcaster read touches that pair together.
 ---------
 
 The 405 pins of the three fabric buses stand on the north edge in the order
-of the interface description, section 7, on M5 tracks (pitch 0.048 um), which
-gives an average pitch of 0.51 um over the edge. The AXI4-Lite port, the
+of the interface description, section 7, on M5 at a pitch of 0.480 um (ten
+M5 tracks of 0.048 um), centred on the edge. The AXI4-Lite port, the
 clocks, the resets and the test pins stand on the west edge on M4.
 
 10.3 Power grid and drop budget
@@ -415,3 +416,57 @@ The RTL is frozen at commit 57fbefc, with the die of section 10.1 (211.734 x
 132.300 um, 28,012 um2) and 54% starting utilization. From then on a change
 to ``rtl/`` needs a reason from a sign-off report, a review finding or a
 failing test.
+
+10.5 Units and cell count
+-------------------------
+
+The planned size is about 40,000 standard cells and the 13 macros, at
+``QUEUE_DEPTH`` 6, the deepest allowed. It replaces the estimate of 49,000
+cells that was made unit by unit before the RTL was written. The outline of
+section 10.1 was derived from the first synthesis, not from that estimate,
+so no floorplan figure changes.
+
+The following table gives each unit's estimate against its standard cells in
+a synthesis that keeps the units apart. The counts are from run
+``synth_units`` on commit e247eca (run record *Cell count by unit*,
+section 2), made on the current RTL, whose core reset synchronizer has two
+more stages than the frozen one.
+
+===================  =============================================  ========  ===========
+Unit                 Content                                        Estimate  Synthesized
+===================  =============================================  ========  ===========
+``sch_intake``       beat register, 16 ingress queues, retry        9,000     7,081
+                     queue, arbiter
+``sch_demand``       demand table access, accounting, parity        1,500     461
+``sch_occupancy``    occupancy bank reads, masked writes, sweep,    2,500     3,380
+                     bypass merge
+``sch_select``       operation register, free links, rotating       4,000     5,667
+                     priority, move candidates, release match
+``sch_rearrange``    move choice, write data, outcome               3,000     824
+``sch_mapstore``     map bank access, write buffers                 3,000     9,085
+``sch_broadcast``    map stream, grant inversion and store          14,000    10,163
+``sch_timebase``     sweep, phase, slot and frame counters          1,000     179
+``sch_csr``          AXI4-Lite slave, registers, counters           4,000     2,433
+``sch_mbist``        March C- sequencers and comparison             7,000     962
+top level            BIST input selection of the memory             --        2,016
+                     wrappers, clock muxes, reset synchronizers
+Sum                                                                 49,000    42,251
+Flat synthesis                                                                39,988
+===================  =============================================  ========  ===========
+
+Three units differ most from their estimates. The map store keeps four write
+buffers of four 128-bit words with their addresses in flip-flops, which the
+estimate left out. The move candidates are found in the select cycle, so
+``sch_select`` holds most of the rearrangement, and the two units together
+come to 6,491 cells against 7,000. The BIST compares against a solid
+background with a wide AND or OR for each macro, and two sequencers serve
+all 13 macros, so ``sch_mbist`` is about a seventh of its estimate.
+
+The flat synthesis is the size of the block. The sum of the units is 5.7%
+above it, because a kept border stops synthesis from merging logic across
+units, most of all where the occupancy unit's write data and masks pass the
+BIST selection of the memory wrappers (run record *Cell count by unit*,
+section 3). ``make unit-cells`` holds the sum to the flat count within 8%.
+A change of the RTL draws the cells anew, so a count moves by a few hundred
+cells without a change of function: the frozen RTL gave 40,226 cells in
+sign-off run E.
