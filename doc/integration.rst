@@ -1,0 +1,486 @@
+.. ----------------------------------------------------------------------------
+.. integration.rst
+.. Placing monetite_sch in the fabric controller
+.. ----------------------------------------------------------------------------
+
+==============================
+Monetite-SCH integration notes
+==============================
+
+1 Design
+========
+
+Monetite-SCH is the path scheduler of the Clos fabric, one hard block on the
+fabric-controller die. The fabric-link block abuts its north edge and
+carries the request, grant and map buses to the module chips. The AXI4-Lite
+register port, the clocks, the resets and the test pins enter on the west
+edge. The block is flat, with 13 SRAM macros along its south edge, and takes
+its supply from bumps above it.
+
+The block is delivered as the views that ``make views`` writes from the
+final layout into ``build/monetite_sch/views``. The following table lists
+them.
+
+===============================  ==============================================
+View                             Content
+===============================  ==============================================
+``monetite_sch.gds``             layout, with the SRAM cells empty (section 9)
+``monetite_sch.lef``             abstract with outline, pins and obstructions
+``monetite_sch_slow.lib``        timing model at SS
+``monetite_sch_typical.lib``     timing model at TT
+``monetite_sch_fast.lib``        timing model at FF
+``monetite_sch.v``               netlist without tap, fill and decap cells
+``monetite_sch_CORNER.spef``     parasitics of each corner
+``monetite_sch.sdc``             functional constraints without the input
+                                 drivers, as the timer wrote them
+``monetite_sch_pins.txt``        every pin in order round the outline, with its
+                                 layer and centre
+===============================  ==============================================
+
+The ports and their behaviour are given in the interface description. The
+figures measured on a layout are collected in section 10, each with the run
+that made it.
+
+2 Abstract
+==========
+
+2.1 Outline and orientation
+---------------------------
+
+The outline is a rectangle of 211.734 x 132.300 um (28,012 um2) with its
+origin at the lower left corner. The block is placed unmirrored (N, or R0),
+with the long edges north and south. Any other orientation reverses or moves the
+north pin order, which the fabric-link block depends on.
+
+2.2 Layers
+----------
+
+The abstract obstructs every layer that the block uses, from M1 to M9, over
+the whole outline, so the level above routes no wire across the block. Only
+the pins are open. The following table gives the use of each layer.
+
+=======  ===================================================  ====================
+Layer    Use in the block                                     Open to the level
+                                                              above
+=======  ===================================================  ====================
+M1       cell pins, supply rails                              no
+M2, M3   signals, supply rails on M2                          no
+M4       signals, clock trees, SRAM pins, west pins           west pins
+M5       signals, clock trees, supply straps, north pins      north pins
+M6, M7   signals, clock trees, supply straps                  no
+M8       supply mesh, horizontal                              no
+M9       supply mesh, vertical                                VDD and VSS straps
+=======  ===================================================  ====================
+
+No signal or clock wire lies above M7. M8 and M9 carry the block's own supply
+mesh, a pair of 1.6 um straps (VDD and VSS) every 5.556 um on each layer over
+the core, and the abstract gives the M9 straps as the supply pins. The
+chip's own grid must therefore stop at the outline, and the supply reaches
+the block only through the bumps above it (section 7).
+
+2.3 Keep-outs
+-------------
+
+The level above places no cell and routes no wire inside the outline. The
+outline holds its own margin of 2.16 um between the die edge and the core
+rows, and the macro halos lie inside it. Outside the outline the block asks
+for no keep-out, but the pins lie on the edge itself, so a neighbour must
+keep the usual spacing to them. No DRC has been run across the outline with
+a neighbour in place.
+
+3 North edge and abutment
+=========================
+
+3.1 Pin order
+-------------
+
+The 405 pins of the request, grant and map buses stand on the north edge in
+the order of the interface description, section 7, from west to east. That
+order is also the fabric-link block's, and the fabric-link block must keep
+it. Pin k of the order (k from 0 to 404) stands at the place that the
+following table gives.
+
+============================  ====================================
+Property                      Value
+============================  ====================================
+Layer                         M5
+Centre of pin k               x = 8.892 + 0.480 k um, on the north
+                              edge (y = 132.300 um)
+Pitch                         0.480 um, ten M5 tracks
+Pin shape                     0.024 um wide, 0.384 um long, from
+                              the edge into the block
+First and last pin            ``req_data[0]`` at 8.892 um,
+                              ``map_valid[31]`` at 202.812 um
+============================  ====================================
+
+The request pins are inputs of the block, and the grant and map pins,
+``req_ready`` among them, are outputs. ``monetite_sch_pins.txt`` lists each
+pin with its place and centre.
+
+3.2 Abutment
+------------
+
+Each fabric pin is meant to meet its partner in the fabric-link block with a
+straight vertical M5 wire, or with none where the blocks touch. This needs
+the following of the level above:
+
+* The fabric-link block's pins for these buses stand on its south edge, on
+  M5, at the same x positions and in the same order.
+* The block's M5 tracks lie at 0.012 + 0.048 n um from its origin. The
+  origin must be placed so that these tracks fall on the M5 tracks of the
+  fabric-link block and of the die.
+* No other wire of the level above runs on M5 between the two blocks over
+  the span of the pins (8.892 to 202.812 um).
+
+The outputs are driven for a load of 5 fF (section 5). A wire between the
+blocks that adds more than that needs a buffer of the level above.
+
+3.3 West edge
+-------------
+
+The other 151 pins stand on the west edge on M4, at a pitch of 0.816 um from
+y = 5.772 um, in this order from south to north: ``scan_in``, ``scan_out``,
+the test and BIST pins, the resets and clocks, then the AXI4-Lite channels
+in the order of the interface description, section 1.3.
+
+4 Clocks
+========
+
+4.1 Clock ports
+---------------
+
+The block has three clock inputs, listed in the following table.
+
+============  ==========  ====================================================
+Clock         Period      Requirement at the port
+============  ==========  ====================================================
+``core_clk``  1.12 ns     main clock
+``ctl_clk``   2.24 ns     ``core_clk`` divided by two, each rising edge
+                          aligned with a rising edge of ``core_clk`` at the
+                          two ports
+``scan_clk``  10.0 ns     used only while ``test_mode`` is 1, asynchronous to
+                          the others
+============  ==========  ====================================================
+
+Either parity of ``core_clk`` may carry the ``ctl_clk`` edges. The
+constraints define ``ctl_clk`` as a clock generated from ``core_clk`` at its
+port, so the paths between the two domains are timed as single-cycle paths
+with no skew between the two ports. Inside the block the ``ctl_clk`` tree is
+delayed by a buffer chain to the mean latency of the ``core_clk`` tree, so an
+alignment at the ports holds at the registers. The level above must deliver
+the two edges aligned at the ports. Any skew between them is taken from the
+hold margin of the paths between the domains, whose figure is still to be
+filled (section 10).
+
+A clock mux at the root of each tree selects ``scan_clk`` when ``test_mode``
+is 1, so scan shifts through the same trees, the ``ctl_clk`` delay chain
+included.
+
+4.2 Insertion delay and skew
+----------------------------
+
+Port budgets count from the mean arrival of the clock at the block's
+registers, not from the edge at the clock port (section 5). The level above
+must therefore clock its own registers that face the block (in the
+fabric-link block and the AXI4-Lite master) at that mean arrival, which is
+the block's insertion delay after the edge at the clock port. The block's
+port registers lie within the port skew of that mean, and its registers
+within the clock skew of each other. Section 10 gives the three figures.
+
+5 Port timing
+=============
+
+5.1 Budgets
+-----------
+
+The block's constraints give each port group a share of the cycle outside
+the block, counted from the mean clock arrival at the registers. The
+following table gives these budgets in func and mbist.
+
+======================================  =====  ==========  ==========  ==========
+Ports                                   Dir    Clock       Max         Min
+======================================  =====  ==========  ==========  ==========
+``req_data``, ``req_valid``             in     core_clk    450 ps      0
+``req_ready``, ``grant_*``, ``map_*``   out    core_clk    500 ps      0
+``mbist_done``, ``mbist_fail``          out    core_clk    500 ps      0
+``scan_in``                             in     core_clk    450 ps      0
+``scan_out``                            out    core_clk    500 ps      0
+``axi_*`` inputs                        in     ctl_clk     1.1 ns      0
+``axi_*`` outputs                       out    ctl_clk     1.1 ns      0
+======================================  =====  ==========  ==========  ==========
+
+An input budget is the time that the outside path may take after the
+clock's mean arrival, and an output budget is the time that it needs before
+the next edge. In shift mode every data port has 2.0 ns in and out on
+``scan_clk``.
+
+``core_rst_n``, ``ctl_rst_n`` and ``mbist_start`` are asynchronous. Each
+reaches only the first stage of its synchronizer, by a wire bounded to one
+``core_clk`` period, and has no hold relation. ``test_mode`` and
+``scan_en`` are held by case analysis in every mode, and ``mbist_mode`` in
+func and mbist. ``mbist_mode`` is synchronized in the block and may change at
+any time, while ``test_mode`` and ``scan_en`` are static (section 8).
+
+5.2 Drivers and loads
+---------------------
+
+Every input is timed as driven by a ``BUFx2_ASAP7_75t_L``, and every output
+with a load of 5 fF. Each port has a buffer of its own inside the block. A
+driver weaker than the BUFx2, or a load above 5 fF, is outside what sign-off
+judged.
+
+5.3 Timing models and hold at the inputs
+----------------------------------------
+
+The Liberty models are timed without the input driver, because a model would
+count it into every arc from an input. Each input's setup and hold
+constraints in the models are stated against the edge at the clock port, so
+they include the insertion delay. Sign-off met hold at every input with an
+outside delay of 0 after the mean arrival, but the models' hold constraints
+are what the level above must meet at the ports.
+
+The following table is to be filled from the release run. Its figures are,
+for each group, the largest setup constraint in the slow model and the
+largest hold constraint in the fast model (for outputs, the longest
+clock-to-output delay at SS and the shortest at FF), against the worst setup
+slack at SS and the worst hold slack at FF that the release run's sign-off
+reports for the group's ports.
+
+.. list-table:: Port groups: models against the release run (to be filled)
+   :header-rows: 1
+   :widths: 30 16 16 19 19
+
+   * - Ports
+     - Model, SS
+     - Model, FF
+     - Setup slack, SS
+     - Hold slack, FF
+   * - ``req_data``, ``req_valid``
+     - to fill
+     - to fill
+     - to fill
+     - to fill
+   * - ``req_ready``, ``grant_*``, ``map_*``
+     - to fill
+     - to fill
+     - to fill
+     - to fill
+   * - ``axi_*`` inputs
+     - to fill
+     - to fill
+     - to fill
+     - to fill
+   * - ``axi_*`` outputs
+     - to fill
+     - to fill
+     - to fill
+     - to fill
+   * - ``scan_in``, ``scan_out``
+     - to fill
+     - to fill
+     - to fill
+     - to fill
+   * - ``mbist_done``, ``mbist_fail``
+     - to fill
+     - to fill
+     - to fill
+     - to fill
+
+6 Resets
+========
+
+6.1 Sequencing
+--------------
+
+Each domain has its own reset input, active low, which may be asserted and
+released at any time. Its clock must run while it is asserted, and it must
+stay asserted for at least four cycles of that clock (4.48 ns for
+``core_rst_n``, 8.96 ns for ``ctl_rst_n``). At power-up both are asserted
+with the clocks running. The AXI ready outputs rise only once neither domain
+is in reset, so the order of release does not matter at the port. The block
+takes requests when ``req_ready`` rises, after the initialization sweep has
+written every word of the demand table, which takes 256 ``core_clk`` cycles
+from the edge at which the core registers leave reset.
+
+6.2 One domain alone
+--------------------
+
+The following table gives what each reset alone does at the ports. The edge
+by edge timing of a core reset is given in the interface description,
+section 5.
+
+======================  ==========================================================
+Reset                   Result
+======================  ==========================================================
+``core_rst_n``          ``req_ready`` falls before any core register is reset,
+                        and stays 0 until the sweep has ended. The AXI ready
+                        outputs fall at a later ``ctl_clk`` edge. An AXI
+                        transfer taken before they fall acts on the registers
+                        and ends with its own response (``OKAY``, or
+                        ``SLVERR`` for an address that no register decodes),
+                        and none is taken after it until they rise again.
+                        Every path, register and counter is cleared, and the
+                        time base starts again at slot 0 of frame 0.
+``ctl_rst_n``           Only the AXI4-Lite slave is reset. A transfer in
+                        progress is dropped without a response. Scheduling,
+                        the registers and the bursts go on unchanged.
+Both                    As a core reset.
+======================  ==========================================================
+
+Because a control reset drops a transfer without a response, the AXI4-Lite
+master must be reset with ``ctl_rst_n``, or must abandon the transfer
+itself. An access presented in the first ``ctl_clk`` cycle after the readies
+rise is taken. A request beat offered while ``req_ready`` is 0 is not
+taken, so the fabric-link block keeps it until the sweep has ended. The
+schedule itself is gone after a core reset and must be placed again.
+
+In ``test_mode`` the synchronizers are bypassed, and each reset input acts
+on its registers directly.
+
+7 Power
+=======
+
+7.1 Rails and bumps
+-------------------
+
+The block has one supply domain, VDD and VSS, with no power switch. It takes
+its current only from bumps above it. Each rail's bumps lie on a 50 um grid, VDD from (12.5, 6.5) um and
+VSS from (37.5, 31.5) um in the block's coordinates, 12 bumps for each rail,
+as the specification gives in section 10.3. Each bump must land on M9 straps
+of its own net, which these positions ensure for the mesh as built, so the
+chip's bump grid must be aligned with the block's origin to put its bumps
+there.
+
+.. note::
+
+   To be filled. How far the chip's bump grid may lie from these positions
+   is being measured, as the drop that sign-off judges with the grid origin
+   moved (``make ir-origin``), and is not yet given.
+
+7.2 Power and drop
+------------------
+
+Section 10 gives the power at the workload and the drop of each rail. The
+power is that of the final netlist at the typical corner (0.7 V) in func,
+with the activity of the workload run (the frame rebuild after a CM fails). The SRAM
+part rests on the specification's figures for a macro accessed every cycle,
+which are estimates: 2.5 mW for each ``fakeregfile_128x64``, 5 mW for each
+``fakeram_256x128`` and 3 mW for the ``fakeram7_256x34``.
+
+The drop limit of 3% per rail at 1.25 times that power is the whole budget
+of this level, judged from ideal sources at the block's own bumps on M9. The
+drop of the chip, in its package, bumps and redistribution, adds to it, so
+the chip must hold its own share apart from these 3%.
+
+8 Test
+======
+
+8.1 Scan
+--------
+
+Every register but the first stages of the two reset synchronizers is on
+one of 16 scan chains, from ``scan_in[n]`` to ``scan_out[n]``. The chains
+are stitched by location after placement, and their lengths are given in
+section 10. Each scan flop shifts through its inverting output, so a chain
+of odd length delivers its data inverted. The following table gives the
+pins in each phase of a scan test.
+
+===============  =============  ===========  ========================================
+Phase            ``test_mode``  ``scan_en``  Clocks
+===============  =============  ===========  ========================================
+shift            1              1            ``scan_clk`` at 10 ns or slower,
+                                             ``core_clk`` and ``ctl_clk`` held low
+capture          1              0            ``scan_clk``
+functional       0              0            ``core_clk``, ``ctl_clk``
+===============  =============  ===========  ========================================
+
+``test_mode`` must change only while all three clocks are stopped low,
+because it switches the clock muxes and can otherwise cut a clock pulse
+short. In ``test_mode`` the resets reach the registers directly, so they
+must stay still during a shift. Only shift is timed by sign-off, so capture
+timing, and with it any pattern's at-speed result, is not checked. No ATPG patterns and no chain list come with the block, and
+the order of each chain is given only by the netlist.
+
+8.2 Memory BIST
+---------------
+
+The BIST runs March C- on all 13 macros at once, at full ``core_clk`` speed.
+The following table gives the procedure.
+
+=====  ==================================================================
+Step   Action
+=====  ==================================================================
+1      Set ``mbist_mode`` to 1. Scheduling stops and ``req_ready`` falls.
+2      Raise ``mbist_start``. Its rising edge starts the test.
+3      Wait for ``mbist_done``. The 256-word macros take 2,560 cycles of
+       operations (specification, section 9).
+4      Read ``mbist_fail``, and ``BIST_RESULT`` (0x024) for the failing
+       macro, bit 0 the demand table, bits 1 to 4 the ingress banks,
+       bits 5 to 8 the egress banks and bits 9 to 12 the map banks.
+5      Set ``mbist_mode`` to 0. The sweep runs and the time base restarts.
+=====  ==================================================================
+
+``mbist_mode`` and ``mbist_start`` are synchronized in the block and may
+change at any time. ``BIST_RESULT`` and bits 1 and 2 of ``STATUS`` keep the
+result until the next core reset or BIST. The BIST overwrites every macro,
+so the schedule must be placed again afterwards.
+
+9 Estimates and unchecked items
+===============================
+
+The following rest on estimates or were not checked, and the integration
+must allow for them.
+
+* The SRAMs are stand-ins with typical timing views only. Their timing at
+  SS and FF is the typical view with a derate of 10%, so every path into or
+  out of an SRAM is an estimate. They have no layout, and their cells are
+  empty in the GDS, which must take the real macros before tape-out.
+* The SRAM power figures are estimates, so the workload power and the drop
+  are estimates too. The M8 and M9 straps take a resistance that sign-off
+  assumes, since the kit gives none for them, and current density is not
+  judged.
+* Sign-off's DRC ran on a sample of windows drawn by the run's seed, not on
+  the whole layout (section 10). The kit has no device-level LVS deck, so
+  LVS traced the metal to the cells' pins.
+* The BIST fault run injects a fault into the demand table only, so the
+  comparison of the other macros is exercised on fault-free data alone.
+* The figures of section 10 belong to sign-off run E, whose RTL is the frozen
+  one. The current RTL has two more stages in the core reset synchronizer,
+  and no whole run on it has been recorded yet.
+
+10 Measured figures
+===================
+
+The following table gives the figures that a layout run measured. Sign-off
+run E (commit 2257d7a) is the last whole sign-off run, recorded in *Whole
+sign-off runs D and E*. A figure that no recorded run gives is left to be
+filled from the release run (``make release``).
+
+=======================================  ==========================  ==========================
+Figure                                   Value                       Run
+=======================================  ==========================  ==========================
+Worst setup slack                        +136.0 ps (func, SS)        E
+Worst hold slack                         +2.4 ps (FF)                E
+Clock skew                               59.4 ps                     E
+Port skew                                28.0 ps                     E
+Insertion delay, ``core_clk``            to fill (311 ps in run C,   release run
+                                         an earlier layout)
+Insertion delay, ``ctl_clk``             to fill                     release run
+Hold slack between the two domains       to fill                     release run
+Power at the workload                    106.2 mW (TT, func)         E
+Drop at the workload, VDD                1.51% (10.6 mV), 1.89% at   E
+                                         1.25 times the power
+Drop at the workload, VSS                1.87% (13.1 mV), 2.34% at   E
+                                         1.25 times the power
+Two-port bank power at the workload      7.45 mW each                D
+Scan chains                              16 of 598 to 599 flops      E
+DRC windows drawn                        62 of 308                   E
+Cells placed                             45,109                      E
+=======================================  ==========================  ==========================
+
+The following figures are still to be filled:
+
+* the insertion delay of ``core_clk`` and ``ctl_clk`` at SS, TT and FF, and
+  the hold slack of the paths between the two domains, from the release run,
+* the table of port groups in section 5.3,
+* the tolerance of the bump alignment in section 7.1.
