@@ -56,9 +56,20 @@ export DONT_USE_CELLS = DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DHL* DLL* \
 
 export FLOW_SDC          = constraints/func.sdc
 export PLACE_SITE        = asap7sc7p5t
+
+# Outline frozen with the RTL, in um. The core margin of 2.16 um is a whole
+# number of rows (0.27 um) and of M4 tracks (0.048 um), so macros flush with
+# the south core edge have their pins on M4 tracks.
+export DIE_AREA          = 0 0 211.734 132.300
+export CORE_AREA         = 2.16 2.16 209.574 130.140
+
+# Starting utilization and aspect that the outline was sized for. The
+# floorplan check holds the synthesized netlist to the utilization within the
+# tolerance, in percentage points.
 export CORE_UTILIZATION  = 54
+export UTILIZATION_TOLERANCE = 0.5
 export DIE_ASPECT_RATIO  = 1.6
-export CORE_MARGIN       = 2.16
+
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export TAP_CELL_NAME     = TAPCELL_ASAP7_75t_L

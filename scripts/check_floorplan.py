@@ -28,6 +28,13 @@ def setting_float(name):
     return float(setting(name))
 
 
+def setting_box(name):
+    values = [float(v) for v in setting(name).split()]
+    if len(values) != 4:
+        raise SystemExit(f"check_floorplan: setting {name} is not a box of four numbers")
+    return tuple(values)
+
+
 # ----------------------------------------------------------------------------
 # LEF and DEF reading
 # ----------------------------------------------------------------------------
@@ -141,8 +148,7 @@ def check_outline(design, sizes, synth_area, report):
     report.check(abs(width / height - aspect) <= 0.02 * aspect,
                  f"die aspect {width / height:.3f} is not {aspect}")
 
-    margin = setting_float("CORE_MARGIN")
-    core = (lx + margin, ly + margin, ux - margin, uy - margin)
+    core = setting_box("CORE_AREA")
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     macro_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1]
                      for c in design["components"].values() if c["master"] in setting("MACRO_NAMES").split())
