@@ -144,6 +144,10 @@ def pin_edge(component):
 def check_outline(design, sizes, synth_area, report):
     lx, ly, ux, uy = design["die"]
     width, height = ux - lx, uy - ly
+    frozen = setting_box("DIE_AREA")
+    report.check(all(abs(a - b) < 1e-3 for a, b in zip(design["die"], frozen)),
+                 f"die {width:.3f} x {height:.3f} um is not the frozen {frozen[2] - frozen[0]:.3f} x "
+                 f"{frozen[3] - frozen[1]:.3f} um")
     aspect = setting_float("DIE_ASPECT_RATIO")
     report.check(abs(width / height - aspect) <= 0.02 * aspect,
                  f"die aspect {width / height:.3f} is not {aspect}")
@@ -153,13 +157,15 @@ def check_outline(design, sizes, synth_area, report):
     macro_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1]
                      for c in design["components"].values() if c["master"] in setting("MACRO_NAMES").split())
     target = setting_float("CORE_UTILIZATION")
+    tolerance = setting_float("UTILIZATION_TOLERANCE")
     start = 100 * (synth_area + macro_area) / core_area
-    report.check(target - 2.0 <= start <= target + 0.1,
-                 f"starting utilization {start:.1f}% is not {target}%")
+    report.check(abs(start - target) <= tolerance,
+                 f"starting utilization {start:.2f}% is not within {tolerance:g} points of {target:g}%")
 
     placed_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in design["components"].values())
     print(f"outline: die {width:.3f} x {height:.3f} um, core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um")
-    print(f"utilization: {start:.1f}% at the floorplan, {100 * placed_area / core_area:.1f}% placed")
+    print(f"utilization: cells {synth_area:.1f} um2, macros {macro_area:.1f} um2, {start:.2f}% at the floorplan "
+          f"({target:g}% +/- {tolerance:g}), {100 * placed_area / core_area:.1f}% placed")
     return core
 
 
@@ -349,7 +355,8 @@ def check_layers(design, report):
 # Broken copies
 # ----------------------------------------------------------------------------
 
-def broken_copies(text):
+# Each copy names the failure that it must raise.
+def broken_copies(text, netlist):
     # Two north pins trade places.
     first, second = "req_data[0]", "req_data[1]"
     places = {}
@@ -362,17 +369,33 @@ def broken_copies(text):
         spans = sorted([(a.start(1), a.end(1), b.group(1)), (b.start(1), b.end(1), a.group(1))], reverse=True)
         for start, end, value in spans:
             swapped = swapped[:start] + value + swapped[end:]
-        yield "north pins out of order", swapped
+        yield "north pins out of order", "north pins are not in the abutment order", swapped, netlist
 
     # A map bank turns its pins away from its egress bank.
     match = re.search(r"(- \S+\s+fakeram_256x128\s+\+ (?:FIXED|FIRM) \( -?\d+ -?\d+ \) )N ;", text)
     if match:
-        yield "map bank turned", text[:match.end(1)] + "FN ;" + text[match.end():]
+        yield "map bank turned", "does not face west", text[:match.end(1)] + "FN ;" + text[match.end():], netlist
 
     # One scan input is cut from its chain.
     match = re.search(r"\( (\S+) SI \)", text)
     if match:
-        yield "chain cut", text[:match.start()] + text[match.end():]
+        yield "chain cut", "does not end at scan_out", text[:match.start()] + text[match.end():], netlist
+
+    # The die shrinks by a row and eight sites, as a floorplan sized from
+    # another netlist would.
+    match = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    if match:
+        units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        lx, ly, ux, uy = (int(v) for v in match.groups())
+        moved = f"DIEAREA ( {lx} {ly} ) ( {ux - round(0.432 * units)} {uy - round(0.27 * units)} )"
+        yield "die moved", "is not the frozen", text[:match.start()] + moved + text[match.end():], netlist
+
+    # A tenth of the cells are written twice, as by a synthesis that grew.
+    cells = list(re.finditer(r"^  (\w+_ASAP7_75t_\w+) (\S+)(\s+\(.*?^  \);\n)", netlist, re.S | re.M))
+    if cells and "endmodule" in netlist:
+        copies = "".join(f"  {m.group(1)} {m.group(2)}_copy{m.group(3)}" for m in cells[::10])
+        end = netlist.rindex("endmodule")
+        yield "netlist grown", "starting utilization", text, netlist[:end] + copies + netlist[end:]
 
 
 # ----------------------------------------------------------------------------
@@ -390,9 +413,9 @@ def run_checks(def_path, sizes, synth_area):
     return report
 
 
-def synthesized_area(path, sizes):
+def synthesized_area(netlist, sizes):
     area = 0.0
-    for master in re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s", open(path).read(), re.M):
+    for master in re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s", netlist, re.M):
         width, height = sizes[master]
         area += width * height
     return area
@@ -408,10 +431,10 @@ def main():
 
     lefs = setting("SC_LEF").split() + setting("MACRO_LEF").split()
     sizes = read_lef_sizes(lefs)
-    synth_area = synthesized_area(args.netlist, sizes)
+    netlist = open(args.netlist).read()
 
     if not args.broken_copy:
-        report = run_checks(args.def_file, sizes, synth_area)
+        report = run_checks(args.def_file, sizes, synthesized_area(netlist, sizes))
         for failure in report.failures[:40]:
             print(f"FAIL {failure}")
         if report.failures:
@@ -421,19 +444,22 @@ def main():
         return 0
 
     text = open(args.def_file).read()
-    copies = list(broken_copies(text))
-    if len(copies) != 3:
-        print(f"check_floorplan: only {len(copies)} of 3 broken copies could be made")
+    copies = list(broken_copies(text, netlist))
+    if len(copies) != 5:
+        print(f"check_floorplan: only {len(copies)} of 5 broken copies could be made")
         return 1
     caught = 0
-    for label, broken in copies:
+    for label, expected, broken, broken_netlist in copies:
         with tempfile.NamedTemporaryFile("w", suffix=".def") as handle:
             handle.write(broken)
             handle.flush()
-            report = run_checks(handle.name, sizes, synth_area)
-        if report.failures:
+            report = run_checks(handle.name, sizes, synthesized_area(broken_netlist, sizes))
+        matching = [f for f in report.failures if expected in f]
+        if matching:
             caught += 1
-            print(f"broken copy ({label}) fails as it must: {report.failures[0]}")
+            print(f"broken copy ({label}) fails as it must: {matching[0]}")
+        elif report.failures:
+            print(f"broken copy ({label}) fails, but not on its own fault: {report.failures[0]}")
         else:
             print(f"broken copy ({label}) passed the checks")
     return 0 if caught == len(copies) else 1
