@@ -364,21 +364,47 @@ that time and wait.
 10.1 Outline
 ------------
 
-The die is a 1.6:1 rectangle with the long edge north. The first synthesis at
-``QUEUE_DEPTH`` 6 gave about 39,300 cells (7,100 um2 of cell area), and the 13
-macros take 8,240 um2. At 54% starting utilization the core is 207.4 by
-128.0 um inside a margin of 2.16 um, which gives the figures of the following
-table.
+The die is a 1.6:1 rectangle with the long edge north. It was sized once, at
+the RTL freeze, and the flow settings hold the die and core boxes as fixed
+numbers, so a later netlist does not move them.
+
+The sizing started from the synthesized netlist of the frozen RTL at
+``QUEUE_DEPTH`` 6, which had 40,226 cells with 6,053.7 um2 of cell area, and
+from the 8,240.1 um2 of the 13 macros. At 54% starting utilization these need
+a core of 26,470 um2. With a margin of 2.16 um on every side, a 1.6:1 die
+around that core is 132.135 um high. The height was rounded up to whole rows
+(0.27 um), which gives 132.300 um, and 1.6 times the height was rounded up to
+whole sites (0.054 um). That product is exactly 3,920 sites (211.680 um), but
+floating-point rounding in the sizing script made it 3,921, so the die is
+211.734 um wide and its aspect is 1.6004. The rounding enlarges the core to
+26,545 um2 and lowers the starting utilization to 53.8%. The following table
+gives the resulting figures.
 
 =================================  ==========================
 Figure                             Value
 =================================  ==========================
 Die                                211.734 x 132.300 um
+                                   (28,012 um2)
 Core                               207.414 x 127.980 um
+                                   (26,545 um2)
+Core margin                        2.16 um
+Cell area at the freeze            6,053.7 um2
+Macro area                         8,240.1 um2 (31% of the core)
 Utilization at the floorplan       53.8%
 Utilization after placement        58.0%
-Macro area                         8,240 um2 (31% of the core)
 =================================  ==========================
+
+The starting utilization is the synthesized cell area plus the macro area over
+the core area, and the floorplan check allows 54% within 0.5 percentage
+points, which is 5,961 to 6,227 um2 of cells. The band must hold the frozen
+netlist, which the rounding of the outline put 0.15 points below the target
+(up to 0.24 points for any netlist, since one more row of height, with the
+width that follows from it, adds up to 118 um2 of core). Resynthesis also moves
+the cell area. The two flops added to the core reset synchronizer after the
+freeze lowered it by 30.6 um2, or 0.12 points. Half a point is 133 um2, about 2% of the cell area, which is more than
+such changes give. A netlist outside the band no longer matches the outline
+that was sized for it, and the outline must be judged again before layout,
+because the placement and routing margins were measured at 53.8%.
 
 The macros stand along the south core edge, the demand table at the west
 end, with a halo of 1.08 um and channels of at least 5.4 um. The ingress banks lie in the west, split two and

@@ -37,12 +37,25 @@ the check; the sign-off exception checks cover that case.
 3 Floorplan check
 =================
 
-``check_floorplan.py --broken-copy`` makes three damaged copies of the placed
-DEF and passes only if each fails::
+``check_floorplan.py --broken-copy`` makes five damaged copies of the placed
+DEF or of the synthesized netlist and passes only if each fails on its own
+fault. The die and the starting utilization were added once the outline was
+fixed in the flow settings. These lines are from ``make check-floorplan`` on
+the netlist of the RTL after its freeze, at commit 667ec16::
 
+    utilization: cells 6023.1 um2, macros 8240.1 um2, 53.73% at the floorplan (54% +/- 0.5), 58.0% placed
     broken copy (north pins out of order) fails as it must: north pins are not in the abutment order
     broken copy (map bank turned) fails as it must: map bank g_map[0].u_ram.u_ram does not face west
-    broken copy (chain cut) fails as it must: chain 9 does not end at scan_out[9]
+    broken copy (chain cut) fails as it must: chain 15 does not end at scan_out[15]
+    broken copy (die moved) fails as it must: die 211.302 x 132.030 um is not the frozen 211.734 x 132.300 um
+    broken copy (netlist grown) fails as it must: starting utilization 55.99% is not within 0.5 points of 54%
 
-Not covered by a damaged copy: utilization, keep-outs, west pins and routing
-layers. Each of these is checked on the real DEF in every run.
+The shrunk die of the fourth copy is the one that the floorplan gave for this
+netlist while it still sized the outline from the cell area. The fifth copy
+writes a tenth of the netlist's cells twice. The RTL after the freeze has two
+more reset synchronizer flops, yet synthesis gives 30.6 um2 less cell area
+than at the freeze (6,023.1 against 6,053.7 um2), so the starting utilization
+is now 53.73% against 53.85%.
+
+Not covered by a damaged copy: keep-outs, west pins and routing layers. Each
+of these is checked on the real DEF in every run.
