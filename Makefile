@@ -46,7 +46,7 @@ FLOORPLAN_SETTINGS = DESIGN_NAME TECH_LEF SC_LEF MACRO_LEF SLOW_LIB_FILES MACRO_
                      FLOW_SDC PLACE_SITE DIE_AREA CORE_AREA \
                      MIN_ROUTING_LAYER MAX_ROUTING_LAYER TAP_CELL_NAME TAP_DISTANCE \
                      MACRO_DEMAND MACRO_INGRESS MACRO_EGRESS MACRO_MAP MACRO_MIN_CHANNEL \
-                     MACRO_HALO PIN_LAYER_NORTH PIN_LAYER_WEST BUMP_PITCH BUMP_OFFSET BUMP_OFFSET_Y MESH_PITCH \
+                     MACRO_HALO MACRO_PIN_CLEARANCE PIN_LAYER_NORTH PIN_LAYER_WEST BUMP_PITCH BUMP_OFFSET BUMP_OFFSET_Y MESH_PITCH \
                      VT_TAGS SCAN_FLOP_MAP SCAN_EXCLUDE ROUTER_VERSION
 
 PLACE_INPUTS     = $(BUILD)/floorplan/floorplan.odb flow/common.tcl flow/place.tcl \
@@ -85,7 +85,7 @@ floorplan: $(BUILD)/floorplan/floorplan.odb
 $(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/inputs.sha
 	STAGE_DIR=$(@D) SYNTH_NETLIST=$(BUILD)/synth/synth.v \
 	    $(ROUTER_RUN) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 || { tail -30 $(@D)/floorplan.log; exit 1; }
-	grep -E '^(outline|macro channels|scan swap)' $(@D)/floorplan.log
+	grep -E '^(outline|macro channels|macro pins|scan swap)' $(@D)/floorplan.log
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -407,10 +407,17 @@ that was sized for it, and the outline must be judged again before layout,
 because the placement and routing margins were measured at 53.8%.
 
 The macros stand along the south core edge, the demand table at the west
-end, with a halo of 1.08 um and channels of at least 5.4 um. The ingress banks lie in the west, split two and
-two around the channel that leads to the selector logic above them, and each
-map bank faces the egress bank of the same index across one channel, because
-every reserve and every broadcaster read touches that pair together.
+end, with a halo of 1.08 um and channels of at least 5.4 um. The ingress banks
+lie in the west, split two and two around the channel that leads to the
+selector logic above them, and each map bank faces the egress bank of the same
+index across one channel, because every reserve and every broadcaster read
+touches that pair together.
+
+Every macro stands on the placement site grid, with the centre of each M4 pin
+at least 0.016 um from the nearest M5 track, as in the mirrored register
+files. An unmirrored bank on the common step of sites and M5 tracks (0.432 um)
+would have its whole pin column on one M5 track, so it is moved east by three
+sites (0.162 um), which leaves its pins 0.018 um from the nearest track.
 
 10.2 Pins
 ---------

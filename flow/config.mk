@@ -87,6 +87,10 @@ export MACRO_MAP         = g_map*
 export MACRO_MIN_CHANNEL = 5.4
 export MACRO_HALO        = 1.08
 
+# Least distance from an SRAM pin centre to the nearest M5 track, as the
+# mirrored register files have it. A pin column on a track fails routing.
+export MACRO_PIN_CLEARANCE = 0.016
+
 # Pins
 export PIN_LAYER_NORTH   = M5
 export PIN_LAYER_WEST    = M4

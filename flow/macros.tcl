@@ -40,6 +40,67 @@ proc macro_width {inst} {
 }
 
 # ----------------------------------------------------------------------------
+# Pin columns and the tracks above
+# ----------------------------------------------------------------------------
+
+# The fakeram pins are 0.024 um squares on M4 at x 0 to 0.024 of the LEF, so
+# an unmirrored macro has its pin column centre 0.012 um east of its origin.
+# The M5 tracks lie at 0.012 um plus multiples of 0.048 um, and an origin on
+# the 0.432 um step is a multiple of 0.048 um from the die origin, so each
+# unmirrored bank had its whole pin column on one M5 track. The router then
+# dropped a via from every pin onto that track, and the vias shorted. A
+# mirrored register file has its column 0.012 um inside its east edge, 0.016
+# um from the nearest M5 track, and routes clean. A macro whose column comes
+# nearer a track than MACRO_PIN_CLEARANCE is moved east by whole sites, which
+# keeps it on the placement grid.
+
+# Least distance from any signal pin centre of a placed macro to a track of
+# the layer above the pin, in database units. Pins on a horizontal layer are
+# reached from the vertical tracks above, so only x counts.
+proc pin_track_clearance {inst} {
+    set tech  [ord::get_db_tech]
+    set block [ord::get_db_block]
+    set least ""
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        set layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
+        set above [$tech findRoutingLayer [expr {[$layer getRoutingLevel] + 1}]]
+        set tracks [[$block findTrackGrid $above] getGridX]
+        set origin [lindex $tracks 0]
+        set pitch  [expr {[lindex $tracks 1] - $origin}]
+        set box    [$iterm getBBox]
+        set offset [expr {(([$box xMin] + [$box xMax]) / 2 - $origin) % $pitch}]
+        set distance [expr {min($offset, $pitch - $offset)}]
+        if {$least eq "" || $distance < $least} {
+            set least $distance
+        }
+    }
+    return $least
+}
+
+# Shift east, in um, that clears the pin column of a macro in the given
+# orientation. Every origin on the snapping step has the same offset to the
+# tracks, so a trial at the core corner serves for all. The trial leaves the
+# macro unplaced, so it does not stand in the way of the real placement.
+proc pin_track_shift {inst orient} {
+    global core_x0 core_y0 step site
+    set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
+    set least [expr {round($::env(MACRO_PIN_CLEARANCE) * $dbu)}]
+    $inst setOrient $orient
+    for {set sites 0} {$sites * $site < $step - 1e-6} {incr sites} {
+        set shift [expr {$sites * $site}]
+        $inst setLocation [expr {round(($core_x0 + $shift) * $dbu)}] [expr {round($core_y0 * $dbu)}]
+        set clearance [pin_track_clearance $inst]
+        if {$clearance >= $least} {
+            $inst setPlacementStatus NONE
+            return $shift
+        }
+    }
+    error "no shift of less than $step um keeps the pins of [$inst getName] $::env(MACRO_PIN_CLEARANCE) um from the tracks above"
+}
+
+# ----------------------------------------------------------------------------
 # Row order
 # ----------------------------------------------------------------------------
 
@@ -59,13 +120,18 @@ foreach egress_bank $egress map_bank $map {
     lappend row [list $egress_bank MY] 1 [list $map_bank R0]
 }
 
-# Each macro can move up to one snapping step east, so that much is held back.
+# Each macro can move up to one snapping step east, and further by its pin
+# shift, so that much is held back.
 set step     0.432
+set site     [expr {double([[[lindex [$block getRows] 0] getSite] getWidth]) / $dbu}]
+set shifts   {}
 set free     [expr {$core_x1 - $core_x0}]
 set weights  0
 foreach entry $row {
     if {[llength $entry] == 2} {
-        set free [expr {$free - [macro_width [lindex $entry 0]] - $step}]
+        lassign $entry inst orient
+        dict set shifts [$inst getName] [pin_track_shift $inst $orient]
+        set free [expr {$free - [macro_width $inst] - $step - [dict get $shifts [$inst getName]]}]
     } else {
         incr weights $entry
     }
@@ -81,16 +147,29 @@ puts [format "macro channels %.2f um, selector channel %.2f um" $channel [expr {
 # ----------------------------------------------------------------------------
 
 # Macro x positions keep to a 0.432 um step, common to the placement sites
-# and the M5 tracks.
+# and the M5 tracks, plus each macro's pin shift.
 set x $core_x0
+set shifted 0
+set least_clearance ""
 foreach entry $row {
     if {[llength $entry] == 1} {
         set x [expr {$x + $entry * $channel}]
         continue
     }
     lassign $entry inst orient
-    set snapped [expr {$core_x0 + ceil(($x - $core_x0) / $step - 1e-6) * $step}]
+    set shift   [dict get $shifts [$inst getName]]
+    set snapped [expr {$core_x0 + ceil(($x - $core_x0) / $step - 1e-6) * $step + $shift}]
     place_macro -macro_name [$inst getName] -location [list $snapped $core_y0] -orientation $orient
     $inst setPlacementStatus FIRM
     set x [expr {$snapped + [macro_width $inst]}]
+
+    if {$shift > 0} {
+        incr shifted
+    }
+    set clearance [pin_track_clearance $inst]
+    if {$least_clearance eq "" || $clearance < $least_clearance} {
+        set least_clearance $clearance
+    }
 }
+puts [format "macro pins: %d macros shifted off the tracks above, pins at least %.3f um from a track" \
+    $shifted [expr {double($least_clearance) / $dbu}]]
