@@ -306,62 +306,6 @@ proc balance_clock_latency {clock mux reference buffer} {
 }
 
 # ----------------------------------------------------------------------------
-# SRAM pin columns
-# ----------------------------------------------------------------------------
-
-# Where an SRAM's pin column falls on a track of the layer above, the router
-# drops vias from every pin onto that one track, and they short. Blocking
-# the column on that layer leaves the pins to escape on their own layer.
-proc block_pin_columns {pin_layer above} {
-    set block  [ord::get_db_block]
-    set tech   [ord::get_db_tech]
-    set layer  [$tech findLayer $above]
-    set tracks {}
-    foreach x [[$block findTrackGrid $layer] getGridX] {
-        dict set tracks $x 1
-    }
-    set blocked 0
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        set columns {}
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
-            foreach box [iterm_boxes $iterm $pin_layer] {
-                lassign $box x0 y0 x1 y1
-                if {![dict exists $tracks [expr {($x0 + $x1) / 2}]]} continue
-                set key "$x0 $x1"
-                if {[dict exists $columns $key]} {
-                    lassign [dict get $columns $key] low high
-                    dict set columns $key [list [expr {min($low, $y0)}] [expr {max($high, $y1)}]]
-                } else {
-                    dict set columns $key [list $y0 $y1]
-                }
-            }
-        }
-        dict for {key span} $columns {
-            lassign $key x0 x1
-            lassign $span y0 y1
-            odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
-            incr blocked
-        }
-    }
-    puts "route: $blocked SRAM pin columns blocked on $above"
-}
-
-# The placed box of an instance pin that lies on one layer alone.
-proc iterm_boxes {iterm layer_name} {
-    foreach mpin [[$iterm getMTerm] getMPins] {
-        foreach geometry [$mpin getGeometry] {
-            if {[[$geometry getTechLayer] getName] ne $layer_name} {
-                return {}
-            }
-        }
-    }
-    set box [$iterm getBBox]
-    list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-
-# ----------------------------------------------------------------------------
 # ECO helpers
 # ----------------------------------------------------------------------------
 

@@ -30,14 +30,6 @@ foreach {layer share} $::env(GRT_ADJUSTMENT) {
 }
 
 # ----------------------------------------------------------------------------
-# SRAM pin columns
-# ----------------------------------------------------------------------------
-
-# The SRAMs that stand unmirrored have their M4 pin column on an M5 track,
-# where the first route left some 650 shorts and spacing faults.
-block_pin_columns M4 M5
-
-# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 
