@@ -413,11 +413,13 @@ selector logic above them, and each map bank faces the egress bank of the same
 index across one channel, because every reserve and every broadcaster read
 touches that pair together.
 
-Every macro stands on the placement site grid, with the centre of each M4 pin
-at least 0.016 um from the nearest M5 track, as in the mirrored register
-files. An unmirrored bank on the common step of sites and M5 tracks (0.432 um)
-would have its whole pin column on one M5 track, so it is moved east by three
-sites (0.162 um), which leaves its pins 0.018 um from the nearest track.
+Every macro stands on the placement site grid. The nearest M5 track to each
+M4 pin lies on the side of the macro's pin edge, at least 0.016 um from the
+pin centre, as in the mirrored register files. An unmirrored bank on the
+common step of sites and M5 tracks (0.432 um) would have its whole pin column
+on one M5 track, so it is moved west by five sites (0.270 um), which leaves
+the nearest track 0.018 um west of its pins. The move narrows only the channel
+in front of its pins, and the narrowest channel is 7.22 um.
 
 10.2 Pins
 ---------

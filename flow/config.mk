@@ -87,8 +87,9 @@ export MACRO_MAP         = g_map*
 export MACRO_MIN_CHANNEL = 5.4
 export MACRO_HALO        = 1.08
 
-# Least distance from an SRAM pin centre to the nearest M5 track, as the
-# mirrored register files have it. A pin column on a track fails routing.
+# Least distance from an SRAM pin centre to the nearest M5 track, which must
+# lie on the side of the pin edge, as on the mirrored register files. A pin
+# column on a track fails routing.
 export MACRO_PIN_CLEARANCE = 0.016
 
 # Pins

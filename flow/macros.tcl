@@ -49,29 +49,42 @@ proc macro_width {inst} {
 # the 0.432 um step is a multiple of 0.048 um from the die origin, so each
 # unmirrored bank had its whole pin column on one M5 track. The router then
 # dropped a via from every pin onto that track, and the vias shorted. A
-# mirrored register file has its column 0.012 um inside its east edge, 0.016
-# um from the nearest M5 track, and routes clean. A macro whose column comes
-# nearer a track than MACRO_PIN_CLEARANCE is moved east by whole sites, which
-# keeps it on the placement grid.
+# mirrored register file has its column 0.012 um inside its east edge, with
+# the nearest M5 track 0.016 um further east, just outside the macro, and
+# routes clean. A macro whose pins do not stand likewise, with the nearest
+# track on the side of the pin edge and at least MACRO_PIN_CLEARANCE away, is
+# moved west by whole sites, which keeps it on the placement grid. The move
+# narrows only the channel in front of its own pins and leaves every other
+# macro where it was.
 
-# Least distance from any signal pin centre of a placed macro to a track of
-# the layer above the pin, in database units. Pins on a horizontal layer are
-# reached from the vertical tracks above, so only x counts.
+# Least distance, in database units, from a signal pin centre of a placed
+# macro to the nearest track of the layer above on the side of the macro edge
+# that holds the pin. A pin midway between two tracks, or nearer a track on
+# the other side, counts as 0. Pins on a horizontal layer are reached from the
+# vertical tracks above, so only x counts.
 proc pin_track_clearance {inst} {
     set tech  [ord::get_db_tech]
     set block [ord::get_db_block]
+    set box   [$inst getBBox]
     set least ""
     foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
         if {[$mterm getSigType] in {POWER GROUND}} continue
-        set layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
-        set above [$tech findRoutingLayer [expr {[$layer getRoutingLevel] + 1}]]
+        set layer  [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
+        set above  [$tech findRoutingLayer [expr {[$layer getRoutingLevel] + 1}]]
         set tracks [[$block findTrackGrid $above] getGridX]
         set origin [lindex $tracks 0]
         set pitch  [expr {[lindex $tracks 1] - $origin}]
-        set box    [$iterm getBBox]
-        set offset [expr {(([$box xMin] + [$box xMax]) / 2 - $origin) % $pitch}]
-        set distance [expr {min($offset, $pitch - $offset)}]
+        set pin    [$iterm getBBox]
+        set centre [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        if {$centre - [$box xMin] < [$box xMax] - $centre} {
+            set distance [expr {($centre - $origin) % $pitch}]
+        } else {
+            set distance [expr {($origin - $centre) % $pitch}]
+        }
+        if {2 * $distance >= $pitch} {
+            set distance 0
+        }
         if {$least eq "" || $distance < $least} {
             set least $distance
         }
@@ -79,10 +92,10 @@ proc pin_track_clearance {inst} {
     return $least
 }
 
-# Shift east, in um, that clears the pin column of a macro in the given
+# Shift west, in um, that clears the pin column of a macro in the given
 # orientation. Every origin on the snapping step has the same offset to the
-# tracks, so a trial at the core corner serves for all. The trial leaves the
-# macro unplaced, so it does not stand in the way of the real placement.
+# tracks, so one trial position serves for all. The trial leaves the macro
+# unplaced, so it does not stand in the way of the real placement.
 proc pin_track_shift {inst orient} {
     global core_x0 core_y0 step site
     set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
@@ -90,7 +103,7 @@ proc pin_track_shift {inst orient} {
     $inst setOrient $orient
     for {set sites 0} {$sites * $site < $step - 1e-6} {incr sites} {
         set shift [expr {$sites * $site}]
-        $inst setLocation [expr {round(($core_x0 + $shift) * $dbu)}] [expr {round($core_y0 * $dbu)}]
+        $inst setLocation [expr {round(($core_x0 + $step - $shift) * $dbu)}] [expr {round($core_y0 * $dbu)}]
         set clearance [pin_track_clearance $inst]
         if {$clearance >= $least} {
             $inst setPlacementStatus NONE
@@ -120,8 +133,7 @@ foreach egress_bank $egress map_bank $map {
     lappend row [list $egress_bank MY] 1 [list $map_bank R0]
 }
 
-# Each macro can move up to one snapping step east, and further by its pin
-# shift, so that much is held back.
+# Each macro can move up to one snapping step east, so that much is held back.
 set step     0.432
 set site     [expr {double([[[lindex [$block getRows] 0] getSite] getWidth]) / $dbu}]
 set shifts   {}
@@ -131,13 +143,13 @@ foreach entry $row {
     if {[llength $entry] == 2} {
         lassign $entry inst orient
         dict set shifts [$inst getName] [pin_track_shift $inst $orient]
-        set free [expr {$free - [macro_width $inst] - $step - [dict get $shifts [$inst getName]]}]
+        set free [expr {$free - [macro_width $inst] - $step}]
     } else {
         incr weights $entry
     }
 }
 set channel [expr {$free / $weights}]
-if {$channel < $::env(MACRO_MIN_CHANNEL)} {
+if {$channel - max(0, [tcl::mathfunc::max {*}[dict values $shifts]]) < $::env(MACRO_MIN_CHANNEL)} {
     error "the core is too narrow for the macro row: channels of [format %.2f $channel] um"
 }
 puts [format "macro channels %.2f um, selector channel %.2f um" $channel [expr {2 * $channel}]]
@@ -147,7 +159,8 @@ puts [format "macro channels %.2f um, selector channel %.2f um" $channel [expr {
 # ----------------------------------------------------------------------------
 
 # Macro x positions keep to a 0.432 um step, common to the placement sites
-# and the M5 tracks, plus each macro's pin shift.
+# and the M5 tracks, less each macro's pin shift. The row goes on from the
+# unshifted place, so the shift moves no other macro.
 set x $core_x0
 set shifted 0
 set least_clearance ""
@@ -158,8 +171,9 @@ foreach entry $row {
     }
     lassign $entry inst orient
     set shift   [dict get $shifts [$inst getName]]
-    set snapped [expr {$core_x0 + ceil(($x - $core_x0) / $step - 1e-6) * $step + $shift}]
-    place_macro -macro_name [$inst getName] -location [list $snapped $core_y0] -orientation $orient
+    set snapped [expr {$core_x0 + ceil(($x - $core_x0) / $step - 1e-6) * $step}]
+    place_macro -macro_name [$inst getName] -location [list [expr {$snapped - $shift}] $core_y0] \
+        -orientation $orient
     $inst setPlacementStatus FIRM
     set x [expr {$snapped + [macro_width $inst]}]
 
@@ -171,5 +185,5 @@ foreach entry $row {
         set least_clearance $clearance
     }
 }
-puts [format "macro pins: %d macros shifted off the tracks above, pins at least %.3f um from a track" \
+puts [format "macro pins: %d macros moved west off the tracks above, pins at least %.3f um from a track" \
     $shifted [expr {double($least_clearance) / $dbu}]]
