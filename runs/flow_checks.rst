@@ -50,8 +50,9 @@ the netlist of the RTL after its freeze, at commit 667ec16::
     broken copy (die moved) fails as it must: die 211.302 x 132.030 um is not the frozen 211.734 x 132.300 um
     broken copy (netlist grown) fails as it must: starting utilization 55.99% is not within 0.5 points of 54%
 
-The shrunk die of the fourth copy is the one that the floorplan gave for this
-netlist while it still sized the outline from the cell area. The fifth copy
+The shrunk die of the fourth copy is the one that the floorplan of commit
+7c1baf9 gave for this netlist, while it still sized the outline from the cell
+area. Its 27,898 um2 lie outside the locked die-area goal. The fifth copy
 writes a tenth of the netlist's cells twice. The RTL after the freeze has two
 more reset synchronizer flops, yet synthesis gives 30.6 um2 less cell area
 than at the freeze (6,023.1 against 6,053.7 um2), so the starting utilization

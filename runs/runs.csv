@@ -21,3 +21,10 @@ route_c,04c487b,groute,128.4,0,-4.0,0,0,15647,backend_first.rst
 signoff_c,04c487b,signoff,134.5,0,1.7,0,0,15648,backend_first.rst
 signoff_d,deeeae6,signoff,134.0,0,0.8,0,0,15497,signoff_runs.rst
 signoff_e,2257d7a,signoff,136.0,0,2.4,0,0,15502,signoff_runs.rst
+floorplan_derived,7c1baf9,floorplan,,,,,,14263,flow_checks.rst
+place_fixed_outline,3ed0e49,place,92.5,0,-7.5,,,,flow_checks.rst
+route_blocked,300c7b7,final,133.1,0,3.3,0,0,15646,macro_tracks.rst
+route_on_track,bba223a,route,132.7,0,1.0,0,660,15644,macro_tracks.rst
+route_east,0b95dee,groute,97.3,0,3.3,9,,,macro_tracks.rst
+route_west,bba223a,final,148.0,0,3.2,0,0,15674,macro_tracks.rst
+signoff_west_partial,bba223a,signoff,154.1,0,2.7,,,,macro_tracks.rst
