@@ -7,7 +7,7 @@
 BACKEND  ?= $(BUILD)
 PLACE_DB ?= $(BUILD)/place/place.odb
 
-.PHONY: cts route eco eco-signoff final views
+.PHONY: cts route eco eco-signoff final views hold-census
 
 # ----------------------------------------------------------------------------
 # Settings by stage
@@ -213,3 +213,20 @@ picture-routed: $(BACKEND)/final/final.def flow/picture_routed.tcl
 	    openroad -exit -no_init -no_splash flow/picture_routed.tcl > $(BACKEND)/final/picture.log 2>&1 \
 	    || { tail -20 $(BACKEND)/final/picture.log; exit 1; }
 	ls -l runs/final.png
+
+# ----------------------------------------------------------------------------
+# Hold buffers by path
+# ----------------------------------------------------------------------------
+
+# Counts the hold buffers of the tree and final databases by the paths they
+# serve. CENSUS_FROM may name the stage folders of another build.
+CENSUS_FROM ?= $(BACKEND)
+CENSUS_DIR  ?= $(BACKEND)/census
+
+hold-census:
+	mkdir -p $(CENSUS_DIR)
+	for stage in cts final; do \
+	    STAGE_DIR=$(CENSUS_DIR) CENSUS_DB=$(CENSUS_FROM)/$$stage/$$stage.odb CENSUS_OUT=$(CENSUS_DIR)/$$stage.txt \
+	        $(ROUTER_RUN) flow/hold_census.tcl > $(CENSUS_DIR)/$$stage.log 2>&1 || { tail -20 $(CENSUS_DIR)/$$stage.log; exit 1; }; \
+	    echo "$$stage"; cat $(CENSUS_DIR)/$$stage.txt; \
+	done
