@@ -85,11 +85,12 @@ VIEWS                   = $(BACKEND)/views
 
 BACKEND_COMMON   = flow/common.tcl flow/backend.tcl $(ROUTER_HOOKS) $(SDC_FILES)
 
-CTS_INPUTS       = $(PLACE_DB) flow/cts.tcl $(BACKEND_COMMON)
+CTS_INPUTS       = $(PLACE_DB) flow/cts.tcl flow/scan_reorder.tcl $(BACKEND_COMMON)
 CTS_SETTINGS     = DESIGN_NAME SLOW_LIB_FILES FAST_LIB_FILES MACRO_LIB_FILES DONT_USE_CELLS \
                    MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_HALO MODES CLOCK_PORTS PORT_BUFFER \
                    CTS_MIN_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_SRAM_BUFFER CTS_SRAM_LEVELS_UP CTS_DELAY_BUFFER CTL_CLOCK_MUX CTS_MAX_SLEW \
-                   CTS_MAX_SKEW CTS_CLUSTER_SIZE CTS_SETUP_MARGIN HOLD_MARGIN HOLD_CELLS ROUTER_VERSION
+                   CTS_MAX_SKEW CTS_CLUSTER_SIZE CTS_SETUP_MARGIN HOLD_MARGIN HOLD_CELLS \
+                   SCAN_CHAINS SCAN_EXCLUDE SCAN_NO_TAIL ROUTER_VERSION
 
 ROUTE_INPUTS     = $(BACKEND)/cts/cts.odb flow/route.tcl $(BACKEND_COMMON)
 ROUTE_SETTINGS   = DESIGN_NAME SLOW_LIB_FILES FAST_LIB_FILES MACRO_LIB_FILES DONT_USE_CELLS \
@@ -118,7 +119,7 @@ cts: $(BACKEND)/cts/cts.odb
 $(BACKEND)/cts/cts.odb: $(BACKEND)/cts/inputs.sha
 	STAGE_DIR=$(@D) PLACE_DB=$(PLACE_DB) \
 	    $(run_stage) flow/cts.tcl > $(@D)/cts.log 2>&1 || { tail -30 $(@D)/cts.log; exit 1; }
-	grep -E '^(ports|balance|tree|cts|stage):' $(@D)/cts.log
+	grep -E '^(ports|balance|scan reorder|tree|cts|stage):' $(@D)/cts.log
 
 $(BACKEND)/cts/inputs.sha: $(PLACE_DB)
 $(BACKEND)/route/inputs.sha: $(BACKEND)/cts/cts.odb

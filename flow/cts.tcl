@@ -72,6 +72,13 @@ set delay_buffers [balance_clock_latency ctl_clk $::env(CTL_CLOCK_MUX) core_clk 
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Scan chains in tree order
+# ----------------------------------------------------------------------------
+
+source flow/scan_reorder.tcl
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Constraints after the tree
 # ----------------------------------------------------------------------------
 
@@ -81,6 +88,12 @@ foreach mode $::env(MODES) {
     read_mode_sdc $mode {slow fast}
 }
 propagate_all_clocks $::env(MODES)
+
+# A restitched chain can start or end far from its port on the west edge,
+# and those long nets are buffered before timing repair.
+estimate_parasitics -placement
+repair_design
+detailed_placement
 
 estimate_parasitics -placement
 report_stage tree
