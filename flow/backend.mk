@@ -7,7 +7,7 @@
 BACKEND  ?= $(BUILD)
 PLACE_DB ?= $(BUILD)/place/place.odb
 
-.PHONY: cts route eco eco-signoff final views hold-census
+.PHONY: cts route eco eco-signoff final views hold-census check-floorplan-final
 
 # ----------------------------------------------------------------------------
 # Settings by stage
@@ -214,6 +214,17 @@ picture-routed: $(BACKEND)/final/final.def flow/picture_routed.tcl
 	    openroad -exit -no_init -no_splash flow/picture_routed.tcl > $(BACKEND)/final/picture.log 2>&1 \
 	    || { tail -20 $(BACKEND)/final/picture.log; exit 1; }
 	ls -l runs/final.png
+
+# ----------------------------------------------------------------------------
+# Chains of the final layout
+# ----------------------------------------------------------------------------
+
+# The chains are stitched again after the clock tree, so the final DEF is held
+# to the floorplan and scan targets of the placed one, and its damaged copies
+# must fail.
+check-floorplan-final: $(BACKEND)/final/final.def
+	python3 scripts/check_floorplan.py --netlist $(BUILD)/synth/synth.v $<
+	python3 scripts/check_floorplan.py --broken-copy --netlist $(BUILD)/synth/synth.v $<
 
 # ----------------------------------------------------------------------------
 # Hold buffers by path
