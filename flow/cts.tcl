@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # cts.tcl
-# Port buffers, clock trees, timing and hold repair
+# Port buffers, clock trees, scan chains, timing and hold repair
 # ----------------------------------------------------------------------------
 
 source flow/common.tcl
