@@ -70,11 +70,13 @@ if {$total < $chains} {
 
 # Each node of the tree is a driver, with the drivers below it and the flops
 # on its own output net.
-set children {}
+set children  {}
 set net_flops {}
-set parent   {}
+set parent    {}
+set leaf      {}
 foreach flop $flops {
     set branch [concat top [clock_branch $flop]]
+    dict set leaf [$flop getName] [lindex $branch end]
     for {set level 1} {$level < [llength $branch]} {incr level} {
         set above [lindex $branch [expr {$level - 1}]]
         set node  [lindex $branch $level]
@@ -89,11 +91,6 @@ foreach flop $flops {
 # A link is on one net when both flops share their clock net, between
 # siblings when their clock nets have one driver above them, and across the
 # tree otherwise.
-set leaf {}
-foreach flop $flops {
-    dict set leaf [$flop getName] [lindex [clock_branch $flop] end]
-}
-
 proc count_links {pairs} {
     global leaf parent
     set counts {same 0 sibling 0 across 0}
