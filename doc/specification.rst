@@ -348,8 +348,10 @@ filled while the other is sent as the grant burst of the previous slot.
 ======
 
 Every register except the reset synchronizers' first stages is on one of 16
-scan chains, stitched by location after global placement and balanced within
-10%. Clock gates are ICG wrappers whose test enable is ``scan_en``. The scan ports
+scan chains, balanced within 10%. The chains are stitched by location after
+global placement and stitched again after clock tree synthesis in the order
+of the tree, so that neighbours on a chain share a clock net where they can.
+Clock gates are ICG wrappers whose test enable is ``scan_en``. The scan ports
 stand in the RTL with ``scan_out`` tied low, and the flow connects the chains.
 
 Memory BIST runs March C- (10 operations an address) on all 13 macros at once,

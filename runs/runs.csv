@@ -21,3 +21,6 @@ route_c,04c487b,groute,128.4,0,-4.0,0,0,15647,backend_first.rst
 signoff_c,04c487b,signoff,134.5,0,1.7,0,0,15648,backend_first.rst
 signoff_d,deeeae6,signoff,134.0,0,0.8,0,0,15497,signoff_runs.rst
 signoff_e,2257d7a,signoff,136.0,0,2.4,0,0,15502,signoff_runs.rst
+scan_base_8t,bf5fa29,final,129.8,0,3.1,0,0,15653,scan_reorder.rst
+scan_before,7c1baf9,final,99.7,0,3.1,0,0,15660,scan_reorder.rst
+scan_after,c9db11f,final,109.9,0,5.3,0,0,15536,scan_reorder.rst
