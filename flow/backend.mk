@@ -7,7 +7,7 @@
 BACKEND  ?= $(BUILD)
 PLACE_DB ?= $(BUILD)/place/place.odb
 
-.PHONY: cts route eco final views
+.PHONY: cts route eco final views hold-census check-floorplan-final
 
 # ----------------------------------------------------------------------------
 # Settings by stage
@@ -83,11 +83,12 @@ VIEWS                   = $(BACKEND)/views
 
 BACKEND_COMMON   = flow/common.tcl flow/backend.tcl $(ROUTER_HOOKS) $(SDC_FILES)
 
-CTS_INPUTS       = $(PLACE_DB) flow/cts.tcl $(BACKEND_COMMON)
+CTS_INPUTS       = $(PLACE_DB) flow/cts.tcl flow/scan_reorder.tcl $(BACKEND_COMMON)
 CTS_SETTINGS     = DESIGN_NAME SLOW_LIB_FILES FAST_LIB_FILES MACRO_LIB_FILES DONT_USE_CELLS \
                    MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_HALO MODES CLOCK_PORTS PORT_BUFFER \
                    CTS_MIN_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_SRAM_BUFFER CTS_SRAM_LEVELS_UP CTS_DELAY_BUFFER CTL_CLOCK_MUX CTS_MAX_SLEW \
-                   CTS_MAX_SKEW CTS_CLUSTER_SIZE CTS_SETUP_MARGIN HOLD_MARGIN HOLD_CELLS ROUTER_VERSION
+                   CTS_MAX_SKEW CTS_CLUSTER_SIZE CTS_SETUP_MARGIN HOLD_MARGIN HOLD_CELLS \
+                   SCAN_CHAINS SCAN_EXCLUDE SCAN_NO_TAIL ROUTER_VERSION
 
 ROUTE_INPUTS     = $(BACKEND)/cts/cts.odb flow/route.tcl $(BACKEND_COMMON)
 ROUTE_SETTINGS   = DESIGN_NAME SLOW_LIB_FILES FAST_LIB_FILES MACRO_LIB_FILES DONT_USE_CELLS \
@@ -116,7 +117,7 @@ cts: $(BACKEND)/cts/cts.odb
 $(BACKEND)/cts/cts.odb: $(BACKEND)/cts/inputs.sha
 	STAGE_DIR=$(@D) PLACE_DB=$(PLACE_DB) \
 	    $(run_stage) flow/cts.tcl > $(@D)/cts.log 2>&1 || { tail -30 $(@D)/cts.log; exit 1; }
-	grep -E '^(ports|balance|tree|cts|stage):' $(@D)/cts.log
+	grep -E '^(ports|balance|scan reorder|tree|cts|stage):' $(@D)/cts.log
 
 $(BACKEND)/cts/inputs.sha: $(PLACE_DB)
 $(BACKEND)/route/inputs.sha: $(BACKEND)/cts/cts.odb
@@ -231,3 +232,31 @@ picture-routed: $(BACKEND)/final/final.def flow/picture_routed.tcl
 	    openroad -exit -no_init -no_splash flow/picture_routed.tcl > $(BACKEND)/final/picture.log 2>&1 \
 	    || { tail -20 $(BACKEND)/final/picture.log; exit 1; }
 	ls -l runs/final.png
+
+# ----------------------------------------------------------------------------
+# Chains of the final layout
+# ----------------------------------------------------------------------------
+
+# The chains are stitched again after the clock tree, so the final DEF is held
+# to the floorplan and scan targets of the placed one, and its damaged copies
+# must fail.
+check-floorplan-final: $(BACKEND)/final/final.def
+	python3 scripts/check_floorplan.py --netlist $(BUILD)/synth/synth.v $<
+	python3 scripts/check_floorplan.py --broken-copy --netlist $(BUILD)/synth/synth.v $<
+
+# ----------------------------------------------------------------------------
+# Hold buffers by path
+# ----------------------------------------------------------------------------
+
+# Counts the hold buffers of the tree and final databases by the paths they
+# serve. CENSUS_FROM may name the stage folders of another build.
+CENSUS_FROM ?= $(BACKEND)
+CENSUS_DIR  ?= $(BACKEND)/census
+
+hold-census:
+	mkdir -p $(CENSUS_DIR)
+	for stage in cts final; do \
+	    STAGE_DIR=$(CENSUS_DIR) CENSUS_DB=$(CENSUS_FROM)/$$stage/$$stage.odb CENSUS_OUT=$(CENSUS_DIR)/$$stage.txt \
+	        $(ROUTER_RUN) flow/hold_census.tcl > $(CENSUS_DIR)/$$stage.log 2>&1 || { tail -20 $(CENSUS_DIR)/$$stage.log; exit 1; }; \
+	    echo "$$stage"; cat $(CENSUS_DIR)/$$stage.txt; \
+	done

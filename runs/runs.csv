@@ -30,3 +30,6 @@ route_on_track,bba223a,route,132.7,0,1.0,0,660,15644,macro_tracks.rst
 route_east,0b95dee,groute,97.3,0,3.3,9,,,macro_tracks.rst
 route_west,bba223a,final,148.0,0,3.2,0,0,15674,macro_tracks.rst
 signoff_west_partial,bba223a,signoff,154.1,0,2.7,,,,macro_tracks.rst
+scan_base_8t,bf5fa29,final,129.8,0,3.1,0,0,15653,scan_reorder.rst
+scan_before,7c1baf9,final,99.7,0,3.1,0,0,15660,scan_reorder.rst
+scan_after,c9db11f,final,109.9,0,5.3,0,0,15536,scan_reorder.rst
