@@ -202,6 +202,7 @@ signoff: final views
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) || status=$$?; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) check-floorplan-final || status=1; \
 	exit $$status
 
 release: SIGNOFF_FLAGS = --release
