@@ -33,3 +33,4 @@ signoff_west_partial,bba223a,signoff,154.1,0,2.7,,,,macro_tracks.rst
 scan_base_8t,bf5fa29,final,129.8,0,3.1,0,0,15653,scan_reorder.rst
 scan_before,7c1baf9,final,99.7,0,3.1,0,0,15660,scan_reorder.rst
 scan_after,c9db11f,final,109.9,0,5.3,0,0,15536,scan_reorder.rst
+clean_rebuild,bf5fa29,signoff,136.0,0,2.4,0,0,15502,clean_rebuild.rst
