@@ -7,7 +7,7 @@
 BACKEND  ?= $(BUILD)
 PLACE_DB ?= $(BUILD)/place/place.odb
 
-.PHONY: cts route eco eco-signoff final views
+.PHONY: cts route eco eco-signoff final views update-views
 
 # ----------------------------------------------------------------------------
 # Settings by stage
@@ -74,10 +74,12 @@ GDS_ALLOW_EMPTY         = fake.*
 KLAYOUT_TECH            = $(PLATFORM_DIR)/KLayout/asap7.lyt
 PYTHON_EXE             ?= python3
 
-# Hand-off views, one timing session for each corner, the first of which also
-# writes the abstract, the netlist and the constraints
-export VIEW_CORNERS     = slow typical fast
+# Hand-off views, named by sign-off's corners, with the flow's corner of each
 VIEWS                   = $(BACKEND)/views
+VIEW_CORNERS            = ss tt ff
+view_corner_ss          = slow
+view_corner_tt          = typical
+view_corner_ff          = fast
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -178,31 +180,72 @@ $(BACKEND)/final/final.gds: $(BACKEND)/final/final.def
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-views: $(VIEWS)/$(DESIGN_NAME).gds $(VIEWS)/$(DESIGN_NAME)_pins.txt \
-       $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_NAME)_$(corner).lib)
-	ls -l $(VIEWS)
+VIEW_BASE      = $(VIEWS)/$(DESIGN_NAME)
+VIEW_LIBERTY   = $(foreach corner,$(VIEW_CORNERS),$(VIEW_BASE)_$(corner).lib)
+VIEW_SPEF      = $(foreach corner,$(VIEW_CORNERS),$(VIEW_BASE)_$(corner).spef)
+VIEW_SDC       = $(foreach mode,$(MODES),$(VIEW_BASE)_$(mode).sdc)
+VIEW_FILES     = $(VIEW_BASE).gds $(VIEW_BASE).lef $(VIEW_BASE).v $(VIEW_LIBERTY) $(VIEW_SPEF) \
+                 $(VIEW_SDC) $(VIEW_BASE)_pins.txt
+VIEW_INPUTS    = $(BACKEND)/final/final.def scripts/view_header.py $(BACKEND_COMMON)
 
-$(VIEWS)/$(DESIGN_NAME).gds: $(BACKEND)/final/final.gds
+# $(call view_header,FILE,TITLE,GENERATOR)
+view_header    = python3 scripts/view_header.py $(1) --block $(DESIGN_NAME) --target views \
+                 --title '$(2)' --generator $(3)
+
+views: $(VIEW_FILES)
+	ls -l $(VIEW_FILES)
+
+$(VIEW_BASE).gds: $(BACKEND)/final/final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/$(DESIGN_NAME)_pins.txt: $(BACKEND)/final/final.def scripts/pin_order.py
+$(VIEW_BASE).v: $(BACKEND)/final/final.def scripts/view_header.py
+	mkdir -p $(@D)
+	cp $(BACKEND)/final/final.v $@
+	$(call view_header,$@,final netlist,flow/final.tcl)
+
+$(VIEW_BASE)_pins.txt: $(BACKEND)/final/final.def scripts/pin_order.py scripts/view_header.py
 	mkdir -p $(@D)
 	python3 scripts/pin_order.py $< $@
+	$(call view_header,$@,pin order,scripts/pin_order.py)
 
-# The models are timed without the input driving cells of the constraints,
-# since a model would count that cell into every arc from an input.
-$(VIEWS)/sdc/func.sdc: $(SDC_FILES)
+$(VIEW_BASE).lef $(VIEW_SDC) &: $(VIEW_INPUTS) flow/abstract.tcl
+	mkdir -p $(@D)
+	STAGE_DIR=$(@D) VIEWS_DIR=$(@D) FINAL_DB=$(BACKEND)/final/final.odb \
+	    $(run_stage) flow/abstract.tcl > $(@D)/abstract.log 2>&1 || { tail -30 $(@D)/abstract.log; exit 1; }
+	grep -E '^(views|stage):' $(@D)/abstract.log
+	$(call view_header,$(VIEW_BASE).lef,LEF abstract,flow/abstract.tcl)
+	$(foreach mode,$(MODES),$(call view_header,$(VIEW_BASE)_$(mode).sdc,constraints of mode $(mode),flow/abstract.tcl) &&) true
+
+# The models are timed from the functional constraints without the input
+# driving cells, since a model would count that cell into every arc from an
+# input. The copy must hold no driving cell at all.
+MODEL_SDC      = $(VIEWS)/model_sdc
+
+$(MODEL_SDC)/func.sdc: $(SDC_FILES)
+	rm -rf $(@D)
 	mkdir -p $(@D)
 	for file in $(SDC_FILES); do \
 	    grep -v '^set_driving_cell' $$file > $(@D)/$$(basename $$file); \
 	done
+	! grep -n set_driving_cell $(@D)/*.sdc
 
-$(VIEWS)/$(DESIGN_NAME)_%.lib: $(BACKEND)/final/final.def $(VIEWS)/sdc/func.sdc flow/views.tcl $(BACKEND_COMMON)
-	STAGE_DIR=$(@D) VIEWS_DIR=$(@D) VIEW_CORNER=$* VIEW_SDC=$(VIEWS)/sdc/func.sdc \
-	    FINAL_DB=$(BACKEND)/final/final.odb \
+$(VIEW_BASE)_%.lib $(VIEW_BASE)_%.spef: $(VIEW_INPUTS) $(MODEL_SDC)/func.sdc flow/views.tcl
+	mkdir -p $(@D)
+	STAGE_DIR=$(@D) VIEWS_DIR=$(@D) VIEW_CORNER=$(view_corner_$*) VIEW_LIBRARY=$(DESIGN_NAME)_$* \
+	    VIEW_SDC=$(MODEL_SDC)/func.sdc FINAL_DB=$(BACKEND)/final/final.odb \
 	    $(run_stage) flow/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -30 $(@D)/views_$*.log; exit 1; }
 	grep -E '^(views|stage):' $(@D)/views_$*.log
+	$(call view_header,$(VIEW_BASE)_$*.lib,timing model at $(call upper,$*),flow/views.tcl)
+	$(call view_header,$(VIEW_BASE)_$*.spef,parasitics at $(call upper,$*),flow/views.tcl)
+
+# The abstract, the models and the pin order are also kept in views/, where
+# sign-off's rebuilt check holds them equal to the ones just built.
+KEPT_VIEWS     = $(VIEW_BASE).lef $(VIEW_LIBERTY) $(VIEW_BASE)_pins.txt
+
+update-views: $(KEPT_VIEWS)
+	cp $(KEPT_VIEWS) views/
+	ls -l views
 
 # ----------------------------------------------------------------------------
 # Picture of the routed layout
