@@ -7,7 +7,7 @@
 BACKEND  ?= $(BUILD)
 PLACE_DB ?= $(BUILD)/place/place.odb
 
-.PHONY: cts route eco eco-signoff final views update-views
+.PHONY: cts route eco eco-signoff final views update-views port-timing port-timing-bad
 
 # ----------------------------------------------------------------------------
 # Settings by stage
@@ -246,6 +246,21 @@ KEPT_VIEWS     = $(VIEW_BASE).lef $(VIEW_LIBERTY) $(VIEW_BASE)_pins.txt
 update-views: $(KEPT_VIEWS)
 	cp $(KEPT_VIEWS) views/
 	ls -l views
+
+# Worst check and delay of each port group, from the models kept in views/
+PORT_MODELS   ?= $(foreach corner,$(VIEW_CORNERS),views/$(DESIGN_NAME)_$(corner).lib)
+
+port-timing:
+	python3 scripts/port_timing.py $(PORT_MODELS)
+
+# The report must stop on a model that is cut short.
+port-timing-bad:
+	rm -rf $(VIEWS)/port_timing_bad
+	mkdir -p $(VIEWS)/port_timing_bad
+	head -n 5000 $(firstword $(PORT_MODELS)) > $(VIEWS)/port_timing_bad/cut.lib
+	! python3 scripts/port_timing.py $(VIEWS)/port_timing_bad/cut.lib 2> $(VIEWS)/port_timing_bad/error.txt
+	cat $(VIEWS)/port_timing_bad/error.txt
+	grep -q 'ends inside a group' $(VIEWS)/port_timing_bad/error.txt
 
 # ----------------------------------------------------------------------------
 # Picture of the routed layout
