@@ -209,3 +209,30 @@ names  = ["axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]",
           "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]",
           "axi_wstrb[2]", "axi_wstrb[3]"]
 reason = "no writable register has bits above 15, so the upper write data and its strobes are not read"
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+# The abstract, the timing models and the pin order kept in views/
+# must equal the ones that make views has just written from this
+# layout. make update-views copies them there.
+[[rebuilt]]
+committed = "views/monetite_sch.lef"
+built     = "build/monetite_sch/views/monetite_sch.lef"
+
+[[rebuilt]]
+committed = "views/monetite_sch_ss.lib"
+built     = "build/monetite_sch/views/monetite_sch_ss.lib"
+
+[[rebuilt]]
+committed = "views/monetite_sch_tt.lib"
+built     = "build/monetite_sch/views/monetite_sch_tt.lib"
+
+[[rebuilt]]
+committed = "views/monetite_sch_ff.lib"
+built     = "build/monetite_sch/views/monetite_sch_ff.lib"
+
+[[rebuilt]]
+committed = "views/monetite_sch_pins.txt"
+built     = "build/monetite_sch/views/monetite_sch_pins.txt"
