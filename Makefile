@@ -167,3 +167,49 @@ signoff: final views
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP) || status=$$?; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Hand-off package
+# ----------------------------------------------------------------------------
+
+# The views, the worst port timing of the models and the timing, drop, DRC
+# and LVS reports of the last whole sign-off run, with a manifest. LVS leaves
+# no file of its own, so its items come from the run's report.json.
+HANDOFF          = build/handoff/$(TOP)
+SIGNOFF_RUN      = build/signoff/$(TOP)
+HANDOFF_REPORTS  = report.json timing/*/*/*.rpt timing/*/*/sta.tsv ir/*.log ir/*.csv drc/violations.txt
+HANDOFF_CHECKS   = corners parasitics slack clocks electrical sdc constrained exceptions \
+                   power ir drc lvs
+
+# $(call handoff_run,SIGNOFF_FOLDER,PACKAGE,VIEW_FILES)
+handoff_run = python3 scripts/handoff.py --block $(TOP) --out $(2) --signoff $(1) \
+              $(addprefix --view ,$(3)) --made port-timing=$(VIEWS)/port_timing.txt \
+              $(foreach pattern,$(HANDOFF_REPORTS),--report '$(pattern)') \
+              $(addprefix --check ,$(HANDOFF_CHECKS)) \
+              --judged $(BUILD)/final/final.def $(BUILD)/final/final.gds $(if $(HANDOFF_PARTIAL),--partial)
+
+.PHONY: handoff handoff-missing
+
+$(VIEWS)/port_timing.txt: $(VIEW_LIBERTY) scripts/port_timing.py
+	python3 scripts/port_timing.py $(VIEW_LIBERTY) > $@
+
+# HANDOFF_PARTIAL=1 accepts a run made with --only, and the manifest says so.
+handoff: views $(VIEWS)/port_timing.txt
+	$(call handoff_run,$(SIGNOFF_RUN),$(HANDOFF),$(VIEW_FILES))
+
+# The package must not be written when a report or a view is missing: once
+# from a copy of the run without its DRC report, once with a view that does
+# not exist.
+HANDOFF_MISSING  = build/handoff-missing
+
+handoff-missing: views $(VIEWS)/port_timing.txt
+	rm -rf $(HANDOFF_MISSING)
+	mkdir -p $(HANDOFF_MISSING)
+	cp -rs $(abspath $(SIGNOFF_RUN)) $(HANDOFF_MISSING)/signoff
+	rm $(HANDOFF_MISSING)/signoff/drc/violations.txt
+	! $(call handoff_run,$(HANDOFF_MISSING)/signoff,$(HANDOFF_MISSING)/package,$(VIEW_FILES)) 2> $(HANDOFF_MISSING)/report.txt
+	! $(call handoff_run,$(SIGNOFF_RUN),$(HANDOFF_MISSING)/package,$(VIEW_FILES) $(VIEWS)/absent.lib) 2> $(HANDOFF_MISSING)/view.txt
+	cat $(HANDOFF_MISSING)/report.txt $(HANDOFF_MISSING)/view.txt
+	grep -q 'no sign-off report matches drc/violations.txt' $(HANDOFF_MISSING)/report.txt
+	grep -q 'view $(VIEWS)/absent.lib is missing' $(HANDOFF_MISSING)/view.txt
+	test ! -e $(HANDOFF_MISSING)/package
