@@ -21,3 +21,4 @@ route_c,04c487b,groute,128.4,0,-4.0,0,0,15647,backend_first.rst
 signoff_c,04c487b,signoff,134.5,0,1.7,0,0,15648,backend_first.rst
 signoff_d,deeeae6,signoff,134.0,0,0.8,0,0,15497,signoff_runs.rst
 signoff_e,2257d7a,signoff,136.0,0,2.4,0,0,15502,signoff_runs.rst
+views_test,8210866,signoff partial,108.8,0,2.4,0,0,15510,views.rst
