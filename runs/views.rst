@@ -128,7 +128,7 @@ FF       -6.8 (``scan_in[9]``)   +3.1
 Only ``scan_in`` misses. Its capturing register in ``u_mapstore`` is clocked
 43.7 ps after the reference register at SS (302.3 against 258.6 ps, the 5%
 derates included), and with the 8 ps uncertainty and 9.7 ps hold time it
-needs 61.7 ps of data delay, while one buffer gives 42.6 ps from an ideal
+needs 61.3 ps of data delay, while one buffer gives 42.6 ps from an ideal
 edge. The specification's driver adds 24.7 ps on the 14.5 fF port net and
 slows the buffer behind it, and the same path then passes by 15.2 ps. The
 fabric and AXI inputs keep 11.6 ps or more without the driver. The earlier
