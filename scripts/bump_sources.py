@@ -8,9 +8,15 @@ import argparse
 
 
 def strap_positions(first, args):
+    # The mesh steps from the core edge: a VDD strap at least one strap width
+    # in, its VSS strap half a mesh pitch east, and no strap centre past the
+    # core.
+    offset = (first - args.core_x_low) % args.mesh_pitch
+    if offset < args.strap_width:
+        offset += args.mesh_pitch
     positions = []
-    x = first % args.mesh_pitch
-    while x < args.die_width:
+    x = args.core_x_low + offset
+    while x <= args.core_x_high + 1e-6:
         positions.append(x)
         x += args.mesh_pitch
     return positions
@@ -50,6 +56,8 @@ def main():
     parser.add_argument("--strap-low", type=float, required=True)
     parser.add_argument("--strap-high", type=float, required=True)
     parser.add_argument("--strap-width", type=float, default=1.6)
+    parser.add_argument("--core-x-low", type=float, required=True)
+    parser.add_argument("--core-x-high", type=float, required=True)
     parser.add_argument("--mesh-x", type=float,
                         help="centre of a VDD M9 strap; the default puts one under each VDD bump")
     parser.add_argument("--format", choices=("toml", "tcl"), default="toml")
@@ -63,7 +71,8 @@ def main():
         "VDD": rail_points(args.offset_x, args.offset_y,
                            strap_positions(mesh_x, args), args),
         "VSS": rail_points(args.offset_x + half, args.offset_y + half,
-                           strap_positions(mesh_x + args.mesh_pitch / 2.0, args), args),
+                           [x + args.mesh_pitch / 2.0 for x in strap_positions(mesh_x, args)
+                            if x + args.mesh_pitch / 2.0 <= args.core_x_high + 1e-6], args),
     }
 
     for net, points in rails.items():

@@ -54,78 +54,79 @@ output_ns = [0.0, 2.0]
 
 # Bumps on M9: VDD on a 50 um grid from (12.5, 6.5) um, VSS half a pitch
 # further in both directions, so each rail has three rows. Each 16 um bump pad
-# feeds the three M9 straps of its net that run under it, at four points on
-# each inside the core. The lists are written by scripts/bump_sources.py with
-# the floorplan's figures (--offset-x 12.5 --offset-y 6.5 --mesh-pitch 5.556
+# feeds every M9 strap of its net that runs under it, at four points on each
+# inside the core. The lists are written by scripts/bump_sources.py with the
+# floorplan's figures
+# (--offset-x 12.5 --offset-y 6.5 --mesh-pitch 5.556 --strap-width 1.6
 # --die-width 211.734 --die-height 132.3 --strap-low 2.151 --strap-high
-# 129.976).
+# 129.976 --core-x-low 2.16 --core-x-high 209.574).
 [power]
 sources.VDD = [
     ["M9",    6.944,    4.50], ["M9",    6.944,    8.50], ["M9",    6.944,   12.50], ["M9",   12.500,    4.50],
     ["M9",   12.500,    8.50], ["M9",   12.500,   12.50], ["M9",   18.056,    4.50], ["M9",   18.056,    8.50],
-    ["M9",   18.056,   12.50], ["M9",   56.944,    4.50], ["M9",   56.944,    8.50], ["M9",   56.944,   12.50],
-    ["M9",   62.500,    4.50], ["M9",   62.500,    8.50], ["M9",   62.500,   12.50], ["M9",   68.056,    4.50],
-    ["M9",   68.056,    8.50], ["M9",   68.056,   12.50], ["M9",  106.944,    4.50], ["M9",  106.944,    8.50],
-    ["M9",  106.944,   12.50], ["M9",  112.500,    4.50], ["M9",  112.500,    8.50], ["M9",  112.500,   12.50],
-    ["M9",  118.056,    4.50], ["M9",  118.056,    8.50], ["M9",  118.056,   12.50], ["M9",  156.944,    4.50],
-    ["M9",  156.944,    8.50], ["M9",  156.944,   12.50], ["M9",  162.500,    4.50], ["M9",  162.500,    8.50],
-    ["M9",  162.500,   12.50], ["M9",  168.056,    4.50], ["M9",  168.056,    8.50], ["M9",  168.056,   12.50],
+    ["M9",   18.056,   12.50], ["M9",   56.948,    4.50], ["M9",   56.948,    8.50], ["M9",   56.948,   12.50],
+    ["M9",   62.504,    4.50], ["M9",   62.504,    8.50], ["M9",   62.504,   12.50], ["M9",   68.060,    4.50],
+    ["M9",   68.060,    8.50], ["M9",   68.060,   12.50], ["M9",  106.952,    4.50], ["M9",  106.952,    8.50],
+    ["M9",  106.952,   12.50], ["M9",  112.508,    4.50], ["M9",  112.508,    8.50], ["M9",  112.508,   12.50],
+    ["M9",  118.064,    4.50], ["M9",  118.064,    8.50], ["M9",  118.064,   12.50], ["M9",  156.956,    4.50],
+    ["M9",  156.956,    8.50], ["M9",  156.956,   12.50], ["M9",  162.512,    4.50], ["M9",  162.512,    8.50],
+    ["M9",  162.512,   12.50], ["M9",  168.068,    4.50], ["M9",  168.068,    8.50], ["M9",  168.068,   12.50],
     ["M9",    6.944,   50.50], ["M9",    6.944,   54.50], ["M9",    6.944,   58.50], ["M9",    6.944,   62.50],
     ["M9",   12.500,   50.50], ["M9",   12.500,   54.50], ["M9",   12.500,   58.50], ["M9",   12.500,   62.50],
     ["M9",   18.056,   50.50], ["M9",   18.056,   54.50], ["M9",   18.056,   58.50], ["M9",   18.056,   62.50],
-    ["M9",   56.944,   50.50], ["M9",   56.944,   54.50], ["M9",   56.944,   58.50], ["M9",   56.944,   62.50],
-    ["M9",   62.500,   50.50], ["M9",   62.500,   54.50], ["M9",   62.500,   58.50], ["M9",   62.500,   62.50],
-    ["M9",   68.056,   50.50], ["M9",   68.056,   54.50], ["M9",   68.056,   58.50], ["M9",   68.056,   62.50],
-    ["M9",  106.944,   50.50], ["M9",  106.944,   54.50], ["M9",  106.944,   58.50], ["M9",  106.944,   62.50],
-    ["M9",  112.500,   50.50], ["M9",  112.500,   54.50], ["M9",  112.500,   58.50], ["M9",  112.500,   62.50],
-    ["M9",  118.056,   50.50], ["M9",  118.056,   54.50], ["M9",  118.056,   58.50], ["M9",  118.056,   62.50],
-    ["M9",  156.944,   50.50], ["M9",  156.944,   54.50], ["M9",  156.944,   58.50], ["M9",  156.944,   62.50],
-    ["M9",  162.500,   50.50], ["M9",  162.500,   54.50], ["M9",  162.500,   58.50], ["M9",  162.500,   62.50],
-    ["M9",  168.056,   50.50], ["M9",  168.056,   54.50], ["M9",  168.056,   58.50], ["M9",  168.056,   62.50],
+    ["M9",   56.948,   50.50], ["M9",   56.948,   54.50], ["M9",   56.948,   58.50], ["M9",   56.948,   62.50],
+    ["M9",   62.504,   50.50], ["M9",   62.504,   54.50], ["M9",   62.504,   58.50], ["M9",   62.504,   62.50],
+    ["M9",   68.060,   50.50], ["M9",   68.060,   54.50], ["M9",   68.060,   58.50], ["M9",   68.060,   62.50],
+    ["M9",  106.952,   50.50], ["M9",  106.952,   54.50], ["M9",  106.952,   58.50], ["M9",  106.952,   62.50],
+    ["M9",  112.508,   50.50], ["M9",  112.508,   54.50], ["M9",  112.508,   58.50], ["M9",  112.508,   62.50],
+    ["M9",  118.064,   50.50], ["M9",  118.064,   54.50], ["M9",  118.064,   58.50], ["M9",  118.064,   62.50],
+    ["M9",  156.956,   50.50], ["M9",  156.956,   54.50], ["M9",  156.956,   58.50], ["M9",  156.956,   62.50],
+    ["M9",  162.512,   50.50], ["M9",  162.512,   54.50], ["M9",  162.512,   58.50], ["M9",  162.512,   62.50],
+    ["M9",  168.068,   50.50], ["M9",  168.068,   54.50], ["M9",  168.068,   58.50], ["M9",  168.068,   62.50],
     ["M9",    6.944,  100.50], ["M9",    6.944,  104.50], ["M9",    6.944,  108.50], ["M9",    6.944,  112.50],
     ["M9",   12.500,  100.50], ["M9",   12.500,  104.50], ["M9",   12.500,  108.50], ["M9",   12.500,  112.50],
     ["M9",   18.056,  100.50], ["M9",   18.056,  104.50], ["M9",   18.056,  108.50], ["M9",   18.056,  112.50],
-    ["M9",   56.944,  100.50], ["M9",   56.944,  104.50], ["M9",   56.944,  108.50], ["M9",   56.944,  112.50],
-    ["M9",   62.500,  100.50], ["M9",   62.500,  104.50], ["M9",   62.500,  108.50], ["M9",   62.500,  112.50],
-    ["M9",   68.056,  100.50], ["M9",   68.056,  104.50], ["M9",   68.056,  108.50], ["M9",   68.056,  112.50],
-    ["M9",  106.944,  100.50], ["M9",  106.944,  104.50], ["M9",  106.944,  108.50], ["M9",  106.944,  112.50],
-    ["M9",  112.500,  100.50], ["M9",  112.500,  104.50], ["M9",  112.500,  108.50], ["M9",  112.500,  112.50],
-    ["M9",  118.056,  100.50], ["M9",  118.056,  104.50], ["M9",  118.056,  108.50], ["M9",  118.056,  112.50],
-    ["M9",  156.944,  100.50], ["M9",  156.944,  104.50], ["M9",  156.944,  108.50], ["M9",  156.944,  112.50],
-    ["M9",  162.500,  100.50], ["M9",  162.500,  104.50], ["M9",  162.500,  108.50], ["M9",  162.500,  112.50],
-    ["M9",  168.056,  100.50], ["M9",  168.056,  104.50], ["M9",  168.056,  108.50], ["M9",  168.056,  112.50],
+    ["M9",   56.948,  100.50], ["M9",   56.948,  104.50], ["M9",   56.948,  108.50], ["M9",   56.948,  112.50],
+    ["M9",   62.504,  100.50], ["M9",   62.504,  104.50], ["M9",   62.504,  108.50], ["M9",   62.504,  112.50],
+    ["M9",   68.060,  100.50], ["M9",   68.060,  104.50], ["M9",   68.060,  108.50], ["M9",   68.060,  112.50],
+    ["M9",  106.952,  100.50], ["M9",  106.952,  104.50], ["M9",  106.952,  108.50], ["M9",  106.952,  112.50],
+    ["M9",  112.508,  100.50], ["M9",  112.508,  104.50], ["M9",  112.508,  108.50], ["M9",  112.508,  112.50],
+    ["M9",  118.064,  100.50], ["M9",  118.064,  104.50], ["M9",  118.064,  108.50], ["M9",  118.064,  112.50],
+    ["M9",  156.956,  100.50], ["M9",  156.956,  104.50], ["M9",  156.956,  108.50], ["M9",  156.956,  112.50],
+    ["M9",  162.512,  100.50], ["M9",  162.512,  104.50], ["M9",  162.512,  108.50], ["M9",  162.512,  112.50],
+    ["M9",  168.068,  100.50], ["M9",  168.068,  104.50], ["M9",  168.068,  108.50], ["M9",  168.068,  112.50],
 ]
 sources.VSS = [
-    ["M9",   31.944,   25.50], ["M9",   31.944,   29.50], ["M9",   31.944,   33.50], ["M9",   31.944,   37.50],
-    ["M9",   37.500,   25.50], ["M9",   37.500,   29.50], ["M9",   37.500,   33.50], ["M9",   37.500,   37.50],
-    ["M9",   43.056,   25.50], ["M9",   43.056,   29.50], ["M9",   43.056,   33.50], ["M9",   43.056,   37.50],
-    ["M9",   81.944,   25.50], ["M9",   81.944,   29.50], ["M9",   81.944,   33.50], ["M9",   81.944,   37.50],
-    ["M9",   87.500,   25.50], ["M9",   87.500,   29.50], ["M9",   87.500,   33.50], ["M9",   87.500,   37.50],
-    ["M9",   93.056,   25.50], ["M9",   93.056,   29.50], ["M9",   93.056,   33.50], ["M9",   93.056,   37.50],
-    ["M9",  131.944,   25.50], ["M9",  131.944,   29.50], ["M9",  131.944,   33.50], ["M9",  131.944,   37.50],
-    ["M9",  137.500,   25.50], ["M9",  137.500,   29.50], ["M9",  137.500,   33.50], ["M9",  137.500,   37.50],
-    ["M9",  143.056,   25.50], ["M9",  143.056,   29.50], ["M9",  143.056,   33.50], ["M9",  143.056,   37.50],
-    ["M9",  181.944,   25.50], ["M9",  181.944,   29.50], ["M9",  181.944,   33.50], ["M9",  181.944,   37.50],
-    ["M9",  187.500,   25.50], ["M9",  187.500,   29.50], ["M9",  187.500,   33.50], ["M9",  187.500,   37.50],
-    ["M9",  193.056,   25.50], ["M9",  193.056,   29.50], ["M9",  193.056,   33.50], ["M9",  193.056,   37.50],
-    ["M9",   31.944,   75.50], ["M9",   31.944,   79.50], ["M9",   31.944,   83.50], ["M9",   31.944,   87.50],
-    ["M9",   37.500,   75.50], ["M9",   37.500,   79.50], ["M9",   37.500,   83.50], ["M9",   37.500,   87.50],
-    ["M9",   43.056,   75.50], ["M9",   43.056,   79.50], ["M9",   43.056,   83.50], ["M9",   43.056,   87.50],
-    ["M9",   81.944,   75.50], ["M9",   81.944,   79.50], ["M9",   81.944,   83.50], ["M9",   81.944,   87.50],
-    ["M9",   87.500,   75.50], ["M9",   87.500,   79.50], ["M9",   87.500,   83.50], ["M9",   87.500,   87.50],
-    ["M9",   93.056,   75.50], ["M9",   93.056,   79.50], ["M9",   93.056,   83.50], ["M9",   93.056,   87.50],
-    ["M9",  131.944,   75.50], ["M9",  131.944,   79.50], ["M9",  131.944,   83.50], ["M9",  131.944,   87.50],
-    ["M9",  137.500,   75.50], ["M9",  137.500,   79.50], ["M9",  137.500,   83.50], ["M9",  137.500,   87.50],
-    ["M9",  143.056,   75.50], ["M9",  143.056,   79.50], ["M9",  143.056,   83.50], ["M9",  143.056,   87.50],
-    ["M9",  181.944,   75.50], ["M9",  181.944,   79.50], ["M9",  181.944,   83.50], ["M9",  181.944,   87.50],
-    ["M9",  187.500,   75.50], ["M9",  187.500,   79.50], ["M9",  187.500,   83.50], ["M9",  187.500,   87.50],
-    ["M9",  193.056,   75.50], ["M9",  193.056,   79.50], ["M9",  193.056,   83.50], ["M9",  193.056,   87.50],
-    ["M9",   31.944,  125.50], ["M9",   31.944,  129.50], ["M9",   37.500,  125.50], ["M9",   37.500,  129.50],
-    ["M9",   43.056,  125.50], ["M9",   43.056,  129.50], ["M9",   81.944,  125.50], ["M9",   81.944,  129.50],
-    ["M9",   87.500,  125.50], ["M9",   87.500,  129.50], ["M9",   93.056,  125.50], ["M9",   93.056,  129.50],
-    ["M9",  131.944,  125.50], ["M9",  131.944,  129.50], ["M9",  137.500,  125.50], ["M9",  137.500,  129.50],
-    ["M9",  143.056,  125.50], ["M9",  143.056,  129.50], ["M9",  181.944,  125.50], ["M9",  181.944,  129.50],
-    ["M9",  187.500,  125.50], ["M9",  187.500,  129.50], ["M9",  193.056,  125.50], ["M9",  193.056,  129.50],
+    ["M9",   31.946,   25.50], ["M9",   31.946,   29.50], ["M9",   31.946,   33.50], ["M9",   31.946,   37.50],
+    ["M9",   37.502,   25.50], ["M9",   37.502,   29.50], ["M9",   37.502,   33.50], ["M9",   37.502,   37.50],
+    ["M9",   43.058,   25.50], ["M9",   43.058,   29.50], ["M9",   43.058,   33.50], ["M9",   43.058,   37.50],
+    ["M9",   81.950,   25.50], ["M9",   81.950,   29.50], ["M9",   81.950,   33.50], ["M9",   81.950,   37.50],
+    ["M9",   87.506,   25.50], ["M9",   87.506,   29.50], ["M9",   87.506,   33.50], ["M9",   87.506,   37.50],
+    ["M9",   93.062,   25.50], ["M9",   93.062,   29.50], ["M9",   93.062,   33.50], ["M9",   93.062,   37.50],
+    ["M9",  131.954,   25.50], ["M9",  131.954,   29.50], ["M9",  131.954,   33.50], ["M9",  131.954,   37.50],
+    ["M9",  137.510,   25.50], ["M9",  137.510,   29.50], ["M9",  137.510,   33.50], ["M9",  137.510,   37.50],
+    ["M9",  143.066,   25.50], ["M9",  143.066,   29.50], ["M9",  143.066,   33.50], ["M9",  143.066,   37.50],
+    ["M9",  181.958,   25.50], ["M9",  181.958,   29.50], ["M9",  181.958,   33.50], ["M9",  181.958,   37.50],
+    ["M9",  187.514,   25.50], ["M9",  187.514,   29.50], ["M9",  187.514,   33.50], ["M9",  187.514,   37.50],
+    ["M9",  193.070,   25.50], ["M9",  193.070,   29.50], ["M9",  193.070,   33.50], ["M9",  193.070,   37.50],
+    ["M9",   31.946,   75.50], ["M9",   31.946,   79.50], ["M9",   31.946,   83.50], ["M9",   31.946,   87.50],
+    ["M9",   37.502,   75.50], ["M9",   37.502,   79.50], ["M9",   37.502,   83.50], ["M9",   37.502,   87.50],
+    ["M9",   43.058,   75.50], ["M9",   43.058,   79.50], ["M9",   43.058,   83.50], ["M9",   43.058,   87.50],
+    ["M9",   81.950,   75.50], ["M9",   81.950,   79.50], ["M9",   81.950,   83.50], ["M9",   81.950,   87.50],
+    ["M9",   87.506,   75.50], ["M9",   87.506,   79.50], ["M9",   87.506,   83.50], ["M9",   87.506,   87.50],
+    ["M9",   93.062,   75.50], ["M9",   93.062,   79.50], ["M9",   93.062,   83.50], ["M9",   93.062,   87.50],
+    ["M9",  131.954,   75.50], ["M9",  131.954,   79.50], ["M9",  131.954,   83.50], ["M9",  131.954,   87.50],
+    ["M9",  137.510,   75.50], ["M9",  137.510,   79.50], ["M9",  137.510,   83.50], ["M9",  137.510,   87.50],
+    ["M9",  143.066,   75.50], ["M9",  143.066,   79.50], ["M9",  143.066,   83.50], ["M9",  143.066,   87.50],
+    ["M9",  181.958,   75.50], ["M9",  181.958,   79.50], ["M9",  181.958,   83.50], ["M9",  181.958,   87.50],
+    ["M9",  187.514,   75.50], ["M9",  187.514,   79.50], ["M9",  187.514,   83.50], ["M9",  187.514,   87.50],
+    ["M9",  193.070,   75.50], ["M9",  193.070,   79.50], ["M9",  193.070,   83.50], ["M9",  193.070,   87.50],
+    ["M9",   31.946,  125.50], ["M9",   31.946,  129.50], ["M9",   37.502,  125.50], ["M9",   37.502,  129.50],
+    ["M9",   43.058,  125.50], ["M9",   43.058,  129.50], ["M9",   81.950,  125.50], ["M9",   81.950,  129.50],
+    ["M9",   87.506,  125.50], ["M9",   87.506,  129.50], ["M9",   93.062,  125.50], ["M9",   93.062,  129.50],
+    ["M9",  131.954,  125.50], ["M9",  131.954,  129.50], ["M9",  137.510,  125.50], ["M9",  137.510,  129.50],
+    ["M9",  143.066,  125.50], ["M9",  143.066,  129.50], ["M9",  181.958,  125.50], ["M9",  181.958,  129.50],
+    ["M9",  187.514,  125.50], ["M9",  187.514,  129.50], ["M9",  193.070,  125.50], ["M9",  193.070,  129.50],
 ]
 
 # ------------------------------------------------------------------
