@@ -7,7 +7,8 @@
 BACKEND  ?= $(BUILD)
 PLACE_DB ?= $(BUILD)/place/place.odb
 
-.PHONY: cts route eco final views hold-census check-floorplan-final update-views port-timing port-timing-bad
+.PHONY: cts route eco final views hold-census check-floorplan-final update-views port-timing port-timing-bad \
+        picture-floorplan
 
 # ----------------------------------------------------------------------------
 # Settings by stage
@@ -318,3 +319,10 @@ hold-census:
 	        $(ROUTER_RUN) flow/hold_census.tcl > $(CENSUS_DIR)/$$stage.log 2>&1 || { tail -20 $(CENSUS_DIR)/$$stage.log; exit 1; }; \
 	    echo "$$stage"; cat $(CENSUS_DIR)/$$stage.txt; \
 	done
+
+# The small picture of the README: macros by role, standard cells and the
+# pins of each port group, drawn from the final DEF
+picture-floorplan: $(BACKEND)/final/final.def scripts/floorplan_picture.py
+	$(PYTHON_EXE) scripts/floorplan_picture.py --def $< --lef $(SC_LEF) $(MACRO_LEF) \
+	    --out runs/floorplan.png --width 480
+	ls -l runs/floorplan.png
