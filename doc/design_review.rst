@@ -170,3 +170,45 @@ runs of the top-level testbench.
        beat comes at 15 cycles; CMs hold a map until its slot ends (interface
        3.3).
      - ``test=order`` case (d); the burst monitor in every run
+
+.. list-table:: Findings of the closure reading
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 18
+     - ``core_rst_n`` is seen at a ``core_clk`` edge between two ``ctl_clk``
+       edges. The core registers are reset from the next core edge, while the
+       AXI readies, which the slave takes from the core's reset state at
+       ``ctl_clk`` edges, are still 1 at the ``ctl_clk`` edge after it, so a
+       write to ``CM_DISABLE`` is taken and lost.
+     - serious
+     - The core registers enter reset three core edges after the early reset
+       that drops the readies, so a transfer taken before they fall acts on the
+       core and ends with its own response (specification 2.2, interface 5).
+     - ``test=reset_core``: an access at every ``ctl_clk`` edge around the
+       assertion, with E1 on and between ``ctl_clk`` edges
+   * - 19
+     - The drop passed at the one bump origin chosen for the block. With the
+       chip's 50 um grid elsewhere, a VSS row 28 um from the SRAM row and a
+       west column that reaches no VSS strap gave 3.78% at the workload,
+       against 2.4%.
+     - serious
+     - None in the grid: wider M8 and M9 straps are barred by the deck's
+       spacing of long edges, and a finer mesh broke it too. The bump origin
+       that the block needs is stated as an integration rule (integration
+       notes, section 7.1).
+     - ``runs/bump_origins.rst``; ``make ir-origin`` at the worst origin and
+       at two corners of the window
+   * - 20
+     - SRAMs that stand unmirrored on the 0.432 um macro step have their M4
+       pin column centred on an M5 track. Without an M5 blockage over it, the
+       first route left 660 violations on the two ingress banks' columns.
+     - minor
+     - Those banks stand five sites west, so that the nearest M5 track lies
+       0.018 um outside their pin edge, and the blockage is gone.
+     - ``runs/macro_tracks.rst``; router violations of every route

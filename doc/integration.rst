@@ -344,18 +344,21 @@ on its registers directly.
 -------------------
 
 The block has one supply domain, VDD and VSS, with no power switch. It takes
-its current only from bumps above it. Each rail's bumps lie on a 50 um grid, VDD from (12.5, 6.5) um and
-VSS from (37.5, 31.5) um in the block's coordinates, 12 bumps for each rail,
-as the specification gives in section 10.3. Each bump must land on M9 straps
-of its own net, which these positions ensure for the mesh as built, so the
-chip's bump grid must be aligned with the block's origin to put its bumps
-there.
+its current only from bumps above it, through a mesh of 1.6 um M8 and M9
+straps at a 5.556 um pitch for each net. The chip's bumps must lie on a 50 um
+grid for each rail, with the VSS bumps 25 um from the VDD bumps in both
+directions.
 
-.. note::
-
-   To be filled. How far the chip's bump grid may lie from these positions
-   is being measured, as the drop that sign-off judges with the grid origin
-   moved (``make ir-origin``), and is not yet given.
+The static drop of the block depends on where that grid falls. The block
+needs the VDD bump origin, taken modulo 50 um in the block's coordinates,
+between 10 and 14 um in x and between 3.5 and 7.5 um in y. The design point is
+(12.5, 6.5) um, which puts 12 bumps of each rail on the block. Inside that
+window the drop at the workload is at most 2.10% (VSS, at (10, 4.5) um), and
+at the design point it is given in section 10. Outside it the drop rises to
+3.78% on VSS at the worst origin found, (25, 22.5) um, against the 2.4% that
+the specification allows at the workload (``runs/bump_origins.rst``). With its
+bump grid outside the window, the block does not meet the specification's
+drop limit.
 
 7.2 Power and drop
 ------------------

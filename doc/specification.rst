@@ -446,6 +446,13 @@ The drop limit is 3% per rail at 1.25 times the peak-workload power, which is
 2.4% at the workload's own power. The two-port banks are the densest load, so
 the worst drop lies at their supply pins along the south edge.
 
+The chip places the block on its own bump grid, so the block states the
+origin that it needs. The VDD bump origin, modulo 50 um, must lie between 10
+and 14 um in x and between 3.5 and 7.5 um in y. Elsewhere a bump row can stand
+28 um from the SRAM row and the drop reaches 3.8%, and the deck's spacing of
+long M8 and M9 edges leaves no room for straps wide enough to carry that
+current (the record of the bump origins in runs/).
+
 10.4 RTL freeze
 ---------------
 
