@@ -996,9 +996,12 @@ module monetite_sch_tb;
 
   longint core_reset_seen;
   longint core_release_seen;
+  longint core_low_edge;
+  longint core_high_edge;
+  logic   guard_active;
 
-  // req_ready must stay low from the edge that sees a core reset until the
-  // sweep after it has ended; the first rise after the release ends the watch.
+  // req_ready must stay low from the edge after E2 until the sweep after the
+  // reset has ended; the first rise after the release ends the watch.
   task automatic guard_ready(input string what);
     forever begin
       @(negedge core_clk);
@@ -1007,13 +1010,14 @@ module monetite_sch_tb;
           fail($sformatf("%s: req_ready high while the core is in reset", what));
         else
           $display("%s: req_ready rose %0d cycles after the reset ended", what, cycle - core_release_seen);
+        guard_active = 1'b0;
         return;
       end
     end
   endtask
 
-  // Asserts the core reset in the middle of a cycle. The block sees it at
-  // the second edge after the assertion.
+  // Asserts the core reset in the middle of a cycle, so that the next edge
+  // is E1 and E2 follows it.
   task automatic assert_core_reset(input string what);
     @(posedge core_clk);
     #(period_ns * 0.3);
@@ -1022,11 +1026,15 @@ module monetite_sch_tb;
     stream_abort      = 1'b1;
     cm_mask_value     = 16'd0;
     cm_check          = 16'd0;
+    core_low_edge     = cycle + 1;
     core_reset_seen   = cycle + 2;
     core_release_seen = 64'h7FFF_FFFF_FFFF_FFFF;
-    fork
-      guard_ready(what);
-    join_none
+    if (!guard_active) begin
+      guard_active = 1'b1;
+      fork
+        guard_ready(what);
+      join_none
+    end
   endtask
 
   task automatic release_core_reset();
@@ -1034,8 +1042,24 @@ module monetite_sch_tb;
     #(period_ns * 0.6);
     core_rst_n        = 1'b1;
     bursts_suspended  = 1'b0;
+    core_high_edge    = cycle + 1;
     core_release_seen = cycle + 2;
   endtask
+
+  // Edges of the core reset sequence, from E1 or R1. The readies fall after
+  // the first ctl_clk edge at or after E3, which is the last that can take a
+  // transfer, and rise after the first ctl_clk edge at or after R6.
+  function automatic longint ctl_edge_from(input longint core_edge);
+    return (core_edge % 2 == 1) ? core_edge : core_edge + 1;
+  endfunction
+
+  function automatic longint last_take_edge(input longint low_edge);
+    return ctl_edge_from(low_edge + 2);
+  endfunction
+
+  function automatic longint ready_rise_edge(input longint high_edge);
+    return ctl_edge_from(high_edge + 5);
+  endfunction
 
   // Waits for req_ready and checks that the first map burst follows it.
   task automatic await_sweep(input string what);
@@ -1067,20 +1091,24 @@ module monetite_sch_tb;
   // way to the core; variant 1 asserts it with the block idle; variant 2 also
   // holds a beat of four reserves from IM 0 for slot 2, OMs 12 to 15, so that
   // the first is placed in time for the first map burst after the sweep.
-  // Variant 3 presents a read that first reaches the slave at the ctl_clk
-  // edge after the core edge that sees the reset.
+  // Variant 3 runs the access sweep below.
   task automatic core_reset(input int variant);
     logic [1:0]  write_response;
     logic [1:0]  read_response;
     logic [31:0] data;
     longint      read_taken;
+    longint      last_take;
+    longint      ready_rise;
     logic        write_done;
     logic        read_done;
-    logic        read_held;
+
+    if (variant == 3) begin
+      reset_access_sweep();
+      return;
+    end
 
     write_done = 1'b0;
     read_done  = 1'b0;
-    read_held  = 1'b0;
     handshake_edges.delete();
     if (variant == 0) begin
       wait_cycles(200);
@@ -1095,51 +1123,26 @@ module monetite_sch_tb;
       assert_core_reset("core reset");
       while (!write_done)
         @(posedge core_clk);
-      if (write_response !== OKAY && write_response !== SLVERR)
-        fail($sformatf("core reset: write response %0d", write_response));
-      $display("core reset: the write in flight ended with response %0d", write_response);
-    end else if (variant == 3) begin
-      wait_cycles(40);
-      @(posedge ctl_clk);
-      fork
-        begin
-          axi_read(REG_ID, data, read_response);
-          read_taken = ar_edge;
-          read_done  = 1'b1;
-        end
-      join_none
-      assert_core_reset("core reset under a read");
 
-      // The readies may fall one ctl_clk cycle late, so the read can still be
-      // taken and must then end with a response. A read not taken is held
-      // through the reset instead.
-      while (cycle < core_reset_seen + 8 || (read_open && !read_done))
-        @(posedge core_clk);
-      read_held = !read_done;
-      if (read_done) begin
-        if (read_response !== SLVERR && !(read_response === OKAY && data === ID_VALUE))
-          fail($sformatf("core reset: read taken at edge %0d gives 0x%08h response %0d", read_taken, data, read_response));
-        $display("core reset: read taken at edge %0d, reset seen at %0d, ended with response %0d",
-                 read_taken, core_reset_seen, read_response);
-        read_done = 1'b0;
-      end
+      // taken before E1, so it acted on the core before the reset
+      if (write_response !== OKAY)
+        fail($sformatf("core reset: write taken before the reset ended with response %0d", write_response));
+      $display("core reset: the write in flight ended with response %0d", write_response);
     end else begin
       wait_cycles(40);
       assert_core_reset("quiet core reset");
     end
 
-    // a read held through the reset is taken only after it ends
+    // a read presented after the readies fall is held through the reset
     while (cycle < core_reset_seen + 4)
       @(posedge core_clk);
-    if (!read_held) begin
-      fork
-        begin
-          axi_read(REG_ID, data, read_response);
-          read_taken = ar_edge;
-          read_done  = 1'b1;
-        end
-      join_none
-    end
+    fork
+      begin
+        axi_read(REG_ID, data, read_response);
+        read_taken = ar_edge;
+        read_done  = 1'b1;
+      end
+    join_none
     wait_cycles(20);
     if (variant == 2) begin
       req_data  = {request(1'b0, 0, 15, 2), request(1'b0, 0, 14, 2), request(1'b0, 0, 13, 2), request(1'b0, 0, 12, 2)};
@@ -1156,13 +1159,17 @@ module monetite_sch_tb;
     release_core_reset();
     while (!read_done)
       @(posedge core_clk);
-    if (handshakes_between(core_reset_seen + 2, core_release_seen) != 0)
-      fail("core reset: an AXI transfer was taken while the core was in reset");
-    if (read_taken <= core_release_seen || read_taken > core_release_seen + 6)
-      fail($sformatf("core reset: held read taken at edge %0d, reset end seen at %0d", read_taken, core_release_seen));
+    last_take  = last_take_edge(core_low_edge);
+    ready_rise = ready_rise_edge(core_high_edge);
+    if (handshakes_between(last_take, ready_rise) != 0)
+      fail($sformatf("core reset: an AXI transfer was taken between edges %0d and %0d, where the readies are low",
+                     last_take + 2, ready_rise));
+    if (read_taken != ready_rise + 2)
+      fail($sformatf("core reset: held read taken at edge %0d, not at %0d, the first ctl_clk edge after the readies rise",
+                     read_taken, ready_rise + 2));
     if (read_response !== OKAY || data !== ID_VALUE)
       fail($sformatf("core reset: first read gives 0x%08h response %0d", data, read_response));
-    $display("core reset: end seen at edge %0d, held read taken at %0d", core_release_seen, read_taken);
+    $display("core reset: E1 at edge %0d, R1 at %0d, held read taken at %0d", core_low_edge, core_high_edge, read_taken);
     await_sweep("core reset");
     stream_join();
     stream_abort = 1'b0;
@@ -1177,6 +1184,202 @@ module monetite_sch_tb;
       if (shown == 0)
         fail("first burst after the sweep shows none of the reserves taken at the first ready edge");
     end
+  endtask
+
+  // ==========================================================================
+  // test=reset_core: one AXI access at each ctl_clk edge around a core reset
+  // ==========================================================================
+
+  localparam logic [11:0] REG_UNMAPPED = 12'h02C;
+
+  localparam int ACCESS_WRITE    = 0;
+  localparam int ACCESS_READ     = 1;
+  localparam int ACCESS_UNMAPPED = 2;
+
+  logic        timed_done;
+  longint      timed_taken;
+  logic [1:0]  timed_response;
+  logic [31:0] timed_data;
+
+  // Presents one access so that it first reaches the slave at ctl_clk edge
+  // present, and holds it until it is taken.
+  task automatic timed_access(input int kind, input longint present, input logic [15:0] value);
+    timed_done  = 1'b0;
+    timed_taken = -1;
+    while (cycle < present - 1)
+      @(posedge core_clk);
+    if (kind == ACCESS_WRITE) begin
+      axi_awaddr  = REG_CM_DISABLE;
+      axi_wdata   = {16'd0, value};
+      axi_wstrb   = 4'hF;
+      axi_awvalid = 1'b1;
+      axi_wvalid  = 1'b1;
+    end else begin
+      axi_araddr  = kind == ACCESS_READ ? REG_CM_DISABLE : REG_UNMAPPED;
+      axi_arvalid = 1'b1;
+    end
+
+    // address and data
+    forever begin
+      @(posedge ctl_clk);
+      if (kind == ACCESS_WRITE ? (s_awready && s_wready) : s_arready)
+        break;
+      if (cycle > present + 200) begin
+        fail($sformatf("reset sweep: access presented at edge %0d never taken", present));
+        axi_awvalid = 1'b0;
+        axi_wvalid  = 1'b0;
+        axi_arvalid = 1'b0;
+        return;
+      end
+    end
+    timed_taken = cycle;
+    axi_awvalid = 1'b0;
+    axi_wvalid  = 1'b0;
+    axi_arvalid = 1'b0;
+    if (kind == ACCESS_WRITE)
+      write_open = 1'b1;
+    else
+      read_open = 1'b1;
+
+    // response
+    forever begin
+      @(posedge ctl_clk);
+      if (kind == ACCESS_WRITE ? s_bvalid : s_rvalid)
+        break;
+      if (cycle > timed_taken + 24) begin
+        fail($sformatf("reset sweep: no response to the access taken at edge %0d", timed_taken));
+        return;
+      end
+    end
+    write_open     = 1'b0;
+    read_open      = 1'b0;
+    timed_response = kind == ACCESS_WRITE ? s_bresp : s_rresp;
+    timed_data     = kind == ACCESS_WRITE ? 32'd0 : s_rdata;
+    timed_done     = 1'b1;
+  endtask
+
+  // For E1 between two ctl_clk edges and on one, and R1 likewise, each access
+  // kind is presented at every ctl_clk edge from E1-4 to the first edge after
+  // the readies rise. Before each trial CM_DISABLE is set to a value of its
+  // own, so a read that acts before the reset returns it.
+  task automatic reset_access_sweep();
+    localparam int KINDS = 3;
+    int          trial;
+    int          taken_before;
+    int          held;
+    longint      low_edge;
+    longint      high_edge;
+    longint      last_take;
+    longint      ready_rise;
+    longint      present;
+    longint      expected_taken;
+    logic [15:0] preset;
+    logic [15:0] written_mask;
+    logic [15:0] expected_mask;
+    logic [31:0] expected_data;
+    logic [1:0]  expected_response;
+    logic        ready_was_high;
+    string       name;
+
+    trial        = 0;
+    taken_before = 0;
+    held         = 0;
+    for (int on_edge = 0; on_edge < 2; on_edge++)
+      for (int hold = 8; hold <= 9; hold++)
+        for (int kind = 0; kind < KINDS; kind++)
+          for (int step = 0; ; step++) begin
+            name = kind == ACCESS_WRITE ? "write" : kind == ACCESS_READ ? "read" : "unmapped read";
+
+            // The first trial of each group starts from a finished sweep, so
+            // that req_ready is seen to fall.
+            if (step == 0)
+              await_sweep("reset sweep");
+            ready_was_high = s_req_ready;
+            preset       = {4'hA, 12'(trial)};
+            written_mask = {4'h5, 12'(trial)};
+            write_okay(REG_CM_DISABLE, {16'd0, preset});
+
+            // edges of this trial
+            low_edge = cycle + 12;
+            if (low_edge % 2 != on_edge)
+              low_edge++;
+            high_edge  = low_edge + hold;
+            last_take  = last_take_edge(low_edge);
+            ready_rise = ready_rise_edge(high_edge);
+            present    = ctl_edge_from(low_edge - 4) + 2 * step;
+            if (present > ready_rise + 2)
+              break;
+            expected_taken = present <= last_take ? present : ready_rise + 2;
+
+            handshake_edges.delete();
+            fork
+              timed_access(kind, present, written_mask);
+              begin
+                while (cycle < low_edge - 2)
+                  @(posedge core_clk);
+                assert_core_reset("reset sweep");
+                while (cycle < high_edge - 2)
+                  @(posedge core_clk);
+                release_core_reset();
+              end
+            join_none
+
+            // readies up while the slave is idle before the reset, down from
+            // the edge after the last take until they rise
+            while (cycle < ready_rise + 2) begin
+              @(posedge core_clk);
+              if (cycle == low_edge + 1 && ready_was_high && !s_req_ready)
+                fail($sformatf("reset sweep: req_ready low before E2 (edge %0d)", cycle));
+              if (cycle % 2 == 1) begin
+                if (cycle < present && cycle <= last_take && !(s_awready && s_wready && s_arready))
+                  fail($sformatf("reset sweep: AXI ready low at edge %0d, before the reset at E1 %0d", cycle, low_edge));
+                if (cycle > last_take && cycle <= ready_rise && (s_awready || s_wready || s_arready))
+                  fail($sformatf("reset sweep: AXI ready high at edge %0d, between E1 %0d and R1 %0d", cycle, low_edge,
+                                 high_edge));
+                if (cycle == ready_rise + 2 && !(s_awready && s_wready && s_arready))
+                  fail($sformatf("reset sweep: AXI ready low at edge %0d, after R1 %0d", cycle, high_edge));
+              end
+            end
+            while (!timed_done && cycle < ready_rise + 40)
+              @(posedge core_clk);
+            if (!timed_done) begin
+              fail($sformatf("reset sweep: %s presented at edge %0d did not complete", name, present));
+              break;
+            end
+
+            // A transfer taken at edge h acts on the core registers at edge
+            // h + 1, which must not be one of E6 to R5.
+            if (timed_taken >= low_edge + 4 && timed_taken <= high_edge + 3)
+              fail($sformatf("reset sweep: %s taken at edge %0d acts while the core registers are in reset (E1 %0d, R1 %0d)",
+                             name, timed_taken, low_edge, high_edge));
+            else if (timed_taken != expected_taken)
+              fail($sformatf("reset sweep: %s presented at edge %0d taken at %0d, expected %0d (E1 %0d, R1 %0d)",
+                             name, present, timed_taken, expected_taken, low_edge, high_edge));
+            if (handshakes_between(last_take, ready_rise) != 0)
+              fail($sformatf("reset sweep: a transfer was taken between edges %0d and %0d", last_take + 2, ready_rise));
+
+            // its own response, and the register after the reset
+            expected_response = kind == ACCESS_UNMAPPED ? SLVERR : OKAY;
+            expected_data     = kind == ACCESS_READ && timed_taken <= last_take ? {16'd0, preset} : 32'd0;
+            if (timed_response !== expected_response || timed_data !== expected_data)
+              fail($sformatf("reset sweep: %s taken at edge %0d (E1 %0d) gives 0x%08h response %0d, expected 0x%08h response %0d",
+                             name, timed_taken, low_edge, timed_data, timed_response, expected_data, expected_response));
+            expected_mask = kind == ACCESS_WRITE && timed_taken > last_take ? written_mask : 16'd0;
+            read_expect(REG_CM_DISABLE, {16'd0, expected_mask}, "reset sweep CM_DISABLE");
+            cm_mask_value = expected_mask;
+            cm_mask_since = cycle;
+
+            if (timed_taken <= last_take)
+              taken_before++;
+            else
+              held++;
+            trial++;
+          end
+
+    write_okay(REG_CM_DISABLE, 32'd0);
+    await_sweep("reset sweep");
+    stream_abort = 1'b0;
+    $display("reset sweep: %0d accesses, %0d taken before the reset and %0d held through it", trial, taken_before, held);
   endtask
 
   // Asserts or releases the control reset in the middle of a cycle and
@@ -1261,9 +1464,12 @@ module monetite_sch_tb;
     while (!finished)
       @(posedge core_clk);
     taken = variant == 0 ? aw_edge : ar_edge;
-    if (handshakes_between(seen, ended) != 0)
+
+    // The slave's registers leave reset one ctl_clk edge after the end is
+    // seen, and the held access is taken at the edge after that.
+    if (handshakes_between(seen, ended + 2) != 0)
       fail("ctl reset: an AXI transfer was taken while the slave was in reset");
-    if (taken <= ended || taken > ended + 4)
+    if (taken != ended + 4)
       fail($sformatf("ctl reset: held access taken at edge %0d, reset end seen at %0d", taken, ended));
     if (response !== OKAY || (variant == 1 && data !== ID_VALUE))
       fail($sformatf("ctl reset: first access after the reset gives 0x%08h response %0d", data, response));
@@ -2031,6 +2237,9 @@ module monetite_sch_tb;
     // power-on reset, released in the middle of a cycle
     core_reset_seen   = 2;
     core_release_seen = 64'h7FFF_FFFF_FFFF_FFFF;
+    core_low_edge     = 1;
+    core_high_edge    = 0;
+    guard_active      = 1'b1;
     fork
       guard_ready("power-on");
     join_none
@@ -2039,6 +2248,7 @@ module monetite_sch_tb;
     core_rst_n        = 1'b1;
     ctl_rst_n         = 1'b1;
     bursts_suspended  = 1'b0;
+    core_high_edge    = cycle + 1;
     core_release_seen = cycle + 2;
     repeat (4) @(posedge ctl_clk);
     axi_checks_on = 1'b1;

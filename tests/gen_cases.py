@@ -294,7 +294,8 @@ class Program:
     # resets and test modes
     def core_reset(self, variant):
         """Variant 0 in mid-traffic, 1 idle, 2 with a beat waiting for the
-        sweep, 3 with a read reaching the slave as the reset is seen."""
+        sweep, 3 a series of resets with one register access at each
+        ctl_clk edge around them, ending with CM_DISABLE written 0."""
         self.emit(CORE_RESET, variant)
         self.model.core_reset()
         self.exact = True
@@ -918,9 +919,8 @@ def reset_core():
     program.check_map()
     program.read(PLACED)
 
-    # a read taken in the ctl_clk cycle after the reset is seen
-    program.label("read at reset")
-    program.write(CM_DISABLE, 0x0030)
+    # register accesses at every ctl_clk edge around a core reset
+    program.label("access sweep")
     program.core_reset(3)
     program.read(CM_DISABLE)
     program.read(PLACED)
