@@ -46,7 +46,7 @@
       "+test=reset_ctl",
       "+test=registers",
       "+test=bist",
-      "+test=bist_fault +sram_fault=fakeram7_256x34 +sram_fault_bit=5",
+      "+test=bist_fault +sram_fault=fakeram7_256x34 +sram_fault_bit=5 +sram_cell_fault=fakeregfile_128x64,fakeram_256x128 +sram_cell_word=126 +sram_cell_bit=9",
       "+test=order"
     ]
   },

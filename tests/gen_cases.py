@@ -1118,6 +1118,14 @@ def registers():
 # test=bist and test=bist_fault
 # ----------------------------------------------------------------------------
 
+# The fault run plants a stuck-at-0 cell at word 126 of every occupancy and
+# map bank (+sram_cell_word in design.json), which is slot 126 of the
+# occupancy banks and slot 63 (OMs 0 to 7) of the map banks. The run places
+# no path in those slots, so the cells are seen by the BIST alone.
+CELL_FAULT_WORD = 126
+CELL_FAULT_SLOTS = (CELL_FAULT_WORD, CELL_FAULT_WORD // 2)
+
+
 def bist(fault):
     name = "bist_fault" if fault else "bist"
     program = Program(name, watchdog=40000)
@@ -1127,12 +1135,10 @@ def bist(fault):
     some_paths(program)
     program.read_counters(nonzero=(PARITY_ERRORS,) if fault else ())
 
-    # The demand table is macro 0, and the fault is injected there. It is the
-    # only macro that takes a fault in the run list, so a BIST that never
-    # compares the occupancy banks passes every run. Showing that needs a run
-    # with +sram_fault=fakeregfile_128x64.
+    # The demand table (macro 0) has a data bit stuck at 1 at every word, and
+    # each of the other twelve macros a cell stuck at 0, so every macro fails.
     program.label("bist")
-    result = 1 if fault else 0
+    result = 0x1FFF if fault else 0
     program.bist(result)
     program.read(STATUS)
     program.read(BIST_RESULT)
@@ -1142,7 +1148,8 @@ def bist(fault):
     program.label("after")
     tracker = LoadTracker()
     rng = random.Random(41 if fault else 37)
-    requests = random_traffic(rng, tracker, 600, rng.sample(range(SLOTS), 8), release_share=0.2)
+    slots = [slot for slot in range(SLOTS) if slot not in CELL_FAULT_SLOTS]
+    requests = random_traffic(rng, tracker, 600, rng.sample(slots, 8), release_share=0.2)
     program.stream(requests)
     program.join()
     program.check_counts()
