@@ -46,6 +46,7 @@ module monetite_sch_tb;
   localparam logic [7:0] OP_OVERTAKE      = 8'h26;
   localparam logic [7:0] OP_SLOT_TIMING   = 8'h27;
   localparam logic [7:0] OP_TEST_MODE     = 8'h28;
+  localparam logic [7:0] OP_RETRY_RACE    = 8'h29;
 
   // registers
   localparam logic [11:0] REG_ID            = 12'h000;
@@ -1953,6 +1954,118 @@ module monetite_sch_tb;
   endtask
 
   // ==========================================================================
+  // test=rearrange: a lone retry against a busy bank
+  // ==========================================================================
+
+  // Only CMs 0 to 7 are enabled, and IMs 8 to 15 hold them all towards OM 9
+  // in slots 20 to 23. In each trial the reserves of IMs 0 to 7 for OM 9 in
+  // slot 21 or 22 wait in the retry queue, entered one at a time, and all but
+  // one are cancelled, so that every queue entry holds the lone waiter in
+  // four trials. IM 8's path is released to leave it a CM. Shortly before
+  // the frame boundary the bank two away from the waiter's is loaded with
+  // reserves of distinct words, starting at one of four phases. With the
+  // waiter's map word in bank 1 or 2, the loaded bank is one that the
+  // broadcaster reads at the last edge of the frame, where it cannot drain.
+  // The waiter's own bank is idle, so it must issue at the boundary ahead of
+  // the release of its own pair sent two cycles before, which then frees the
+  // placed path instead of cancelling the waiter.
+  localparam int RACE_SLOT   = 20;
+  localparam int RACE_OM     = 9;
+  localparam int RACE_LOAD   = 40;
+  localparam int RACE_TRIALS = 32;
+
+  // Reserve n of the load on bank, from IMs 8 to 15 in slots 24 to 43.
+  function automatic logic [15:0] race_reserve(input logic op, input int bank, input int index);
+    int slot;
+    int pair;
+    slot = RACE_SLOT + 4 + index / 2;
+    pair = (bank - slot % 4 + 4) % 4 + 4 * (index % 2);
+    return request(op, 8 + index % 8, 2 * pair, slot);
+  endfunction
+
+  task automatic race_load_send(input logic op, input int bank);
+    logic [63:0] lanes;
+    for (int index = 0; index < RACE_LOAD; index += 4) begin
+      for (int lane = 0; lane < 4; lane++)
+        lanes[16 * lane +: 16] = race_reserve(op, bank, index + lane);
+      stream_beats.push_back({4'hF, lanes});
+    end
+    stream_start();
+    stream_join();
+  endtask
+
+  task automatic retry_race();
+    logic [31:0] cancelled;
+    logic [31:0] data;
+    longint      frame;
+    longint      boundary;
+    int          waiter;
+    int          slot;
+    int          bank;
+    int          shift;
+
+    write_okay(REG_CM_DISABLE, 32'h0000_FF00);
+    for (int offset = 0; offset < 4; offset++)
+      for (int ingress = 8; ingress < 16; ingress++) begin
+        send_beat({48'd0, request(1'b0, ingress, RACE_OM, RACE_SLOT + offset)}, 4'b0001, 1'b0);
+        wait_cycles(12);
+      end
+    frame = frames_seen;
+    while (frames_seen == frame)
+      @(posedge core_clk);
+    wait_cycles(64);
+
+    for (int trial = 0; trial < RACE_TRIALS; trial++) begin
+      waiter = trial % 8;
+      shift  = 2 * (trial / 8);
+      slot   = RACE_SLOT + 1 + (trial / 8 + waiter) % 2;
+      bank   = (RACE_OM / 2 + slot + 2) % 4;
+
+      // eight waiters, seven cancelled, one CM freed
+      read_value(REG_CANCELLED, cancelled);
+      for (int ingress = 0; ingress < 8; ingress++) begin
+        send_beat({48'd0, request(1'b0, ingress, RACE_OM, slot)}, 4'b0001, 1'b0);
+        wait_cycles(12);
+      end
+      for (int ingress = 0; ingress < 8; ingress++)
+        if (ingress != waiter) begin
+          send_beat({48'd0, request(1'b1, ingress, RACE_OM, slot)}, 4'b0001, 1'b0);
+          wait_cycles(12);
+        end
+      send_beat({48'd0, request(1'b1, 8, RACE_OM, slot)}, 4'b0001, 1'b0);
+      wait_cycles(12);
+      read_value(REG_STATUS, data);
+      if (data[11:8] != 4'd1)
+        fail($sformatf("retry race %0d: %0d retry entries, expected 1", trial, data[11:8]));
+
+      // other bank loaded, then the release two cycles before the boundary
+      boundary = last_slot2_cycle + 1024 - 1;
+      if (cycle > boundary - 120)
+        fail($sformatf("retry race %0d: setup ran past the frame boundary", trial));
+      while (cycle < boundary - 60 + shift)
+        @(posedge core_clk);
+      race_load_send(1'b0, bank);
+      beat_at(boundary - 2, {48'd0, request(1'b1, waiter, RACE_OM, slot)}, 4'b0001);
+      wait_cycles(160);
+      read_value(REG_STATUS, data);
+      if (data[11:8] != 4'd0)
+        fail($sformatf("retry race %0d: %0d retry entries left", trial, data[11:8]));
+      read_value(REG_CANCELLED, data);
+      if (data != cancelled + 7)
+        fail($sformatf("retry race %0d: the release cancelled the waiter of IM %0d in slot %0d, which should have issued first",
+                       trial, waiter, slot));
+
+      // load released, IM 8's path placed again
+      race_load_send(1'b1, bank);
+      wait_cycles(60);
+      send_beat({48'd0, request(1'b0, 8, RACE_OM, slot)}, 4'b0001, 1'b0);
+      wait_cycles(12);
+    end
+    wait_fresh_frame();
+    write_okay(REG_CM_DISABLE, 32'd0);
+  endtask
+
+  // ==========================================================================
   // Command interpreter
   // ==========================================================================
 
@@ -2123,6 +2236,9 @@ module monetite_sch_tb;
 
         OP_TEST_MODE:
           test_mode_capture();
+
+        OP_RETRY_RACE:
+          retry_race();
 
         default: begin
           fail($sformatf("line %0d: unknown command 0x%02h", pc - 1, opcode));

@@ -57,6 +57,7 @@ LINK_FILTER = 0x25
 OVERTAKE = 0x26
 SLOT_TIMING = 0x27
 TEST_MODE = 0x28
+RETRY_RACE = 0x29
 END = 0x00
 
 MAGIC = 0x4D534348
@@ -597,7 +598,7 @@ def advance_pointer(program, target, slot):
 
 
 def rearrange():
-    program = Program("rearrange", watchdog=60000)
+    program = Program("rearrange", watchdog=80000)
 
     # single move, serialized
     program.label("move")
@@ -771,6 +772,12 @@ def rearrange():
     program.read_counters()
     for ingress, egress in ((0, 0), (0, 1), (1, 0), (9, 0), (2, 0), (3, 0)):
         program.demand(ingress, egress)
+
+    # A lone retry whose bank is idle issues at its frame boundary, ahead of
+    # a release of its pair, while another bank's buffer is kept full.
+    program.label("retry race")
+    program.core_reset(1)
+    program.emit(RETRY_RACE)
     program.end()
     return program
 
