@@ -150,6 +150,95 @@ bench:
 ci: BENCH_CHECKS := lock,design,bench,mutants,coverage
 ci: bench place equiv early check-floorplan check-flow
 
+# ----------------------------------------------------------------------------
+# Mutant proofs
+# ----------------------------------------------------------------------------
+
+# Each job proves that a mutant changes no output, or proves a lemma that
+# another job assumes. A mutant's copy of its module is made here by sed, with
+# exactly one line changed. The -bad targets make a change that the job must
+# catch, and pass only when the proof fails (status 2).
+PROOF_DIR   := build/proofs
+PROOF_TIME  := 3600
+PROOF_JOB   := tests/mutant_proofs.sby
+PROOF_FILES := tests/icg_model.sv rtl/cell_clock_gate.sv rtl/sch_timebase.sv rtl/sch_broadcast.sv \
+               rtl/sch_rearrange.sv rtl/sch_occupancy.sv rtl/sch_intake.sv tests/swap_reset_miter.sv \
+               tests/occupancy_miter.sv tests/occupancy_read_miter.sv tests/issue_hold.sv \
+               tests/broadcast_read_miter.sv
+
+PROOFS := proof-swap-reset proof-swap-reset-bad proof-ingress-write proof-ingress-write-bad \
+          proof-occupancy-read proof-occupancy-read-bad proof-issue-hold proof-issue-hold-bad \
+          proof-broadcast-read proof-broadcast-read-bad
+
+.PHONY: proofs $(PROOFS)
+
+proofs: $(PROOFS)
+
+# The copy is named MODULE_changed unless NAME is given.
+# $(call prove,TASK,EXPECTED_STATUS[,MODULE,SED_EXPRESSION[,NAME]])
+define prove
+	rm -rf $(PROOF_DIR)/$@
+	mkdir -p $(PROOF_DIR)/$@
+	if [[ -n "$(3)" ]]; then \
+	  sed -e $(4) rtl/$(3).sv > $(PROOF_DIR)/$@/edited.sv; \
+	  test $$(diff rtl/$(3).sv $(PROOF_DIR)/$@/edited.sv | grep -c '^>') -eq 1; \
+	  sed -e 's/^module $(3) (/module $(or $(5),$(3)_changed) (/' $(PROOF_DIR)/$@/edited.sv > $(PROOF_DIR)/$@/changed.sv; fi
+	{ cat $(PROOF_JOB); echo '[files]'; for file in $(PROOF_FILES) $$(ls $(PROOF_DIR)/$@/changed.sv 2> /dev/null); do \
+	  readlink -f $$file; done; } > $(PROOF_DIR)/$@/job.sby
+	cd $(PROOF_DIR)/$@ && status=0 && { timeout $(PROOF_TIME) sby -f job.sby $(1) > sby.log 2>&1 || status=$$?; } && \
+	  echo $$status > status
+	tail -3 $(PROOF_DIR)/$@/sby.log
+	test "$$(cat $(PROOF_DIR)/$@/status)" = $(2)
+endef
+
+# The broadcaster's swap flag reset to 1 changes no output.
+proof-swap-reset:
+	$(call prove,swap_reset,0,sch_broadcast,"s/swap        <= 1'b0;/swap        <= 1'b1;/")
+
+# A map burst start flag set by reset is seen at the port.
+proof-swap-reset-bad:
+	$(call prove,swap_reset,2,sch_broadcast,"s/map_start <= 1'b0;/map_start <= 1'b1;/")
+
+# An ingress bank write enable that is 1 in every cycle writes with a mask of
+# 0 outside the bank's writes, so nothing is stored.
+proof-ingress-write:
+	$(call prove,ingress_write,0,sch_occupancy,"s/assign ingress_write\[b\] = write_occupancy \& /assign ingress_write[b] = 1'b1 \& /")
+
+# Without the sweep term the sweep clears no ingress bank.
+proof-ingress-write-bad:
+	$(call prove,ingress_write,2,sch_occupancy,"s/assign ingress_wen\[b\]   = sweep_active | /assign ingress_wen[b]   = /")
+
+# Occupancy reads for a demand-table read load read data that is never taken.
+# The job assumes the hold of the issued operation that proof-issue-hold
+# proves, and checks the egress word only where proof-broadcast-read shows
+# that the broadcaster takes it.
+proof-occupancy-read:
+	$(call prove,occupancy_read,0,sch_occupancy,"s/assign read_cycle = issue_valid \& even_cycle \& (issue_kind != KIND_READ);/assign read_cycle = issue_valid \& even_cycle \& 1'b1;/")
+
+# Without the broadcaster's reads the egress word it takes is stale.
+proof-occupancy-read-bad:
+	$(call prove,occupancy_read,2,sch_occupancy,"s/assign egress_ren\[b\]   = op_reads | bc_reads;/assign egress_ren[b]   = op_reads;/")
+
+# The issued operation holds from its read edge to its data edge.
+proof-issue-hold:
+	$(call prove,issue_hold,0)
+
+# An issue register that also loads at even edges lets the operation change
+# between its read and its data edge.
+proof-issue-hold-bad:
+	$(call prove,issue_hold_bad,2,sch_intake,"s/^    if (odd_cycle) begin$$/    if (odd_cycle | even_cycle) begin/",sch_intake)
+
+# The broadcaster takes the egress read data only in the cycle after its own
+# read, which proof-occupancy-read assumes.
+proof-broadcast-read:
+	$(call prove,broadcast_read,0)
+
+# A held second beat loaded outside the read cycle sends stale occupancy. No
+# output can differ before the sweep ends, so the proof fails on the held
+# word instead.
+proof-broadcast-read-bad:
+	$(call prove,broadcast_read_bad,2,sch_broadcast,"s/    if (pair_ready) begin/    if (!pair_ready) begin/",sch_broadcast)
+
 include flow/checks.mk
 include flow/backend.mk
 
