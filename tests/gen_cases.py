@@ -57,6 +57,7 @@ LINK_FILTER = 0x25
 OVERTAKE = 0x26
 SLOT_TIMING = 0x27
 TEST_MODE = 0x28
+RETRY_RACE = 0x29
 END = 0x00
 
 MAGIC = 0x4D534348
@@ -294,7 +295,8 @@ class Program:
     # resets and test modes
     def core_reset(self, variant):
         """Variant 0 in mid-traffic, 1 idle, 2 with a beat waiting for the
-        sweep, 3 with a read reaching the slave as the reset is seen."""
+        sweep, 3 a series of resets with one register access at each
+        ctl_clk edge around them, ending with CM_DISABLE written 0."""
         self.emit(CORE_RESET, variant)
         self.model.core_reset()
         self.exact = True
@@ -596,7 +598,7 @@ def advance_pointer(program, target, slot):
 
 
 def rearrange():
-    program = Program("rearrange", watchdog=60000)
+    program = Program("rearrange", watchdog=80000)
 
     # single move, serialized
     program.label("move")
@@ -770,6 +772,12 @@ def rearrange():
     program.read_counters()
     for ingress, egress in ((0, 0), (0, 1), (1, 0), (9, 0), (2, 0), (3, 0)):
         program.demand(ingress, egress)
+
+    # A lone retry whose bank is idle issues at its frame boundary, ahead of
+    # a release of its pair, while another bank's buffer is kept full.
+    program.label("retry race")
+    program.core_reset(1)
+    program.emit(RETRY_RACE)
     program.end()
     return program
 
@@ -918,9 +926,8 @@ def reset_core():
     program.check_map()
     program.read(PLACED)
 
-    # a read taken in the ctl_clk cycle after the reset is seen
-    program.label("read at reset")
-    program.write(CM_DISABLE, 0x0030)
+    # register accesses at every ctl_clk edge around a core reset
+    program.label("access sweep")
     program.core_reset(3)
     program.read(CM_DISABLE)
     program.read(PLACED)
@@ -1118,6 +1125,14 @@ def registers():
 # test=bist and test=bist_fault
 # ----------------------------------------------------------------------------
 
+# The fault run plants a stuck-at-0 cell at word 126 of every occupancy and
+# map bank (+sram_cell_word in design.json), which is slot 126 of the
+# occupancy banks and slot 63 (OMs 0 to 7) of the map banks. The run places
+# no path in those slots, so the cells are seen by the BIST alone.
+CELL_FAULT_WORD = 126
+CELL_FAULT_SLOTS = (CELL_FAULT_WORD, CELL_FAULT_WORD // 2)
+
+
 def bist(fault):
     name = "bist_fault" if fault else "bist"
     program = Program(name, watchdog=40000)
@@ -1127,12 +1142,10 @@ def bist(fault):
     some_paths(program)
     program.read_counters(nonzero=(PARITY_ERRORS,) if fault else ())
 
-    # The demand table is macro 0, and the fault is injected there. It is the
-    # only macro that takes a fault in the run list, so a BIST that never
-    # compares the occupancy banks passes every run. Showing that needs a run
-    # with +sram_fault=fakeregfile_128x64.
+    # The demand table (macro 0) has a data bit stuck at 1 at every word, and
+    # each of the other twelve macros a cell stuck at 0, so every macro fails.
     program.label("bist")
-    result = 1 if fault else 0
+    result = 0x1FFF if fault else 0
     program.bist(result)
     program.read(STATUS)
     program.read(BIST_RESULT)
@@ -1142,7 +1155,8 @@ def bist(fault):
     program.label("after")
     tracker = LoadTracker()
     rng = random.Random(41 if fault else 37)
-    requests = random_traffic(rng, tracker, 600, rng.sample(range(SLOTS), 8), release_share=0.2)
+    slots = [slot for slot in range(SLOTS) if slot not in CELL_FAULT_SLOTS]
+    requests = random_traffic(rng, tracker, 600, rng.sample(slots, 8), release_share=0.2)
     program.stream(requests)
     program.join()
     program.check_counts()
