@@ -317,7 +317,12 @@ handoff_run = python3 scripts/handoff.py --block $(TOP) --out $(2) --signoff $(1
               $(addprefix --check ,$(HANDOFF_CHECKS)) \
               --judged $(BUILD)/final/final.def $(BUILD)/final/final.gds $(if $(HANDOFF_PARTIAL),--partial)
 
-.PHONY: handoff handoff-missing
+.PHONY: handoff handoff-missing port-slacks
+
+# The worst port slacks of each port group in the last whole run, for the
+# integration notes beside the models' figures
+port-slacks:
+	python3 scripts/port_slacks.py $(SIGNOFF_RUN)
 
 $(VIEWS)/port_timing.txt: $(VIEW_LIBERTY) scripts/port_timing.py
 	python3 scripts/port_timing.py $(VIEW_LIBERTY) > $@
