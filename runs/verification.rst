@@ -1,6 +1,6 @@
 .. ----------------------------------------------------------------------------
 .. verification.rst
-.. Bench runs, coverage and mutant draws
+.. Bench runs, coverage, mutant draws and proofs
 .. ----------------------------------------------------------------------------
 
 =======================================
@@ -11,165 +11,249 @@ Bench, coverage and mutants of the RTL
 ======
 
 The twelve runs of ``tb/monetite_sch_tb.sv`` were run by
-``signoff run signoff/monetite_sch.toml --only lock,design,bench,mutants,coverage -j 4``
-on commit 913abe4, and every run ended with ``BENCH PASS``. The following
-table gives the cycles of each run, its simulated time and the wall time of
-the simulator.
+``signoff run signoff/monetite_sch.toml --only lock,design,bench -j 2 --out build/bench1``
+on commit 53760cb, the RTL of commit 1e1517d, and every run ended with
+``BENCH PASS``. The following table gives the cycles of each run, its
+simulated time and the wall time of the simulator on the shared machine.
 
-==========================================  =======  =========  ========
-Run                                         Cycles   Simulated  Wall
-==========================================  =======  =========  ========
-``test=workload``                           31,853   36 us      0.46 s
-``test=latency``                            22,390   25 us      0.20 s
-``test=random +seed=1``                     18,117   20 us      0.17 s
-``test=random +seed=2``                     13,701   15 us      0.22 s
-``test=rearrange``                          16,309   18 us      0.23 s
-``test=release``                            7,837    9 us       0.11 s
-``test=reset_core``                         6,785    8 us       0.06 s
-``test=reset_ctl``                          12,628   14 us      0.15 s
-``test=registers``                          6,917    8 us       0.07 s
-``test=bist``                               7,059    8 us       0.09 s
-``test=bist_fault`` (demand table, bit 5)   6,947    8 us       0.09 s
-``test=order``                              49,015   55 us      0.67 s
-Total                                                224 us     2.50 s
-==========================================  =======  =========  ========
+============================================  =======  =========  ========
+Run                                           Cycles   Simulated  Wall
+============================================  =======  =========  ========
+``test=workload``                             31,855   36 us      0.67 s
+``test=latency``                              22,392   25 us      0.30 s
+``test=random +seed=1``                       18,119   20 us      0.36 s
+``test=random +seed=2``                       13,703   15 us      0.29 s
+``test=rearrange``                            51,739   58 us      1.00 s
+``test=release``                              7,839    9 us       0.16 s
+``test=reset_core``                           15,443   17 us      0.28 s
+``test=reset_ctl``                            12,630   14 us      0.23 s
+``test=registers``                            6,919    8 us       0.13 s
+``test=bist``                                 7,085    8 us       0.13 s
+``test=bist_fault`` (all 13 macros faulty)    6,941    8 us       0.12 s
+``test=order``                                49,027   55 us      0.89 s
+Total                                                  273 us     4.56 s
+============================================  =======  =========  ========
 
-Before these changes the runs took 198 us of simulated time and 2.3 s of
-wall time. The figures printed by the runs are listed below.
+Before these changes the runs took 224 us of simulated time. The bench check
+took 145 s, most of it in building the bench, and ``make bench`` on commit
+c7e44b8, held to four cores, took 129 s and passed. The figures printed by
+the runs did not change. Every rate run gives 500 operations per thousand
+cycles but the single bank, which gives 376, and the idle latency is 7
+cycles.
 
-===================================  =====
-Figure                               Value
-===================================  =====
-``ops_per_kcycle``                   500
-``idle_latency_cycles``              7
-``one_group_ops_per_kcycle``         500
-``two_group_ops_per_kcycle``         500
-``one_bank_ops_per_kcycle``          376
-``mixed_bank_ops_per_kcycle``        500
-===================================  =====
+2 Core reset sequence
+=====================
 
-2 Added stimulus
-================
+The interface description now gives the core reset sequence edge by edge
+(section 5), and ``test=reset_core`` checks it from the ports alone, so that
+it also runs on netlists. The bench knows edge E1 from the cycle in which it
+drives ``core_rst_n`` low, and R1 likewise.
 
-All cases were written from the interface description and the
-specification, and their expected results come from the model through
-``tests/gen_cases.py``.
+The run keeps its three resets in mid-traffic, idle and with a beat waiting
+for the sweep, and then makes 129 more. In each, CM_DISABLE is first written
+with a value of its own, and then one access is presented so that it first
+reaches the slave at one ctl_clk edge, from E1-4 to the first edge after the
+readies rise. The access is a write of CM_DISABLE, a read of CM_DISABLE or a
+read of an address that no register decodes. Each kind is tried at every
+such edge with E1 on a ctl_clk edge and between two, and with R1 on and
+between. The following table gives what is checked.
 
-* ``test=reset_core`` presents a read that first reaches the slave at the
-  ``ctl_clk`` edge after the core edge that sees a reset. It is taken and
-  ends with ``SLVERR``, as the interface allows for a transfer taken in that
-  cycle.
-* ``test=reset_ctl`` ends with a stretch in test mode. Both resets are held
-  while ``test_mode`` changes and the functional clocks stop, so only
-  ``scan_clk`` runs. The AXI readies rise as soon as ``ctl_rst_n`` rises,
-  register accesses and the sweep complete on ``scan_clk``, the first map
-  bursts are for slots 2 and 3, and ``req_ready`` and the AXI readies fall
-  as soon as their reset inputs fall. The run then leaves test mode through
-  a core reset.
-* ``test=latency`` sends a lone request of every IM on every lane.
-* ``test=random +seed=1`` first places a path from each IM to every OM in
-  one slot and from every IM to each OM in another, so every link of each
-  IM and of each OM is busy, and releases them again.
-* ``test=rearrange`` cancels the first of five waiting reserves for a full
-  OM, adds two more, frees one link, and checks that the oldest remaining
-  reserve takes it.
-* ``test=order`` reads map words of one bank again while their writes wait
-  in its buffer, and measures the rate with five of every eight reserves in
-  bank 0 and three in bank 2. By the drain rule of the specification
-  (section 4.3), bank 0 then drains faster than it fills, so the bar is 500.
+========================================  ===================================================
+Check                                     Expected
+========================================  ===================================================
+``req_ready``                             high in the cycle before E2, low from E2 until
+                                          the sweep ends
+readies, slave idle                       high at every ctl_clk edge up to the first at or
+                                          after E3 (Ec)
+readies                                   low at every ctl_clk edge after Ec up to the first
+                                          at or after R6 (Rc), high at Rc + 2
+handshake                                 none from Ec + 2 to Rc, so none whose transfer
+                                          would act at E6 to R5
+access presented at or before Ec          taken at the edge it is presented
+access presented after Ec                 held, and taken at Rc + 2
+response                                  ``OKAY`` for CM_DISABLE, ``SLVERR`` with data 0
+                                          for the unmapped read
+read of CM_DISABLE taken at Ec or before  the value written before the reset
+CM_DISABLE after the reset                0, or the written value for a write taken at Rc + 2
+========================================  ===================================================
+
+The reworked run was seen to fail on the RTL of commit bf5fa29, before the
+change, where the last transfer ended with ``SLVERR`` and the readies rose
+early::
+
+    BENCH FAIL core reset: an AXI transfer was taken between edges 715 and 743, where the readies are low (cycle 748)
+    BENCH FAIL reset sweep: AXI ready high at edge 6443, between E1 6430 and R1 6438 (cycle 6443)
+    BENCH FAIL reset sweep: write taken at edge 6519 (E1 6518) gives 0x00000000 response 2, expected 0x00000000 response 0 (cycle 6533)
+
+It also failed on a copy of the present RTL whose core registers enter reset
+one edge earlier (``DELAY`` 2), where a read taken at E4 acts in reset::
+
+    BENCH FAIL reset sweep: read taken at edge 7245 (E1 7242) gives 0x00000000 response 0, expected 0x0000a00d response 0 (cycle 7258)
+
+In the mid-traffic reset the write on its way to the core is taken before
+E1, so it must now end with ``OKAY``, where ``SLVERR`` was accepted before.
+
+``test=reset_ctl`` was checked against the new text. The held access must
+now be taken exactly two ctl_clk edges after the edge at which the end of the
+control reset is seen, and no handshake may come before that. The interface
+does not give the edge at which the readies rise after a control reset. The
+bench takes it from the slave's registers, which leave reset one ctl_clk
+edge after the end is seen, as the text gives for their entry into reset.
+The other runs needed no change.
 
 3 Coverage
 ==========
 
-Coverage was measured by ``signoff run ... --only coverage`` over all
-twelve runs. The following table gives it before the added stimulus and
-after it.
+Coverage was measured by ``signoff run ... --only mutants,coverage -j 4``
+before the changes (commit a6daf43, ``--out build/mut1``) and with ``-j 3``
+after them (commit 53760cb, ``--out build/mut3``). The following table gives
+both.
 
 =========  ==================  ==================
 Kind       Before              After
 =========  ==================  ==================
-Lines      100% (803 of 803)   100% (802 of 802)
-Branches   99.4% (358 of 360)  100% (358 of 358)
+Lines      100% (805 of 805)   100% (805 of 805)
+Branches   100% (356 of 356)   100% (356 of 356)
 =========  ==================  ==================
 
-The reset arm of the slave's read data (``rtl/sch_csr.sv`` line 152) is now
-reached by the read of ``test=reset_core``. The else arm of the queue head
-guard in ``rtl/sch_intake.sv`` (line 294) is excluded, with both points of
-that line, because the head pointer wraps at ``QUEUE_DEPTH - 1`` and never
-holds 6 or 7 at a depth of 6. No RTL is held to toggle coverage.
+The counts differ from those of commit 913abe4 (802 lines and 358 branches)
+because of the RTL change of commit 1e1517d, which removed the reset arm of
+the slave's response and parameterized the reset synchronizer. The one
+exclusion stays. It covers the else arm of the queue head guard in
+``sch_intake``, because the head pointer wraps at ``QUEUE_DEPTH - 1`` and
+never holds 6 or 7 at a depth of 6.
 
 4 Mutants
 =========
 
-The mutants were drawn by ``signoff run ... --only mutants``, with the
-default draw and with ``--seed 2``. The second draw was first run after the
-test-mode and reset cases, not on the bench before them. The following
-table gives the scores against the bars of 85% (all) and 70% (control).
+The default draw was made with the coverage runs of section 3, and the second
+by ``signoff run signoff/monetite_sch.toml --only mutants --seed 2 -j 4``
+(``--out build/mut2``, before) and with ``-j 3`` (``--out build/mut4``,
+after). The RTL change left every survivor under its old number. The
+following table gives the scores against the bars of 85% (all) and 70%
+(control).
 
 =============  ==========  ==================  ==================
 Draw           Group       Before              After
 =============  ==========  ==================  ==================
-default        all         28 of 30 (93.3%)    29 of 30 (96.7%)
+default        all         29 of 30 (96.7%)    30 of 30 (100%)
 default        control     19 of 20 (95.0%)    19 of 20 (95.0%)
-``--seed 2``   all         25 of 30 (83.3%)    28 of 30 (93.3%)
-``--seed 2``   control     17 of 20 (85.0%)    19 of 20 (95.0%)
+``--seed 2``   all         28 of 30 (93.3%)    29 of 30 (96.7%)
+``--seed 2``   control     19 of 20 (95.0%)    19 of 20 (95.0%)
 =============  ==========  ==================  ==================
 
-The following table lists the survivors that the added cases catch.
+The following table gives the outcome for each of the five survivors.
 
-=====  =======  ===============================================  ===================
-No.    Draw     Change                                           Caught by
-=====  =======  ===============================================  ===================
-12     default  control reset bypass inverted in test mode       ``test=reset_ctl``
-5      seed 2   entry 2 of bank 0's buffer missed on a read      ``test=order``
-23     seed 2   link from IM 4 to CM 14 always seen busy         ``test=random``
-30     seed 2   stamp bit of IM 14 on lane 1 inverted             ``test=latency``
-102    seed 2   age of retry entry 0 against entry 4              ``test=rearrange``
-107    seed 2   bank 0 not drained while another bank is read     ``test=order``
-=====  =======  ===============================================  ===================
+=====  =======  ==========================================  =========================================
+No.    Draw     Change                                      Outcome
+=====  =======  ==========================================  =========================================
+20     default  ``sch_mbist.sv:138``: the reset of the      caught by ``test=bist_fault``
+                128-word sequencer's compare flag stuck at
+                1, so the occupancy banks are never compared
+101    default  ``sch_broadcast.sv:55``: the broadcaster's  proved to change no output,
+                swap flag resets to 1                       ``make proof-swap-reset``
+19     seed 2   ``sch_intake.sv:134``: retry entry 3 waits  caught by ``test=rearrange``
+                on the full flag of the bank two away from
+                its own
+22     seed 2   ``sch_occupancy.sv:94``: ingress bank       proved to change no output but write
+                writes enabled in every cycle, with the     enables under a zero mask,
+                real write mask                             ``make proof-ingress-write``
+90     seed 2   ``sch_occupancy.sv:71``: occupancy banks    proved to change no output,
+                read for a demand-table read                ``make proof-occupancy-read``
+=====  =======  ==========================================  =========================================
 
-Five survivors remain. The first four cannot be shown by any run of the
-present list, and the fifth was not shown.
+The sign-off check counts Nos. 101, 22 and 90 as survivors, because its own
+proof did not decide them, so they stay listed. The new tests are these.
 
-* No. 20 (default) clears the BIST's compare flag of the 128-word
-  sequencer, so the occupancy banks are never compared. The memory models
-  inject a fault only where a run names the macro, and the one fault run
-  names ``fakeram7_256x34``. A run with ``+sram_fault=fakeregfile_128x64``
-  in ``design.json`` would show it.
-* No. 101 (default) resets the broadcaster's swap flag to 1. The fill half
-  that the early swap clears holds no entry before the first beat, and the
-  send half that it loads stays masked by ``grant_on`` until the first whole
-  burst replaces it, so no output changes. This was found by reading the
-  RTL and was not proved with a tool.
-* No. 22 (seed 2) enables the ingress bank writes in every cycle, with the
-  real write mask, which is zero outside a write. A zero mask writes
-  nothing, even where the read address matches.
-* No. 90 (seed 2) reads the occupancy banks for a demand-table read. Its
-  data is never captured, and the broadcaster uses the egress read data only
-  in the cycle after its own odd-edge read.
-* No. 19 (seed 2) makes retry entry 3 wait on the buffer flag of the bank
-  two away from its own. This changes only when that entry may issue. The
-  outcome differs only where its own bank's buffer is still full at its
-  write edge, after the drains between its issue and write edges, and no
-  run arranges that.
+* ``test=bist_fault`` plants, beside the demand table's stuck bit, a cell
+  stuck at 0 at word 126 of every occupancy and map bank
+  (``+sram_cell_fault``, ``+sram_cell_word``, ``+sram_cell_bit`` in the SRAM
+  models). The BIST must report all 13 macros, ``BIST_RESULT`` 0x1FFF. The
+  run places no path in slots 126 and 63, so the cells are seen by the BIST
+  alone. No. 20 now leaves bits 1 to 8 clear.
+* ``test=rearrange`` ends with 32 trials in which a lone retry, whose map bank
+  is idle, must issue at its frame boundary ahead of a release of its own pair
+  sent two cycles before. The release then frees the placed path, and
+  ``CANCELLED`` must not count it. Eight reserves enter the retry queue one at
+  a time and seven are cancelled, so every queue entry is the lone waiter in
+  four trials, whatever the allocation order. The bank two away is loaded with
+  reserves of distinct words, starting at four phases two cycles apart, and
+  the waiter's slot (21 or 22) puts that bank among those the broadcaster reads
+  at the frame's last edge. No. 19, tried by hand on a mutated copy, failed
+  two of the 32 trials (19 and 27), and the draw confirms it.
 
-5 CI
-====
+Both tests are weaker than they look. The race catches No. 19 only where the
+loaded bank's buffer could be full at the one edge that decides the retry,
+which depends on the drain timing inside the map store. A change there could
+leave every trial passing with the mutant in place, and the bench cannot see
+that. With every bank of a kind faulty, ``test=bist_fault`` shows that each
+bank is compared, but a BIST that reports one bank's result under another
+bank's bit would still pass.
 
-``make ci`` now runs the sign-off call with
-``--only lock,design,bench,mutants,coverage``, while ``make bench`` keeps
-``lock,design,bench``. With ``-j 4`` on the shared machine the whole call
-took 7 min 34 s (bench 213 s, coverage 215 s and mutants 451 s, side by
-side), against 1 min 58 s for ``design,bench`` alone. The part added to CI
-therefore costs about 5.5 minutes.
+5 Proofs
+========
+
+``make proofs`` runs SymbiYosys jobs from ``tests/mutant_proofs.sby``. A
+miter compares a module with a copy carrying the mutant, made by sed with one
+line changed, from a start of zeros with every other input free, and a clock
+gate model with its latch. Each job has a ``-bad`` target with a change that
+it must reject. The following table gives the jobs and the results of
+``make -k proofs`` on commit c7e44b8, which ended with exit status 0 after
+37 minutes.
+
+========================  ===============================================  ==========  ===============
+Target                    Claim                                            Engine      Result
+========================  ===============================================  ==========  ===============
+``proof-swap-reset``      with one time base, the broadcaster and its      induction   pass, 630 s
+                          copy with the swap flag reset to 1 give the
+                          same outputs in every cycle
+``proof-ingress-write``   with the real ``sch_rearrange`` in front, the    PDR         pass, 64 s
+                          copy drives the same bank pins except write
+                          enables of banks whose mask is 0
+``proof-occupancy-read``  the copy drives the same bank pins except read   induction   pass, 15 s
+                          enables, captures the same busy words and gives
+                          the broadcaster the same egress word after each
+                          of its reads
+``proof-issue-hold``      the issued operation keeps its fields across an  PDR         pass, 7 s
+                          even edge, and its valid bit does not rise
+``proof-broadcast-read``  the broadcaster's outputs do not depend on the   induction   pass, 474 s
+                          egress read data outside the cycle after its
+                          own read
+========================  ===============================================  ==========  ===============
+
+The following table gives the damaged copies, each of which its job
+rejected with a failed assertion (status 2).
+
+============================  ===============================================  ========
+Target                        Change                                           Time
+============================  ===============================================  ========
+``proof-swap-reset-bad``      ``map_start`` set by reset                       35 s
+``proof-ingress-write-bad``   the sweep no longer enables the ingress writes   4 s
+``proof-occupancy-read-bad``  the egress banks no longer read for the          2 s
+                              broadcaster
+``proof-issue-hold-bad``      the issue register also loads at even edges      932 s
+``proof-broadcast-read-bad``  the held second beat loaded outside its read     34 s
+                              cycle
+============================  ===============================================  ========
+
+The three induction jobs carry their own invariants. Property directed
+reachability had not closed the swap miter after 30 minutes, nor the
+occupancy read miter after 40. Before the sweep ends no output of the
+broadcaster can differ, and the jobs look only a few cycles deep, so
+``proof-broadcast-read-bad`` fails on the held word, not at an output.
+``proof-occupancy-read`` assumes the two lemmas below it and ``scan_en`` at
+0, because at 1 the capture gate opens at every edge and the extra read data
+would be captured (functional operation requires 0, interface description
+section 1.1). ``proof-ingress-write`` ends at the bank pins. That a write
+with an all-zero bit mask stores nothing rests on the macro's bit write mask,
+as the SRAM model writes it, and is not proved.
 
 6 Not run
 =========
 
-The sign-off ``gatesim`` check was not run. The changed runs
-(``reset_ctl``, ``reset_core``, ``latency``, ``order``, ``random +seed=1``
-and ``rearrange``) passed by hand on the final netlist of an earlier
-layout, from one random start and, for three of them, from all ones. Only
-``reset_ctl`` and ``reset_core`` were run on the synthesized netlist. The
-two mutant draws are the only ones made, and no other check of the
-sign-off was run.
+The sign-off ``gatesim`` check was not run, so the changed runs have not run
+on the synthesized or the final netlist. ``make ci`` was not run as a whole,
+and the project's own checks were not run. The proofs are not part of
+``make ci``, which would take about 37 minutes longer with them. The bench
+and the draws of sections 1 to 4 shared the machine's cores with the proofs,
+so their times are not comparable with earlier CI times.
