@@ -35,3 +35,8 @@ scan_before,7c1baf9,final,99.7,0,3.1,0,0,15660,scan_reorder.rst
 scan_after,c9db11f,final,109.9,0,5.3,0,0,15536,scan_reorder.rst
 clean_rebuild,bf5fa29,signoff,136.0,0,2.4,0,0,15502,clean_rebuild.rst
 views_test,8210866,signoff partial,108.8,0,2.4,0,0,15510,views.rst
+ir_origin_10_4.5,4f96c0d,signoff,,,,,,,bump_origins.rst
+ir_origin_14_7.5,4f96c0d,signoff,,,,,,,bump_origins.rst
+ir_origin_25_22.5,4f96c0d,signoff,,,,,,,bump_origins.rst
+signoff_layout,4f96c0d,signoff,168.2,0,4.6,0,0,15387,closure_run.rst
+signoff_f,f9f8b60,signoff,168.2,0,4.6,0,0,15387,closure_run.rst
