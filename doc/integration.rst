@@ -169,8 +169,9 @@ with no skew between the two ports. Inside the block the ``ctl_clk`` tree is
 delayed by a buffer chain to the mean latency of the ``core_clk`` tree, so an
 alignment at the ports holds at the registers. The level above must deliver
 the two edges aligned at the ports. Any skew between them is taken from the
-hold margin of the paths between the domains, whose figure is still to be
-filled (section 10).
+hold margin of the paths between the domains, +4.1 ps from ``core_clk`` to
+``ctl_clk`` at FF with the 8 ps hold uncertainty included (section 10), so
+the two edges must be aligned at the ports within that margin.
 
 A clock mux at the root of each tree selects ``scan_clk`` when ``test_mode``
 is 1, so scan shifts through the same trees, the ``ctl_clk`` delay chain
@@ -239,16 +240,18 @@ they include the insertion delay. Sign-off met hold at every input with an
 outside delay of 0 after the mean arrival, but the models' hold constraints
 are what the level above must meet at the ports.
 
-The following table is to be filled from the release run. Its figures are,
-for each group, the largest setup constraint in the slow model and the
-largest hold constraint in the fast model (for outputs, the longest
-clock-to-output delay at SS and the shortest at FF), against the worst setup
-slack at SS and the worst hold slack at FF that the release run's sign-off
-reports for the group's ports.
+The following table gives, for each group, the largest setup and hold
+constraint of the inputs in the SS and FF models (for outputs, the latest
+clock-to-output delay at SS and the earliest at FF), read at 20 ps
+transitions and 5 fF loads from the models of ``views/`` (``make
+port-timing``), beside the worst setup slack at SS and hold slack at FF that
+sign-off reported for the group's ports in run F (``make port-slacks``). The
+model figures count from the edge at the clock port and the slacks from the
+mean clock arrival, so the two columns differ by the insertion delay.
 
-.. list-table:: Port groups: models against the release run (to be filled)
+.. list-table:: Port groups: models against run F
    :header-rows: 1
-   :widths: 30 16 16 19 19
+   :widths: 28 18 18 18 18
 
    * - Ports
      - Model, SS
@@ -256,35 +259,59 @@ reports for the group's ports.
      - Setup slack, SS
      - Hold slack, FF
    * - ``req_data``, ``req_valid``
-     - to fill
-     - to fill
-     - to fill
-     - to fill
-   * - ``req_ready``, ``grant_*``, ``map_*``
-     - to fill
-     - to fill
-     - to fill
-     - to fill
+     - setup 20.8 ps
+     - hold 167.7 ps
+     - +238.9 ps
+     - +12.7 ps
+   * - ``req_ready``
+     - out 713.5 ps
+     - out 287.5 ps
+     - +216.1 ps
+     - +71.3 ps
+   * - ``grant_*``
+     - out 539.8 ps
+     - out 245.7 ps
+     - +371.8 ps
+     - +35.9 ps
+   * - ``map_*``
+     - out 538.5 ps
+     - out 250.2 ps
+     - +401.2 ps
+     - +35.4 ps
    * - ``axi_*`` inputs
-     - to fill
-     - to fill
-     - to fill
-     - to fill
+     - setup -17.1 ps
+     - hold 172.1 ps
+     - +727.3 ps
+     - +22.8 ps
    * - ``axi_*`` outputs
-     - to fill
-     - to fill
-     - to fill
-     - to fill
-   * - ``scan_in``, ``scan_out``
-     - to fill
-     - to fill
-     - to fill
-     - to fill
+     - out 625.4 ps
+     - out 272.7 ps
+     - +848.0 ps
+     - +43.7 ps
+   * - ``scan_in``
+     - setup -93.5 ps
+     - hold 192.9 ps
+     - +288.2 ps
+     - +4.7 ps
+   * - ``scan_out``
+     - out 494.8 ps
+     - out 207.2 ps
+     - +357.6 ps
+     - +55.8 ps
    * - ``mbist_done``, ``mbist_fail``
-     - to fill
-     - to fill
-     - to fill
-     - to fill
+     - out 608.8 ps
+     - out 285.0 ps
+     - +322.3 ps
+     - +68.2 ps
+
+The input hold constraints of 168 to 193 ps at FF are the insertion delay of
+the capturing registers' clock less the data delay from the port, and are met
+when the level above launches at the mean clock arrival, as section 4.2 asks.
+Without a driving cell, as the models are written, ``scan_in`` missed hold
+against the reference register of the port budgets by up to 19.8 ps (TT) on
+the test build of the views record (*Hand-off views and package*, section 4).
+The BUFx2 driver of section 5.2 covers that in sign-off, and the driver of
+the chains at the level above must do the same.
 
 6 Resets
 ========
@@ -445,45 +472,40 @@ must allow for them.
 * Sign-off's DRC ran on a sample of windows drawn by the run's seed, not on
   the whole layout (section 10). The kit has no device-level LVS deck, so
   LVS traced the metal to the cells' pins.
-* The BIST fault run injects a fault into the demand table only, so the
-  comparison of the other macros is exercised on fault-free data alone.
-* The figures of section 10 belong to sign-off run E, whose RTL is the frozen
-  one. The current RTL has two more stages in the core reset synchronizer,
-  and no whole run on it has been recorded yet.
+* The BIST fault run plants one fault in the demand table and one cell fault
+  in every occupancy and map bank, so it shows that each macro kind is
+  compared, but not that a fault is reported under its own bank's bit.
+* The drop meets the specification only for the bump origins of section 7.1.
 
 10 Measured figures
 ===================
 
-The following table gives the figures that a layout run measured. Sign-off
-run E (commit 2257d7a) is the last whole sign-off run, recorded in *Whole
-sign-off runs D and E*. A figure that no recorded run gives is left to be
-filled from the release run (``make release``).
+The following table gives the figures of the whole sign-off run F on commit
+f9f8b60 (*Closure sign-off run F*), unless another run is named. The release
+run rebuilt the same layout, and the README names it.
 
 =======================================  ==========================  ==========================
 Figure                                   Value                       Run
 =======================================  ==========================  ==========================
-Worst setup slack                        +136.0 ps (func, SS)        E
-Worst hold slack                         +2.4 ps (FF)                E
-Clock skew                               59.4 ps                     E
-Port skew                                28.0 ps                     E
-Insertion delay, ``core_clk``            to fill (311 ps in run C,   release run
-                                         an earlier layout)
-Insertion delay, ``ctl_clk``             to fill                     release run
-Hold slack between the two domains       to fill                     release run
-Power at the workload                    106.2 mW (TT, func)         E
-Drop at the workload, VDD                1.51% (10.6 mV), 1.89% at   E
+Worst setup slack                        +168.2 ps (func, SS)        F
+Worst hold slack                         +4.6 ps (FF)                F
+Clock skew                               37.5 ps                     F
+Port skew                                24.7 ps                     F
+Insertion delay, ``core_clk``            359 ps SS, 265 ps TT,       F (mean arrival at the
+                                         213 ps FF                   registers)
+Insertion delay, ``ctl_clk``             383 ps SS, 283 ps TT,       F
+                                         224 ps FF
+Hold slack between the two domains       +4.1 ps ``core_clk`` to     F parasitics, router's
+                                         ``ctl_clk``, +19.1 ps back  timer
+                                         (FF)
+Power at the workload                    106.2 mW (TT, func)         F
+Drop at the workload, VDD                1.57% (11.0 mV), 1.96% at   F
                                          1.25 times the power
-Drop at the workload, VSS                1.87% (13.1 mV), 2.34% at   E
+Drop at the workload, VSS                1.89% (13.2 mV), 2.36% at   F
                                          1.25 times the power
+Drop at the worst bump origin            3.78% (VSS)                 ``ir-origin`` (25, 22.5)
 Two-port bank power at the workload      7.45 mW each                D
-Scan chains                              16 of 598 to 599 flops      E
-DRC windows drawn                        62 of 308                   E
-Cells placed                             45,109                      E
+Scan chains                              16 of 598 to 599 flops      F
+DRC windows drawn                        62 of 308                   F
+Cells placed                             43,181                      F
 =======================================  ==========================  ==========================
-
-The following figures are still to be filled:
-
-* the insertion delay of ``core_clk`` and ``ctl_clk`` at SS, TT and FF, and
-  the hold slack of the paths between the two domains, from the release run,
-* the table of port groups in section 5.3,
-* the tolerance of the bump alignment in section 7.1.
