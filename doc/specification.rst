@@ -459,7 +459,9 @@ current (the record of the bump origins in runs/).
 The RTL is frozen at commit 57fbefc, with the die of section 10.1 (211.734 x
 132.300 um, 28,012 um2) and 54% starting utilization. From then on a change
 to ``rtl/`` needs a reason from a sign-off report, a review finding or a
-failing test.
+failing test. The one change so far, at commit 1e1517d, delays the core
+registers' reset behind the AXI readies (section 2.2) for finding 18 of the
+design review.
 
 10.5 Units and cell count
 -------------------------
