@@ -40,3 +40,4 @@ ir_origin_14_7.5,4f96c0d,signoff,,,,,,,bump_origins.rst
 ir_origin_25_22.5,4f96c0d,signoff,,,,,,,bump_origins.rst
 signoff_layout,4f96c0d,signoff,168.2,0,4.6,0,0,15387,closure_run.rst
 signoff_f,f9f8b60,signoff,168.2,0,4.6,0,0,15387,closure_run.rst
+signoff_g_release,1545953,signoff,168.2,0,4.6,0,0,15387,release.rst
