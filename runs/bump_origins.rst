@@ -78,7 +78,9 @@ the origin (25, 15), the drop fell from 3.41% to 1.33% (M8, V8, M9), 1.50%
 (M7, V7), 1.31% (M5 to M6 and their vias) and 2.59% (M1 to V4). The lateral
 path from a distant bump is shared by every upper layer, so no single layer
 within the deck's rules removes the third of the drop that the worst origin
-needs. The grid therefore stays as built, and the block needs its bump
+needs. The SRAMs' own M5 straps (0.216 um every 2.16 um) were not changed and
+not judged at the worst origin, since they carry the current only over the
+banks. The grid therefore stays as built, and the block needs its bump
 origin.
 
 4 Origins the block needs
