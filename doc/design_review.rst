@@ -149,8 +149,9 @@ runs of the top-level testbench.
        ``req_ready`` mid-cycle.
      - serious
      - Reset assertion is synchronized as well as release. The second stage
-       gates the ready outputs, and the third drives the synchronous resets
-       (specification 2.2).
+       gates the ready outputs, and a later stage drives the synchronous
+       resets, the third in the control domain and the fifth in the core
+       domain since finding 18 (specification 2.2).
      - ``test=reset_core``, ``test=reset_ctl``; sign-off ``crossings``
    * - 16
      - A rebuild by egress module sends up to 512 reserves in a row to one map

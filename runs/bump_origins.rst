@@ -55,7 +55,12 @@ its worst point on an ingress bank, like run E.
 3 Grid attempts
 ===============
 
-Three changes of the grid were judged at the worst origins.
+Three changes of the grid were judged at the worst origins. Each was a
+change of ``MESH_PITCH`` and the strap width in a scratch copy of the flow at
+commit 01d2da0, built through placement or routing and never committed; the
+table of runs lists them as ``scratch``. The DRC run on the finer mesh was
+stopped once its first 14 windows showed M8.S.8 and M9.S.8 markers, which
+the grid as built does not have.
 
 * Wider M8 and M9 straps. Sign-off's drop script with lower M8, M9 and V8
   resistance, as straps of 2.4 um and 2.7 um would give, read 2.66% and 2.48%

@@ -41,3 +41,7 @@ ir_origin_25_22.5,4f96c0d,signoff,,,,,,,bump_origins.rst
 signoff_layout,4f96c0d,signoff,168.2,0,4.6,0,0,15387,closure_run.rst
 signoff_f,f9f8b60,signoff,168.2,0,4.6,0,0,15387,closure_run.rst
 signoff_g_release,1545953,signoff,168.2,0,4.6,0,0,15387,release.rst
+grid_fine_route,scratch,route,119.0,0,-2.3,0,0,,bump_origins.rst
+grid_fine_drc,scratch,signoff partial,,,,,,,bump_origins.rst
+grid_eleventh_place,scratch,place,80.6,0,-7.6,,,,bump_origins.rst
+compare_extraction_f,4f96c0d,final,162.3,0,5.97,,,,closure_run.rst
