@@ -57,7 +57,7 @@ its worst point on an ingress bank, like run E.
 
 Three changes of the grid were judged at the worst origins. Each was a
 change of ``MESH_PITCH`` and the strap width in a scratch copy of the flow at
-commit 01d2da0, built through placement or routing and never committed; the
+commit 3eecf59, built through placement or routing and never committed; the
 table of runs lists them as ``scratch``. The DRC run on the finer mesh was
 stopped once its first 14 windows showed M8.S.8 and M9.S.8 markers, which
 the grid as built does not have.
