@@ -5,6 +5,7 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import os
 import re
 import subprocess
 import sys
@@ -18,13 +19,25 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    text = open(args.config).read()
+    # The source lists stand in one of the files that the configuration
+    # includes. That file gets a copy named after the output, and the copy of
+    # the configuration includes it instead.
+    config = open(args.config).read()
+    include = re.search(r'^include\s*=\s*\[(.*?)\]', config, re.M | re.S)
+    if not include:
+        sys.exit("origin_config: no include list in " + args.config)
+    included = re.findall(r'"([^"]+)"', include.group(1))
+    holders = [path for path in included if "sources.VDD" in open(path).read()]
+    if len(holders) != 1:
+        sys.exit(f"origin_config: {len(holders)} included files hold the bump sources of {args.config}")
+    holder = holders[0]
+    text = open(holder).read()
 
     # The comment above [power] gives the generator's figures for the grid
     # as built. Only the bump origin changes; the mesh stays where it is.
     match = re.search(r"\(--offset-x ([\d.]+) --offset-y ([\d.]+) (.*?)\)\.", text, re.S)
     if not match:
-        sys.exit("origin_config: no generator figures above [power] in " + args.config)
+        sys.exit("origin_config: no generator figures above [power] in " + holder)
     mesh_x = match.group(1)
     rest = match.group(3).replace("#", " ").split()
 
@@ -36,14 +49,15 @@ def main():
     # Both source lists are replaced, and nothing else.
     pattern = re.compile(r"sources\.VDD = \[.*?\n\]\nsources\.VSS = \[.*?\n\]\n", re.S)
     if len(pattern.findall(text)) != 1:
-        sys.exit("origin_config: expected one VDD and one VSS source list in " + args.config)
+        sys.exit("origin_config: expected one VDD and one VSS source list in " + holder)
     text = pattern.sub(lambda _: sources, text)
-    include = re.search(r'^include\s*=\s*"([^"]+)"', text, re.M)
-    if not include:
-        sys.exit("origin_config: no include line in " + args.config)
 
-    with open(args.out, "w") as out:
+    copy = os.path.splitext(args.out)[0] + "." + os.path.basename(holder)
+    with open(copy, "w") as out:
         out.write(text)
+    config = config.replace(f'"{holder}"', f'"{copy}"')
+    with open(args.out, "w") as out:
+        out.write(config)
     points = sources.count('["M9"')
     print(f"origin_config: VDD bumps from ({args.offset_x}, {args.offset_y}) um, {points} source points, {args.out}")
 
