@@ -261,6 +261,7 @@ proof-broadcast-read-bad:
 
 include flow/checks.mk
 include flow/backend.mk
+include flow/skew.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -280,18 +281,23 @@ ir-origin:
 	    --offset-x $(ORIGIN_X) --offset-y $(ORIGIN_Y) --out build/origins/$(ORIGIN_TAG).toml
 	signoff run build/origins/$(ORIGIN_TAG).toml --only ir -j 2 --out build/origins/$(ORIGIN_TAG)
 
-# The whole run judges the layout that make has just brought up to date. The
-# project's checks run even when it fails, and either failure fails the target.
-# A release run adds the release bars, under which nothing may be open.
+# Whole runs judge the release 1.0 layout and the ECO layout that make has
+# just brought up to date, one after the other. The project's checks run on
+# both netlists and DEFs even when a run fails, and any failure fails the
+# target. A release run adds the release bars, under which nothing may be
+# open.
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff release
-signoff: final views
+signoff: final views skew-views
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) || status=$$?; \
+	signoff run signoff/$(TOP)-skew.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)-skew || status=$$?; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) own-checks OWN=build/own-checks-skew OWN_NETLIST=$(SKEW_LAYOUT)/final.v || status=1; \
 	$(MAKE) check-floorplan-final || status=1; \
+	$(MAKE) check-floorplan-skew || status=1; \
 	exit $$status
 
 release: SIGNOFF_FLAGS = --release
@@ -301,21 +307,23 @@ release: signoff
 # Hand-off package
 # ----------------------------------------------------------------------------
 
-# The views, the worst port timing of the models and the timing, drop, DRC
-# and LVS reports of the last whole sign-off run, with a manifest. LVS leaves
-# no file of its own, so its items come from the run's report.json.
+# The views of the ECO layout, the worst port timing of their models and the
+# timing, drop, DRC and LVS reports of its last whole sign-off run, with a
+# manifest. LVS leaves no file of its own, so its items come from the run's
+# report.json.
 HANDOFF          = build/handoff/$(TOP)
-SIGNOFF_RUN      = build/signoff/$(TOP)
+SIGNOFF_RUN      = build/signoff/$(TOP)-skew
+HANDOFF_VIEWS    = $(patsubst $(VIEWS)/%,$(SKEW_VIEWS)/%,$(VIEW_FILES))
 HANDOFF_REPORTS  = report.json timing/*/*/*.rpt timing/*/*/sta.tsv ir/*.log ir/*.csv drc/violations.txt
 HANDOFF_CHECKS   = corners parasitics slack clocks electrical sdc constrained exceptions \
                    power ir drc lvs
 
 # $(call handoff_run,SIGNOFF_FOLDER,PACKAGE,VIEW_FILES)
 handoff_run = python3 scripts/handoff.py --block $(TOP) --out $(2) --signoff $(1) \
-              $(addprefix --view ,$(3)) --made port-timing=$(VIEWS)/port_timing.txt \
+              $(addprefix --view ,$(3)) --made port-timing=$(SKEW_VIEWS)/port_timing.txt \
               $(foreach pattern,$(HANDOFF_REPORTS),--report '$(pattern)') \
               $(addprefix --check ,$(HANDOFF_CHECKS)) \
-              --judged $(BUILD)/final/final.def $(BUILD)/final/final.gds $(if $(HANDOFF_PARTIAL),--partial)
+              --judged $(SKEW_LAYOUT)/final.def $(SKEW_LAYOUT)/final.gds $(if $(HANDOFF_PARTIAL),--partial)
 
 .PHONY: handoff handoff-missing port-slacks
 
@@ -328,22 +336,22 @@ $(VIEWS)/port_timing.txt: $(VIEW_LIBERTY) scripts/port_timing.py
 	python3 scripts/port_timing.py $(VIEW_LIBERTY) > $@
 
 # HANDOFF_PARTIAL=1 accepts a run made with --only, and the manifest says so.
-handoff: views $(VIEWS)/port_timing.txt
-	$(call handoff_run,$(SIGNOFF_RUN),$(HANDOFF),$(VIEW_FILES))
+handoff: skew-views
+	$(call handoff_run,$(SIGNOFF_RUN),$(HANDOFF),$(HANDOFF_VIEWS))
 
 # The package must not be written when a report or a view is missing: once
 # from a copy of the run without its DRC report, once with a view that does
 # not exist.
 HANDOFF_MISSING  = build/handoff-missing
 
-handoff-missing: views $(VIEWS)/port_timing.txt
+handoff-missing: skew-views
 	rm -rf $(HANDOFF_MISSING)
 	mkdir -p $(HANDOFF_MISSING)
 	cp -rs $(abspath $(SIGNOFF_RUN)) $(HANDOFF_MISSING)/signoff
 	rm $(HANDOFF_MISSING)/signoff/drc/violations.txt
-	! $(call handoff_run,$(HANDOFF_MISSING)/signoff,$(HANDOFF_MISSING)/package,$(VIEW_FILES)) 2> $(HANDOFF_MISSING)/report.txt
-	! $(call handoff_run,$(SIGNOFF_RUN),$(HANDOFF_MISSING)/package,$(VIEW_FILES) $(VIEWS)/absent.lib) 2> $(HANDOFF_MISSING)/view.txt
+	! $(call handoff_run,$(HANDOFF_MISSING)/signoff,$(HANDOFF_MISSING)/package,$(HANDOFF_VIEWS)) 2> $(HANDOFF_MISSING)/report.txt
+	! $(call handoff_run,$(SIGNOFF_RUN),$(HANDOFF_MISSING)/package,$(HANDOFF_VIEWS) $(SKEW_VIEWS)/absent.lib) 2> $(HANDOFF_MISSING)/view.txt
 	cat $(HANDOFF_MISSING)/report.txt $(HANDOFF_MISSING)/view.txt
 	grep -q 'no sign-off report matches drc/violations.txt' $(HANDOFF_MISSING)/report.txt
-	grep -q 'view $(VIEWS)/absent.lib is missing' $(HANDOFF_MISSING)/view.txt
+	grep -q 'view $(SKEW_VIEWS)/absent.lib is missing' $(HANDOFF_MISSING)/view.txt
 	test ! -e $(HANDOFF_MISSING)/package

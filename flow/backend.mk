@@ -7,7 +7,7 @@
 BACKEND  ?= $(BUILD)
 PLACE_DB ?= $(BUILD)/place/place.odb
 
-.PHONY: cts route eco final views hold-census check-floorplan-final update-views port-timing port-timing-bad \
+.PHONY: cts route eco final views hold-census check-floorplan-final port-timing port-timing-bad \
         picture-floorplan
 
 # ----------------------------------------------------------------------------
@@ -172,13 +172,17 @@ $(BACKEND)/final/final.gds: $(BACKEND)/final/final.def
 # Hand-off views
 # ----------------------------------------------------------------------------
 
+# The layout that the views and the later reports read. LAYOUT and SDC_DIR
+# may name another final layout and its constraints.
+LAYOUT        ?= $(BACKEND)/final
+
 VIEW_BASE      = $(VIEWS)/$(DESIGN_NAME)
 VIEW_LIBERTY   = $(foreach corner,$(VIEW_CORNERS),$(VIEW_BASE)_$(corner).lib)
 VIEW_SPEF      = $(foreach corner,$(VIEW_CORNERS),$(VIEW_BASE)_$(corner).spef)
 VIEW_SDC       = $(foreach mode,$(MODES),$(VIEW_BASE)_$(mode).sdc)
 VIEW_FILES     = $(VIEW_BASE).gds $(VIEW_BASE).lef $(VIEW_BASE).v $(VIEW_LIBERTY) $(VIEW_SPEF) \
                  $(VIEW_SDC) $(VIEW_BASE)_pins.txt
-VIEW_INPUTS    = $(BACKEND)/final/final.def scripts/view_header.py $(BACKEND_COMMON)
+VIEW_INPUTS    = $(LAYOUT)/final.def scripts/view_header.py $(BACKEND_COMMON)
 
 # $(call view_header,FILE,TITLE,GENERATOR)
 view_header    = python3 scripts/view_header.py $(1) --block $(DESIGN_NAME) --target views \
@@ -187,23 +191,23 @@ view_header    = python3 scripts/view_header.py $(1) --block $(DESIGN_NAME) --ta
 views: $(VIEW_FILES)
 	ls -l $(VIEW_FILES)
 
-$(VIEW_BASE).gds: $(BACKEND)/final/final.gds
+$(VIEW_BASE).gds: $(LAYOUT)/final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEW_BASE).v: $(BACKEND)/final/final.def scripts/view_header.py
+$(VIEW_BASE).v: $(LAYOUT)/final.def scripts/view_header.py
 	mkdir -p $(@D)
-	cp $(BACKEND)/final/final.v $@
+	cp $(LAYOUT)/final.v $@
 	$(call view_header,$@,final netlist,flow/final.tcl)
 
-$(VIEW_BASE)_pins.txt: $(BACKEND)/final/final.def scripts/pin_order.py scripts/view_header.py
+$(VIEW_BASE)_pins.txt: $(LAYOUT)/final.def scripts/pin_order.py scripts/view_header.py
 	mkdir -p $(@D)
 	python3 scripts/pin_order.py $< $@
 	$(call view_header,$@,pin order,scripts/pin_order.py)
 
 $(VIEW_BASE).lef $(VIEW_SDC) &: $(VIEW_INPUTS) flow/abstract.tcl
 	mkdir -p $(@D)
-	STAGE_DIR=$(@D) VIEWS_DIR=$(@D) FINAL_DB=$(BACKEND)/final/final.odb \
+	STAGE_DIR=$(@D) VIEWS_DIR=$(@D) FINAL_DB=$(LAYOUT)/final.odb \
 	    $(run_stage) flow/abstract.tcl > $(@D)/abstract.log 2>&1 || { tail -30 $(@D)/abstract.log; exit 1; }
 	grep -E '^(views|stage):' $(@D)/abstract.log
 	$(call view_header,$(VIEW_BASE).lef,LEF abstract,flow/abstract.tcl)
@@ -214,30 +218,29 @@ $(VIEW_BASE).lef $(VIEW_SDC) &: $(VIEW_INPUTS) flow/abstract.tcl
 # input. The copy must hold no driving cell at all.
 MODEL_SDC      = $(VIEWS)/model_sdc
 
-$(MODEL_SDC)/func.sdc: $(SDC_FILES)
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	for file in $(SDC_FILES); do \
-	    grep -v '^set_driving_cell' $$file > $(@D)/$$(basename $$file); \
-	done
-	! grep -n set_driving_cell $(@D)/*.sdc
+MODEL_SDC_FILES = $(SDC_FILES) $(wildcard constraints/*/*.sdc)
 
-$(VIEW_BASE)_%.lib $(VIEW_BASE)_%.spef: $(VIEW_INPUTS) $(MODEL_SDC)/func.sdc flow/views.tcl
+$(MODEL_SDC)/$(SDC_DIR)/func.sdc: $(MODEL_SDC_FILES)
+	rm -rf $(MODEL_SDC)
+	for file in $(MODEL_SDC_FILES); do \
+	    mkdir -p $(MODEL_SDC)/$$(dirname $$file); \
+	    grep -v '^set_driving_cell' $$file > $(MODEL_SDC)/$$file; \
+	done
+	! grep -rn set_driving_cell $(MODEL_SDC)
+
+$(VIEW_BASE)_%.lib $(VIEW_BASE)_%.spef: $(VIEW_INPUTS) $(MODEL_SDC)/$(SDC_DIR)/func.sdc flow/views.tcl
 	mkdir -p $(@D)
 	STAGE_DIR=$(@D) VIEWS_DIR=$(@D) VIEW_CORNER=$(view_corner_$*) VIEW_LIBRARY=$(DESIGN_NAME)_$* \
-	    VIEW_SDC=$(MODEL_SDC)/func.sdc FINAL_DB=$(BACKEND)/final/final.odb \
+	    VIEW_SDC=$(MODEL_SDC)/$(SDC_DIR)/func.sdc FINAL_DB=$(LAYOUT)/final.odb \
 	    $(run_stage) flow/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -30 $(@D)/views_$*.log; exit 1; }
 	grep -E '^(views|stage):' $(@D)/views_$*.log
 	$(call view_header,$(VIEW_BASE)_$*.lib,timing model at $(call upper,$*),flow/views.tcl)
 	$(call view_header,$(VIEW_BASE)_$*.spef,parasitics at $(call upper,$*),flow/views.tcl)
 
-# The abstract, the models and the pin order are also kept in views/, where
-# sign-off's rebuilt check holds them equal to the ones just built.
+# The abstract, the models and the pin order of the hand-off layout are also
+# kept in views/, where sign-off's rebuilt check holds them equal to the ones
+# just built (make update-views).
 KEPT_VIEWS     = $(VIEW_BASE).lef $(VIEW_LIBERTY) $(VIEW_BASE)_pins.txt
-
-update-views: $(KEPT_VIEWS)
-	cp $(KEPT_VIEWS) views/
-	ls -l views
 
 # Worst check and delay of each port group, from the models kept in views/
 PORT_MODELS   ?= $(foreach corner,$(VIEW_CORNERS),views/$(DESIGN_NAME)_$(corner).lib)
@@ -264,11 +267,11 @@ port-timing-bad:
 # slow one.
 SIGNOFF_PARASITICS ?= build/signoff/$(DESIGN_NAME)/parasitics
 COMPARE_DIR         = $(BACKEND)/compare
-compare_run = STAGE_DIR=$(COMPARE_DIR) FINAL_DB=$(BACKEND)/final/final.odb \
+compare_run = STAGE_DIR=$(COMPARE_DIR) FINAL_DB=$(LAYOUT)/final.odb \
     COMPARE_PATHS=20000 $(ROUTER_RUN) flow/extraction_compare.tcl
 
 .PHONY: compare-extraction
-compare-extraction: $(BACKEND)/final/final.def
+compare-extraction: $(LAYOUT)/final.def
 	mkdir -p $(COMPARE_DIR)
 	test -s $(SIGNOFF_PARASITICS)/FF.spef && test -s $(SIGNOFF_PARASITICS)/SS.spef
 	COMPARE_CORNER=fast COMPARE_SIDE=hold COMPARE_WINDOW=40 COMPARE_SPEF=extraction \
@@ -286,10 +289,10 @@ compare-extraction: $(BACKEND)/final/final.def
 # Picture of the routed layout
 # ----------------------------------------------------------------------------
 
-picture-routed: $(BACKEND)/final/final.def flow/picture_routed.tcl
+picture-routed: $(LAYOUT)/final.def flow/picture_routed.tcl
 	PICTURE_DEF=$< PICTURE_PNG=runs/final.png PICTURE_WIDTH=480 QT_QPA_PLATFORM=offscreen \
-	    openroad -exit -no_init -no_splash flow/picture_routed.tcl > $(BACKEND)/final/picture.log 2>&1 \
-	    || { tail -20 $(BACKEND)/final/picture.log; exit 1; }
+	    openroad -exit -no_init -no_splash flow/picture_routed.tcl > $(LAYOUT)/picture.log 2>&1 \
+	    || { tail -20 $(LAYOUT)/picture.log; exit 1; }
 	ls -l runs/final.png
 
 # ----------------------------------------------------------------------------
@@ -299,7 +302,7 @@ picture-routed: $(BACKEND)/final/final.def flow/picture_routed.tcl
 # The chains are stitched again after the clock tree, so the final DEF is held
 # to the floorplan and scan targets of the placed one, and its damaged copies
 # must fail.
-check-floorplan-final: $(BACKEND)/final/final.def
+check-floorplan-final: $(LAYOUT)/final.def
 	python3 scripts/check_floorplan.py --netlist $(BUILD)/synth/synth.v $<
 	python3 scripts/check_floorplan.py --broken-copy --netlist $(BUILD)/synth/synth.v $<
 
@@ -322,7 +325,7 @@ hold-census:
 
 # The small picture of the README: macros by role, standard cells and the
 # pins of each port group, drawn from the final DEF
-picture-floorplan: $(BACKEND)/final/final.def scripts/floorplan_picture.py
+picture-floorplan: $(LAYOUT)/final.def scripts/floorplan_picture.py
 	$(PYTHON_EXE) scripts/floorplan_picture.py --def $< --lef $(SC_LEF) $(MACRO_LEF) \
 	    --out runs/floorplan.png --width 480
 	ls -l runs/floorplan.png
