@@ -1,0 +1,103 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# drc_windows.py
+# DRC windows drawn by sign-off runs, and their markers
+# ----------------------------------------------------------------------------
+
+# Sign-off's drc check runs the deck on a fifth of the die's windows, each
+# cut from the GDS into a file of its own. The report names neither the seed's
+# windows nor their places, so each window file is placed on the die's grid
+# by the shapes that it holds: the grid cell that most of its shapes touch.
+
+import argparse
+import collections
+import json
+import pathlib
+import re
+import sys
+
+import klayout.db as db
+import numpy
+
+
+def fail(message):
+    sys.exit("drc_windows: " + message)
+
+
+# The cut keeps shapes that reach up to a micron past the window.
+HALO = 1.2
+
+
+def window_place(path, columns, rows, width, height):
+    layout = db.Layout()
+    layout.read(str(path))
+    top = layout.top_cell()
+    boxes = [instance.dbbox() for instance in top.each_inst()]
+    for layer in layout.layer_indexes():
+        boxes += [shape.dbbox() for shape in top.shapes(layer).each()]
+
+    # The die boundary touches every window, so it is left out.
+    boxes = [box for box in boxes if box.width() < 0.9 * columns * width or box.height() < 0.9 * rows * height]
+    if not boxes:
+        fail(f"{path} holds no shapes")
+    edges = numpy.array([(box.left, box.bottom, box.right, box.top) for box in boxes])
+
+    counts = numpy.zeros((columns, rows), dtype=int)
+    for column in range(columns):
+        inside_x = (edges[:, 0] <= (column + 1) * width + HALO) & (edges[:, 2] >= column * width - HALO)
+        for row in range(rows):
+            inside_y = (edges[:, 1] <= (row + 1) * height + HALO) & (edges[:, 3] >= row * height - HALO)
+            counts[column, row] = numpy.count_nonzero(inside_x & inside_y)
+    # Nearly every shape of the file lies within a halo of its window, and
+    # no other window is near so many. A few cut cells reach further.
+    order = numpy.argsort(counts, axis=None)[::-1]
+    first, second = (numpy.unravel_index(index, counts.shape) for index in order[:2])
+    if counts[first] < 0.99 * len(edges) or counts[second] > 0.9 * len(edges):
+        fail(f"{path}: no clear window among {len(edges)} shapes "
+             f"({counts[first]} near {first}, {counts[second]} near {second})")
+    return int(first[0]), int(first[1])
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("runs", nargs="+", type=pathlib.Path, help="folders of sign-off runs with a drc check")
+    parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
+    parser.add_argument("--window", type=float, default=10.0, help="nominal window size in um")
+    args = parser.parse_args()
+
+    columns = -int(-args.die[0] // args.window)
+    rows = -int(-args.die[1] // args.window)
+    width = args.die[0] / columns
+    height = args.die[1] / rows
+
+    drawn = collections.Counter()
+    print(f"{'run':40} {'status':6} {'windows':>7} {'markers':>7} {'new':>4} {'covered':>7}")
+    for run in args.runs:
+        report = run / "report.json"
+        if not report.is_file():
+            fail(f"{report} is missing")
+        check = json.loads(report.read_text())["checks"].get("drc")
+        if not check or check["status"] in ("not run", "error"):
+            fail(f"{run}: the drc check did not run")
+        markers = check.get("figures", {}).get("drc_violations", {}).get("value")
+        if markers is None:
+            fail(f"{run}: no drc_violations figure")
+        files = sorted((run / "drc").glob("window*.gds"), key=lambda path: int(re.findall(r"\d+", path.name)[0]))
+        if not files:
+            fail(f"{run}/drc holds no window files")
+
+        places = {window_place(path, columns, rows, width, height) for path in files}
+        if len(places) != len(files):
+            fail(f"{run}: {len(files)} window files on {len(places)} places")
+        new = len(places - set(drawn))
+        drawn.update(places)
+        print(f"{str(run):40} {check['status']:6} {len(places):7d} {markers:7d} {new:4d} {len(drawn):7d}")
+
+    missing = [(column, row) for column in range(columns) for row in range(rows) if (column, row) not in drawn]
+    print(f"windows: {len(drawn)} of {columns * rows} drawn at least once, {len(missing)} never")
+    if missing:
+        print("never drawn (column, row): " + " ".join(f"({column},{row})" for column, row in missing))
+
+
+if __name__ == "__main__":
+    main()
