@@ -25,7 +25,8 @@ def fail(message):
 
 
 # The cut keeps shapes that reach up to a micron past the window.
-HALO = 1.2
+HALO   = 1.2
+STRAYS = 100
 
 
 def window_place(path, columns, rows, width, height):
@@ -48,11 +49,12 @@ def window_place(path, columns, rows, width, height):
         for row in range(rows):
             inside_y = (edges[:, 1] <= (row + 1) * height + HALO) & (edges[:, 3] >= row * height - HALO)
             counts[column, row] = numpy.count_nonzero(inside_x & inside_y)
-    # Nearly every shape of the file lies within a halo of its window, and
-    # no other window is near so many. A few cut cells reach further.
+    # Every shape of the file but a few cut cells lies within a halo of its
+    # window (32 reach further in the files seen), and no other window is
+    # near so many.
     order = numpy.argsort(counts, axis=None)[::-1]
     first, second = (numpy.unravel_index(index, counts.shape) for index in order[:2])
-    if counts[first] < 0.99 * len(edges) or counts[second] > 0.9 * len(edges):
+    if counts[first] < len(edges) - STRAYS or counts[second] > 0.9 * len(edges):
         fail(f"{path}: no clear window among {len(edges)} shapes "
              f"({counts[first]} near {first}, {counts[second]} near {second})")
     return int(first[0]), int(first[1])
