@@ -164,14 +164,19 @@ Clock         Period      Requirement at the port
 
 Either parity of ``core_clk`` may carry the ``ctl_clk`` edges. The
 constraints define ``ctl_clk`` as a clock generated from ``core_clk`` at its
-port, so the paths between the two domains are timed as single-cycle paths
-with no skew between the two ports. Inside the block the ``ctl_clk`` tree is
-delayed by a buffer chain to the mean latency of the ``core_clk`` tree, so an
-alignment at the ports holds at the registers. The level above must deliver
-the two edges aligned at the ports. Any skew between them is taken from the
-hold margin of the paths between the domains, +4.1 ps from ``core_clk`` to
-``ctl_clk`` at FF with the 8 ps hold uncertainty included (section 10), so
-the two edges must be aligned at the ports within that margin.
+port, so the paths between the two domains are timed as single-cycle paths.
+Inside the block the ``ctl_clk`` tree is delayed by a buffer chain to the
+mean latency of the ``core_clk`` tree, so an alignment at the ports holds at
+the registers.
+
+The level above may deliver each ``ctl_clk`` edge up to 20 ps before or after
+the ``core_clk`` edge that it is aligned with, at every corner, in ``func``
+and ``mbist``. The release 1.1 constraints give every path between the two
+clocks, in both directions, 20 ps more uncertainty than a path within one
+clock: 55 ps for setup and 28 ps for hold. The release 1.1 layout meets them
+with +3.9 ps of hold slack left from ``ctl_clk`` to ``core_clk`` and +7.0 ps
+from ``core_clk`` to ``ctl_clk`` at FF (section 10). The SDC of each mode in
+the hand-off carries the budget.
 
 A clock mux at the root of each tree selects ``scan_clk`` when ``test_mode``
 is 1, so scan shifts through the same trees, the ``ctl_clk`` delay chain

@@ -47,7 +47,10 @@ Clock         Period      Relation
 Paths between ``core_clk`` and ``ctl_clk`` are single-cycle synchronous paths
 and carry no exception. The constraints define ``ctl_clk`` as a clock
 generated from ``core_clk`` at the port, so the timer and the crossing check
-treat the two as one domain. A request from the AXI slave to the core is a
+treat the two as one domain. From release 1.1 the ``ctl_clk`` edge may reach
+its port up to 20 ps before or after the ``core_clk`` edge that it is aligned
+with, so the paths between the two clocks carry 20 ps more setup and hold
+uncertainty in both directions (55 ps and 28 ps). A request from the AXI slave to the core is a
 level held until the core acknowledges it, so the core sees it once although
 it spans two core cycles.
 
@@ -461,7 +464,10 @@ The RTL is frozen at commit 57fbefc, with the die of section 10.1 (211.734 x
 to ``rtl/`` needs a reason from a sign-off report, a review finding or a
 failing test. The one change so far, at commit 1e1517d, delays the core
 registers' reset behind the AXI readies (section 2.2) for finding 18 of the
-design review.
+design review. Release 1.1 changes the layout alone. Its port skew ECO adds
+46 hold delay cells between the two clock domains to the routed release 1.0
+layout, which make still builds from the same RTL, constraints and flow
+(section 2.1).
 
 10.5 Units and cell count
 -------------------------
