@@ -45,3 +45,6 @@ grid_fine_route,scratch,route,119.0,0,-2.3,0,0,,bump_origins.rst
 grid_fine_drc,scratch,signoff partial,,,,,,,bump_origins.rst
 grid_eleventh_place,scratch,place,80.6,0,-7.6,,,,bump_origins.rst
 compare_extraction_f,4f96c0d,final,162.3,0,5.97,,,,closure_run.rst
+skew_bite,22e27f5,signoff partial,168.2,0,-15.4,,,15387,skew_eco.rst
+skew_eco,78126db,final,162.3,0,5.3,0,0,,skew_eco.rst
+signoff_h_skew,78126db,signoff,168.2,0,3.9,0,0,15391,skew_eco.rst
