@@ -72,3 +72,23 @@ update-views: skew-views
 
 check-floorplan-skew: $(SKEW_LAYOUT)/final.def
 	$(MAKE) --no-print-directory check-floorplan-final $(SKEW_ARGS)
+
+# ----------------------------------------------------------------------------
+# Reports of the ECO's runs
+# ----------------------------------------------------------------------------
+
+# Worst setup and hold slack between core_clk and ctl_clk in each direction,
+# from the endpoint tables of a whole run
+DOMAIN_RUN ?= build/signoff/$(TOP)-skew
+
+.PHONY: domain-slacks drc-windows
+
+domain-slacks:
+	python3 scripts/domain_slacks.py $(DOMAIN_RUN)
+
+# The DRC windows that the ECO's whole run and the further draws of the drc
+# check (one folder each, build/signoff/drc-seedN) have covered
+DRC_RUNS ?= build/signoff/$(TOP)-skew $(sort $(wildcard build/signoff/drc-seed*))
+
+drc-windows:
+	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_RUNS) --die $(wordlist 3,4,$(DIE_AREA))

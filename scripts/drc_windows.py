@@ -12,6 +12,7 @@
 import argparse
 import collections
 import json
+import multiprocessing
 import pathlib
 import re
 import sys
@@ -65,6 +66,7 @@ def main():
     parser.add_argument("runs", nargs="+", type=pathlib.Path, help="folders of sign-off runs with a drc check")
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--window", type=float, default=10.0, help="nominal window size in um")
+    parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
 
     columns = -int(-args.die[0] // args.window)
@@ -88,7 +90,8 @@ def main():
         if not files:
             fail(f"{run}/drc holds no window files")
 
-        places = {window_place(path, columns, rows, width, height) for path in files}
+        with multiprocessing.Pool(args.jobs) as pool:
+            places = set(pool.starmap(window_place, [(path, columns, rows, width, height) for path in files]))
         if len(places) != len(files):
             fail(f"{run}: {len(files)} window files on {len(places)} places")
         new = len(places - set(drawn))
