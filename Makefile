@@ -280,6 +280,35 @@ ir-origin:
 	    --offset-x $(ORIGIN_X) --offset-y $(ORIGIN_Y) --out build/origins/$(ORIGIN_TAG).toml
 	signoff run build/origins/$(ORIGIN_TAG).toml --only ir -j 2 --out build/origins/$(ORIGIN_TAG)
 
+# The drop of a whole run again, from copies of the scripts that its ir check
+# generated, with the SRAMs at the limits' estimate alone (DROP_POWER=limits)
+# or the bumps at another VDD origin (DROP_ORIGIN="X Y" in um). The figures are
+# diagnostic estimates and never take the place of sign-off's check.
+DROP_IR     ?= build/signoff/$(TOP)/ir
+DROP_POWER  ?= run
+DROP_ORIGIN ?=
+DROP_WORK   ?= build/drop_estimate/$(DROP_POWER)_$(if $(strip $(DROP_ORIGIN)),$(subst $(space),_,$(strip $(DROP_ORIGIN))),design)
+DROP_BAD     = build/drop_estimate/bad
+
+.PHONY: drop-estimate drop-estimate-bad
+drop-estimate:
+	python3 scripts/drop_estimate.py --ir $(DROP_IR) --work $(DROP_WORK) --macro-power $(DROP_POWER) \
+	    $(if $(strip $(DROP_ORIGIN)),--origin $(DROP_ORIGIN))
+
+# A copy of the run whose VDD script has lost its power list must be refused
+# before any solver runs.
+drop-estimate-bad:
+	rm -rf $(DROP_BAD)
+	mkdir -p $(DROP_BAD)/run/ir
+	ln -s $(abspath $(DROP_IR)/..)/layout $(DROP_BAD)/run/layout
+	ln -s $(abspath $(DROP_IR)/..)/power $(DROP_BAD)/run/power
+	cp $(DROP_IR)/VSS.tcl $(DROP_BAD)/run/ir/VSS.tcl
+	grep -v '^set ::so::watts ' $(DROP_IR)/VDD.tcl > $(DROP_BAD)/run/ir/VDD.tcl
+	! python3 scripts/drop_estimate.py --ir $(DROP_BAD)/run/ir --work $(DROP_BAD)/work 2> $(DROP_BAD)/error.txt
+	cat $(DROP_BAD)/error.txt
+	grep -q 'expected one line that sets ::so::watts, found 0' $(DROP_BAD)/error.txt
+	test ! -e $(DROP_BAD)/work/VDD.log
+
 # The whole run judges the layout that make has just brought up to date. The
 # project's checks run even when it fails, and either failure fails the target.
 # A release run adds the release bars, under which nothing may be open.

@@ -1,0 +1,383 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# drop_estimate.py
+# Drop estimate from a run's generated drop scripts
+# ----------------------------------------------------------------------------
+
+"""Worst drop per rail from copies of a whole sign-off run's drop scripts,
+with the SRAM power or the bump origin changed. The figures are diagnostic
+estimates, not sign-off results."""
+
+import argparse
+import csv
+import math
+import os
+import re
+import subprocess
+import sys
+import tomllib
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CONFIG = os.path.join(ROOT, "signoff", "monetite_sch.toml")
+RAILS = ("VDD", "VSS")
+QUOTED = re.compile(r'"((?:[^"\\]|\\.)*)"')
+
+
+def fail(message):
+    sys.exit(f"drop-estimate: FAIL {message}")
+
+
+def tcl_unquote(text):
+    return re.sub(r"\\(.)", r"\1", text)
+
+
+# ----------------------------------------------------------------------------
+# Generated script
+# ----------------------------------------------------------------------------
+
+def setting_line(lines, name, path):
+    # Each setting stands alone on one line, as the generator writes it.
+    found = [index for index, line in enumerate(lines) if line.startswith(f"set ::so::{name} ")]
+    if len(found) != 1:
+        fail(f"{path}: expected one line that sets ::so::{name}, found {len(found)}")
+    return found[0]
+
+
+def plain_setting(lines, name, path):
+    line = lines[setting_line(lines, name, path)]
+    match = re.fullmatch(rf'set ::so::{name} "((?:[^"\\]|\\.)*)"', line)
+    if not match:
+        fail(f"{path}: unparsed ::so::{name} line")
+    return tcl_unquote(match.group(1))
+
+
+def read_watts(lines, path):
+    # Name to its quoted name and power text, so that an entry left alone is
+    # written back exactly as it was.
+    index = setting_line(lines, "watts", path)
+    match = re.fullmatch(r"set ::so::watts \[list (.*)\]", lines[index])
+    if not match:
+        fail(f"{path}: unparsed ::so::watts line")
+    tokens = QUOTED.findall(match.group(1))
+    if not tokens or len(tokens) % 2:
+        fail(f"{path}: the ::so::watts list has no name and value pairs")
+    watts = {}
+    for name, value in zip(tokens[0::2], tokens[1::2]):
+        try:
+            float(value)
+        except ValueError:
+            fail(f"{path}: power {value!r} of {name} is not a number")
+        watts[tcl_unquote(name)] = (name, value)
+    return index, watts
+
+
+def total(watts, names=None):
+    return sum(float(watts[name][1]) for name in (watts if names is None else names))
+
+
+def read_sources(lines, path):
+    index = setting_line(lines, "sources", path)
+    boxes = re.findall(r'\[list "(\w+)" \[list "(-?\d+)" "(-?\d+)" "(-?\d+)" "(-?\d+)"\]\]',
+                       lines[index])
+    if not boxes or len(re.findall(r'\[list "\w+" \[list ', lines[index])) != len(boxes):
+        fail(f"{path}: unparsed ::so::sources line")
+    return index, [(layer, *map(int, corners)) for layer, *corners in boxes]
+
+
+def watts_line(watts):
+    pairs = " ".join(f'"{quoted}" "{value}"' for quoted, value in watts.values())
+    return f"set ::so::watts [list {pairs}]"
+
+
+def sources_line(boxes):
+    items = " ".join(f'[list "{layer}" [list "{x1}" "{y1}" "{x2}" "{y2}"]]'
+                     for layer, x1, y1, x2, y2 in boxes)
+    return f"set ::so::sources [list {items}]"
+
+
+# ----------------------------------------------------------------------------
+# SRAM power
+# ----------------------------------------------------------------------------
+
+def macro_cells(power_table):
+    if not os.path.isfile(power_table):
+        fail(f"{power_table} is missing, so the SRAM instances are unknown")
+    cells = {}
+    with open(power_table) as stream:
+        for row in csv.DictReader(stream, delimiter="\t"):
+            if row.get("instance") is None or row.get("cell") is None:
+                fail(f"{power_table}: unparsed row {row}")
+            cells[row["instance"]] = row["cell"]
+    return cells
+
+
+def limits_watts():
+    config = tomllib.load(open(CONFIG, "rb"))
+    include = os.path.join(ROOT, config["include"])
+    limits = tomllib.load(open(include, "rb"))
+    per_macro = limits.get("power", {}).get("macro_mw")
+    if not per_macro:
+        fail(f"{include}: no [power] macro_mw table")
+    return {name: milliwatts / 1000.0 for name, milliwatts in per_macro.items()}
+
+
+def set_macro_power(watts, cells, estimate):
+    # Every instance of a macro that the limits name takes the estimate in
+    # place of the power that the run gave it. Nothing else changes.
+    for name, cell in cells.items():
+        watts[name] = (watts[name][0], repr(estimate[cell]))
+
+
+# ----------------------------------------------------------------------------
+# Bump sources
+# ----------------------------------------------------------------------------
+
+def generator_points(origin_x, origin_y):
+    # The comment above [power] gives the generator's figures for the grid as
+    # built. The mesh stays where it was built at any origin.
+    text = open(CONFIG).read()
+    match = re.search(r"\(--offset-x ([\d.]+) --offset-y ([\d.]+) (.*?)\)\.", text, re.S)
+    if not match:
+        fail(f"{CONFIG}: no generator figures above [power]")
+    if origin_x is None:
+        origin_x, origin_y = float(match.group(1)), float(match.group(2))
+    command = [sys.executable, os.path.join(ROOT, "scripts", "bump_sources.py"),
+               "--offset-x", str(origin_x), "--offset-y", str(origin_y),
+               "--mesh-x", match.group(1), "--format", "tcl"] + match.group(3).replace("#", " ").split()
+    result = subprocess.run(command, capture_output=True, text=True)
+    if result.returncode != 0:
+        fail(f"bump_sources.py failed: {result.stderr.strip()}")
+    points = {}
+    for line in result.stdout.splitlines():
+        net, *numbers = line.split()
+        values = [float(number) for number in numbers]
+        points[net] = list(zip(values[0::2], values[1::2]))
+    return points
+
+
+def strap_spans(def_path, net, layer):
+    # Centre x of each stripe of the net on the layer, to its span in y, in
+    # database units.
+    if not os.path.isfile(def_path):
+        fail(f"{def_path} is missing")
+    spans = {}
+    units = None
+    current = None
+    inside = False
+    with open(def_path) as stream:
+        for line in stream:
+            words = line.split()
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = int(words[3])
+            elif words[:1] == ["SPECIALNETS"]:
+                inside = True
+            elif words[:2] == ["END", "SPECIALNETS"]:
+                break
+            elif inside and words[:1] == ["-"]:
+                current = words[1]
+            elif inside and current == net and layer in words and "STRIPE" in words:
+                match = re.search(r"\( (\d+) (\d+) \) \( (\d+|\*) (\d+|\*) \)", line)
+                if not match:
+                    continue
+                x1, y1, x2, y2 = match.groups()
+                if x2 in ("*", x1) and y2 != "*":
+                    spans[int(x1)] = (min(int(y1), int(y2)), max(int(y1), int(y2)))
+    if not spans or units is None:
+        fail(f"{def_path}: no {layer} stripes of {net}")
+    return units, spans
+
+
+def source_box(x, y, scale, size, layer, spans):
+    # A square of the strap's width round the point, moved along the strap
+    # so that it ends with the strap, as the run's own boxes are.
+    centre_x, centre_y = round(x * scale), round(y * scale)
+    if centre_x not in spans:
+        fail(f"no {layer} strap at x = {x} um")
+    low, high = spans[centre_x]
+    half = size // 2
+    bottom = min(max(centre_y - half, low), high - size)
+    return (layer, centre_x - half, bottom, centre_x + half, bottom + size)
+
+
+def box_rule(boxes, points, def_path, net, path):
+    # The run's boxes for the design origin give the database units per
+    # micron and the box size, and every box must follow from its point.
+    if len(boxes) != len(points):
+        fail(f"{path}: {len(boxes)} source boxes, but the generator gives {len(points)} points")
+    layer, x1, _, x2, _ = boxes[0]
+    scale = round((x1 + x2) / 2.0 / points[0][0])
+    size = x2 - x1
+    units, spans = strap_spans(def_path, net, layer)
+    if units != scale:
+        fail(f"{path}: the boxes take {scale} database units per um, the layout {units}")
+    for box, (x, y) in zip(boxes, points):
+        if box != source_box(x, y, scale, size, layer, spans):
+            fail(f"{path}: source box {box} does not follow from the point ({x}, {y}) um")
+    return scale, size, layer, spans
+
+
+# ----------------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------------
+
+def worst_drop(path, volts):
+    if not os.path.isfile(path):
+        fail(f"{path} is missing")
+    points = []
+    with open(path) as stream:
+        reader = csv.DictReader(stream)
+        needed = {"Instance", "X location", "Y location", "Voltage"}
+        if not reader.fieldnames or not needed <= set(reader.fieldnames):
+            fail(f"{path}: unparsed header")
+        for row in reader:
+            try:
+                voltage = float(row["Voltage"])
+                x, y = float(row["X location"]), float(row["Y location"])
+            except (TypeError, ValueError):
+                fail(f"{path}:{reader.line_num}: unparsed row")
+            if not math.isfinite(voltage):
+                fail(f"{path}:{reader.line_num}: voltage {voltage}")
+            points.append((voltage, tcl_unquote(row["Instance"]), x, y))
+    if not points:
+        fail(f"{path}: no voltages")
+
+    # A supply rail drops below the supply voltage, a ground rail rises
+    # above 0 V.
+    mean = sum(point[0] for point in points) / len(points)
+    if mean > volts / 2.0:
+        voltage, instance, x, y = min(points)
+        drop = volts - voltage
+    else:
+        voltage, instance, x, y = max(points)
+        drop = voltage
+    return drop, instance, x, y
+
+
+# ----------------------------------------------------------------------------
+# Copies and runs
+# ----------------------------------------------------------------------------
+
+def prepare(rail, args, estimate, cells, design_points, origin_points):
+    # estimate is None for the power as run; cells maps each SRAM to its macro.
+    path = os.path.join(args.ir, f"{rail}.tcl")
+    if not os.path.isfile(path):
+        fail(f"{path} is missing")
+    lines = open(path).read().split("\n")
+    here = plain_setting(lines, "here", path)
+    net = plain_setting(lines, "net", path)
+    stem = plain_setting(lines, "stem", path)
+    try:
+        volts = float(plain_setting(lines, "volts", path))
+    except ValueError:
+        fail(f"{path}: the supply voltage is not a number")
+
+    # The database keeps its place in the run folder, next to the ir folder.
+    odb = os.path.join(os.path.dirname(os.path.abspath(args.ir)),
+                       os.path.relpath(plain_setting(lines, "odb", path), os.path.dirname(here)))
+    if not os.path.isfile(odb):
+        fail(f"{odb} is missing")
+
+    watts_index, watts = read_watts(lines, path)
+    for name, cell in cells.items():
+        if name not in watts:
+            fail(f"{path}: SRAM {name} ({cell}) has no entry in the ::so::watts list")
+    run_macro = total(watts, cells)
+    run_total = total(watts)
+    if estimate:
+        set_macro_power(watts, cells, estimate)
+        lines[watts_index] = watts_line(watts)
+
+    sources_index, boxes = read_sources(lines, path)
+    if net not in design_points:
+        fail(f"{path}: the generator gives no points for {net}")
+    layout = os.path.splitext(odb)[0] + ".def"
+    scale, size, layer, spans = box_rule(boxes, design_points[net], layout, net, path)
+    if origin_points:
+        boxes = [source_box(x, y, scale, size, layer, spans) for x, y in origin_points[net]]
+        lines[sources_index] = sources_line(boxes)
+
+    work = os.path.abspath(args.work)
+    lines[setting_line(lines, "here", path)] = f'set ::so::here "{work}"'
+    lines[setting_line(lines, "odb", path)] = f'set ::so::odb "{odb}"'
+    script = os.path.join(work, f"{rail}.tcl")
+    with open(script, "w") as out:
+        out.write("\n".join(lines))
+    for suffix in ("voltage.csv", "current.csv", "log"):
+        if os.path.exists(os.path.join(work, f"{stem}.{suffix}")):
+            os.remove(os.path.join(work, f"{stem}.{suffix}"))
+
+    return {
+        "rail": rail, "script": script, "stem": stem, "volts": volts, "scale": scale,
+        "points": len(boxes), "run_macro": run_macro, "run_total": run_total,
+        "macro": total(watts, cells),
+        "total": total(watts),
+    }
+
+
+def run(jobs, work):
+    # Both rails run at once, each on one thread, with the command line that
+    # sign-off used.
+    running = []
+    for job in jobs:
+        log = open(os.path.join(work, f"{job['stem']}.log"), "w")
+        command = ["openroad", "-no_splash", "-no_init", "-threads", "1", "-exit", job["script"]]
+        running.append((job, subprocess.Popen(command, cwd=work, stdout=log, stderr=subprocess.STDOUT)))
+    for job, process in running:
+        status = process.wait()
+        log = os.path.join(work, f"{job['stem']}.log")
+        if status != 0 or "SCRIPT FINISHED" not in open(log, errors="replace").read():
+            fail(f"the {job['rail']} script ended with status {status}, see {log}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--ir", required=True, help="ir folder of a whole sign-off run")
+    parser.add_argument("--work", required=True, help="folder for the copies and their results")
+    parser.add_argument("--macro-power", choices=("run", "limits"), default="run",
+                        help="SRAM power as the run gave it, or the limits' estimate per macro")
+    parser.add_argument("--origin", type=float, nargs=2, metavar=("X", "Y"),
+                        help="VDD bump origin in um; the sources of the run when not given")
+    args = parser.parse_args()
+
+    if not os.path.isdir(args.ir):
+        fail(f"{args.ir} is not a folder")
+    os.makedirs(args.work, exist_ok=True)
+
+    estimate = limits_watts()
+    table = os.path.join(os.path.dirname(os.path.abspath(args.ir)), "power", "instances.tsv")
+    cells = {name: cell for name, cell in macro_cells(table).items() if cell in estimate}
+    if not cells:
+        fail(f"{table}: no instance of a macro named in the limits")
+    design_points = generator_points(None, None)
+    origin_points = generator_points(*args.origin) if args.origin else None
+
+    jobs = [prepare(rail, args, estimate if args.macro_power == "limits" else None,
+                    cells, design_points, origin_points) for rail in RAILS]
+
+    first = jobs[0]
+    count = len(cells)
+    print(f"drop-estimate: SRAM power {'as run' if args.macro_power == 'run' else 'from the limits'}, "
+          f"{count} SRAMs {first['macro'] * 1e3:.2f} mW of {first['total'] * 1e3:.2f} mW "
+          f"(as run {first['run_macro'] * 1e3:.2f} mW of {first['run_total'] * 1e3:.2f} mW)")
+    if args.origin:
+        where = f"VDD bump origin ({args.origin[0]:g}, {args.origin[1]:g}) um"
+    else:
+        where = "the run's own points"
+    print(f"drop-estimate: sources at {where}, "
+          + ", ".join(f"{job['rail']} {job['points']} points" for job in jobs)
+          + f", {first['scale']} database units per um")
+
+    run(jobs, args.work)
+
+    summary = [("rail", "drop_pct", "drop_mv", "instance", "x_um", "y_um")]
+    for job in jobs:
+        drop, instance, x, y = worst_drop(os.path.join(args.work, f"{job['stem']}.voltage.csv"), job["volts"])
+        percent = 100.0 * drop / job["volts"]
+        print(f"drop-estimate: {job['rail']} {percent:.3f}% ({drop * 1e3:.2f} mV) at {instance} ({x:.3f}, {y:.3f}) um")
+        summary.append((job["rail"], f"{percent:.4f}", f"{drop * 1e3:.3f}", instance, f"{x:.3f}", f"{y:.3f}"))
+    with open(os.path.join(args.work, "summary.tsv"), "w") as out:
+        out.write("".join("\t".join(row) + "\n" for row in summary))
+
+
+if __name__ == "__main__":
+    main()
