@@ -373,7 +373,7 @@ def main():
     for job in jobs:
         drop, instance, x, y = worst_drop(os.path.join(args.work, f"{job['stem']}.voltage.csv"), job["volts"])
         percent = 100.0 * drop / job["volts"]
-        print(f"drop-estimate: {job['rail']} {percent:.3f}% ({drop * 1e3:.2f} mV) at {instance} ({x:.3f}, {y:.3f}) um")
+        print(f"drop-estimate: {job['rail']} {percent:.4f}% ({drop * 1e3:.2f} mV) at {instance} ({x:.3f}, {y:.3f}) um")
         summary.append((job["rail"], f"{percent:.4f}", f"{drop * 1e3:.3f}", instance, f"{x:.3f}", f"{y:.3f}"))
     with open(os.path.join(args.work, "summary.tsv"), "w") as out:
         out.write("".join("\t".join(row) + "\n" for row in summary))
