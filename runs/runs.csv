@@ -45,3 +45,7 @@ grid_fine_route,scratch,route,119.0,0,-2.3,0,0,,bump_origins.rst
 grid_fine_drc,scratch,signoff partial,,,,,,,bump_origins.rst
 grid_eleventh_place,scratch,place,80.6,0,-7.6,,,,bump_origins.rst
 compare_extraction_f,4f96c0d,final,162.3,0,5.97,,,,closure_run.rst
+drop_f_as_run,f9f8b60,drop estimate,,,,,,,sram_power.rst
+drop_f_estimate,f9f8b60,drop estimate,,,,,,,sram_power.rst
+drop_f_as_run_25_22.5,f9f8b60,drop estimate,,,,,,,sram_power.rst
+drop_f_estimate_25_22.5,f9f8b60,drop estimate,,,,,,,sram_power.rst
