@@ -392,10 +392,37 @@ drop limit.
 
 Section 10 gives the power at the workload and the drop of each rail. The
 power is that of the final netlist at the typical corner (0.7 V) in func,
-with the activity of the workload run (the frame rebuild after a CM fails). The SRAM
-part rests on the specification's figures for a macro accessed every cycle,
-which are estimates: 2.5 mW for each ``fakeregfile_128x64``, 5 mW for each
-``fakeram_256x128`` and 3 mW for the ``fakeram7_256x34``.
+with the activity of the workload run (the frame rebuild after a CM fails).
+
+Sign-off gives each SRAM two parts of power. The first is what the kit's
+Liberty model of the macro gives at the workload. That model charges 1.345 pJ
+on every edge of each clock pin, the same for every size, and the clock pins
+toggle on both edges of every ``core_clk`` cycle, so each clock pin draws
+2.40 mW. The two-port banks have a read and a write clock and draw twice
+that. The second part is the specification's estimate for a macro accessed
+every cycle. The following table gives the split in run F.
+
+==========================  =====  ==========  ==============  ==========  ==========
+Load                        Count  Kit model,  Specification,  Sign-off,   Sign-off,
+                                   each        each            each        all
+==========================  =====  ==========  ==============  ==========  ==========
+``fakeregfile_128x64``      8      4.95 mW     2.5 mW          7.45 mW     59.61 mW
+``fakeram_256x128``         4      2.58 mW     5.0 mW          7.58 mW     30.32 mW
+``fakeram7_256x34``         1      2.54 mW     3.0 mW          5.54 mW     5.54 mW
+SRAMs, all                  13     52.48 mW    43.00 mW                    95.48 mW
+Standard cells                                                             10.69 mW
+Block                                                                      106.17 mW
+==========================  =====  ==========  ==============  ==========  ==========
+
+The kit-model figures of a kind differ by up to 0.02 mW with each bank's
+outputs. Both parts are estimates, since the macros are stand-ins without a
+characterized power model, and the drop that sign-off judges rests on their
+sum. Diagnostic re-runs of sign-off's drop scripts with each SRAM at the
+specification's estimate alone, and with nothing else changed, read 1.35% on
+VDD and 1.09% on VSS at the design origin, and at most 1.71% at the workload
+over the 138 bump origins judged (*SRAM power and drop*, sections 4 and 5).
+They are not sign-off results. The bump rule of section 7.1 is the one that
+sign-off's configuration judges, and it stands.
 
 The drop limit of 3% per rail at 1.25 times that power is the whole budget
 of this level, judged from ideal sources at the block's own bumps on M9. The
@@ -465,10 +492,11 @@ must allow for them.
   SS and FF is the typical view with a derate of 10%, so every path into or
   out of an SRAM is an estimate. They have no layout, and their cells are
   empty in the GDS, which must take the real macros before tape-out.
-* The SRAM power figures are estimates, so the workload power and the drop
-  are estimates too. The M8 and M9 straps take a resistance that sign-off
-  assumes, since the kit gives none for them, and current density is not
-  judged.
+* The SRAM power is the kit model's power of each macro with the
+  specification's estimate added (section 7.2). Both are estimates, so the
+  workload power and the drop are estimates too. The M8 and M9 straps take a
+  resistance that sign-off assumes, since the kit gives none for them, and
+  current density is not judged.
 * Sign-off's DRC ran on a sample of windows drawn by the run's seed, not on
   the whole layout (section 10). The kit has no device-level LVS deck, so
   LVS traced the metal to the cells' pins.
@@ -499,11 +527,17 @@ Hold slack between the two domains       +4.1 ps ``core_clk`` to     F parasitic
                                          ``ctl_clk``, +19.1 ps back  timer
                                          (FF)
 Power at the workload                    106.2 mW (TT, func)         F
+SRAM power at the workload               95.48 mW, 52.48 mW from     F
+                                         the kit model and 43.00 mW
+                                         from the specification
 Drop at the workload, VDD                1.57% (11.0 mV), 1.96% at   F
                                          1.25 times the power
 Drop at the workload, VSS                1.89% (13.2 mV), 2.36% at   F
                                          1.25 times the power
 Drop at the worst bump origin            3.78% (VSS)                 ``ir-origin`` (25, 22.5)
+Drop, SRAMs at the estimate alone        1.35% VDD, 1.09% VSS at     re-runs of F's drop
+                                         the design origin, at most  scripts (section 7.2),
+                                         1.71% over 138 origins      estimates only
 Two-port bank power at the workload      7.45 mW each                D
 Scan chains                              16 of 598 to 599 flops      F
 DRC windows drawn                        62 of 308                   F

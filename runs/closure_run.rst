@@ -125,5 +125,13 @@ bump origin, 1.96% and 2.36% at 1.25 times the power. The drop at other origins 
 
 DRC ran on 62 of the die's 308 windows drawn by the run's seed. The kit has no
 device-level LVS deck, so LVS traced the metal to the cells' pins. The SRAM
-views are typical only and their power is the specification's estimate, so
-the SRAM paths and the drop are estimates.
+views are typical only, so the SRAM paths are estimates.
+
+The SRAM power is not the specification's estimate alone. Sign-off gives each
+SRAM the power of the kit's Liberty model of the macro at the workload and
+adds the specification's estimate for a macro accessed every cycle. Of the
+106.17 mW of run F the 13 SRAMs draw 95.48 mW, which is 52.48 mW from the kit
+model and 43.00 mW from the specification's estimates, and the rest of the
+block draws 10.69 mW. Both SRAM parts are estimates, so the power and the
+drop are estimates too. The split by macro and the drop with the
+specification's estimate alone are in *SRAM power and drop*.

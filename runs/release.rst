@@ -104,6 +104,9 @@ The figures of run G are those of run F, so the table of
 
 DRC ran on 62 of the die's 308 windows drawn by the run's seed. The kit has no
 device-level LVS deck, so LVS traced the metal to the cells' pins. The SRAM
-views are typical only and their power is the specification's estimate, so
-the SRAM paths and the drop are estimates. The drop was judged at the design
-bump origin; other origins are in *Drop against the bump origin*.
+views are typical only, so the SRAM paths are estimates. The SRAM power is
+the kit model's power of each macro at the workload with the specification's
+estimate added, 52.48 mW and 43.00 mW of the 95.48 mW that the SRAMs draw in
+run F, whose power figures run G equals (*SRAM power and drop*), so the
+power and the drop are estimates. The drop was judged at the design bump
+origin; other origins are in *Drop against the bump origin*.
