@@ -36,7 +36,6 @@ def tcl_unquote(text):
 # ----------------------------------------------------------------------------
 
 def setting_line(lines, name, path):
-    # Each setting stands alone on one line, as the generator writes it.
     found = [index for index, line in enumerate(lines) if line.startswith(f"set ::so::{name} ")]
     if len(found) != 1:
         fail(f"{path}: expected one line that sets ::so::{name}, found {len(found)}")
@@ -52,8 +51,7 @@ def plain_setting(lines, name, path):
 
 
 def read_watts(lines, path):
-    # Name to its quoted name and power text, so that an entry left alone is
-    # written back exactly as it was.
+    # An entry left alone is written back with its own text.
     index = setting_line(lines, "watts", path)
     match = re.fullmatch(r"set ::so::watts \[list (.*)\]", lines[index])
     if not match:
@@ -122,8 +120,6 @@ def limits_watts():
 
 
 def set_macro_power(watts, cells, estimate):
-    # Every instance of a macro that the limits name takes the estimate in
-    # place of the power that the run gave it. Nothing else changes.
     for name, cell in cells.items():
         watts[name] = (watts[name][0], repr(estimate[cell]))
 
@@ -133,8 +129,7 @@ def set_macro_power(watts, cells, estimate):
 # ----------------------------------------------------------------------------
 
 def generator_points(origin_x, origin_y):
-    # The comment above [power] gives the generator's figures for the grid as
-    # built. The mesh stays where it was built at any origin.
+    # Generator figures from the comment above [power], mesh as built
     text = open(CONFIG).read()
     match = re.search(r"\(--offset-x ([\d.]+) --offset-y ([\d.]+) (.*?)\)\.", text, re.S)
     if not match:
@@ -156,8 +151,7 @@ def generator_points(origin_x, origin_y):
 
 
 def strap_spans(def_path, net, layer):
-    # Centre x of each stripe of the net on the layer, to its span in y, in
-    # database units.
+    # Stripe centre x to its span in y
     if not os.path.isfile(def_path):
         fail(f"{def_path} is missing")
     spans = {}
@@ -200,8 +194,7 @@ def source_box(x, y, scale, size, layer, spans):
 
 
 def box_rule(boxes, points, def_path, net, path):
-    # The run's boxes for the design origin give the database units per
-    # micron and the box size, and every box must follow from its point.
+    # Scale and size from the run's own boxes, each checked against its point
     if len(boxes) != len(points):
         fail(f"{path}: {len(boxes)} source boxes, but the generator gives {len(points)} points")
     layer, x1, _, x2, _ = boxes[0]
@@ -241,8 +234,7 @@ def worst_drop(path, volts):
     if not points:
         fail(f"{path}: no voltages")
 
-    # A supply rail drops below the supply voltage, a ground rail rises
-    # above 0 V.
+    # Supply or ground rail
     mean = sum(point[0] for point in points) / len(points)
     if mean > volts / 2.0:
         voltage, instance, x, y = min(points)
@@ -258,7 +250,6 @@ def worst_drop(path, volts):
 # ----------------------------------------------------------------------------
 
 def prepare(rail, args, estimate, cells, design_points, origin_points):
-    # estimate is None for the power as run; cells maps each SRAM to its macro.
     path = os.path.join(args.ir, f"{rail}.tcl")
     if not os.path.isfile(path):
         fail(f"{path} is missing")
@@ -315,8 +306,7 @@ def prepare(rail, args, estimate, cells, design_points, origin_points):
 
 
 def run(jobs, work):
-    # Both rails run at once, each on one thread, with the command line that
-    # sign-off used.
+    # Sign-off's command line, both rails at once
     running = []
     for job in jobs:
         log = open(os.path.join(work, f"{job['stem']}.log"), "w")
