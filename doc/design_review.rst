@@ -213,3 +213,44 @@ runs of the top-level testbench.
      - Those banks stand five sites west, so that the nearest M5 track lies
        0.018 um outside their pin edge, and the blockage is gone.
      - ``runs/macro_tracks.rst``; router violations of every route
+
+The release review of release 1.0 read its integration notes and its run
+records against the chip that receives the block.
+
+.. list-table:: Findings of the release reading
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 21
+     - The integration notes asked the level above to align the ``ctl_clk``
+       and ``core_clk`` ports within 4.1 ps, the hold margin left from
+       ``core_clk`` to ``ctl_clk`` at FF. No chip clock network holds that at
+       every corner, and the timing models, which describe only the paths
+       through the ports, would not show the miss.
+     - serious
+     - Release 1.1: the paths between the two clocks carry a 20 ps port
+       skew budget in both directions, and an ECO on the routed release 1.0
+       layout adds 46 hold delay cells to meet it (specification 2.1,
+       integration notes 4.1).
+     - ``runs/skew_eco.rst``: the bite run fails 40 endpoints at FF on the
+       release 1.0 layout; runs H and I pass with ``frozen``
+   * - 22
+     - The records called the SRAM power the specification's estimate, but
+       sign-off adds that estimate to the kit model's own power, so the drop
+       rests on 95.5 mW of SRAM power, not 43 mW.
+     - minor
+     - The split is stated in the records, the integration notes and the
+       README, with the drop re-estimated for the estimate alone.
+     - ``runs/sram_power.rst``; ``make drop-estimate``
+   * - 23
+     - Sign-off's DRC deck runs on a fifth of the die's windows in each run,
+       so most windows of the released GDS had never been checked.
+     - minor
+     - Further draws of the ``drc`` check with other seeds on the release 1.1
+       GDS.
+     - ``runs/drc_windows.rst``; ``make drc-windows``

@@ -75,7 +75,7 @@ def main():
     height = args.die[1] / rows
 
     drawn = collections.Counter()
-    print(f"{'run':40} {'status':6} {'windows':>7} {'markers':>7} {'new':>4} {'covered':>7}")
+    print(f"{'run':40} {'status':6} {'windows':>7} {'markers':>7} {'stock':>6} {'new':>4} {'covered':>7}")
     for run in args.runs:
         report = run / "report.json"
         if not report.is_file():
@@ -83,9 +83,11 @@ def main():
         check = json.loads(report.read_text())["checks"].get("drc")
         if not check or check["status"] in ("not run", "error"):
             fail(f"{run}: the drc check did not run")
-        markers = check.get("figures", {}).get("drc_violations", {}).get("value")
-        if markers is None:
-            fail(f"{run}: no drc_violations figure")
+        figures = check.get("figures", {})
+        markers = figures.get("drc_violations", {}).get("value")
+        stock = figures.get("drc_stock_markers", {}).get("value")
+        if markers is None or stock is None:
+            fail(f"{run}: no drc_violations or drc_stock_markers figure")
         files = sorted((run / "drc").glob("window*.gds"), key=lambda path: int(re.findall(r"\d+", path.name)[0]))
         if not files:
             fail(f"{run}/drc holds no window files")
@@ -96,7 +98,7 @@ def main():
             fail(f"{run}: {len(files)} window files on {len(places)} places")
         new = len(places - set(drawn))
         drawn.update(places)
-        print(f"{str(run):40} {check['status']:6} {len(places):7d} {markers:7d} {new:4d} {len(drawn):7d}")
+        print(f"{str(run):40} {check['status']:6} {len(places):7d} {markers:7d} {stock:6d} {new:4d} {len(drawn):7d}")
 
     missing = [(column, row) for column in range(columns) for row in range(rows) if (column, row) not in drawn]
     print(f"windows: {len(drawn)} of {columns * rows} drawn at least once, {len(missing)} never")
