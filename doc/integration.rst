@@ -250,11 +250,13 @@ constraint of the inputs in the SS and FF models (for outputs, the latest
 clock-to-output delay at SS and the earliest at FF), read at 20 ps
 transitions and 5 fF loads from the models of ``views/`` (``make
 port-timing``), beside the worst setup slack at SS and hold slack at FF that
-sign-off reported for the group's ports in run F (``make port-slacks``). The
+sign-off reported for the group's ports in the ECO's run I (``make
+port-slacks``). The ECO moved the AXI figures by at most 1.2 ps from those of
+release 1.0 and left the others as they were. The
 model figures count from the edge at the clock port and the slacks from the
 mean clock arrival, so the two columns differ by the insertion delay.
 
-.. list-table:: Port groups: models against run F
+.. list-table:: Port groups: models against run I
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -287,11 +289,11 @@ mean clock arrival, so the two columns differ by the insertion delay.
      - setup -17.1 ps
      - hold 172.1 ps
      - +727.3 ps
-     - +22.8 ps
+     - +24.0 ps
    * - ``axi_*`` outputs
-     - out 625.4 ps
+     - out 625.5 ps
      - out 272.7 ps
-     - +848.0 ps
+     - +847.8 ps
      - +43.7 ps
    * - ``scan_in``
      - setup -93.5 ps
@@ -405,7 +407,8 @@ on every edge of each clock pin, the same for every size, and the clock pins
 toggle on both edges of every ``core_clk`` cycle, so each clock pin draws
 2.40 mW. The two-port banks have a read and a write clock and draw twice
 that. The second part is the specification's estimate for a macro accessed
-every cycle. The following table gives the split in run F.
+every cycle. The following table gives the split in run F, which the ECO in
+run I repeated to the last digit.
 
 ==========================  =====  ==========  ==============  ==========  ==========
 Load                        Count  Kit model,  Specification,  Sign-off,   Sign-off,
@@ -513,38 +516,45 @@ must allow for them.
 10 Measured figures
 ===================
 
-The following table gives the figures of the whole sign-off run F on commit
-f9f8b60 (*Closure sign-off run F*), unless another run is named. The release
-run rebuilt the same layout, and the README names it.
+The following table gives the figures of the ECO configuration in the
+release run I on commit a008df8 (*Release 1.1, release run I*), unless
+another run is named. The ECO left the clock trees of release 1.0 as they
+were, so its insertion delays and skews are those of release 1.0.
 
 =======================================  ==========================  ==========================
 Figure                                   Value                       Run
 =======================================  ==========================  ==========================
-Worst setup slack                        +168.2 ps (func, SS)        F
-Worst hold slack                         +4.6 ps (FF)                F
-Clock skew                               37.5 ps                     F
-Port skew                                24.7 ps                     F
-Insertion delay, ``core_clk``            359 ps SS, 265 ps TT,       F (mean arrival at the
+Worst setup slack                        +168.2 ps (func, SS)        I
+Worst hold slack                         +3.9 ps (FF), with the      I
+                                         20 ps skew budget counted
+Clock skew                               37.5 ps                     I
+Port skew                                24.7 ps                     I
+Insertion delay, ``core_clk``            359 ps SS, 265 ps TT,       I (mean arrival at the
                                          213 ps FF                   registers)
-Insertion delay, ``ctl_clk``             383 ps SS, 283 ps TT,       F
+Insertion delay, ``ctl_clk``             383 ps SS, 283 ps TT,       I
                                          224 ps FF
-Hold slack between the two domains       +4.1 ps ``core_clk`` to     F parasitics, router's
-                                         ``ctl_clk``, +19.1 ps back  timer
+Hold slack between the two domains,      +7.0 ps ``core_clk`` to     I
+20 ps skew budget included               ``ctl_clk``, +3.9 ps back
                                          (FF)
-Power at the workload                    106.2 mW (TT, func)         F
+Setup slack between the two domains,     +382.5 ps ``core_clk`` to   I
+20 ps skew budget included               ``ctl_clk``, +397.4 ps
+                                         back (SS)
+Power at the workload                    106.2 mW (TT, func)         I
 SRAM power at the workload               95.48 mW, 52.48 mW from     F
                                          the kit model and 43.00 mW
                                          from the specification
-Drop at the workload, VDD                1.57% (11.0 mV), 1.96% at   F
+Drop at the workload, VDD                1.57% (11.0 mV), 1.96% at   I
                                          1.25 times the power
-Drop at the workload, VSS                1.89% (13.2 mV), 2.36% at   F
+Drop at the workload, VSS                1.89% (13.2 mV), 2.36% at   I
                                          1.25 times the power
 Drop at the worst bump origin            3.78% (VSS)                 ``ir-origin`` (25, 22.5)
 Drop, SRAMs at the estimate alone        1.35% VDD, 1.09% VSS at     re-runs of F's drop
                                          the design origin, at most  scripts (section 7.2),
                                          1.71% over 138 origins      estimates only
 Two-port bank power at the workload      7.45 mW each                D
-Scan chains                              16 of 598 to 599 flops      F
-DRC windows drawn                        62 of 308                   F
-Cells placed                             43,181                      F
+Scan chains                              16 of 598 to 599 flops      I
+DRC windows drawn                        62 of 308 in one run,       I, further draws
+                                         272 in 30 draws             (``runs/drc_windows.rst``)
+Cells placed                             43,227 (43,181 in release   I
+                                         1.0 and 46 delay cells)
 =======================================  ==========================  ==========================

@@ -54,3 +54,4 @@ skew_eco,78126db,final,162.3,0,5.3,0,0,,skew_eco.rst
 signoff_h_skew,78126db,signoff,168.2,0,3.9,0,0,15391,skew_eco.rst
 signoff_i_release_1_0,a008df8,signoff,168.2,0,4.6,0,0,15387,release_1_1.rst
 signoff_i_release_skew,a008df8,signoff,168.2,0,3.9,0,0,15391,release_1_1.rst
+drc_draws_30,78126db,signoff partial,,,,,0,,drc_windows.rst
