@@ -310,6 +310,24 @@ drop-estimate-bad:
 	grep -q 'expected one line that sets ::so::watts, found 0' $(DROP_BAD)/error.txt
 	test ! -e $(DROP_BAD)/work/VDD.log
 
+# The rebuild window of test=workload, which sign-off's power check averages
+# over, and the enable duty of every SRAM port inside it. The bench runs on
+# the RTL with a probe bound into it, on the kit's cell models; the cycle
+# timing is the netlist's.
+WINDOW_DIR = build/power_window
+
+.PHONY: power-window
+power-window: $(CELL_MODELS)
+	rm -rf $(WINDOW_DIR)
+	mkdir -p $(WINDOW_DIR)
+	printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(RTL_FILES) tb/$(TOP)_tb.sv tests/power_window_probe.sv > $(WINDOW_DIR)/files.f
+	timeout $(OWN_TIMEOUT) $(call sim_bench,$(TOP)_tb,$(WINDOW_DIR)/files.f,QUEUE_DEPTH=$(QUEUE_DEPTH),+test=workload +period_ns=1.12) \
+	    > $(WINDOW_DIR)/sim.log 2>&1 || { tail -20 $(WINDOW_DIR)/sim.log; exit 1; }
+	grep -q '^BENCH PASS' $(WINDOW_DIR)/sim.log
+	! grep -q '^WINDOW FAIL' $(WINDOW_DIR)/sim.log
+	grep -E '^(rebuild:|ops_per_kcycle:|WINDOW |DUTY )' $(WINDOW_DIR)/sim.log
+	test $$(grep -c '^DUTY ' $(WINDOW_DIR)/sim.log) -eq 21
+
 # Whole runs judge the release 1.0 layout and the ECO layout that make has
 # just brought up to date, one after the other. The project's checks run on
 # both netlists and DEFs even when a run fails, and any failure fails the

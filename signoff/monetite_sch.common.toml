@@ -41,6 +41,12 @@ output_ns = [0.0, 2.0]
 # --die-width 211.734 --die-height 132.3 --strap-low 2.151 --strap-high
 # 129.976 --core-x-low 2.16 --core-x-high 209.574).
 [power]
+# The peak is the rebuild of test=workload, from the edge that takes its
+# first request beat to the edge that completes its last operation (make
+# power-window on the bench's own case). The whole run would average in the
+# reset, the load of the frame and the waits.
+from_ns = 29226.96
+to_ns   = 32702.32
 sources.VDD = [
     ["M9",    6.944,    4.50], ["M9",    6.944,    8.50], ["M9",    6.944,   12.50], ["M9",   12.500,    4.50],
     ["M9",   12.500,    8.50], ["M9",   12.500,   12.50], ["M9",   18.056,    4.50], ["M9",   18.056,    8.50],
