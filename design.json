@@ -3,6 +3,7 @@
   "files": [
     "rtl/cell_clock_mux.sv",
     "rtl/cell_clock_gate.sv",
+    "rtl/cell_macro_clock_gate.sv",
     "rtl/sync_reset.sv",
     "rtl/sync_bit.sv",
     "rtl/mem_demand.sv",

@@ -217,6 +217,34 @@ each map bank                   2 broadcaster,    about 1 operation read and 1 w
                                 ~2 operation      average
 ==============================  ================  ====================================
 
+4.5 SRAM clock gating
+---------------------
+
+From release 1.2 every macro clock pin has a clock gate of its own inside the
+memory wrapper. The gate of a map bank is enabled by the bank's chip enable,
+and the gates of a two-port bank by its read enable and its write enable, each
+taken after the BIST selection, so the same gate serves operations, the
+broadcaster, the initialisation sweep and BIST. The test enable of every gate
+is ``scan_en``, as for the register clock gates. The demand table is read or
+written at every edge of an operation stream (section 4.4), so its clock pin
+stays ungated.
+
+A macro does nothing at an edge without its enable, and keeps its read data.
+An edge that a gate removes is therefore one at which the macro would have
+done nothing, and the read data that the bypass, the map write buffers and the
+broadcaster see is the same at every edge as with a free clock. Ports, function,
+pipeline depth, throughput and latency are unchanged.
+
+The gate wrapper holds the strongest kit gate (``ICGx8DC``), which drives the
+25 fF macro clock pin with about 45 ps of transition at the slow corner. The
+gate latches its enable while the clock is low, so the enable must arrive
+before the rising edge at the gate, a gate delay (about 30 ps) ahead of the
+macro clock pin. The flow places each gate at its macro's clock pin edge and
+feeds it from the register tree at the point that fed the macro in release
+1.1, so the macro clock pins keep their insertion delay, on which the 50 ps
+hold of the SRAM inputs rests. In ``shift`` mode ``scan_en`` holds every gate
+open and the macros are clocked by ``scan_clk`` through the gates.
+
 5 Operation pipeline
 ====================
 

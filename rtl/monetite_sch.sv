@@ -663,6 +663,7 @@ module monetite_sch #(
   for (genvar b = 0; b < 4; b++) begin : g_ingress
     mem_occupancy u_ram (
       .clk         (core_clock),
+      .test_enable (scan_en),
       .bist_active (bist_active),
       .ren         (ingress_ren[b]),
       .raddr       (ingress_raddr[b]),
@@ -683,6 +684,7 @@ module monetite_sch #(
   for (genvar b = 0; b < 4; b++) begin : g_egress
     mem_occupancy u_ram (
       .clk         (core_clock),
+      .test_enable (scan_en),
       .bist_active (bist_active),
       .ren         (egress_ren[b]),
       .raddr       (egress_raddr[b]),
@@ -703,6 +705,7 @@ module monetite_sch #(
   for (genvar b = 0; b < 4; b++) begin : g_map
     mem_map u_ram (
       .clk         (core_clock),
+      .test_enable (scan_en),
       .bist_active (bist_active),
       .ce          (map_ce[b]),
       .we          (map_we[b]),

@@ -81,7 +81,9 @@ module fakeregfile_128x64 (
 
   // A read of the word written at the same edge returns X on the written
   // bits. The check looks at the write port's inputs, so it holds only where
-  // both clocks come from one net, as in this design.
+  // both clocks have their edges at the same time. In this design the two
+  // port gates of a bank are fed from one point, and a write port edge comes
+  // exactly when its enable is set.
   assign collision = wen_in && (waddr_in == raddr_in);
   assign read_word = collision ? (mem[raddr_in] & ~wmask_in) | ({64{1'bx}} & wmask_in) : mem[raddr_in];
 
