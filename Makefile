@@ -261,7 +261,6 @@ proof-broadcast-read-bad:
 
 include flow/checks.mk
 include flow/backend.mk
-include flow/skew.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -328,49 +327,65 @@ power-window: $(CELL_MODELS)
 	grep -E '^(rebuild:|ops_per_kcycle:|WINDOW |DUTY )' $(WINDOW_DIR)/sim.log
 	test $$(grep -c '^DUTY ' $(WINDOW_DIR)/sim.log) -eq 21
 
-# Whole runs judge the release 1.0 layout and the ECO layout that make has
-# just brought up to date, one after the other. The project's checks run on
-# both netlists and DEFs even when a run fails, and any failure fails the
-# target. A release run adds the release bars, under which nothing may be
-# open.
+# A whole run judges the layout that make has just brought up to date. The
+# project's checks run on its netlist and DEF even when the run fails, and any
+# failure fails the target. A release run adds the release bars, under which
+# nothing may be open.
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff release
-signoff: final views skew-views
+.PHONY: signoff release update-views domain-slacks drc-windows
+signoff: final views
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) || status=$$?; \
-	signoff run signoff/$(TOP)-skew.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)-skew || status=$$?; \
 	$(MAKE) own-checks || status=1; \
-	$(MAKE) own-checks OWN=build/own-checks-skew OWN_NETLIST=$(SKEW_LAYOUT)/final.v || status=1; \
 	$(MAKE) check-floorplan-final || status=1; \
-	$(MAKE) check-floorplan-skew || status=1; \
 	exit $$status
 
 release: SIGNOFF_FLAGS = --release
 release: signoff
 
+# The views handed off are kept in views/, where sign-off's rebuilt check
+# compares them with the build.
+update-views: views
+	cp $(KEPT_VIEWS) views/
+	ls -l views
+
+# Worst setup and hold slack between core_clk and ctl_clk in each direction,
+# from the endpoint tables of a whole run
+DOMAIN_RUN ?= build/signoff/$(TOP)
+
+domain-slacks:
+	python3 scripts/domain_slacks.py $(DOMAIN_RUN)
+
+# The DRC windows that a whole run and further draws of the drc check (one
+# folder each, build/signoff/drc-seedN) have covered
+DRC_RUNS ?= build/signoff/$(TOP) $(sort $(wildcard build/signoff/drc-seed*))
+
+drc-windows:
+	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_RUNS) --die $(wordlist 3,4,$(DIE_AREA))
+
 # ----------------------------------------------------------------------------
 # Hand-off package
 # ----------------------------------------------------------------------------
 
-# The views of the ECO layout, the worst port timing of their models and the
-# timing, drop, DRC and LVS reports of its last whole sign-off run, with a
-# manifest. LVS leaves no file of its own, so its items come from the run's
+# The views of the final layout, the worst port timing of their models and
+# the timing, drop, DRC and LVS reports of its last whole sign-off run, with
+# a manifest. LVS leaves no file of its own, so its items come from the run's
 # report.json.
 HANDOFF          = build/handoff/$(TOP)
-SIGNOFF_RUN      = build/signoff/$(TOP)-skew
-HANDOFF_VIEWS    = $(patsubst $(VIEWS)/%,$(SKEW_VIEWS)/%,$(VIEW_FILES))
+SIGNOFF_RUN      = build/signoff/$(TOP)
+HANDOFF_VIEWS    = $(VIEW_FILES)
 HANDOFF_REPORTS  = report.json timing/*/*/*.rpt timing/*/*/sta.tsv ir/*.log ir/*.csv drc/violations.txt
 HANDOFF_CHECKS   = corners parasitics slack clocks electrical sdc constrained exceptions \
                    power ir drc lvs
 
 # $(call handoff_run,SIGNOFF_FOLDER,PACKAGE,VIEW_FILES)
 handoff_run = python3 scripts/handoff.py --block $(TOP) --out $(2) --signoff $(1) \
-              $(addprefix --view ,$(3)) --made port-timing=$(SKEW_VIEWS)/port_timing.txt \
+              $(addprefix --view ,$(3)) --made port-timing=$(VIEWS)/port_timing.txt \
               $(foreach pattern,$(HANDOFF_REPORTS),--report '$(pattern)') \
               $(addprefix --check ,$(HANDOFF_CHECKS)) \
-              --judged $(SKEW_LAYOUT)/final.def $(SKEW_LAYOUT)/final.gds $(if $(HANDOFF_PARTIAL),--partial)
+              --judged $(LAYOUT)/final.def $(LAYOUT)/final.gds $(if $(HANDOFF_PARTIAL),--partial)
 
 .PHONY: handoff handoff-missing port-slacks
 
@@ -383,7 +398,7 @@ $(VIEWS)/port_timing.txt: $(VIEW_LIBERTY) scripts/port_timing.py
 	python3 scripts/port_timing.py $(VIEW_LIBERTY) > $@
 
 # HANDOFF_PARTIAL=1 accepts a run made with --only, and the manifest says so.
-handoff: skew-views
+handoff: views $(VIEWS)/port_timing.txt
 	$(call handoff_run,$(SIGNOFF_RUN),$(HANDOFF),$(HANDOFF_VIEWS))
 
 # The package must not be written when a report or a view is missing: once
@@ -391,14 +406,51 @@ handoff: skew-views
 # not exist.
 HANDOFF_MISSING  = build/handoff-missing
 
-handoff-missing: skew-views
+handoff-missing: views $(VIEWS)/port_timing.txt
 	rm -rf $(HANDOFF_MISSING)
 	mkdir -p $(HANDOFF_MISSING)
 	cp -rs $(abspath $(SIGNOFF_RUN)) $(HANDOFF_MISSING)/signoff
 	rm $(HANDOFF_MISSING)/signoff/drc/violations.txt
 	! $(call handoff_run,$(HANDOFF_MISSING)/signoff,$(HANDOFF_MISSING)/package,$(HANDOFF_VIEWS)) 2> $(HANDOFF_MISSING)/report.txt
-	! $(call handoff_run,$(SIGNOFF_RUN),$(HANDOFF_MISSING)/package,$(HANDOFF_VIEWS) $(SKEW_VIEWS)/absent.lib) 2> $(HANDOFF_MISSING)/view.txt
+	! $(call handoff_run,$(SIGNOFF_RUN),$(HANDOFF_MISSING)/package,$(HANDOFF_VIEWS) $(VIEWS)/absent.lib) 2> $(HANDOFF_MISSING)/view.txt
 	cat $(HANDOFF_MISSING)/report.txt $(HANDOFF_MISSING)/view.txt
 	grep -q 'no sign-off report matches drc/violations.txt' $(HANDOFF_MISSING)/report.txt
-	grep -q 'view $(SKEW_VIEWS)/absent.lib is missing' $(HANDOFF_MISSING)/view.txt
+	grep -q 'view $(VIEWS)/absent.lib is missing' $(HANDOFF_MISSING)/view.txt
 	test ! -e $(HANDOFF_MISSING)/package
+
+# ----------------------------------------------------------------------------
+# Drop map over bump origins
+# ----------------------------------------------------------------------------
+
+# The drop of a whole run over every VDD bump origin of one pitch, refined
+# round the worst origins, from the same script copies as drop-estimate. The
+# figures are diagnostic estimates and never take the place of sign-off's
+# check. MAP_FLAGS passes other options (--step, --limit, --margin).
+MAP_JOBS  ?= 4
+MAP_FLAGS ?=
+MAP_WORK  ?= build/drop_map/$(DROP_POWER)
+MAP_BAD    = build/drop_map/bad
+
+.PHONY: drop-map drop-map-bad
+drop-map:
+	python3 scripts/drop_map.py --ir $(DROP_IR) --work $(MAP_WORK) --macro-power $(DROP_POWER) \
+	    --jobs $(MAP_JOBS) $(MAP_FLAGS)
+
+# A copy of the run whose VSS script has lost its source list must fail the
+# whole map before any solver runs, and leave no map behind.
+drop-map-bad:
+	rm -rf $(MAP_BAD)
+	mkdir -p $(MAP_BAD)/run/ir
+	ln -s $(abspath $(DROP_IR)/..)/layout $(MAP_BAD)/run/layout
+	ln -s $(abspath $(DROP_IR)/..)/power $(MAP_BAD)/run/power
+	cp $(DROP_IR)/VDD.tcl $(MAP_BAD)/run/ir/VDD.tcl
+	grep -v '^set ::so::sources ' $(DROP_IR)/VSS.tcl > $(MAP_BAD)/run/ir/VSS.tcl
+	! python3 scripts/drop_map.py --ir $(MAP_BAD)/run/ir --work $(MAP_BAD)/work --jobs $(MAP_JOBS) \
+	    2> $(MAP_BAD)/error.txt
+	cat $(MAP_BAD)/error.txt
+	grep -q 'drop-map: FAIL origin .*VSS: .*expected one line that sets ::so::sources, found 0' $(MAP_BAD)/error.txt
+	test ! -e $(MAP_BAD)/work/map.csv
+	test -z "$$(find $(MAP_BAD)/work -name '*.log')"
+# ----------------------------------------------------------------------------
+# End of drop map
+# ----------------------------------------------------------------------------

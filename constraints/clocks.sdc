@@ -24,3 +24,14 @@ create_generated_clock -name ctl_clk -source [get_ports core_clk] -divide_by 2 [
 
 set_clock_uncertainty -setup 35 [get_clocks {core_clk ctl_clk}]
 set_clock_uncertainty -hold  8  [get_clocks {core_clk ctl_clk}]
+
+# The level above may deliver a ctl_clk edge up to 20 ps before or after the
+# core_clk edge that it is aligned with, at every corner. Paths between the
+# two clocks take that offset in both directions on top of the uncertainty
+# of each clock alone.
+set port_skew 20
+
+set_clock_uncertainty -setup [expr {35 + $port_skew}] -from [get_clocks core_clk] -to [get_clocks ctl_clk]
+set_clock_uncertainty -setup [expr {35 + $port_skew}] -from [get_clocks ctl_clk]  -to [get_clocks core_clk]
+set_clock_uncertainty -hold  [expr {8 + $port_skew}]  -from [get_clocks core_clk] -to [get_clocks ctl_clk]
+set_clock_uncertainty -hold  [expr {8 + $port_skew}]  -from [get_clocks ctl_clk]  -to [get_clocks core_clk]

@@ -22,3 +22,27 @@ sdc  = ["constraints/shift.sdc"]
 [[mode]]
 name = "mbist"
 sdc  = ["constraints/mbist.sdc"]
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/monetite_sch.lef"
+built     = "build/monetite_sch/views/monetite_sch.lef"
+
+[[rebuilt]]
+committed = "views/monetite_sch_ss.lib"
+built     = "build/monetite_sch/views/monetite_sch_ss.lib"
+
+[[rebuilt]]
+committed = "views/monetite_sch_tt.lib"
+built     = "build/monetite_sch/views/monetite_sch_tt.lib"
+
+[[rebuilt]]
+committed = "views/monetite_sch_ff.lib"
+built     = "build/monetite_sch/views/monetite_sch_ff.lib"
+
+[[rebuilt]]
+committed = "views/monetite_sch_pins.txt"
+built     = "build/monetite_sch/views/monetite_sch_pins.txt"

@@ -1,9 +1,0 @@
-# ----------------------------------------------------------------------------
-# func.sdc
-# Functional mode constraints with the port skew budget
-# ----------------------------------------------------------------------------
-
-set skew_constraints [file dirname [info script]]
-
-source $skew_constraints/../func.sdc
-source $skew_constraints/budget.sdc
