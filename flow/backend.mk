@@ -28,6 +28,7 @@ export CTS_BUFFERS      = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_
 export CTS_ROOT_BUFFER  = BUFx16f_ASAP7_75t_L
 export CTS_SRAM_BUFFER  = BUFx12f_ASAP7_75t_L
 export CTS_SRAM_LEVELS_UP = 1
+export MACRO_CLOCK_GATE = ICGx8DC_ASAP7_75t_*
 export CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export CTL_CLOCK_MUX    = u_ctl_clock_mux.u_mux
 export CTS_MAX_SLEW     = 40
@@ -89,7 +90,7 @@ BACKEND_COMMON   = flow/common.tcl flow/backend.tcl $(ROUTER_HOOKS) $(SDC_FILES)
 CTS_INPUTS       = $(PLACE_DB) flow/cts.tcl flow/scan_reorder.tcl $(BACKEND_COMMON)
 CTS_SETTINGS     = DESIGN_NAME SLOW_LIB_FILES FAST_LIB_FILES MACRO_LIB_FILES DONT_USE_CELLS \
                    MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_HALO MODES CLOCK_PORTS PORT_BUFFER \
-                   CTS_MIN_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_SRAM_BUFFER CTS_SRAM_LEVELS_UP CTS_DELAY_BUFFER CTL_CLOCK_MUX CTS_MAX_SLEW \
+                   CTS_MIN_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_SRAM_BUFFER CTS_SRAM_LEVELS_UP MACRO_CLOCK_GATE CTS_DELAY_BUFFER CTL_CLOCK_MUX CTS_MAX_SLEW \
                    CTS_MAX_SKEW CTS_CLUSTER_SIZE CTS_SETUP_MARGIN HOLD_MARGIN HOLD_CELLS \
                    SCAN_CHAINS SCAN_EXCLUDE SCAN_NO_TAIL ROUTER_VERSION
 
@@ -329,3 +330,25 @@ picture-floorplan: $(LAYOUT)/final.def scripts/floorplan_picture.py
 	$(PYTHON_EXE) scripts/floorplan_picture.py --def $< --lef $(SC_LEF) $(MACRO_LEF) \
 	    --out runs/floorplan.png --width 480
 	ls -l runs/floorplan.png
+
+# ----------------------------------------------------------------------------
+# Macro clock pins
+# ----------------------------------------------------------------------------
+
+# Slew and insertion delay at every SRAM clock pin, the delay cells on SRAM
+# inputs and the setup slack of each macro clock gate's enable, on a final
+# database (MACRO_CLOCK_DB), for comparison between layouts
+MACRO_CLOCK_DB  ?= $(LAYOUT)/final.odb
+MACRO_CLOCK_OUT ?= $(dir $(MACRO_CLOCK_DB))macro_clocks.txt
+
+.PHONY: macro-clock-report
+macro-clock-report:
+	mkdir -p $(dir $(MACRO_CLOCK_OUT))
+	for corner in slow fast; do \
+	    STAGE_DIR=$(dir $(MACRO_CLOCK_OUT)) FINAL_DB=$(MACRO_CLOCK_DB) MACRO_CLOCK_CORNER=$$corner \
+	        MACRO_CLOCK_OUT=$(MACRO_CLOCK_OUT:.txt=_$$corner.txt) \
+	        $(ROUTER_RUN) flow/macro_clocks.tcl > $(MACRO_CLOCK_OUT:.txt=_$$corner.log) 2>&1 \
+	        || { tail -20 $(MACRO_CLOCK_OUT:.txt=_$$corner.log); exit 1; }; \
+	done
+	cat $(MACRO_CLOCK_OUT:.txt=_slow.txt) $(MACRO_CLOCK_OUT:.txt=_fast.txt) > $(MACRO_CLOCK_OUT)
+	cat $(MACRO_CLOCK_OUT)

@@ -136,9 +136,48 @@ proc detach_macro_clock_pins {} {
         foreach iterm [$inst getITerms] {
             if {[[$iterm getMTerm] getSigType] ne "CLOCK"} continue
             set net [$iterm getNet]
-            if {$net eq "NULL"} continue
+            if {$net eq "NULL" || [macro_clock_gate $net] ne ""} continue
             lappend detached [list $inst [[$iterm getMTerm] getName] [$net getName]]
             $iterm disconnect
+        }
+    }
+    return $detached
+}
+
+# The clock gate in front of a macro clock pin, or an empty string where the
+# pin hangs on the clock net itself
+proc macro_clock_gate {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return ""
+    }
+    set gate [$driver getInst]
+    if {![string match $::env(MACRO_CLOCK_GATE) [[$gate getMaster] getName]]} {
+        return ""
+    }
+    return $gate
+}
+
+# Each gated macro clock pin keeps its gate. The gate's own clock pin is what
+# leaves the clock net, so the tree builder neither sees the macro nor buffers
+# past the gate.
+proc detach_macro_clock_gates {} {
+    set detached {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            set gate [macro_clock_gate $net]
+            if {$gate eq ""} continue
+            set clock_pin [$gate findITerm CLK]
+            set root [$clock_pin getNet]
+            if {$root eq "NULL"} {
+                error "macro clock gate [$gate getName] has no clock"
+            }
+            lappend detached [list $gate $inst [[$iterm getMTerm] getName] [$root getName]]
+            $clock_pin disconnect
         }
     }
     return $detached
@@ -236,6 +275,47 @@ proc attach_macro_clock_pins {detached buffer levels_up} {
         lappend added $cell
     }
     return $added
+}
+
+# Each gate is placed at its macro's clock pin edge and fed from the point
+# of the tree that a macro buffer would take, so the macro clock pins keep
+# the insertion delay that the SRAM inputs' hold rests on.
+proc attach_macro_clock_gates {detached levels_up} {
+    set block  [ord::get_db_block]
+    set leaves {}
+    set placed {}
+    foreach entry $detached {
+        lassign $entry gate inst pin root
+        if {![dict exists $leaves $root]} {
+            dict set leaves $root [clock_leaf_buffers [$block findNet $root]]
+        }
+        lassign [pin_center [$inst findITerm $pin]] px py
+        set nearest ""
+        set best 1e18
+        foreach leaf [dict get $leaves $root] {
+            lassign [$leaf getLocation] lx ly
+            set distance [expr {abs($lx - $px) + abs($ly - $py)}]
+            if {$distance < $best} {
+                set best $distance
+                set nearest $leaf
+            }
+        }
+        if {$nearest eq ""} {
+            error "no leaf buffer found below $root for [$gate getName]"
+        }
+        set feed [input_net $nearest]
+        for {set level 0} {$level < $levels_up} {incr level} {
+            set driver [$feed getFirstOutput]
+            if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} break
+            set feed [input_net [$driver getInst]]
+        }
+        [$gate findITerm CLK] connect $feed
+        lassign [macro_edge_spot $inst $px $py [[$gate getMaster] getWidth]] x y
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+        lappend placed $gate
+    }
+    return $placed
 }
 
 proc input_net {inst} {

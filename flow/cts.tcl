@@ -37,10 +37,12 @@ detailed_placement
 # ----------------------------------------------------------------------------
 
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
-# well ahead of the registers. Their clock pins are taken off the clock net
-# here and hung on the register tree once it stands.
-set sram_clock_pins [detach_macro_clock_pins]
-puts "cts: [llength $sram_clock_pins] SRAM clock pins detached"
+# well ahead of the registers. The clock gates in front of the gated macro
+# clock pins, and the one ungated pin, are taken off the clock net here and
+# hung on the register tree once it stands.
+set sram_clock_gates [detach_macro_clock_gates]
+set sram_clock_pins  [detach_macro_clock_pins]
+puts "cts: [llength $sram_clock_gates] SRAM clock gates and [llength $sram_clock_pins] SRAM clock pins detached"
 
 # The clock muxes are fixed kit cells that the constraints name.
 set_dont_touch [get_cells -hierarchical *clock_mux*]
@@ -54,9 +56,16 @@ clock_tree_synthesis \
 
 # One level above the leaves, the SRAMs take their clock about a buffer ahead
 # of the registers. That is hold margin on the write pins, which need 50 ps,
-# paid for by setup slack into the SRAMs, which has over 50 ps to spare.
+# paid for by setup slack into the SRAMs, which has over 50 ps to spare. A
+# gate takes the place of the macro's buffer.
+set sram_gates   [attach_macro_clock_gates $sram_clock_gates $::env(CTS_SRAM_LEVELS_UP)]
 set sram_buffers [attach_macro_clock_pins $sram_clock_pins $::env(CTS_SRAM_BUFFER) $::env(CTS_SRAM_LEVELS_UP)]
-puts "cts: [llength $sram_buffers] SRAM leaf buffers added"
+puts "cts: [llength $sram_gates] SRAM clock gates placed, [llength $sram_buffers] SRAM leaf buffers added"
+
+# The macro clock gates are sized for the macro clock pin.
+foreach gate $sram_gates {
+    set_dont_touch [$gate getName]
+}
 
 # ----------------------------------------------------------------------------
 # Latency balance
@@ -133,7 +142,7 @@ check_macros
 check_supplies
 
 estimate_parasitics -placement
-report_stage cts [list hold_buffers $hold_buffers sram_leaf_buffers [llength $sram_buffers] \
+report_stage cts [list hold_buffers $hold_buffers sram_clock_gates [llength $sram_gates] sram_leaf_buffers [llength $sram_buffers] \
     ctl_delay_buffers $delay_buffers]
 
 write_db  $::env(STAGE_DIR)/cts.odb
