@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # checks.mk
-# Project checks: unknown start, scan shift, SLVT share
+# Project checks: unknown start, scan shift, SLVT share, macro clocks
 # ----------------------------------------------------------------------------
 
 include tools/simulate.mk
@@ -14,8 +14,8 @@ OWN_NETLIST  ?= $(firstword $(wildcard $(BUILD)/final/final.v) $(BUILD)/place/pl
 CELL_MODELS  := $(OWN)/cells/cells.v
 SRAM_MODELS  := $(wildcard sim/*.sv)
 
-OWN_CHECKS   := xprop-rtl xprop-netlist scan-shift slvt-share
-OWN_BAD      := xprop-bad scan-bad cells-bad slvt-bad slvt-unreadable
+OWN_CHECKS   := xprop-rtl xprop-netlist scan-shift slvt-share check-macro-clocks
+OWN_BAD      := xprop-bad scan-bad cells-bad slvt-bad slvt-unreadable check-macro-clocks-bad
 
 .PHONY: own-checks $(OWN_CHECKS) $(OWN_BAD)
 
@@ -145,3 +145,26 @@ slvt-bad:
 
 slvt-unreadable:
 	$(call slvt_share,$@,tests/cases/slvt_unreadable.v,unreadable statements)
+
+# ----------------------------------------------------------------------------
+# Macro clocks
+# ----------------------------------------------------------------------------
+
+# $(call macro_clocks,NAME,DEF[,REASON])
+define macro_clocks
+	rm -f $(OWN)/$(1).txt
+	mkdir -p $(OWN)/$(1)
+	status=0; python3 scripts/check_macro_clocks.py $(2) --lef $(SC_LEF) $(MACRO_LEF) \
+	    > $(OWN)/$(1)/clocks.log 2>&1 || status=$$?; \
+	$(call own_record,'macro clocks',$(OWN)/$(1)/clocks.log,$(1),$(3))
+endef
+
+check-macro-clocks:
+	$(call macro_clocks,$@,$(LAYOUT)/final.def)
+
+# The write gate of ingress bank 2 also drives the read clock pin of its bank.
+check-macro-clocks-bad:
+	mkdir -p $(OWN)/$@
+	sed 's/( g_ingress\\\[2\\\]\.u_ram\.u_write_gate\.u_icg GCLK )/& ( g_ingress\\[2\\].u_ram.u_ram rclk )/' \
+	    $(LAYOUT)/final.def > $(OWN)/$@/final.def
+	$(call macro_clocks,$@,$(OWN)/$@/final.def,gate g_ingress\[2\]\.u_ram\.u_write_gate\.u_icg drives 2 pins)
