@@ -451,6 +451,3 @@ drop-map-bad:
 	grep -q 'drop-map: FAIL origin .*VSS: .*expected one line that sets ::so::sources, found 0' $(MAP_BAD)/error.txt
 	test ! -e $(MAP_BAD)/work/map.csv
 	test -z "$$(find $(MAP_BAD)/work -name '*.log')"
-# ----------------------------------------------------------------------------
-# End of drop map
-# ----------------------------------------------------------------------------
