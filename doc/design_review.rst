@@ -254,3 +254,153 @@ records against the chip that receives the block.
      - Further draws of the ``drc`` check with other seeds on the release 1.1
        GDS.
      - ``runs/drc_windows.rst``; ``make drc-windows``
+
+The SRAM clock gating of release 1.2 (specification 4.5) was worked through
+against the release 1.1 reports, layout and kit Liberty, and the following
+findings remain.
+
+.. list-table:: Findings of the SRAM clock gating reading
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 24
+     - The clock tree stage takes every macro clock pin off its net and later
+       searches for leaf buffers below the net that the pin came from. With
+       the gates in, 20 of the 21 pins come off a gate output net, which holds
+       no register and no repeater. The search therefore finds no leaf and the
+       stage stops at the first gated bank. If the search started at the clock
+       root instead, the 20 pins would be hung on buffers of their own and the
+       gates would drive nothing. The release 1.0 log reads ``cts: 21 SRAM
+       clock pins detached`` and ``cts: 13 SRAM leaf buffers added``.
+     - serious
+     - The gate's clock pin leaves the clock net in place of the macro pin.
+       After the tree is built, the gate takes the place of the macro buffer,
+       with its clock pin on the net that fed that buffer, and is placed at the
+       macro's clock pin edge. Only the demand table keeps a buffer. The stage
+       reports 20 gates and one buffer, and the macro clock check fails if a
+       gated macro clock pin is driven by anything other than its own gate.
+     - Clock tree stage log; ``make check-macro-clocks`` on the final DEF and
+       ``make check-macro-clocks-bad`` on its damaged copy; sign-off
+       ``power`` against the goal, ``clocks`` and ``gatesim``
+   * - 25
+     - The plan keeps the release 1.1 insertion delay only if the gate
+       replaces the macro buffer. If a buffer stays in front of each gate, the
+       pin is about 18 ps later at FF. At FF the buffer of map bank 2 adds
+       16.1 ps (176.9 ps in, 193.0 ps out) and the ICGx8DC adds 17.8 to
+       19.2 ps into 25 fF. The worst hold at any SRAM input is 13.8 ps
+       (``g_map[2]`` ``wd_in[31]`` from map write buffer entry 3), and 85
+       SRAM inputs are below 30 ps. That hold would fall to about -4.7 ps.
+       With the gate in place of the buffer, the pin of map bank 2 moves 1.7
+       to 3.1 ps later. The two-port pins move 1 to 8 ps earlier at FF and 8
+       to 11 ps earlier at SS, because today one buffer drives both of their
+       pins (50 fF, 20.4 to 25.4 ps at FF and 43.8 ps at SS).
+     - serious
+     - The plan states that the gate replaces the buffer and is fed from that
+       buffer's input net. It also gives the pin shift per bank type in place
+       of the claim that the delay is unchanged.
+     - Sign-off ``slack`` hold at FF in ``func``, ``mbist`` and ``shift`` on
+       the rebuilt layout, with the worst SRAM input compared with 13.8 ps
+   * - 26
+     - Into 25 fF at SS, the weakest gate (ICGx1) gives 291 ps of transition
+       and 137 to 144 ps of delay. At FF it gives 133 ps and 66 ps. The ICGx8DC
+       gives 40 to 41 ps and 33 to 36 ps. No check would catch a smaller gate.
+       The sign-off clock slew item covers only the 9,574 register clock pins
+       (60 ps at TT), and the electrical slew limit is 320 ps. The back end
+       does resize clock gates. The 124 register gates are ICGx1 LVT in the
+       RTL and the synthesized netlist, but six other sizes and flavours, from
+       ICGx2 SLVT to ICGx8DC, in the release 1.1 netlist. Nothing in the plan
+       holds the macro gates before the clock tree stage. An ICGx1 would put
+       the SRAM clock about 48 ps later at FF, against 13.8 ps of hold.
+     - minor
+     - The gates are dont_touch from the clock tree stage on. The macro clock
+       check fails on the final DEF if a gated pin is driven by any other
+       master than ICGx8DC, and ``make macro-clock-report`` gives the
+       transition at every macro clock pin at SS against the flow's 40 ps.
+     - ``make check-macro-clocks``; ``make macro-clock-report``; sign-off
+       ``electrical``
+   * - 27
+     - In ``shift``, case analysis holds ``scan_en`` at 1. The timer then
+       passes no clock through an ICG when it reads the kit Liberty, as the
+       flow does. In a test case, a flip-flop driving ``ren_in`` of a register
+       file behind an ICGx8DC has 25.9 ps of hold slack with SE free. With SE
+       at 1, and also with ENA at 1, no path is found. Sign-off reads copies of
+       the sequential Liberty without the condition on the CLK to GCLK arc, so
+       sign-off times the SRAM inputs in ``shift``. The flow's ``shift`` scenes
+       at the tree, the router and the ECO leave the 1,704 inputs of the 12
+       gated macros unclocked and repair none of them.
+     - minor
+     - The specification states that the gated macros are repaired through
+       the ``func`` and ``mbist`` scenes, which use the same tree and the same
+       data paths, and that sign-off's ``slack`` check times them in
+       ``shift``.
+     - Sign-off ``slack`` hold in ``shift`` at FF and ``constrained``
+       ``clock/shift``
+   * - 28
+     - After gating, the SRAM clock power follows the enables. Over the whole
+       workload run (31,855 cycles, which include the reset and the load of
+       the frame), the enables are high in 43.4% of cycles for ingress reads,
+       35.6% for egress reads, 45.8% for map banks and 10.5% to 13.0% for
+       writes. The kit model charges 2.40 mW per clock pin clocked at every
+       edge. The 20 gated pins therefore average about 14.2 mW, against
+       48.0 mW ungated. In the rebuild, every operation reads all four ingress
+       banks at 500 operations per 1000 cycles, so the ingress read enable
+       alone reaches 50%. The whole-run average is therefore below the peak
+       that the 1.25 times drop limit is based on.
+     - serious
+     - The sign-off power window is set to the rebuild of ``test=workload``
+       (29,226.96 to 32,702.32 ns, 3,103 cycles), as planned. The run record
+       gives the enable duty of each bank in that window beside the whole-run
+       figures.
+     - Sign-off ``power`` and ``ir`` with the window. ``make power-window``.
+   * - 29
+     - Lower SRAM power makes it tempting to withdraw the origin window (VDD
+       origin modulo 50 um, x from 10 to 14 um, y from 3.5 to 7.5 um). The
+       drop changes in steps as a pad gains or loses a strap. Next to run E's
+       origin, 1 um in x moves the worst rail from 1.89% to 2.47% (x 14 to
+       15 um at y 3.5 um). The only map of the whole pitch, made with the
+       specification's SRAM estimate alone, used 5 um steps (100 origins)
+       and 38 further points. The worst origin as run read 3.78% on VSS at
+       (25, 22.5) um, 1.38 points over the limit.
+     - serious
+     - The window stays in the integration notes until the drop with the
+       gated power of the rebuild window has been mapped over the whole
+       50 um pitch in steps of 1 um or less. The worst origins must also be
+       judged by sign-off's own ``ir`` check.
+     - ``make drop-estimate`` with ``DROP_ORIGIN`` over the pitch and
+       ``make ir-origin`` at the worst origins (*Drop against the bump
+       origin*, section 4)
+   * - 30
+     - By the plan's own argument, a gate that is held open cannot be seen. A
+       mutant that ties a gate's enable or test enable to 1 leaves every output
+       of every test unchanged, because the macro does nothing at an edge
+       without its enable. The testbench is locked, so no better test can be
+       written. The sign-off check already counts Nos. 101, 22 and 90 as
+       survivors because its own proof did not decide them (control draw 19
+       of 20).
+     - minor
+     - Each such survivor gets a proof that it changes no output, like
+       ``make proof-swap-reset`` for No. 101. The proof must include the macro
+       models. A macro treated as a black box sees a different clock and
+       cannot be proved equal. A check that the locked testbench cannot pass
+       is listed as pending, and the release waits for it.
+     - Sign-off ``mutants``. The proof target of each survivor.
+   * - 31
+     - The register file model returns X for a read of a word written at the
+       same edge. It detects this from the write port's inputs, and its
+       comment says that the detection holds only where both clocks come from
+       one net. After the change, ``rclk`` and ``wclk`` come from two gates.
+       The detection still gives the right result only because the write gate
+       passes an edge exactly when ``wen_in`` is 1 at that edge. The latch
+       holds the enable through the high phase, and in ``shift`` the model
+       writes nothing without ``wen_in``. The comment's premise no longer
+       holds.
+     - minor
+     - The comment now states the condition that holds. Both gates take the
+       same clock net, and an edge reaches ``wclk`` exactly when ``wen_in`` is
+       1 at it.
+     - ``gatesim`` runs of ``test=bist`` and ``test=order`` on both netlists

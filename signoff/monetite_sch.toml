@@ -46,3 +46,14 @@ built     = "build/monetite_sch/views/monetite_sch_ff.lib"
 [[rebuilt]]
 committed = "views/monetite_sch_pins.txt"
 built     = "build/monetite_sch/views/monetite_sch_pins.txt"
+
+# ------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------
+
+# Power over the rebuild window: 107.64 mW for release 1.1, less the 33.05 mW
+# that the SRAM clock gates remove at the rebuild's enable duties, plus about
+# 0.1 mW for the 20 gates themselves. It is 69.4% of the release 1.1 figure.
+[[goal]]
+figure = "power_mw"
+max    = 74.7
