@@ -236,14 +236,35 @@ broadcaster see is the same at every edge as with a free clock. Ports, function,
 pipeline depth, throughput and latency are unchanged.
 
 The gate wrapper holds the strongest kit gate (``ICGx8DC``), which drives the
-25 fF macro clock pin with about 45 ps of transition at the slow corner. The
-gate latches its enable while the clock is low, so the enable must arrive
-before the rising edge at the gate, a gate delay (about 30 ps) ahead of the
-macro clock pin. The flow places each gate at its macro's clock pin edge and
-feeds it from the register tree at the point that fed the macro in release
-1.1, so the macro clock pins keep their insertion delay, on which the 50 ps
-hold of the SRAM inputs rests. In ``shift`` mode ``scan_en`` holds every gate
-open and the macros are clocked by ``scan_clk`` through the gates.
+25 fF macro clock pin with 32 to 36 ps of transition at the slow corner,
+within the flow's 40 ps clock slew limit. The gate latches its enable while
+the clock is low, so the enable must settle at the gate the kit's setup time
+(90 to 120 ps at SS) before the gate's clock edge, which comes a gate delay
+(about 35 ps) ahead of the macro clock pin. The flow places each gate at its
+macro's clock pin edge and feeds it from the register tree at the point that
+would feed a macro buffer, so the macro clock pins keep about the insertion
+delay of release 1.1, on which the 50 ps hold of the SRAM inputs rests. In
+``shift`` mode ``scan_en`` holds every gate open and the macros are clocked by
+``scan_clk`` through the gates. The data paths and the tree are those of
+``func``, so the flow repairs their hold in ``func`` and ``mbist``, and
+sign-off's timing check judges them in ``shift`` too.
+
+The following table gives the power that the gates are expected to save over
+the rebuild of ``test=workload``, where each gated pin is charged only in its
+enabled cycles, for the four banks of each port (run record *SRAM clock
+gating, release 1.2*, section 4).
+
+==================  ===============  ==============  ==============
+Port                Duty in the      Clock pin       Clock pin
+                    rebuild          power before    power after
+==================  ===============  ==============  ==============
+ingress read        49.9%            9.61 mW         4.79 mW
+ingress write       0% to 25.5%      9.61 mW         1.20 mW
+egress read         37.2% to 37.8%   9.61 mW         3.60 mW
+egress write        12.2% to 12.8%   9.61 mW         1.20 mW
+map                 43.3% to 44.2%   9.61 mW         4.20 mW
+demand (ungated)    99.8%            2.40 mW         2.40 mW
+==================  ===============  ==============  ==============
 
 5 Operation pipeline
 ====================
@@ -494,8 +515,12 @@ failing test. The one change so far, at commit 1e1517d, delays the core
 registers' reset behind the AXI readies (section 2.2) for finding 18 of the
 design review. Release 1.1 changes the layout alone. Its port skew ECO adds
 46 hold delay cells between the two clock domains to the routed release 1.0
-layout, which make still builds from the same RTL, constraints and flow
-(section 2.1).
+layout (section 2.1). Release 1.2 changes the RTL, for the power recovery of
+section 4.5. It adds a clock gate in front of each of the 20 map and
+occupancy bank clock pins and changes no port, function or pipeline stage.
+It is a new implementation from that RTL, with the 20 ps skew budget in its
+own constraints, and releases 1.0 and 1.1 are rebuilt from their own
+commits.
 
 10.5 Units and cell count
 -------------------------

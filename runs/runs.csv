@@ -55,3 +55,6 @@ signoff_h_skew,78126db,signoff,168.2,0,3.9,0,0,15391,skew_eco.rst
 signoff_i_release_1_0,a008df8,signoff,168.2,0,4.6,0,0,15387,release_1_1.rst
 signoff_i_release_skew,a008df8,signoff,168.2,0,3.9,0,0,15391,release_1_1.rst
 drc_draws_30,78126db,signoff partial,,,,,0,,drc_windows.rst
+window_before_1_1,0f65206,signoff partial,,,,,,15391,clock_gating.rst
+flow_1_2,99f5bf4,final,66.1,0,5.1,0,0,15474,clock_gating.rst
+signoff_j,f4f3406,signoff,79.1,0,4.9,0,0,15474,clock_gating.rst
