@@ -87,3 +87,27 @@ add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
+
+# ----------------------------------------------------------------------------
+# South edge
+# ----------------------------------------------------------------------------
+
+# The core grid stops 2.15 um inside the die. A bump row of the chip can fall
+# just south of the block, with its 16 um pad over the die edge and the SRAM
+# row, and it feeds the block only where an M9 strap runs under the pad. Every
+# M9 strap is therefore carried down to the south die edge. The north edge
+# abuts the fabric-link block and keeps its margin.
+set m9      [[ord::get_db_tech] findLayer M9]
+set die_y0  [[$block getDieArea] yMin]
+set grid_y0 [expr {[$core yMin] + 0.01 * $dbu}]
+set carried 0
+foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $m9 || [$box yMin] > $grid_y0} continue
+            odb::dbSBox_create $swire $m9 [$box xMin] $die_y0 [$box xMax] [$box yMin] STRIPE
+            incr carried
+        }
+    }
+}
+puts "pdn: $carried M9 straps carried to the south die edge"

@@ -24,21 +24,27 @@ def strap_positions(first, args):
 
 def rail_points(origin_x, origin_y, straps, args):
     # A pad feeds every M9 strap of its net that runs under it, at four
-    # points along the pad, where the strap lies inside the core. Only pads
-    # centred on the die count.
+    # points along the pad. A pad centred off the die counts where it
+    # reaches over the die edge. A point off the strap moves to the strap's
+    # end under the pad, and points that meet are taken once.
     reach = args.pad / 2.0 - args.strap_width / 2.0
+    half = args.pad / 2.0
     points = []
-    bump_y = origin_y % args.pitch
-    while bump_y < args.die_height:
-        bump_x = origin_x % args.pitch
-        while bump_x < args.die_width:
+    bump_y = origin_y % args.pitch - args.pitch
+    while bump_y - half < args.die_height:
+        bump_x = origin_x % args.pitch - args.pitch
+        while bump_x - half < args.die_width:
+            low = max(bump_y - half, args.strap_low)
+            high = min(bump_y + half, args.strap_high)
             for x in straps:
-                if abs(x - bump_x) > reach + 1e-6:
+                if abs(x - bump_x) > reach + 1e-6 or low > high:
                     continue
+                taken = []
                 for step in range(4):
-                    y = bump_y - 0.375 * args.pad + step * args.pad / 4.0
-                    if args.strap_low <= y <= args.strap_high and 0.0 < x < args.die_width:
-                        points.append((x, y))
+                    y = min(max(bump_y - 0.375 * args.pad + step * args.pad / 4.0, low), high)
+                    if all(abs(y - other) > 1e-6 for other in taken):
+                        taken.append(y)
+                points.extend((x, y) for y in taken)
             bump_x += args.pitch
         bump_y += args.pitch
     return points

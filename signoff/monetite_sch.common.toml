@@ -34,11 +34,12 @@ output_ns = [0.0, 2.0]
 
 # Bumps on M9: VDD on a 50 um grid from (12.5, 6.5) um, VSS half a pitch
 # further in both directions, so each rail has three rows. Each 16 um bump pad
-# feeds every M9 strap of its net that runs under it, at four points on each
-# inside the core. The lists are written by scripts/bump_sources.py with the
-# floorplan's figures
+# feeds every M9 strap of its net that runs under it, at up to four points on
+# each, pads centred off the die included where they reach over its edge.
+# The lists are written by scripts/bump_sources.py with the floorplan's
+# figures
 # (--offset-x 12.5 --offset-y 6.5 --mesh-pitch 5.556 --strap-width 1.6
-# --die-width 211.734 --die-height 132.3 --strap-low 2.151 --strap-high
+# --die-width 211.734 --die-height 132.3 --strap-low 0.0 --strap-high
 # 129.976 --core-x-low 2.16 --core-x-high 209.574).
 [power]
 # The peak is the rebuild of test=workload, from the edge that takes its
@@ -48,15 +49,19 @@ output_ns = [0.0, 2.0]
 from_ns = 29226.96
 to_ns   = 32702.32
 sources.VDD = [
-    ["M9",    6.944,    4.50], ["M9",    6.944,    8.50], ["M9",    6.944,   12.50], ["M9",   12.500,    4.50],
-    ["M9",   12.500,    8.50], ["M9",   12.500,   12.50], ["M9",   18.056,    4.50], ["M9",   18.056,    8.50],
-    ["M9",   18.056,   12.50], ["M9",   56.948,    4.50], ["M9",   56.948,    8.50], ["M9",   56.948,   12.50],
-    ["M9",   62.504,    4.50], ["M9",   62.504,    8.50], ["M9",   62.504,   12.50], ["M9",   68.060,    4.50],
-    ["M9",   68.060,    8.50], ["M9",   68.060,   12.50], ["M9",  106.952,    4.50], ["M9",  106.952,    8.50],
-    ["M9",  106.952,   12.50], ["M9",  112.508,    4.50], ["M9",  112.508,    8.50], ["M9",  112.508,   12.50],
-    ["M9",  118.064,    4.50], ["M9",  118.064,    8.50], ["M9",  118.064,   12.50], ["M9",  156.956,    4.50],
-    ["M9",  156.956,    8.50], ["M9",  156.956,   12.50], ["M9",  162.512,    4.50], ["M9",  162.512,    8.50],
-    ["M9",  162.512,   12.50], ["M9",  168.068,    4.50], ["M9",  168.068,    8.50], ["M9",  168.068,   12.50],
+    ["M9",    6.944,    0.50], ["M9",    6.944,    4.50], ["M9",    6.944,    8.50], ["M9",    6.944,   12.50],
+    ["M9",   12.500,    0.50], ["M9",   12.500,    4.50], ["M9",   12.500,    8.50], ["M9",   12.500,   12.50],
+    ["M9",   18.056,    0.50], ["M9",   18.056,    4.50], ["M9",   18.056,    8.50], ["M9",   18.056,   12.50],
+    ["M9",   56.948,    0.50], ["M9",   56.948,    4.50], ["M9",   56.948,    8.50], ["M9",   56.948,   12.50],
+    ["M9",   62.504,    0.50], ["M9",   62.504,    4.50], ["M9",   62.504,    8.50], ["M9",   62.504,   12.50],
+    ["M9",   68.060,    0.50], ["M9",   68.060,    4.50], ["M9",   68.060,    8.50], ["M9",   68.060,   12.50],
+    ["M9",  106.952,    0.50], ["M9",  106.952,    4.50], ["M9",  106.952,    8.50], ["M9",  106.952,   12.50],
+    ["M9",  112.508,    0.50], ["M9",  112.508,    4.50], ["M9",  112.508,    8.50], ["M9",  112.508,   12.50],
+    ["M9",  118.064,    0.50], ["M9",  118.064,    4.50], ["M9",  118.064,    8.50], ["M9",  118.064,   12.50],
+    ["M9",  156.956,    0.50], ["M9",  156.956,    4.50], ["M9",  156.956,    8.50], ["M9",  156.956,   12.50],
+    ["M9",  162.512,    0.50], ["M9",  162.512,    4.50], ["M9",  162.512,    8.50], ["M9",  162.512,   12.50],
+    ["M9",  168.068,    0.50], ["M9",  168.068,    4.50], ["M9",  168.068,    8.50], ["M9",  168.068,   12.50],
+    ["M9",  206.960,    0.50], ["M9",  206.960,    4.50], ["M9",  206.960,    8.50], ["M9",  206.960,   12.50],
     ["M9",    6.944,   50.50], ["M9",    6.944,   54.50], ["M9",    6.944,   58.50], ["M9",    6.944,   62.50],
     ["M9",   12.500,   50.50], ["M9",   12.500,   54.50], ["M9",   12.500,   58.50], ["M9",   12.500,   62.50],
     ["M9",   18.056,   50.50], ["M9",   18.056,   54.50], ["M9",   18.056,   58.50], ["M9",   18.056,   62.50],
@@ -69,6 +74,7 @@ sources.VDD = [
     ["M9",  156.956,   50.50], ["M9",  156.956,   54.50], ["M9",  156.956,   58.50], ["M9",  156.956,   62.50],
     ["M9",  162.512,   50.50], ["M9",  162.512,   54.50], ["M9",  162.512,   58.50], ["M9",  162.512,   62.50],
     ["M9",  168.068,   50.50], ["M9",  168.068,   54.50], ["M9",  168.068,   58.50], ["M9",  168.068,   62.50],
+    ["M9",  206.960,   50.50], ["M9",  206.960,   54.50], ["M9",  206.960,   58.50], ["M9",  206.960,   62.50],
     ["M9",    6.944,  100.50], ["M9",    6.944,  104.50], ["M9",    6.944,  108.50], ["M9",    6.944,  112.50],
     ["M9",   12.500,  100.50], ["M9",   12.500,  104.50], ["M9",   12.500,  108.50], ["M9",   12.500,  112.50],
     ["M9",   18.056,  100.50], ["M9",   18.056,  104.50], ["M9",   18.056,  108.50], ["M9",   18.056,  112.50],
@@ -81,6 +87,7 @@ sources.VDD = [
     ["M9",  156.956,  100.50], ["M9",  156.956,  104.50], ["M9",  156.956,  108.50], ["M9",  156.956,  112.50],
     ["M9",  162.512,  100.50], ["M9",  162.512,  104.50], ["M9",  162.512,  108.50], ["M9",  162.512,  112.50],
     ["M9",  168.068,  100.50], ["M9",  168.068,  104.50], ["M9",  168.068,  108.50], ["M9",  168.068,  112.50],
+    ["M9",  206.960,  100.50], ["M9",  206.960,  104.50], ["M9",  206.960,  108.50], ["M9",  206.960,  112.50],
 ]
 sources.VSS = [
     ["M9",   31.946,   25.50], ["M9",   31.946,   29.50], ["M9",   31.946,   33.50], ["M9",   31.946,   37.50],
@@ -107,12 +114,15 @@ sources.VSS = [
     ["M9",  181.958,   75.50], ["M9",  181.958,   79.50], ["M9",  181.958,   83.50], ["M9",  181.958,   87.50],
     ["M9",  187.514,   75.50], ["M9",  187.514,   79.50], ["M9",  187.514,   83.50], ["M9",  187.514,   87.50],
     ["M9",  193.070,   75.50], ["M9",  193.070,   79.50], ["M9",  193.070,   83.50], ["M9",  193.070,   87.50],
-    ["M9",   31.946,  125.50], ["M9",   31.946,  129.50], ["M9",   37.502,  125.50], ["M9",   37.502,  129.50],
-    ["M9",   43.058,  125.50], ["M9",   43.058,  129.50], ["M9",   81.950,  125.50], ["M9",   81.950,  129.50],
-    ["M9",   87.506,  125.50], ["M9",   87.506,  129.50], ["M9",   93.062,  125.50], ["M9",   93.062,  129.50],
-    ["M9",  131.954,  125.50], ["M9",  131.954,  129.50], ["M9",  137.510,  125.50], ["M9",  137.510,  129.50],
-    ["M9",  143.066,  125.50], ["M9",  143.066,  129.50], ["M9",  181.958,  125.50], ["M9",  181.958,  129.50],
-    ["M9",  187.514,  125.50], ["M9",  187.514,  129.50], ["M9",  193.070,  125.50], ["M9",  193.070,  129.50],
+    ["M9",   31.946,  125.50], ["M9",   31.946,  129.50], ["M9",   31.946,  129.98], ["M9",   37.502,  125.50],
+    ["M9",   37.502,  129.50], ["M9",   37.502,  129.98], ["M9",   43.058,  125.50], ["M9",   43.058,  129.50],
+    ["M9",   43.058,  129.98], ["M9",   81.950,  125.50], ["M9",   81.950,  129.50], ["M9",   81.950,  129.98],
+    ["M9",   87.506,  125.50], ["M9",   87.506,  129.50], ["M9",   87.506,  129.98], ["M9",   93.062,  125.50],
+    ["M9",   93.062,  129.50], ["M9",   93.062,  129.98], ["M9",  131.954,  125.50], ["M9",  131.954,  129.50],
+    ["M9",  131.954,  129.98], ["M9",  137.510,  125.50], ["M9",  137.510,  129.50], ["M9",  137.510,  129.98],
+    ["M9",  143.066,  125.50], ["M9",  143.066,  129.50], ["M9",  143.066,  129.98], ["M9",  181.958,  125.50],
+    ["M9",  181.958,  129.50], ["M9",  181.958,  129.98], ["M9",  187.514,  125.50], ["M9",  187.514,  129.50],
+    ["M9",  187.514,  129.98], ["M9",  193.070,  125.50], ["M9",  193.070,  129.50], ["M9",  193.070,  129.98],
 ]
 
 # ------------------------------------------------------------------
