@@ -184,11 +184,12 @@ PROOF_JOB   := tests/mutant_proofs.sby
 PROOF_FILES := tests/icg_model.sv rtl/cell_clock_gate.sv rtl/sch_timebase.sv rtl/sch_broadcast.sv \
                rtl/sch_rearrange.sv rtl/sch_occupancy.sv rtl/sch_intake.sv tests/swap_reset_miter.sv \
                tests/occupancy_miter.sv tests/occupancy_read_miter.sv tests/issue_hold.sv \
-               tests/broadcast_read_miter.sv
+               tests/broadcast_read_miter.sv tests/icg_x8_model.sv rtl/cell_macro_clock_gate.sv \
+               tests/regfile_128x64_model.sv rtl/mem_occupancy.sv tests/read_gate_miter.sv
 
 PROOFS := proof-swap-reset proof-swap-reset-bad proof-ingress-write proof-ingress-write-bad \
           proof-occupancy-read proof-occupancy-read-bad proof-issue-hold proof-issue-hold-bad \
-          proof-broadcast-read proof-broadcast-read-bad
+          proof-broadcast-read proof-broadcast-read-bad proof-read-gate proof-read-gate-bad
 
 .PHONY: proofs $(PROOFS)
 
@@ -258,6 +259,16 @@ proof-broadcast-read:
 # word instead.
 proof-broadcast-read-bad:
 	$(call prove,broadcast_read_bad,2,sch_broadcast,"s/    if (pair_ready) begin/    if (!pair_ready) begin/",sch_broadcast)
+
+# An occupancy bank read gate held open by its test enable clocks the read
+# port at edges where the port's read enable is 0, and the macro keeps its
+# read data at those edges.
+proof-read-gate:
+	$(call prove,read_gate,0,mem_occupancy,"/u_read_gate (/$(comma)/);/s/(test_enable)$(comma)/(1'b1)$(comma)/")
+
+# A read gate that never opens outside test mode leaves the read data stale.
+proof-read-gate-bad:
+	$(call prove,read_gate_bad,2,mem_occupancy,"/u_read_gate (/$(comma)/);/s/(ram_ren)$(comma)/(1'b0)$(comma)/")
 
 include flow/checks.mk
 include flow/backend.mk
