@@ -182,7 +182,11 @@ def strap_spans(def_path, net, layer):
                     continue
                 x1, y1, x2, y2 = match.groups()
                 if x2 in ("*", x1) and y2 != "*":
-                    spans[int(x1)] = (min(int(y1), int(y2)), max(int(y1), int(y2)))
+                    # A strap carried to the die edge comes in two pieces.
+                    low, high = min(int(y1), int(y2)), max(int(y1), int(y2))
+                    if int(x1) in spans:
+                        low, high = min(low, spans[int(x1)][0]), max(high, spans[int(x1)][1])
+                    spans[int(x1)] = (low, high)
     if not spans or units is None:
         fail(f"{def_path}: no {layer} stripes of {net}")
     return units, spans
