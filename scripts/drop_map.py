@@ -86,12 +86,21 @@ def solve(context, origin, rail, job=None):
     # that exit is caught here and handed back as the origin's failure, so
     # that no origin is dropped from the map without notice.
     try:
-        if job is None:
-            job = prepare_rail(context, origin, rail)
+        # A map stopped part way is taken up again from the solves it left,
+        # before the scripts are written anew, which clears their results.
         work = origin_folder(context["args"], origin)
-        drop_estimate.run([job], work)
-        drop, _, _, _ = drop_estimate.worst_drop(
-            os.path.join(work, f"{job['stem']}.voltage.csv"), job["volts"])
+        stem, volts = context["rails"][rail]
+        result = os.path.join(work, f"{stem}.voltage.csv")
+        log = os.path.join(work, f"{stem}.log")
+        finished = os.path.isfile(result) and os.path.isfile(log) and \
+            "SCRIPT FINISHED" in open(log, errors="replace").read()
+        if context["args"].reuse and finished and job is None:
+            job = {"volts": volts}
+        else:
+            if job is None:
+                job = prepare_rail(context, origin, rail)
+            drop_estimate.run([job], work)
+        drop, _, _, _ = drop_estimate.worst_drop(result, job["volts"])
     except SystemExit as error:
         raise OriginError(f"origin {label(origin)} um, {rail}: {error.code}") from None
     except Exception as error:
@@ -187,6 +196,8 @@ def main():
     parser.add_argument("--design-origin", type=float, nargs=2, default=(12.5, 6.5), metavar=("X", "Y"))
     parser.add_argument("--limit", type=float, default=2.4, help="drop limit in percent")
     parser.add_argument("--margin", type=float, default=0.1, help="margin below the limit in points")
+    parser.add_argument("--reuse", action="store_true",
+                        help="take the results that an earlier map left in the work folder")
     args = parser.parse_args()
 
     if args.jobs < 1:
@@ -224,6 +235,9 @@ def main():
             prepared[(design, rail)] = prepare_rail(context, design, rail)
         except SystemExit as error:
             fail(f"origin {label(design)} um, {rail}: {error.code}")
+
+    context["rails"] = {rail: (prepared[(design, rail)]["stem"], prepared[(design, rail)]["volts"])
+                        for rail in RAILS}
 
     # First map
     results = {}
