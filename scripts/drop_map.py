@@ -190,7 +190,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=4, help="solves at once, one process each")
     parser.add_argument("--step", type=float, default=5.0, help="grid of the first map in um")
     parser.add_argument("--fine-step", type=float, default=1.0, help="grid of the refinement in um")
-    parser.add_argument("--radius", type=float, default=4.0, help="reach of the refinement in um")
+    parser.add_argument("--radius", type=float, default=2.0,
+                        help="reach of the refinement in um; every point of a 1 um grid lies within 2 um of the 5 um grid")
     parser.add_argument("--window", type=float, default=0.3,
                         help="origins refined, in percentage points below the worst")
     parser.add_argument("--design-origin", type=float, nargs=2, default=(12.5, 6.5), metavar=("X", "Y"))
