@@ -159,7 +159,8 @@ def summary(args, results, counts, design):
     lines = [
         f"ir folder {args.ir}, SRAM power {'as run' if args.macro_power == 'run' else 'from the limits'}",
         f"{counts['grid']} origins at {args.step:g} um, {counts['fine']} more at {args.fine_step:g} um "
-        f"round {counts['near']} origins within {args.window:g} point of the worst, "
+        f"in {counts['rounds']} rounds, until the {counts['near']} origins within {args.window:g} point "
+        f"of the worst had every neighbour solved, "
         f"{len(results)} origins in all",
         f"worst origin {label(ranked[0])} um: {figures(results, ranked[0])}",
         "three worst origins: " + ", ".join(f"{label(origin)} um {worse(results, origin):.4f}%"
@@ -249,14 +250,24 @@ def main():
     # Refinement round the origins near the worst
     if args.fine_step <= 0 or args.radius < 0:
         fail("the refinement needs a positive step and a radius of zero or more")
-    worst = max(worse(results, origin) for origin in results)
-    near = sorted(origin for origin in results if worse(results, origin) >= worst - args.window - 1e-9)
-    fine = sorted({point for origin in near for point in neighbours(origin, args.fine_step, args.radius)}
-                  - set(results))
-    counts.update(near=len(near), fine=len(fine))
-    print(f"drop-map: worst {worst:.4f}%, refining round {len(near)} origins, {len(fine)} more origins",
-          flush=True)
-    solve_all(context, fine, {}, results)
+    # The drop moves in steps as a pad gains or loses a strap, so a finer
+    # point can be worse than every first one. Rounds go on until no origin
+    # near the worst has an unsolved neighbour.
+    near = set()
+    counts.update(fine=0, rounds=0)
+    while True:
+        worst = max(worse(results, origin) for origin in results)
+        near = {origin for origin in results if worse(results, origin) >= worst - args.window - 1e-9}
+        fine = sorted({point for origin in near for point in neighbours(origin, args.fine_step, args.radius)}
+                      - set(results))
+        if not fine:
+            break
+        counts["fine"] += len(fine)
+        counts["rounds"] += 1
+        print(f"drop-map: worst {worst:.4f}%, refining round {len(near)} origins, {len(fine)} more origins",
+              flush=True)
+        solve_all(context, fine, {}, results)
+    counts["near"] = len(near)
 
     write_csv(csv_path, results)
     lines = summary(args, results, counts, design)
