@@ -171,12 +171,12 @@ the registers.
 
 The level above may deliver each ``ctl_clk`` edge up to 20 ps before or after
 the ``core_clk`` edge that it is aligned with, at every corner, in ``func``
-and ``mbist``. The release 1.1 constraints give every path between the two
-clocks, in both directions, 20 ps more uncertainty than a path within one
-clock: 55 ps for setup and 28 ps for hold. The release 1.1 layout meets them
-with +3.9 ps of hold slack left from ``ctl_clk`` to ``core_clk`` and +7.0 ps
-from ``core_clk`` to ``ctl_clk`` at FF (section 10). The SDC of each mode in
-the hand-off carries the budget.
+and ``mbist``. The constraints give every path between the two clocks, in
+both directions, 20 ps more uncertainty than a path within one clock: 55 ps
+for setup and 28 ps for hold. The release 1.2 layout meets them with +8.1 ps
+of hold slack left from ``core_clk`` to ``ctl_clk`` and +32.3 ps from
+``ctl_clk`` to ``core_clk`` at FF (section 10). The SDC of each mode in the
+hand-off carries the budget.
 
 A clock mux at the root of each tree selects ``scan_clk`` when ``test_mode``
 is 1, so scan shifts through the same trees, the ``ctl_clk`` delay chain
@@ -250,13 +250,11 @@ constraint of the inputs in the SS and FF models (for outputs, the latest
 clock-to-output delay at SS and the earliest at FF), read at 20 ps
 transitions and 5 fF loads from the models of ``views/`` (``make
 port-timing``), beside the worst setup slack at SS and hold slack at FF that
-sign-off reported for the group's ports in the ECO's run I (``make
-port-slacks``). The ECO moved the AXI figures by at most 1.2 ps from those of
-release 1.0 and left the others as they were. The
+sign-off reported for the group's ports in run J (``make port-slacks``). The
 model figures count from the edge at the clock port and the slacks from the
 mean clock arrival, so the two columns differ by the insertion delay.
 
-.. list-table:: Port groups: models against run I
+.. list-table:: Port groups: models against run J
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -266,52 +264,52 @@ mean clock arrival, so the two columns differ by the insertion delay.
      - Setup slack, SS
      - Hold slack, FF
    * - ``req_data``, ``req_valid``
-     - setup 20.8 ps
-     - hold 167.7 ps
-     - +238.9 ps
-     - +12.7 ps
+     - setup -4.0 ps
+     - hold 164.2 ps
+     - +260.4 ps
+     - +14.1 ps
    * - ``req_ready``
-     - out 713.5 ps
-     - out 287.5 ps
-     - +216.1 ps
-     - +71.3 ps
+     - out 796.0 ps
+     - out 284.2 ps
+     - +136.1 ps
+     - +70.0 ps
    * - ``grant_*``
-     - out 539.8 ps
-     - out 245.7 ps
-     - +371.8 ps
-     - +35.9 ps
+     - out 530.2 ps
+     - out 241.3 ps
+     - +364.7 ps
+     - +31.1 ps
    * - ``map_*``
-     - out 538.5 ps
-     - out 250.2 ps
-     - +401.2 ps
-     - +35.4 ps
+     - out 572.4 ps
+     - out 242.8 ps
+     - +362.2 ps
+     - +31.6 ps
    * - ``axi_*`` inputs
-     - setup -17.1 ps
-     - hold 172.1 ps
-     - +727.3 ps
-     - +24.0 ps
+     - setup -43.3 ps
+     - hold 171.1 ps
+     - +772.6 ps
+     - +13.4 ps
    * - ``axi_*`` outputs
-     - out 625.5 ps
-     - out 272.7 ps
-     - +847.8 ps
-     - +43.7 ps
+     - out 619.7 ps
+     - out 273.3 ps
+     - +831.4 ps
+     - +54.3 ps
    * - ``scan_in``
-     - setup -93.5 ps
-     - hold 192.9 ps
-     - +288.2 ps
-     - +4.7 ps
+     - setup -82.8 ps
+     - hold 175.7 ps
+     - +302.5 ps
+     - +19.4 ps
    * - ``scan_out``
-     - out 494.8 ps
-     - out 207.2 ps
-     - +357.6 ps
-     - +55.8 ps
+     - out 522.3 ps
+     - out 201.1 ps
+     - +368.5 ps
+     - +55.0 ps
    * - ``mbist_done``, ``mbist_fail``
-     - out 608.8 ps
-     - out 285.0 ps
-     - +322.3 ps
-     - +68.2 ps
+     - out 650.1 ps
+     - out 297.1 ps
+     - +283.9 ps
+     - +83.3 ps
 
-The input hold constraints of 168 to 193 ps at FF are the insertion delay of
+The input hold constraints of 164 to 176 ps at FF are the insertion delay of
 the capturing registers' clock less the data delay from the port, and are met
 when the level above launches at the mean clock arrival, as section 4.2 asks.
 Without a driving cell, as the models are written, ``scan_in`` missed hold
@@ -383,54 +381,57 @@ straps at a 5.556 um pitch for each net. The chip's bumps must lie on a 50 um
 grid for each rail, with the VSS bumps 25 um from the VDD bumps in both
 directions.
 
-The static drop of the block depends on where that grid falls. The block
-needs the VDD bump origin, taken modulo 50 um in the block's coordinates,
-between 10 and 14 um in x and between 3.5 and 7.5 um in y. The design point is
-(12.5, 6.5) um, which puts 12 bumps of each rail on the block. Inside that
-window the drop at the workload is at most 2.10% (VSS, at (10, 4.5) um), and
-at the design point it is given in section 10. Outside it the drop rises to
-3.78% on VSS at the worst origin found, (25, 22.5) um, against the 2.4% that
-the specification allows at the workload (``runs/bump_origins.rst``). With its
-bump grid outside the window, the block does not meet the specification's
-drop limit.
+The static drop of the block depends on where that grid falls. A bump whose
+pad covers part of the block feeds every M9 strap of its net under that part,
+including pads centred just off the block, and the M9 straps run down to the
+south edge for that reason.
+
+The block needs the VDD bump origin, taken modulo 50 um in the block's
+coordinates, outside 19.5 to 27.5 um in x, at any y. The design point is
+(12.5, 6.5) um, which puts 12 bumps of each rail on the block. In the
+excluded band the drop over the rebuild reaches 2.71% on VSS, at (26, 16) um,
+against the 2.4% that the specification allows, because the VSS row south of
+the block falls where no pad covers the die and a VSS column lies just
+beyond the reach of the block's straps. Outside it the map read at most
+2.28% (*SRAM clock gating, release 1.2*, section 8). With its bump grid in
+the band, the block does not meet the specification's drop limit.
 
 7.2 Power and drop
 ------------------
 
 Section 10 gives the power at the workload and the drop of each rail. The
 power is that of the final netlist at the typical corner (0.7 V) in func,
-with the activity of the workload run (the frame rebuild after a CM fails).
+with the activity of the frame rebuild after a CM fails, from 29,226.96 to
+32,702.32 ns of the workload run, the window that sign-off's configuration
+sets. The rest of the run (reset, the load of the frame and the waits) is
+quieter and is left out.
 
 Sign-off gives each SRAM two parts of power. The first is what the kit's
 Liberty model of the macro gives at the workload. That model charges 1.345 pJ
-on every edge of each clock pin, the same for every size, and the clock pins
-toggle on both edges of every ``core_clk`` cycle, so each clock pin draws
-2.40 mW. The two-port banks have a read and a write clock and draw twice
-that. The second part is the specification's estimate for a macro accessed
-every cycle. The following table gives the split in run F, which the ECO in
-run I repeated to the last digit.
+on every edge of each clock pin, the same for every size, so a clock pin
+clocked at every ``core_clk`` edge draws 2.40 mW. Each map and occupancy
+bank clock pin is gated by its own port's enable (specification 4.5), so it
+is charged only in the cycles that use the port, while the demand table is
+clocked at every edge. The second part is the specification's estimate for a
+macro accessed every cycle, which sign-off adds whatever the access rate.
+The following table gives the split in run J, beside release 1.1 over the
+same window.
 
-==========================  =====  ==========  ==============  ==========  ==========
-Load                        Count  Kit model,  Specification,  Sign-off,   Sign-off,
-                                   each        each            each        all
-==========================  =====  ==========  ==============  ==========  ==========
-``fakeregfile_128x64``      8      4.95 mW     2.5 mW          7.45 mW     59.61 mW
-``fakeram_256x128``         4      2.58 mW     5.0 mW          7.58 mW     30.32 mW
-``fakeram7_256x34``         1      2.54 mW     3.0 mW          5.54 mW     5.54 mW
-SRAMs, all                  13     52.48 mW    43.00 mW                    95.48 mW
-Standard cells                                                             10.69 mW
-Block                                                                      106.17 mW
-==========================  =====  ==========  ==============  ==========  ==========
+==========================  =====  ===============  ==========  ==============  ==========
+Load                        Count  Kit model,       Kit model,  Specification,  Sign-off,
+                                   release 1.1      run J       all             run J
+==========================  =====  ===============  ==========  ==============  ==========
+``fakeregfile_128x64``      8      39.68 mW         12.04 mW    20.00 mW        32.04 mW
+``fakeram_256x128``         4      10.45 mW         5.02 mW     20.00 mW        25.02 mW
+``fakeram7_256x34``         1      2.55 mW          2.55 mW     3.00 mW         5.55 mW
+SRAMs, all                  13     52.67 mW         19.61 mW    43.00 mW        62.61 mW
+Standard cells                     11.96 mW                                     11.94 mW
+Block                              107.64 mW                                    74.55 mW
+==========================  =====  ===============  ==========  ==============  ==========
 
-The kit-model figures of a kind differ by up to 0.02 mW with each bank's
-outputs. Both parts are estimates, since the macros are stand-ins without a
-characterized power model, and the drop that sign-off judges rests on their
-sum. Diagnostic re-runs of sign-off's drop scripts with each SRAM at the
-specification's estimate alone, and with nothing else changed, read 1.35% on
-VDD and 1.09% on VSS at the design origin, and at most 1.71% at the workload
-over the 138 bump origins judged (*SRAM power and drop*, sections 4 and 5).
-They are not sign-off results. The bump rule of section 7.1 is the one that
-sign-off's configuration judges, and it stands.
+The standard cells include the 20 clock gates (0.13 mW). Both SRAM parts are
+estimates, since the macros are stand-ins without a characterized power
+model, and the drop that sign-off judges rests on their sum.
 
 The drop limit of 3% per rail at 1.25 times that power is the whole budget
 of this level, judged from ideal sources at the block's own bumps on M9. The
@@ -502,7 +503,9 @@ must allow for them.
   empty in the GDS, which must take the real macros before tape-out.
 * The SRAM power is the kit model's power of each macro with the
   specification's estimate added (section 7.2). Both are estimates, so the
-  workload power and the drop are estimates too. The M8 and M9 straps take a
+  workload power and the drop are estimates too. The kit model charges a
+  gated clock pin only in its enabled cycles, while the specification's
+  estimate is added as if every macro were accessed at every cycle. The M8 and M9 straps take a
   resistance that sign-off assumes, since the kit gives none for them, and
   current density is not judged.
 * Sign-off's DRC ran on a sample of windows drawn by the run's seed, not on
@@ -516,45 +519,38 @@ must allow for them.
 10 Measured figures
 ===================
 
-The following table gives the figures of the ECO configuration in the
-release run I on commit a008df8 (*Release 1.1, release run I*), unless
-another run is named. The ECO left the clock trees of release 1.0 as they
-were, so its insertion delays and skews are those of release 1.0.
+The following table gives the figures of the release run K on commit
+b7263d3 (*Release 1.2, release sign-off run K*), unless another run is
+named.
 
 =======================================  ==========================  ==========================
 Figure                                   Value                       Run
 =======================================  ==========================  ==========================
-Worst setup slack                        +168.2 ps (func, SS)        I
-Worst hold slack                         +3.9 ps (FF), with the      I
-                                         20 ps skew budget counted
-Clock skew                               37.5 ps                     I
-Port skew                                24.7 ps                     I
-Insertion delay, ``core_clk``            359 ps SS, 265 ps TT,       I (mean arrival at the
-                                         213 ps FF                   registers)
-Insertion delay, ``ctl_clk``             383 ps SS, 283 ps TT,       I
-                                         224 ps FF
-Hold slack between the two domains,      +7.0 ps ``core_clk`` to     I
-20 ps skew budget included               ``ctl_clk``, +3.9 ps back
+Worst setup slack                        +79.1 ps (func, SS)         K
+Worst hold slack                         +4.9 ps (FF)                K
+Clock skew                               59.2 ps                     K
+Port skew                                29.9 ps                     K
+Insertion delay, ``core_clk``            360 ps SS, 264 ps TT,       K (mean arrival at the
+                                         212 ps FF                   registers)
+Insertion delay, ``ctl_clk``             364 ps SS, 269 ps TT,       K
+                                         213 ps FF
+Hold slack between the two domains,      +8.1 ps ``core_clk`` to     K
+20 ps skew budget included               ``ctl_clk``, +32.3 ps back
                                          (FF)
-Setup slack between the two domains,     +382.5 ps ``core_clk`` to   I
-20 ps skew budget included               ``ctl_clk``, +397.4 ps
+Setup slack between the two domains,     +337.7 ps ``core_clk`` to   K
+20 ps skew budget included               ``ctl_clk``, +224.7 ps
                                          back (SS)
-Power at the workload                    106.2 mW (TT, func)         I
-SRAM power at the workload               95.48 mW, 52.48 mW from     F
+Power over the rebuild                   74.55 mW (TT, func)         K
+SRAM power over the rebuild              62.61 mW, 19.61 mW from     K
                                          the kit model and 43.00 mW
                                          from the specification
-Drop at the workload, VDD                1.57% (11.0 mV), 1.96% at   I
+Drop over the rebuild, VDD               1.91% (13.4 mV), 2.39% at   K
                                          1.25 times the power
-Drop at the workload, VSS                1.89% (13.2 mV), 2.36% at   I
+Drop over the rebuild, VSS               1.78% (12.5 mV), 2.23% at   K
                                          1.25 times the power
-Drop at the worst bump origin            3.78% (VSS)                 ``ir-origin`` (25, 22.5)
-Drop, SRAMs at the estimate alone        1.35% VDD, 1.09% VSS at     re-runs of F's drop
-                                         the design origin, at most  scripts (section 7.2),
-                                         1.71% over 138 origins      estimates only
-Two-port bank power at the workload      7.45 mW each                D
-Scan chains                              16 of 598 to 599 flops      I
-DRC windows drawn                        62 of 308 in one run,       I, further draws
-                                         272 in 30 draws             (``runs/drc_windows.rst``)
-Cells placed                             43,227 (43,181 in release   I
-                                         1.0 and 46 delay cells)
+Drop at the worst bump origin            2.71% (VSS) at (26, 16)     ``ir-origin`` (26, 16)
+                                         um, outside the rule
+Scan chains                              16 of 598 to 599 flops      K
+DRC windows drawn                        62 of 308                   K
+Cells placed                             45,113                      K
 =======================================  ==========================  ==========================

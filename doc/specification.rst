@@ -492,18 +492,22 @@ pitch further in both directions, so each rail has 12 bumps and three rows on
 this die. The grid has M1 and M2 rails, M5 and M6 straps every 10.8 um, M7
 straps every 5.4 um, and a mesh of M8 and M9 straps every 5.556 um for each
 net, a ninth of the bump pitch, so that the bumps of both rails land on straps
-of their own net. The SRAMs have their own M5 straps every 2.16 um.
+of their own net. Every M9 strap runs down to the south die edge, so that a
+bump row just south of the block still feeds the SRAM row through the part of
+its pads that covers the die. The SRAMs have their own M5 straps every
+2.16 um.
 
 The drop limit is 3% per rail at 1.25 times the peak-workload power, which is
-2.4% at the workload's own power. The two-port banks are the densest load, so
-the worst drop lies at their supply pins along the south edge.
+2.4% at the workload's own power. The peak is the frame rebuild, and the
+power of the rebuild gives the drop. The two-port banks and the demand table
+are the densest loads, so the worst drop lies along the south edge.
 
 The chip places the block on its own bump grid, so the block states the
-origin that it needs. The VDD bump origin, modulo 50 um, must lie between 10
-and 14 um in x and between 3.5 and 7.5 um in y. Elsewhere a bump row can stand
-28 um from the SRAM row and the drop reaches 3.8%, and the deck's spacing of
-long M8 and M9 edges leaves no room for straps wide enough to carry that
-current (the record of the bump origins in runs/).
+origin that it needs. The VDD bump origin, modulo 50 um, must lie outside
+19.5 to 27.5 um in x, at any y. In that band the VSS row south of the block
+falls where no pad covers the die and a VSS column lies beyond the reach of
+the block's straps, and the drop reaches 2.71% (the record of the SRAM clock
+gating in runs/).
 
 10.4 RTL freeze
 ---------------

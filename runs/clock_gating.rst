@@ -202,3 +202,151 @@ The survivor of the first draw is new: the test enable of ingress bank 3's
 read gate held at 1, which clocks that port at every edge and changes no
 output, because the macro does nothing without its read enable. It has a
 proof in ``make proofs`` (section 9).
+
+8 Drop over the bump origins
+============================
+
+``make drop-map`` re-runs sign-off's own drop scripts of a whole run with the
+bumps moved to another VDD origin, over every origin of one 50 um pitch on a
+5 um grid, and then at 1 um within 2 um of every origin within 0.3 points of
+the worst, in rounds until no such origin has an unsolved neighbour. The
+design origin is always solved and must reproduce the run's own figures.
+The SRAM power is the run's, over the rebuild window.
+
+On the layout of run J the 5 um map read 2.68% on VSS at (20, 20) um, and
+5 of its 100 origins were above 2.4% (none on VDD above 2.32%). At those
+origins the VSS bump row falls just south of the die. With its 16 um pad
+centred 5 um south of the die edge, the row at (20, 20) reaches 3 um over the
+SRAM row, but the M9 straps stopped 2.15 um inside the die and the source
+lists counted only pads centred on the die, so that row fed nothing and the
+SRAM row drew its VSS current from the row 45 um north. The one grid change
+tried carries every M9 strap of both nets down to the south die edge, and
+the source generator now counts every pad that reaches over the die edge
+(commit b2477c4). The netlist, placement and signal wiring are unchanged,
+and the design origin gains 36 source points. At (20, 20) the drop fell to
+2.41%, and 95 of the 100 first origins now meet 2.3%.
+
+The released layout's map (``grid-south`` run, 1 um rounds) is summarised
+below. The first round (``make drop-map`` on the ``grid-south`` run) solved
+365 origins: the 100 of the 5 um grid, the design origin and 264 at 1 um
+round the 11 origins within 0.3 point of the first worst, 2.47% at
+(20, 15) um. It found 2.7143% on VSS at (26, 16) and (27, 16) um and 2.6773%
+at (26, 15) um, and 287 of the 365 origins meet 2.4% with 0.1 point to
+spare. A second round round the 44 origins within 0.3 point of the new worst
+stopped when the build disk filled, after 40 of its 52 points, none above
+2.46%. A rerun of the whole map with rounds until no near-worst origin has an
+unsolved neighbour had not finished when this record was written.
+
+.. code-block:: text
+
+   drop-map: 100 origins at 5 um, 264 more at 1 um round 11 origins within 0.3 point of the worst, 365 origins in all
+   drop-map: worst origin (26, 16) um: VDD 1.8997%, VSS 2.7143%, worse 2.7143%
+   drop-map: three worst origins: (26, 16) um 2.7143%, (27, 16) um 2.7143%, (26, 15) um 2.6773%
+   drop-map: design origin (12.5, 6.5) um: VDD 1.9131%, VSS 1.7817%, worse 1.9131%
+   drop-map: 287 of 365 origins meet 2.4% with a 0.1 point margin (worse <= 2.3%), x 0 to 45 um, y 0 to 45 um
+
+The drop moves in steps as a strap enters or leaves a pad's reach, so in x
+the origins fall into bands about 2 um wide. At y = 16 um the bands of x from
+18 to 19, 20 to 21, 22 to 25, 26 to 27 and from 28 um read 2.22%, 2.51%,
+2.45%, 2.71% and 1.91%. Of the 405 origins solved, the 82 above 2.3% all lie
+between 20 and 27 um in x (and between 7 and 28 um in y), and the worst
+outside that band is 2.28% at (15, 16) um. VDD stays between 1.82% and
+2.09% everywhere. The band from 26 to 27 um reads about 0.27 point above the
+5 um origins at 25 um wherever both were solved, and it was solved only
+between 7 and 28 um in y, so the band is excluded at every y.
+
+Sign-off's own ``ir`` check was run by ``make ir-origin`` at the three worst
+origins of the map and at the design origin. It gave the map's figures to
+the last digit.
+
+=====================  ===================  ===================  ==========
+VDD origin             VDD                  VSS                  Verdict
+=====================  ===================  ===================  ==========
+(26, 16) um            1.90%                2.7143%              fail
+(27, 16) um            1.90%                2.7143%              fail
+(26, 15) um            1.91%                2.6773%              fail
+(12.5, 6.5) um         1.9131%              1.7817%              pass
+=====================  ===================  ===================  ==========
+
+The worst point at the worst origins is the demand table in the south-west
+corner, at (6.6, 22.9) um. At VDD origin (26, 16) the VSS row south of the
+block lies 9 um off the die, where no pad covers it, and the VSS column at
+x = 1 um feeds nothing either, because the first VSS strap of the mesh stands
+at 9.7 um, 1.5 um beyond the reach of that column's pads. The nearest VSS
+bumps that feed the block stand at (51, 41) um, about 48 um from the demand
+table. A VSS strap near the west die edge would catch that column. It would
+be a second grid change, which this release does not make, and its gain was
+not estimated. The worst origin does not meet 2.4%, so the window of the
+integration notes is not withdrawn. It is stated anew from
+this map (integration notes 7.1, specification 10.3). The VDD bump origin, taken modulo 50 um, must lie outside 19.5 to 27.5 um in x, at any y.
+In release 1.1 the rule was 10 to 14 um in x and 3.5 to 7.5 um in y, a
+window of 16 um2 of the 2,500 um2 pitch. The new rule allows 42 of the 50 um
+in x at every y, and the design origin (12.5, 6.5) um lies in it.
+
+9 Mutant proof
+==============
+
+The surviving mutant No. 16 holds the test enable of ingress bank 3's read
+gate at 1. ``make proof-read-gate`` proves on a miter of the occupancy
+wrapper and its changed copy, with every input free, that the read data of
+the two never differ. The macro is replaced by a formal model of the
+register file with the same ports, which loads its read register only at a
+read clock edge with the read enable set and returns the old word on a read
+of the word written at the same edge. The two arrays of 128 x 64 bits are
+too large for induction or reachability alone, so the job first merges the
+flops that stay equal in both copies (signal correspondence over two frames)
+and then runs reachability, which closed in 5 minutes. ``make
+proof-read-gate-bad`` ties the read gate's enable to 0 and fails at step 3.
+``make proofs`` ran all 12 jobs with their expected results in 36 minutes on
+the working tree of commit b7263d3.
+
+10 Before and after
+===================
+
+The following table compares release 1.1, over the rebuild window (section
+3) or from its release run I, with release 1.2 from the release run K. Power
+and drop rest on the typical-only SRAM model and the specification's SRAM
+estimates, so they are estimates.
+
+=========================================  ==========================  ==========================
+Figure                                     Release 1.1                 Release 1.2
+=========================================  ==========================  ==========================
+Power over the rebuild                     107.64 mW                   74.55 mW
+Kit model, two-port banks (8)              39.68 mW                    12.04 mW
+Kit model, map banks (4)                   10.45 mW                    5.02 mW
+Kit model, demand table                    2.55 mW                     2.55 mW
+Specification's SRAM estimates             43.00 mW                    43.00 mW
+Standard cells                             11.96 mW                    11.94 mW (gates 0.13 mW)
+Clock tree (sign-off's clock group)        2.91 mW                     2.89 mW
+Drop at the design origin, VDD / VSS       1.61% / 1.90%               1.91% / 1.78%
+Drop at the worst origin                   3.79% at (25, 22.5),        2.71% at (26, 16),
+                                           estimate                    sign-off
+Bump origin rule                           x 10 to 14, y 3.5 to        x outside 19.5 to
+                                           7.5 um                      27.5 um
+Worst setup slack, SS                      +168.2 ps                   +79.1 ps
+Worst hold slack, FF                       +3.9 ps                     +4.9 ps
+Hold, core_clk to ctl_clk, FF (budget)     +7.0 ps                     +8.1 ps
+Hold, ctl_clk to core_clk, FF (budget)     +3.9 ps                     +32.3 ps
+Cells placed                               43,227                      45,113
+Cell area                                  7,150 um2                   7,234 um2
+SLVT share                                 1.30%                       3.17%
+Clock gates added                          none                        20 (ICGx8DC)
+Insertion delay, gated SRAM clock pins     300 to 390 ps SS            306 to 408 ps SS
+(map banks 0 and 1 apart)                  177 to 234 ps FF            185 to 247 ps FF
+Skew, registers / port registers           37.5 ps / 24.7 ps           59.2 ps / 29.9 ps
+=========================================  ==========================  ==========================
+
+The worst setup path of both runs is the carry of a 32-bit event counter in
+``u_csr``, which the new synthesis mapped to other cells. It does not pass a
+gate, and the gates' enables keep at least 180 ps at SS.
+
+11 Not checked
+==============
+
+The power of a gated macro rests on the kit's Liberty model, which charges
+only clock edges, and on the specification's estimate, which sign-off adds
+as for an access at every cycle, so the real saving is not known. The drop
+map is a diagnostic re-run of sign-off's own drop scripts, and sign-off's
+check judged only the origins named in section 8. The whole run J was made
+before the south-edge straps, and the release run K judged the layout with
+them.

@@ -58,3 +58,7 @@ drc_draws_30,78126db,signoff partial,,,,,0,,drc_windows.rst
 window_before_1_1,0f65206,signoff partial,,,,,,15391,clock_gating.rst
 flow_1_2,99f5bf4,final,66.1,0,5.1,0,0,15474,clock_gating.rst
 signoff_j,f4f3406,signoff,79.1,0,4.9,0,0,15474,clock_gating.rst
+grid_south,b2477c4,signoff partial,,,,,,15474,clock_gating.rst
+signoff_k_release,b7263d3,signoff,79.1,0,4.9,0,0,15474,release_1_2.rst
+drop_map_grid_south,cc607e3,diagnostic,,,,,,,clock_gating.rst
+ir_origin_worst,cc607e3,signoff partial,,,,,,,clock_gating.rst
