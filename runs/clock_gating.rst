@@ -226,34 +226,31 @@ the source generator now counts every pad that reaches over the die edge
 and the design origin gains 36 source points. At (20, 20) the drop fell to
 2.41%, and 95 of the 100 first origins now meet 2.3%.
 
-The released layout's map (``grid-south`` run, 1 um rounds) is summarised
-below. The first round (``make drop-map`` on the ``grid-south`` run) solved
-365 origins: the 100 of the 5 um grid, the design origin and 264 at 1 um
-round the 11 origins within 0.3 point of the first worst, 2.47% at
-(20, 15) um. It found 2.7143% on VSS at (26, 16) and (27, 16) um and 2.6773%
-at (26, 15) um, and 287 of the 365 origins meet 2.4% with 0.1 point to
-spare. A second round round the 44 origins within 0.3 point of the new worst
-stopped when the build disk filled, after 40 of its 52 points, none above
-2.46%. A rerun of the whole map with rounds until no near-worst origin has an
-unsolved neighbour had not finished when this record was written.
+The released layout's map is summarised below (``make drop-map`` on the
+``grid-south`` run, taken up with ``--reuse`` after the build disk filled
+during its second round). The first
+refinement round took the 264 points at 1 um round the 11 origins within
+0.3 point of the first worst, 2.47% at (20, 15) um, and found 2.7143% on VSS
+at (26, 16) um. Two more rounds round the origins within 0.3 point of that
+added 63 points, none worse.
 
 .. code-block:: text
 
-   drop-map: 100 origins at 5 um, 264 more at 1 um round 11 origins within 0.3 point of the worst, 365 origins in all
+   drop-map: 100 origins at 5 um, 327 more at 1 um in 3 rounds, until the 46 origins within 0.3 point of the worst had every neighbour solved, 428 origins in all
    drop-map: worst origin (26, 16) um: VDD 1.8997%, VSS 2.7143%, worse 2.7143%
    drop-map: three worst origins: (26, 16) um 2.7143%, (27, 16) um 2.7143%, (26, 15) um 2.6773%
    drop-map: design origin (12.5, 6.5) um: VDD 1.9131%, VSS 1.7817%, worse 1.9131%
-   drop-map: 287 of 365 origins meet 2.4% with a 0.1 point margin (worse <= 2.3%), x 0 to 45 um, y 0 to 45 um
+   drop-map: 342 of 428 origins meet 2.4% with a 0.1 point margin (worse <= 2.3%), x 0 to 45 um, y 0 to 45 um
 
 The drop moves in steps as a strap enters or leaves a pad's reach, so in x
 the origins fall into bands about 2 um wide. At y = 16 um the bands of x from
 18 to 19, 20 to 21, 22 to 25, 26 to 27 and from 28 um read 2.22%, 2.51%,
-2.45%, 2.71% and 1.91%. Of the 405 origins solved, the 82 above 2.3% all lie
-between 20 and 27 um in x (and between 7 and 28 um in y), and the worst
+2.45%, 2.71% and 1.91%. Of the 428 origins, the 86 above 2.3% all lie
+between 20 and 27 um in x (and between 7 and 30 um in y), and the worst
 outside that band is 2.28% at (15, 16) um. VDD stays between 1.82% and
 2.09% everywhere. The band from 26 to 27 um reads about 0.27 point above the
 5 um origins at 25 um wherever both were solved, and it was solved only
-between 7 and 28 um in y, so the band is excluded at every y.
+between 7 and 30 um in y, so the band is excluded at every y.
 
 Sign-off's own ``ir`` check was run by ``make ir-origin`` at the three worst
 origins of the map and at the design origin. It gave the map's figures to
