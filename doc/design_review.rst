@@ -286,7 +286,8 @@ findings remain.
        gated macro clock pin is driven by anything other than its own gate.
      - Clock tree stage log; ``make check-macro-clocks`` on the final DEF and
        ``make check-macro-clocks-bad`` on its damaged copy; sign-off
-       ``power`` against the goal, ``clocks`` and ``gatesim``
+       ``power`` against the goal, ``clocks`` and ``gatesim``. Release run K:
+       20 of 20 pins, 74.55 mW against 74.7 mW, gatesim 24 of 24
    * - 25
      - The plan keeps the release 1.1 insertion delay only if the gate
        replaces the macro buffer. If a buffer stays in front of each gate, the
@@ -304,7 +305,10 @@ findings remain.
        buffer's input net. It also gives the pin shift per bank type in place
        of the claim that the delay is unchanged.
      - Sign-off ``slack`` hold at FF in ``func``, ``mbist`` and ``shift`` on
-       the rebuilt layout, with the worst SRAM input compared with 13.8 ps
+       the rebuilt layout, with the worst SRAM input compared with 13.8 ps.
+       Run K passed; ``make macro-clock-report`` reads 8.4 ps at the worst
+       SRAM input, and map bank 1 stays outside the 25 ps insertion delay
+       tolerance (``signoff/pending``)
    * - 26
      - Into 25 fF at SS, the weakest gate (ICGx1) gives 291 ps of transition
        and 137 to 144 ps of delay. At FF it gives 133 ps and 66 ps. The ICGx8DC
@@ -322,7 +326,7 @@ findings remain.
        master than ICGx8DC, and ``make macro-clock-report`` gives the
        transition at every macro clock pin at SS against the flow's 40 ps.
      - ``make check-macro-clocks``; ``make macro-clock-report``; sign-off
-       ``electrical``
+       ``electrical``. Gated pins 32.5 to 35.2 ps at SS; run K passed
    * - 27
      - In ``shift``, case analysis holds ``scan_en`` at 1. The timer then
        passes no clock through an ICG when it reads the kit Liberty, as the
@@ -339,7 +343,7 @@ findings remain.
        data paths, and that sign-off's ``slack`` check times them in
        ``shift``.
      - Sign-off ``slack`` hold in ``shift`` at FF and ``constrained``
-       ``clock/shift``
+       ``clock/shift``. Run K: +4.9 ps, both passed
    * - 28
      - After gating, the SRAM clock power follows the enables. Over the whole
        workload run (31,855 cycles, which include the reset and the load of
@@ -357,6 +361,7 @@ findings remain.
        gives the enable duty of each bank in that window beside the whole-run
        figures.
      - Sign-off ``power`` and ``ir`` with the window. ``make power-window``.
+       Release 1.1 read 107.64 mW over it, run K 74.55 mW
    * - 29
      - Lower SRAM power makes it tempting to withdraw the origin window (VDD
        origin modulo 50 um, x from 10 to 14 um, y from 3.5 to 7.5 um). The
@@ -371,9 +376,11 @@ findings remain.
        gated power of the rebuild window has been mapped over the whole
        50 um pitch in steps of 1 um or less. The worst origins must also be
        judged by sign-off's own ``ir`` check.
-     - ``make drop-estimate`` with ``DROP_ORIGIN`` over the pitch and
-       ``make ir-origin`` at the worst origins (*Drop against the bump
-       origin*, section 4)
+     - ``make drop-map`` (428 origins, 1 um rounds round the worst) and
+       ``make ir-origin`` at its three worst origins and the design origin
+       (*SRAM clock gating, release 1.2*, section 8). The worst, 2.71% at
+       (26, 16) um, fails, so the window stays, stated anew as x outside
+       19.5 to 27.5 um
    * - 30
      - By the plan's own argument, a gate that is held open cannot be seen. A
        mutant that ties a gate's enable or test enable to 1 leaves every output
@@ -388,7 +395,9 @@ findings remain.
        models. A macro treated as a black box sees a different clock and
        cannot be proved equal. A check that the locked testbench cannot pass
        is listed as pending, and the release waits for it.
-     - Sign-off ``mutants``. The proof target of each survivor.
+     - Sign-off ``mutants``. The proof target of each survivor. Run K:
+       29 of 30 and 19 of 20; ``make proof-read-gate`` proves survivor
+       No. 16, and its -bad job fails
    * - 31
      - The register file model returns X for a read of a word written at the
        same edge. It detects this from the write port's inputs, and its
@@ -403,4 +412,5 @@ findings remain.
      - The comment now states the condition that holds. Both gates take the
        same clock net, and an edge reaches ``wclk`` exactly when ``wen_in`` is
        1 at it.
-     - ``gatesim`` runs of ``test=bist`` and ``test=order`` on both netlists
+     - ``gatesim`` runs of ``test=bist`` and ``test=order`` on both netlists.
+       Run K: 24 of 24 passed

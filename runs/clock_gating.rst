@@ -142,7 +142,8 @@ The flow's clock slew limit is 40 ps. Release 1.1 drove both pins of a
 two-port bank from one BUFx12f and was above it, and every gated pin is now
 within it. The stated tolerance on insertion delay is 25 ps at each corner,
 and 20 of the 21 pins keep it (ingress bank 0 at +20.1 ps SS is the largest
-shift). Map bank 1 does not. The flow feeds each gate one level above the
+shift). Map bank 1 does not, and it stands as a row of the project's own in
+``signoff/pending``. The flow feeds each gate one level above the
 buffer nearest its pin that drives a clock sink, as release 1.1 fed the
 buffer. The tree builder hangs the register clock gates high in the tree, so
 such a buffer can stand near the root. In release 1.1 the rule fed map bank 1

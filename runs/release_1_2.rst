@@ -71,7 +71,8 @@ and ``xprop-netlist`` (6,000 cycles), ``scan-shift`` (16 chains of 598 to 599
 flops), ``slvt-share`` (3.17%, 1,431 of 45,113 cells), ``check-macro-clocks``
 (20 of 20 pins) and the floorplan checks, and each of their damaged inputs
 failed. ``make handoff`` in the clone collected 104 files from the run and
-its views.
+its views. CI (``.ci/run`` with an empty home) passed on a clean clone of
+cc607e3, which has the release's RTL, constraints and flow, in 804 s.
 
 3 Not checked
 =============

@@ -62,3 +62,8 @@ grid_south,b2477c4,signoff partial,,,,,,15474,clock_gating.rst
 signoff_k_release,b7263d3,signoff,79.1,0,4.9,0,0,15474,release_1_2.rst
 drop_map_grid_south,cc607e3,diagnostic,,,,,,,clock_gating.rst
 ir_origin_worst,cc607e3,signoff partial,,,,,,,clock_gating.rst
+bench_rtl_1_2,644a79a,signoff partial,,,,,,,clock_gating.rst
+mutants_1_2,644a79a,signoff partial,,,,,,,clock_gating.rst
+drop_map_j,67340cf,diagnostic,,,,,,,clock_gating.rst
+macro_clocks_1_1_1_2,99f5bf4,diagnostic,,,,,,,clock_gating.rst
+ci_cc607e3,cc607e3,place,,,,,,,release_1_2.rst
