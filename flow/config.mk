@@ -116,6 +116,14 @@ export MESH_PITCH        = 5.556
 # Bump pad edge; the drop estimate feeds every strap point under the pad.
 export BUMP_PAD          = 16
 
+# M8 and M9 keep half the deck's 1 um spacing of long edges from the die
+# edge, so that a neighbour that keeps the same half meets the rule across
+# it. The west and east edges each get one more M9 strap at that clearance,
+# of the net whose drop was worst where its bump column falls on that edge.
+export EDGE_CLEARANCE    = 0.5
+export EDGE_NET_WEST     = VSS
+export EDGE_NET_EAST     = VDD
+
 # Drop estimate: SRAM power at every-cycle access and the margin on all power
 export SUPPLY_VOLTAGE    = 0.7
 export POWER_MARGIN      = 1.25

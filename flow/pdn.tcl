@@ -89,25 +89,101 @@ add_pdn_connect -grid macros -layers {M5 M6}
 pdngen
 
 # ----------------------------------------------------------------------------
-# South edge
+# Die edges
 # ----------------------------------------------------------------------------
 
-# The core grid stops 2.15 um inside the die. A bump row of the chip can fall
-# just south of the block, with its 16 um pad over the die edge and the SRAM
-# row, and it feeds the block only where an M9 strap runs under the pad. Every
-# M9 strap is therefore carried down to the south die edge. The north edge
-# abuts the fabric-link block and keeps its margin.
-set m9      [[ord::get_db_tech] findLayer M9]
-set die_y0  [[$block getDieArea] yMin]
-set grid_y0 [expr {[$core yMin] + 0.01 * $dbu}]
-set carried 0
-foreach name {VDD VSS} {
-    foreach swire [[$block findNet $name] getSWires] {
+# The mesh stops at the core, 2.16 um inside the die. A bump pad of the chip
+# can lie over that margin, or be centred just off the block, and it feeds the
+# block only where an M9 strap of its net runs under it. Every M9 strap is
+# carried to EDGE_CLEARANCE from the south and north die edges and every M8
+# strap to the same clearance from the west and east edges. One more M9 strap
+# stands at the clearance on the west and on the east edge, joined to every M8
+# strap of its net, so that a bump column just inside or off those edges
+# still reaches the mesh.
+set m8        [[ord::get_db_tech] findLayer M8]
+set m9        [[ord::get_db_tech] findLayer M9]
+set die       [$block getDieArea]
+set clearance [expr {round($::env(EDGE_CLEARANCE) * $dbu)}]
+set edge_x0   [expr {[$die xMin] + $clearance}]
+set edge_x1   [expr {[$die xMax] - $clearance}]
+set edge_y0   [expr {[$die yMin] + $clearance}]
+set edge_y1   [expr {[$die yMax] - $clearance}]
+
+# Each strap's ends, per net, layer and strap position
+proc strap_ends {net layer} {
+    set ends {}
+    foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
-            if {[$box isVia] || [$box getTechLayer] ne $m9 || [$box yMin] > $grid_y0} continue
-            odb::dbSBox_create $swire $m9 [$box xMin] $die_y0 [$box xMax] [$box yMin] STRIPE
-            incr carried
+            if {[$box isVia] || [$box getTechLayer] ne $layer} continue
+            if {[$layer getDirection] eq "VERTICAL"} {
+                set key [list [$box xMin] [$box xMax]]
+                set low [$box yMin]
+                set high [$box yMax]
+            } else {
+                set key [list [$box yMin] [$box yMax]]
+                set low [$box xMin]
+                set high [$box xMax]
+            }
+            if {[dict exists $ends $key]} {
+                lassign [dict get $ends $key] - old_low old_high
+                set low  [expr {min($low, $old_low)}]
+                set high [expr {max($high, $old_high)}]
+            }
+            dict set ends $key [list $swire $low $high]
         }
     }
+    return $ends
 }
-puts "pdn: $carried M9 straps carried to the south die edge"
+
+set carried 0
+foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    dict for {key end} [strap_ends $net $m9] {
+        lassign $key x0 x1
+        lassign $end swire low high
+        odb::dbSBox_create $swire $m9 $x0 $edge_y0 $x1 $low STRIPE
+        odb::dbSBox_create $swire $m9 $x0 $high $x1 $edge_y1 STRIPE
+        incr carried
+    }
+    dict for {key end} [strap_ends $net $m8] {
+        lassign $key y0 y1
+        lassign $end swire low high
+        odb::dbSBox_create $swire $m8 $edge_x0 $y0 $low $y1 STRIPE
+        odb::dbSBox_create $swire $m8 $high $y0 $edge_x1 $y1 STRIPE
+        incr carried
+    }
+}
+puts "pdn: $carried M8 and M9 straps carried to [format %.2f $::env(EDGE_CLEARANCE)] um from the die edges"
+
+# The edge straps take the V8 array of the mesh's own crossings, which have
+# the same 1.6 um widths on both layers.
+proc mesh_via {net} {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} continue
+            set via [$box getBlockVia]
+            if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "M8" && [[$via getTopLayer] getName] eq "M9"} {
+                return $via
+            }
+        }
+    }
+    error "pdn: no M8 to M9 via on [$net getName]"
+}
+
+set width [expr {round(1.6 * $dbu)}]
+foreach {name x0} [list $::env(EDGE_NET_WEST) $edge_x0 $::env(EDGE_NET_EAST) [expr {$edge_x1 - $width}]] {
+    set net   [$block findNet $name]
+    set via   [mesh_via $net]
+    set joined 0
+    dict for {key end} [strap_ends $net $m8] {
+        lassign $key y0 y1
+        lassign $end swire
+        if {$y1 - $y0 != $width} {
+            error "pdn: M8 strap of $name at y $y0 is not 1.6 um wide"
+        }
+        odb::dbSBox_create $swire $via [expr {$x0 + $width / 2}] [expr {($y0 + $y1) / 2}] STRIPE
+        incr joined
+    }
+    odb::dbSBox_create $swire $m9 $x0 $edge_y0 [expr {$x0 + $width}] $edge_y1 STRIPE
+    puts "pdn: $name edge strap at x [format %.3f [expr {double($x0) / $dbu}]] um, joined to $joined M8 straps"
+}
