@@ -118,11 +118,14 @@ export BUMP_PAD          = 16
 
 # M8 and M9 keep half the deck's 1 um spacing of long edges from the die
 # edge, so that a neighbour that keeps the same half meets the rule across
-# it. The west and east edges each get one more M9 strap at that clearance,
-# of the net whose drop was worst where its bump column falls on that edge.
+# it. The west and east edges get M9 straps of their own, listed from the
+# edge inwards. The nearest mesh straps are VDD at the west (6.1 um in) and
+# VSS at the east (6.8 um in), so VSS is outermost on both. A VDD strap
+# inside it at the west brings VDD as close as the mesh's own VDD strap does
+# at the east.
 export EDGE_CLEARANCE    = 0.5
-export EDGE_NET_WEST     = VSS
-export EDGE_NET_EAST     = VDD
+export EDGE_NETS_WEST    = VSS VDD
+export EDGE_NETS_EAST    = VSS
 
 # Drop estimate: SRAM power at every-cycle access and the margin on all power
 export SUPPLY_VOLTAGE    = 0.7

@@ -96,10 +96,10 @@ pdngen
 # can lie over that margin, or be centred just off the block, and it feeds the
 # block only where an M9 strap of its net runs under it. Every M9 strap is
 # carried to EDGE_CLEARANCE from the south and north die edges and every M8
-# strap to the same clearance from the west and east edges. One more M9 strap
-# stands at the clearance on the west and on the east edge, joined to every M8
-# strap of its net, so that a bump column just inside or off those edges
-# still reaches the mesh.
+# strap to the same clearance from the west and east edges. The west and east
+# edges get M9 straps of their own, the first at the clearance and each next
+# one a mesh spacing further in, joined to every M8 strap of their net, so
+# that a bump column just inside or off those edges still reaches the mesh.
 set m8        [[ord::get_db_tech] findLayer M8]
 set m9        [[ord::get_db_tech] findLayer M9]
 set die       [$block getDieArea]
@@ -108,6 +108,8 @@ set edge_x0   [expr {[$die xMin] + $clearance}]
 set edge_x1   [expr {[$die xMax] - $clearance}]
 set edge_y0   [expr {[$die yMin] + $clearance}]
 set edge_y1   [expr {[$die yMax] - $clearance}]
+set width     [expr {round($mesh_width * $dbu)}]
+set spacing   [expr {round($mesh_spacing * $dbu)}]
 
 # Each strap's ends, per net, layer and strap position
 proc strap_ends {net layer} {
@@ -135,14 +137,23 @@ proc strap_ends {net layer} {
     return $ends
 }
 
+# The M9 straps are the block's supply pins, so each M9 shape added here
+# joins its net's pin too.
+proc add_m9 {net swire x0 y0 x1 y1} {
+    set m9 [[ord::get_db_tech] findLayer M9]
+    odb::dbSBox_create $swire $m9 $x0 $y0 $x1 $y1 STRIPE
+    set pin [lindex [[[ord::get_db_block] findBTerm [$net getName]] getBPins] 0]
+    odb::dbBox_create $pin $m9 $x0 $y0 $x1 $y1
+}
+
 set carried 0
 foreach name {VDD VSS} {
     set net [$block findNet $name]
     dict for {key end} [strap_ends $net $m9] {
         lassign $key x0 x1
         lassign $end swire low high
-        odb::dbSBox_create $swire $m9 $x0 $edge_y0 $x1 $low STRIPE
-        odb::dbSBox_create $swire $m9 $x0 $high $x1 $edge_y1 STRIPE
+        add_m9 $net $swire $x0 $edge_y0 $x1 $low
+        add_m9 $net $swire $x0 $high $x1 $edge_y1
         incr carried
     }
     dict for {key end} [strap_ends $net $m8] {
@@ -170,20 +181,31 @@ proc mesh_via {net} {
     error "pdn: no M8 to M9 via on [$net getName]"
 }
 
-set width [expr {round(1.6 * $dbu)}]
-foreach {name x0} [list $::env(EDGE_NET_WEST) $edge_x0 $::env(EDGE_NET_EAST) [expr {$edge_x1 - $width}]] {
-    set net   [$block findNet $name]
-    set via   [mesh_via $net]
+set edge_straps {}
+set x0 $edge_x0
+foreach name $::env(EDGE_NETS_WEST) {
+    lappend edge_straps $name $x0
+    set x0 [expr {$x0 + $width + $spacing}]
+}
+set x0 [expr {$edge_x1 - $width}]
+foreach name $::env(EDGE_NETS_EAST) {
+    lappend edge_straps $name $x0
+    set x0 [expr {$x0 - $width - $spacing}]
+}
+
+foreach {name x0} $edge_straps {
+    set net    [$block findNet $name]
+    set via    [mesh_via $net]
     set joined 0
     dict for {key end} [strap_ends $net $m8] {
         lassign $key y0 y1
         lassign $end swire
         if {$y1 - $y0 != $width} {
-            error "pdn: M8 strap of $name at y $y0 is not 1.6 um wide"
+            error "pdn: M8 strap of $name at y $y0 is not $mesh_width um wide"
         }
         odb::dbSBox_create $swire $via [expr {$x0 + $width / 2}] [expr {($y0 + $y1) / 2}] STRIPE
         incr joined
     }
-    odb::dbSBox_create $swire $m9 $x0 $edge_y0 [expr {$x0 + $width}] $edge_y1 STRIPE
+    add_m9 $net $swire $x0 $edge_y0 [expr {$x0 + $width}] $edge_y1
     puts "pdn: $name edge strap at x [format %.3f [expr {double($x0) / $dbu}]] um, joined to $joined M8 straps"
 }
