@@ -51,7 +51,7 @@ def read_lef_sizes(paths):
 
 def def_sections(text):
     sections = {}
-    for name in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
+    for name in ("VIAS", "COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
         match = re.search(rf"^{name} \d+ ;\n(.*?)^END {name}", text, re.S | re.M)
         sections[name] = match.group(1) if match else ""
     return sections
@@ -106,8 +106,184 @@ def read_def(path):
                 outputs[inst] = net
 
     special_layers = set(re.findall(r"(?:ROUTED|NEW)\s+(M\d|Pad)\s", sections["SPECIALNETS"]))
+    vias = read_vias(sections["VIAS"])
     return {"units": units, "die": die, "components": components, "pins": pins,
-            "nets": nets, "outputs": outputs, "special_layers": special_layers}
+            "nets": nets, "outputs": outputs, "special_layers": special_layers,
+            "supply": read_special_wiring(sections["SPECIALNETS"], vias),
+            "supply_pins": read_supply_pins(sections["PINS"])}
+
+
+# Shapes of each via, per layer, about the via's origin
+def read_vias(section):
+    vias = {}
+    for record in section.split(";"):
+        match = re.match(r"\s*-\s+(\S+)(.*)", record, re.S)
+        if not match:
+            if record.strip():
+                raise SystemExit(f"check_floorplan: unread via: {record.strip()[:80]}")
+            continue
+        name, body = match.groups()
+        clauses = [clause.split() for clause in body.split("+") if clause.split()]
+        keywords = {clause[0] for clause in clauses}
+        if "VIARULE" in keywords and keywords <= {"VIARULE", "CUTSIZE", "LAYERS", "CUTSPACING", "ENCLOSURE",
+                                                  "ROWCOL", "ORIGIN", "OFFSET", "PATTERN"}:
+            values = {clause[0]: clause[1:] for clause in clauses}
+            cut_x, cut_y = (int(v) for v in values["CUTSIZE"])
+            space_x, space_y = (int(v) for v in values["CUTSPACING"])
+            rows, columns = (int(v) for v in values.get("ROWCOL", [1, 1]))
+            origin_x, origin_y = (int(v) for v in values.get("ORIGIN", [0, 0]))
+            enclosure = [int(v) for v in values["ENCLOSURE"]]
+            offset = [int(v) for v in values.get("OFFSET", [0, 0, 0, 0])]
+            half_x = (columns * cut_x + (columns - 1) * space_x) / 2
+            half_y = (rows * cut_y + (rows - 1) * space_y) / 2
+            shapes = []
+            for layer, side in ((values["LAYERS"][0], 0), (values["LAYERS"][2], 2)):
+                centre_x = origin_x + offset[side]
+                centre_y = origin_y + offset[side + 1]
+                shapes.append((layer, centre_x - half_x - enclosure[side], centre_y - half_y - enclosure[side + 1],
+                               centre_x + half_x + enclosure[side], centre_y + half_y + enclosure[side + 1]))
+            vias[name] = shapes
+        elif keywords <= {"RECT", "MASK"}:
+            rects = re.findall(r"\+\s*RECT\s+(\S+)\s+(?:\+\s*MASK\s+\d+\s+)?"
+                               r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", body)
+            if len(rects) != body.count("RECT"):
+                raise SystemExit(f"check_floorplan: unread shape in via {name}")
+            vias[name] = [(layer, *normal_box(*(int(v) for v in corners))) for layer, *corners in rects]
+        else:
+            raise SystemExit(f"check_floorplan: via {name} has a form this check does not read")
+    return vias
+
+
+def normal_box(x0, y0, x1, y1):
+    return (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))
+
+
+# Special wiring as boxes in DEF units: (layer, kind, x0, y0, x1, y1) per net,
+# kind being wire, rect or via.
+def read_special_wiring(section, vias):
+    wiring = {}
+    for record in section.split(";"):
+        tokens = re.findall(r"[()]|[^\s()]+", record)
+        if not tokens:
+            continue
+        if tokens[0] != "-" or len(tokens) < 2:
+            raise SystemExit(f"check_floorplan: unread special net: {record.strip()[:80]}")
+        net = unescape(tokens[1])
+        shapes = wiring.setdefault(net, [])
+
+        def unread(position):
+            raise SystemExit(f"check_floorplan: unread special wiring of {net}: "
+                             f"{' '.join(tokens[max(position - 4, 0):position + 8])}")
+
+        layer = width = last = None
+        index = 2
+        while index < len(tokens):
+            token = tokens[index]
+            if token == "(" and layer is None:
+                index = tokens.index(")", index) + 1
+            elif token == "+":
+                keyword = tokens[index + 1] if index + 1 < len(tokens) else ""
+                index += 2
+                if keyword == "SHIELD":
+                    index += 1
+                if keyword in ("ROUTED", "FIXED", "COVER", "SHIELD", "NOSHIELD"):
+                    layer, width, last = tokens[index], int(tokens[index + 1]), None
+                    index += 2
+                elif keyword in ("SHAPE", "STYLE", "MASK") and layer is not None:
+                    index += 1
+                elif keyword == "RECT":
+                    rect_layer = tokens[index]
+                    index += 4 if tokens[index + 1:index + 3] == ["+", "MASK"] else 1
+                    corners = [int(tokens[index + n]) for n in (1, 2, 5, 6)]
+                    shapes.append((rect_layer, "rect", *normal_box(*corners)))
+                    layer = None
+                    index += 8
+                elif keyword in ("USE", "SOURCE", "WEIGHT", "ORIGINAL", "PATTERN", "ESTCAP", "VOLTAGE",
+                                 "FIXEDBUMP", "FREQUENCY"):
+                    layer = None
+                    index += 1
+                else:
+                    unread(index - 2)
+            elif token == "NEW" and layer is not None:
+                layer, width, last = tokens[index + 1], int(tokens[index + 2]), None
+                index += 3
+            elif token == "MASK" and layer is not None:
+                index += 2
+            elif token == "(" and layer is not None:
+                end = tokens.index(")", index)
+                values = tokens[index + 1:end]
+                if len(values) not in (2, 3) or last is None and "*" in values[:2]:
+                    unread(index)
+                x = last[0] if values[0] == "*" else int(values[0])
+                y = last[1] if values[1] == "*" else int(values[1])
+                extension = int(values[2]) if len(values) == 3 else 0
+                if last is not None:
+                    box = segment_box(last, (x, y, extension), width)
+                    if box is None:
+                        unread(index)
+                    shapes.append((layer, "wire", *box))
+                last = (x, y, extension)
+                index = end + 1
+            elif layer is not None and last is not None and token in vias:
+                columns, rows, step_x, step_y = 1, 1, 0, 0
+                if tokens[index + 1:index + 2] == ["DO"]:
+                    columns, rows = int(tokens[index + 2]), int(tokens[index + 4])
+                    step_x, step_y = int(tokens[index + 6]), int(tokens[index + 7])
+                    index += 7
+                for column in range(columns):
+                    for row in range(rows):
+                        x = last[0] + column * step_x
+                        y = last[1] + row * step_y
+                        for via_layer, x0, y0, x1, y1 in vias[token]:
+                            shapes.append((via_layer, "via", x + x0, y + y0, x + x1, y + y1))
+                index += 1
+            else:
+                unread(index)
+    return wiring
+
+
+# A special wire ends at its points, each moved out by its extension; the
+# writer puts the box ends on the points.
+def segment_box(start, end, width):
+    (x0, y0, extension0), (x1, y1, extension1) = sorted([start, end])
+    half = width / 2
+    if y0 == y1:
+        return (x0 - extension0, y0 - half, x1 + extension1, y0 + half)
+    if x0 == x1:
+        return (x0 - half, y0 - extension0, x0 + half, y1 + extension1)
+    return None
+
+
+ORIENTATIONS = {
+    "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y), "FW": lambda x, y: (-y, -x), "FE": lambda x, y: (y, x),
+}
+
+
+# Rectangles of the supply pins in DEF units: (layer, x0, y0, x1, y1) per net
+def read_supply_pins(section):
+    supply_pins = {}
+    for record in section.split(";"):
+        match = re.match(r"\s*-\s+(\S+)\s+\+\s+NET\s+(\S+)", record)
+        if not match or unescape(match.group(2)) not in ("VDD", "VSS"):
+            continue
+        name, net = unescape(match.group(1)), unescape(match.group(2))
+        rects = supply_pins.setdefault(net, [])
+        for port in re.split(r"\+\s*PORT\b", record):
+            found = re.findall(r"\+\s*LAYER\s+(\S+)\s+(?:\+\s*(?:MASK|SPACING|DESIGNRULEWIDTH)\s+\d+\s+)?"
+                               r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", port)
+            place = re.search(r"\+\s*(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", port)
+            if len(found) != len(re.findall(r"\bLAYER\b", port)) or re.search(r"\b(?:POLYGON|VIA)\b", port):
+                raise SystemExit(f"check_floorplan: pin {name} has a shape this check does not read")
+            if found and (not place or place.group(3) not in ORIENTATIONS):
+                raise SystemExit(f"check_floorplan: pin {name} is not placed in a known orientation")
+            for layer, *corners in found:
+                x0, y0, x1, y1 = (int(v) for v in corners)
+                turn = ORIENTATIONS[place.group(3)]
+                (a, b), (c, d) = turn(x0, y0), turn(x1, y1)
+                origin_x, origin_y = int(place.group(1)), int(place.group(2))
+                rects.append((layer, *normal_box(a + origin_x, b + origin_y, c + origin_x, d + origin_y)))
+    return supply_pins
 
 
 def unescape(name):
@@ -351,6 +527,116 @@ def check_layers(design, report):
     report.check({"M8", "M9"} <= design["special_layers"], "the supply mesh has no M8 and M9 straps")
 
 
+# Die edges in DEF units and the supply clearance from them
+def die_edges(design):
+    units = design["units"]
+    lx, ly, ux, uy = (round(v * units) for v in design["die"])
+    return lx, ly, ux, uy, round(setting_float("EDGE_CLEARANCE") * units)
+
+
+def check_supply_edges(design, report):
+    units = design["units"]
+    lx, ly, ux, uy, clearance = die_edges(design)
+    insets = []
+    for net in ("VDD", "VSS"):
+        for layer in ("M8", "M9"):
+            shapes = [s for s in design["supply"].get(net, []) if s[0] == layer]
+            report.check(shapes, f"{net} has no {layer} shapes")
+            inset = [min(s[2] - lx, s[3] - ly, ux - s[4], uy - s[5]) for s in shapes]
+            insets += inset
+            close = [s for s, distance in zip(shapes, inset) if distance < clearance]
+            if close:
+                x0, y0, x1, y1 = (v / units for v in close[0][2:])
+                report.check(False, f"{len(close)} {net} {layer} shapes come closer than "
+                                    f"{clearance / units:g} um to the die edge, such as the {close[0][1]} "
+                                    f"({x0:.3f}, {y0:.3f}) to ({x1:.3f}, {y1:.3f}) um")
+
+    # Edge straps, listed from the die edge inwards
+    mesh_width = 1.6
+    width = round(mesh_width * units)
+    spacing = round((setting_float("MESH_PITCH") / 2 - mesh_width) * units)
+    wanted = [("west", net, lx + clearance + index * (width + spacing))
+              for index, net in enumerate(setting("EDGE_NETS_WEST").split())]
+    wanted += [("east", net, ux - clearance - width - index * (width + spacing))
+               for index, net in enumerate(setting("EDGE_NETS_EAST").split())]
+    found = 0
+    for side, net, x0 in wanted:
+        spans = m9_straps(design["supply"].get(net, [])).get(("x", x0, x0 + width), [])
+        found += report.check(any(start <= ly + clearance and end >= uy - clearance for start, end in spans),
+                              f"{side} edge strap of {net} does not run from {(ly + clearance) / units:.3f} to "
+                              f"{(uy - clearance) / units:.3f} um at x {x0 / units:.3f} um")
+
+    if insets:
+        print(f"supply edges: M8 and M9 of VDD and VSS come to {min(insets) / units:.3f} um from the die edge "
+              f"({clearance / units:g} um required), {found} of {len(wanted)} edge straps in place ("
+              + ", ".join(f"{net} at x {x0 / units:.3f}" for side, net, x0 in wanted) + " um)")
+
+
+# Collinear M9 wire pieces merged into straps, keyed by axis and the strap's
+# two sides, each strap a list of (start, end) spans along it
+def m9_straps(shapes):
+    pieces = {}
+    for layer, kind, x0, y0, x1, y1 in shapes:
+        if layer != "M9" or kind == "via":
+            continue
+        if y1 - y0 >= x1 - x0:
+            pieces.setdefault(("x", x0, x1), []).append((y0, y1))
+        else:
+            pieces.setdefault(("y", y0, y1), []).append((x0, x1))
+    straps = {}
+    for key, spans in pieces.items():
+        merged = []
+        for start, end in sorted(spans):
+            if merged and start <= merged[-1][1]:
+                merged[-1] = (merged[-1][0], max(merged[-1][1], end))
+            else:
+                merged.append((start, end))
+        straps[key] = merged
+    return straps
+
+
+# First stretch of start to end that the spans leave open, or None
+def first_gap(spans, start, end):
+    reach = start
+    for low, high in sorted(spans):
+        if low > reach:
+            return reach, min(low, end)
+        reach = max(reach, high)
+        if reach >= end:
+            return None
+    return (reach, end) if reach < end else None
+
+
+def check_supply_pins(design, report):
+    units = design["units"]
+    total = covered = 0
+    for net in ("VDD", "VSS"):
+        pin_rects = [r[1:] for r in design["supply_pins"].get(net, []) if r[0] == "M9"]
+        report.check(pin_rects, f"the {net} pin has no M9 rectangles")
+        straps = m9_straps(design["supply"].get(net, []))
+        report.check(straps, f"{net} has no M9 straps")
+        bare = []
+        for (axis, side0, side1), spans in straps.items():
+            if axis == "x":
+                along = [(r[1], r[3]) for r in pin_rects if r[0] <= side0 and r[2] >= side1]
+            else:
+                along = [(r[0], r[2]) for r in pin_rects if r[1] <= side0 and r[3] >= side1]
+            for start, end in spans:
+                total += 1
+                gap = first_gap(along, start, end)
+                if gap:
+                    bare.append((axis, (side0 + side1) / 2, gap))
+                else:
+                    covered += 1
+        if bare:
+            axis, centre, (start, end) = bare[0]
+            across = "y" if axis == "x" else "x"
+            report.check(False, f"{len(bare)} M9 {net} straps run outside the supply pin, such as the strap at "
+                                f"{axis} {centre / units:.3f} um from {across} {start / units:.3f} "
+                                f"to {end / units:.3f} um")
+    print(f"supply pins: {covered} of {total} M9 straps of VDD and VSS lie in their pins over their whole length")
+
+
 # ----------------------------------------------------------------------------
 # Broken copies
 # ----------------------------------------------------------------------------
@@ -390,6 +676,25 @@ def broken_copies(text, netlist):
         moved = f"DIEAREA ( {lx} {ly} ) ( {ux - round(0.432 * units)} {uy - round(0.27 * units)} )"
         yield "die moved", "is not the frozen", text[:match.start()] + moved + text[match.end():], netlist
 
+    # An M9 supply strap is carried on to the south die edge.
+    die = re.search(r"DIEAREA \( -?\d+ (-?\d+) \)", text)
+    special = re.search(r"^SPECIALNETS \d+ ;\n.*?^END SPECIALNETS", text, re.S | re.M)
+    strap_pattern = re.compile(r"(?:ROUTED|NEW) M9 \d+ \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( \1 (-?\d+) \)")
+    strap = special and strap_pattern.search(text, special.start(), special.end())
+    if die and strap:
+        end = 2 if int(strap.group(2)) <= int(strap.group(3)) else 3
+        moved = text[:strap.start(end)] + die.group(1) + text[strap.end(end):]
+        yield "strap on the die edge", "to the die edge", moved, netlist
+
+    # One M9 rectangle drops out of the VDD pin.
+    pins = re.search(r"^PINS \d+ ;\n.*?^END PINS", text, re.S | re.M)
+    pin_pattern = re.compile(r"^\s*- \S+ \+ NET VDD .*?;", re.S | re.M)
+    rect_pattern = re.compile(r"\n\s*\+ LAYER M9 \( -?\d+ -?\d+ \) \( -?\d+ -?\d+ \)")
+    pin = pins and pin_pattern.search(text, pins.start(), pins.end())
+    rect = pin and rect_pattern.search(text, pin.start(), pin.end())
+    if rect:
+        yield "pin rectangle removed", "outside the supply pin", text[:rect.start()] + text[rect.end():], netlist
+
     # A tenth of the cells are written twice, as by a synthesis that grew.
     cells = list(re.finditer(r"^  (\w+_ASAP7_75t_\w+) (\S+)(\s+\(.*?^  \);\n)", netlist, re.S | re.M))
     if cells and "endmodule" in netlist:
@@ -410,6 +715,8 @@ def run_checks(def_path, sizes, synth_area):
     check_pins(design, report)
     check_chains(design, report)
     check_layers(design, report)
+    check_supply_edges(design, report)
+    check_supply_pins(design, report)
     return report
 
 
@@ -445,8 +752,8 @@ def main():
 
     text = open(args.def_file).read()
     copies = list(broken_copies(text, netlist))
-    if len(copies) != 5:
-        print(f"check_floorplan: only {len(copies)} of 5 broken copies could be made")
+    if len(copies) != 7:
+        print(f"check_floorplan: only {len(copies)} of 7 broken copies could be made")
         return 1
     caught = 0
     for label, expected, broken, broken_netlist in copies:
