@@ -27,8 +27,20 @@ export CTS_MIN_LAYER    = M4
 export CTS_BUFFERS      = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export CTS_ROOT_BUFFER  = BUFx16f_ASAP7_75t_L
 export CTS_SRAM_BUFFER  = BUFx12f_ASAP7_75t_L
-export CTS_SRAM_LEVELS_UP = 1
 export MACRO_CLOCK_GATE = ICGx8DC_ASAP7_75t_*
+
+# SRAM clock latency at the macro pin against the mean arrival at the
+# registers of its port, by macro kind: target and tolerance at each corner
+# of func, from the windows of the specification, section 2.4
+export SRAM_LATENCY_SLOW = fakeregfile_128x64  40 155  fakeram_256x128 -20 175  fakeram7_256x34 250 360
+export SRAM_LATENCY_FAST = fakeregfile_128x64 -75  70  fakeram_256x128 -95  50  fakeram7_256x34 -95  70
+
+# A gate is tapped only from a tree net with a pin within CTS_SRAM_REACH um,
+# which bounds the tap wire. At 40 um the banks in the east half found no net
+# early enough at FF. The best CTS_SRAM_TRIES nets by prediction are measured
+# on the estimated tree.
+export CTS_SRAM_REACH   = 100
+export CTS_SRAM_TRIES   = 8
 export CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export CTL_CLOCK_MUX    = u_ctl_clock_mux.u_mux
 export CTS_MAX_SLEW     = 40
@@ -48,8 +60,10 @@ export HOLD_CELLS       = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_
 # overflowed, at 0.15 on M6 and M7 33, and at 0.10 none. Above the corner of
 # the first map bank the routes round the macro on M2 and M4, where the
 # repaired route of 57fbefc left two edges a track over at 0.25 and one at
-# 0.20 on M4 alone.
-export GRT_ADJUSTMENT   = M2 0.20 M3 0.25 M4 0.20 M5 0.25 M6 0.10 M7 0.10
+# 0.20 on M4 alone. With the SRAM clock taps placed by latency, 0.20 on M2
+# and M4 left one edge a track over below the corner of egress bank 2, and
+# 0.15 none.
+export GRT_ADJUSTMENT   = M2 0.15 M3 0.25 M4 0.15 M5 0.25 M6 0.10 M7 0.10
 export GRT_SETUP_MARGIN = 5
 
 # Sign-off read hold at the fast corner 3 ps below the router's extraction,
@@ -90,7 +104,8 @@ BACKEND_COMMON   = flow/common.tcl flow/backend.tcl $(ROUTER_HOOKS) $(SDC_FILES)
 CTS_INPUTS       = $(PLACE_DB) flow/cts.tcl flow/scan_reorder.tcl $(BACKEND_COMMON)
 CTS_SETTINGS     = DESIGN_NAME SLOW_LIB_FILES FAST_LIB_FILES MACRO_LIB_FILES DONT_USE_CELLS \
                    MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_HALO MODES CLOCK_PORTS PORT_BUFFER \
-                   CTS_MIN_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_SRAM_BUFFER CTS_SRAM_LEVELS_UP MACRO_CLOCK_GATE CTS_DELAY_BUFFER CTL_CLOCK_MUX CTS_MAX_SLEW \
+                   CTS_MIN_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_SRAM_BUFFER MACRO_CLOCK_GATE SRAM_LATENCY_SLOW SRAM_LATENCY_FAST \
+                   CTS_SRAM_REACH CTS_SRAM_TRIES CTS_DELAY_BUFFER CTL_CLOCK_MUX CTS_MAX_SLEW \
                    CTS_MAX_SKEW CTS_CLUSTER_SIZE CTS_SETUP_MARGIN HOLD_MARGIN HOLD_CELLS \
                    SCAN_CHAINS SCAN_EXCLUDE SCAN_NO_TAIL ROUTER_VERSION
 
@@ -121,7 +136,7 @@ cts: $(BACKEND)/cts/cts.odb
 $(BACKEND)/cts/cts.odb: $(BACKEND)/cts/inputs.sha
 	STAGE_DIR=$(@D) PLACE_DB=$(PLACE_DB) \
 	    $(run_stage) flow/cts.tcl > $(@D)/cts.log 2>&1 || { tail -30 $(@D)/cts.log; exit 1; }
-	grep -E '^(ports|balance|scan reorder|tree|cts|stage):' $(@D)/cts.log
+	grep -E '^(ports|tap|balance|scan reorder|tree|cts|stage):' $(@D)/cts.log
 
 $(BACKEND)/cts/inputs.sha: $(PLACE_DB)
 $(BACKEND)/route/inputs.sha: $(BACKEND)/cts/cts.odb

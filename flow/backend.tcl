@@ -183,139 +183,97 @@ proc detach_macro_clock_gates {} {
     return $detached
 }
 
-# Leaf buffers are the tree's buffers that drive register clock pins, found
-# by walking down from the original clock net.
-proc clock_leaf_buffers {root} {
-    set leaves {}
+# Nets of a clock tree above its leaves, from the root net down through its
+# repeaters. The walk stops at the register clock gates, so no net below one
+# is taken, and a net that clocks a flip-flop is left out, so a tap never
+# delays registers directly.
+proc clock_tree_nets {root} {
     set nets [list $root]
-    set seen {}
+    set found {}
     while {[llength $nets]} {
-        set net   [lindex $nets 0]
-        set nets  [lrange $nets 1 end]
-        set sinks 0
+        set net  [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {[dict exists $found [$net getName]]} continue
+        set leaf 0
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {[[$inst getMaster] isBlock]} continue
-            if {[is_repeater $inst]} {
-                if {[dict exists $seen [$inst getName]]} continue
-                dict set seen [$inst getName] 1
-                set out [[$inst getFirstOutput] getNet]
-                if {$out ne "NULL"} {
-                    lappend nets $out
-                }
-            } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
-                incr sinks
+            if {[dict exists [register_clock_pins] [string map {\\ {}} [$inst getName]]]} {
+                set leaf 1
+            }
+            if {[[$inst getMaster] isBlock] || ![is_repeater $inst]} continue
+            set out [[$inst getFirstOutput] getNet]
+            if {$out ne "NULL"} {
+                lappend nets $out
             }
         }
-        if {$sinks} {
-            set driver [$net getFirstOutput]
-            if {$driver ne "NULL" && [is_repeater [$driver getInst]]} {
-                lappend leaves [$driver getInst]
-            }
-        }
+        dict set found [$net getName] [expr {$leaf ? "" : $net}]
     }
-    return $leaves
+    lsearch -all -inline -not -exact [dict values $found] ""
 }
 
-# Each SRAM gets a buffer of its own beside its clock pins, fed from the
-# input of the nearest leaf buffer, so it sees the latency of the registers
-# around it, or from levels_up tree levels higher to clock it that much
-# earlier.
-proc attach_macro_clock_pins {detached buffer levels_up} {
+# Each SRAM gets a buffer of its own at its clock pin edge, which drives the
+# pins that were taken off the tree. Its input is connected later.
+proc buffer_macro_clock_pins {detached buffer} {
     set block  [ord::get_db_block]
     set master [[ord::get_db] findMaster $buffer]
     set macros {}
     foreach entry $detached {
-        lassign $entry inst pin net
+        lassign $entry inst pin root
         dict lappend macros [$inst getName] $entry
     }
     set added {}
-    set leaves {}
     dict for {name entries} $macros {
         lassign [lindex $entries 0] inst pin root
-        if {![dict exists $leaves $root]} {
-            dict set leaves $root [clock_leaf_buffers [$block findNet $root]]
-        }
-        set iterm [$inst findITerm $pin]
-        lassign [pin_center $iterm] px py
-        set nearest ""
-        set best 1e18
-        foreach leaf [dict get $leaves $root] {
-            lassign [$leaf getLocation] lx ly
-            set distance [expr {abs($lx - $px) + abs($ly - $py)}]
-            if {$distance < $best} {
-                set best $distance
-                set nearest $leaf
-            }
-        }
-        if {$nearest eq ""} {
-            error "no leaf buffer found below $root for $name"
-        }
         set index  [llength $added]
-        set feed   [input_net $nearest]
-        for {set level 0} {$level < $levels_up} {incr level} {
-            set driver [$feed getFirstOutput]
-            if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} break
-            set feed [input_net [$driver getInst]]
-        }
         set cell   [odb::dbInst_create $block $master "sram_clock_buffer_$index"]
         set output [odb::dbNet_create $block "sram_clock_$index"]
         $output setSigType CLOCK
-        lassign [buffer_pins $cell] input_pin output_pin
-        $input_pin  connect $feed
-        $output_pin connect $output
+        [lindex [buffer_pins $cell] 1] connect $output
         foreach entry $entries {
             lassign $entry inst pin
             [$inst findITerm $pin] connect $output
         }
-        lassign [macro_edge_spot $inst $px $py [$master getWidth]] x y
-        $cell setLocation $x $y
-        $cell setPlacementStatus PLACED
-        lappend added $cell
+        place_at_clock_pin $cell $inst $pin
+        lappend added [list $cell $inst $root]
     }
     return $added
 }
 
-# Each gate is placed at its macro's clock pin edge and fed from the point
-# of the tree that a macro buffer would take, so the macro clock pins keep
-# the insertion delay that the SRAM inputs' hold rests on.
-proc attach_macro_clock_gates {detached levels_up} {
-    set block  [ord::get_db_block]
-    set leaves {}
-    set placed {}
-    foreach entry $detached {
-        lassign $entry gate inst pin root
-        if {![dict exists $leaves $root]} {
-            dict set leaves $root [clock_leaf_buffers [$block findNet $root]]
-        }
-        lassign [pin_center [$inst findITerm $pin]] px py
-        set nearest ""
+proc place_at_clock_pin {cell inst pin} {
+    lassign [pin_center [$inst findITerm $pin]] px py
+    lassign [macro_edge_spot $inst $px $py [[$cell getMaster] getWidth]] x y
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+}
+
+# Tree nets that have a pin within reach of a spot, with that pin's
+# distance in um
+proc nets_in_reach {nets spot reach} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign $spot sx sy
+    set found {}
+    foreach net $nets {
         set best 1e18
-        foreach leaf [dict get $leaves $root] {
-            lassign [$leaf getLocation] lx ly
-            set distance [expr {abs($lx - $px) + abs($ly - $py)}]
+        set nearest ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] eq "NULL"} continue
+            lassign [pin_center $iterm] px py
+            set distance [expr {double(abs($px - $sx) + abs($py - $sy)) / $dbu}]
             if {$distance < $best} {
                 set best $distance
-                set nearest $leaf
+                set nearest $iterm
             }
         }
-        if {$nearest eq ""} {
-            error "no leaf buffer found below $root for [$gate getName]"
+        if {$nearest ne "" && $best <= $reach} {
+            lappend found [list $net $nearest $best]
         }
-        set feed [input_net $nearest]
-        for {set level 0} {$level < $levels_up} {incr level} {
-            set driver [$feed getFirstOutput]
-            if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} break
-            set feed [input_net [$driver getInst]]
-        }
-        [$gate findITerm CLK] connect $feed
-        lassign [macro_edge_spot $inst $px $py [[$gate getMaster] getWidth]] x y
-        $gate setLocation $x $y
-        $gate setPlacementStatus PLACED
-        lappend placed $gate
     }
-    return $placed
+    return $found
+}
+
+proc iterm_pin {iterm} {
+    get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
 
 proc input_net {inst} {
@@ -346,19 +304,226 @@ proc macro_edge_spot {inst px py width} {
 }
 
 # ----------------------------------------------------------------------------
+# SRAM clock latency
+# ----------------------------------------------------------------------------
+
+# Late arrival of the rising clock edge at a pin in one scene. A pin
+# property gives the extremes over every scene loaded, so the arrival is read
+# from the scene's own report.
+proc rise_arrival {pin scene} {
+    with_output_to_variable text {
+        report_arrival -scene $scene -digits 3 $pin
+    }
+    if {![regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+        error "no rising clock edge reaches [get_full_name $pin] in $scene"
+    }
+    return $late
+}
+
+# Input and output pins of the port that a macro clock pin clocks. The
+# two-port banks name their read pins r* and their write pins w*.
+proc macro_port_pins {macro clock_pin direction} {
+    set found {}
+    foreach pin [get_pins -quiet $macro/* -filter "direction == $direction"] {
+        set name [get_property $pin lib_pin_name]
+        if {$name eq $clock_pin} continue
+        if {$clock_pin eq "rclk" && ![string match r* $name]} continue
+        if {$clock_pin eq "wclk" && ![string match w* $name]} continue
+        lappend found $pin
+    }
+    return $found
+}
+
+# Clock pin of every flip-flop by instance name, macros left out
+proc register_clock_pins {} {
+    if {![info exists ::register_clock_pins]} {
+        set ::register_clock_pins {}
+        foreach pin [all_registers -edge_triggered -clock_pins] {
+            set cell [get_cells -of_objects $pin]
+            if {[get_property $cell ref_name] in $::env(MACRO_NAMES)} continue
+            dict set ::register_clock_pins [get_full_name $cell] $pin
+        }
+    }
+    return $::register_clock_pins
+}
+
+# Clock pins of the registers that launch a macro's inputs, the enables of
+# its clock gates among them, or capture its read data. Both ports of a
+# two-port bank count from the same registers, since both take one clock.
+proc macro_registers {macro gates} {
+    set inputs {}
+    set outputs {}
+    foreach name {clk rclk wclk} {
+        lappend inputs  {*}[macro_port_pins $macro $name input]
+        lappend outputs {*}[macro_port_pins $macro $name output]
+    }
+    foreach gate $gates {
+        lappend inputs [get_pins $gate/ENA]
+    }
+    set cells [get_cells -of_objects [get_fanin -to [lsort -unique $inputs] -startpoints_only -trace_arcs enabled]]
+    lappend cells {*}[get_fanout -from [lsort -unique $outputs] -endpoints_only -only_cells -trace_arcs enabled]
+    set found {}
+    foreach cell $cells {
+        set name [get_full_name $cell]
+        if {[dict exists [register_clock_pins] $name]} {
+            dict set found $name [dict get [register_clock_pins] $name]
+        }
+    }
+    if {![dict size $found]} {
+        error "no register launches or captures the data of $macro"
+    }
+    dict values $found
+}
+
+proc mean_rise_arrival {pins scene} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [rise_arrival $pin $scene]}]
+    }
+    expr {$sum / [llength $pins]}
+}
+
+# Every SRAM clock pin as macro, pin name, macro kind and the gate or
+# buffer that drives it
+proc sram_clock_drivers {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} continue
+            set driver [[[$iterm getNet] getFirstOutput] getInst]
+            lappend found [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] $driver]
+        }
+    }
+    return $found
+}
+
+# The clock pins of each macro, each with its kind, the clock pins of the
+# macro's registers, the clock input of the cell that drives it and that
+# cell's name where it is a clock gate
+proc sram_clock_ports {} {
+    set drivers {}
+    foreach entry [sram_clock_drivers] {
+        lassign $entry macro name kind driver
+        dict lappend drivers $macro [list $name $kind $driver]
+    }
+    set ports {}
+    dict for {macro entries} $drivers {
+        set gates {}
+        foreach entry $entries {
+            set driver [lindex $entry 2]
+            if {[string match $::env(MACRO_CLOCK_GATE) [[$driver getMaster] getName]]} {
+                lappend gates [$driver getName]
+            }
+        }
+        set registers [macro_registers $macro $gates]
+        foreach entry $entries {
+            lassign $entry name kind driver
+            set gate ""
+            if {[$driver getName] in $gates} {
+                set gate  [$driver getName]
+                set input [get_pins $gate/CLK]
+            } else {
+                set input [iterm_pin [lindex [buffer_pins $driver] 0]]
+            }
+            dict lappend ports $macro [list $name $kind $registers $input $gate]
+        }
+    }
+    return $ports
+}
+
+# Mean arrival at the registers of each SRAM clock pin, by scene. Many
+# registers serve several macros, so each is read once.
+proc sram_references {ports scenes} {
+    set arrivals {}
+    set references {}
+    dict for {macro entries} $ports {
+        foreach entry $entries {
+            lassign $entry name kind registers
+            foreach scene $scenes {
+                set sum 0.0
+                foreach pin $registers {
+                    set key [list $pin $scene]
+                    if {![dict exists $arrivals $key]} {
+                        dict set arrivals $key [rise_arrival $pin $scene]
+                    }
+                    set sum [expr {$sum + [dict get $arrivals $key]}]
+                }
+                dict set references $macro $name $scene [expr {$sum / [llength $registers]}]
+            }
+        }
+    }
+    return $references
+}
+
+# The largest share of its tolerance that a macro's clock pins take at any
+# corner, with the offset of each pin. A share above 1 misses the target.
+proc tap_error {entries references arrivals scenes corners} {
+    set worst 0.0
+    set figures {}
+    foreach entry $entries {
+        lassign $entry name kind
+        foreach scene $scenes corner $corners {
+            lassign [latency_target $kind $corner] target tolerance
+            set offset [expr {[dict get $arrivals $name $scene] - [dict get $references $name $scene]}]
+            set worst  [expr {max($worst, abs($offset - $target) / double($tolerance))}]
+            lappend figures [format "%s %s %+.1f ps" $name $corner $offset]
+        }
+    }
+    list $worst $figures
+}
+
+# Share of tolerance, worst slew at the macro pins and the offsets of a
+# macro's clock pins as they are now connected
+proc tap_figures {macro entries references scenes corners} {
+    set arrivals {}
+    set slew 0.0
+    foreach entry $entries {
+        set pin [get_pins $macro/[lindex $entry 0]]
+        foreach scene $scenes {
+            dict set arrivals [lindex $entry 0] $scene [rise_arrival $pin $scene]
+        }
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    lassign [tap_error $entries $references $arrivals $scenes $corners] error figures
+    list $error $slew $figures
+}
+
+proc connect_group {cells net} {
+    foreach cell $cells {
+        set input [lindex $cell 0]
+        if {[$input getNet] ne "NULL"} {
+            $input disconnect
+        }
+        $input connect $net
+    }
+}
+
+# Target and tolerance of a macro kind at a corner, in ps
+proc latency_target {kind corner} {
+    set settings [dict create slow $::env(SRAM_LATENCY_SLOW) fast $::env(SRAM_LATENCY_FAST)]
+    set targets [dict get $settings $corner]
+    set at [lsearch -exact $targets $kind]
+    if {$at < 0} {
+        error "no $corner latency target for $kind"
+    }
+    lrange $targets $at+1 $at+2
+}
+
+# ----------------------------------------------------------------------------
 # Latency balance
 # ----------------------------------------------------------------------------
 
 # Delays the tree of a clock by a chain of buffers at its root until its mean
-# register latency is within half a buffer of the reference clock's. The
-# chain stands at the clock mux, so it serves scan_clk as well.
-proc balance_clock_latency {clock mux reference buffer} {
+# register latency in one scene is within half a buffer of the reference
+# clock's. The chain stands at the clock mux, so it serves scan_clk as well.
+proc balance_clock_latency {clock mux reference buffer scene} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
     set mux   [$block findInst $mux]
     lassign [$mux getLocation] x y
     set spot  [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    set first [expr {[mean_clock_arrival $reference] - [mean_clock_arrival $clock]}]
+    set first [expr {[mean_clock_arrival $reference $scene] - [mean_clock_arrival $clock $scene]}]
     puts [format "balance: %s is %.1f ps ahead of %s" $clock $first $reference]
 
     # The mux is dont_touch, which would also bar a buffer after it.
@@ -374,7 +539,7 @@ proc balance_clock_latency {clock mux reference buffer} {
             -buffer_name ${clock}_delay -net_name ${clock}_delay_net -location $spot
         incr chain
         estimate_parasitics -placement
-        set gap  [expr {[mean_clock_arrival $reference] - [mean_clock_arrival $clock]}]
+        set gap  [expr {[mean_clock_arrival $reference $scene] - [mean_clock_arrival $clock $scene]}]
         set step [expr {($first - $gap) / $chain}]
         if {$chain > 40} {
             error "balance: $clock still [format %.1f $gap] ps ahead after $chain buffers"

@@ -54,18 +54,185 @@ clock_tree_synthesis \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     {*}[router_options clock_tree_synthesis]
 
-# One level above the leaves, the SRAMs take their clock about a buffer ahead
-# of the registers. That is hold margin on the write pins, which need 50 ps,
-# paid for by setup slack into the SRAMs, which has over 50 ps to spare. A
-# gate takes the place of the macro's buffer.
-set sram_gates   [attach_macro_clock_gates $sram_clock_gates $::env(CTS_SRAM_LEVELS_UP)]
-set sram_buffers [attach_macro_clock_pins $sram_clock_pins $::env(CTS_SRAM_BUFFER) $::env(CTS_SRAM_LEVELS_UP)]
-puts "cts: [llength $sram_gates] SRAM clock gates placed, [llength $sram_buffers] SRAM leaf buffers added"
+# ----------------------------------------------------------------------------
+# SRAM clock taps
+# ----------------------------------------------------------------------------
+
+# Each gate and the demand table's buffer stand at their macro's clock pin
+# edge. The read and write gates of a two-port bank go on one net, because
+# the register-file model's collision check rests on both ports seeing one
+# clock.
+set sram_buffers [buffer_macro_clock_pins $sram_clock_pins $::env(CTS_SRAM_BUFFER)]
+set groups {}
+foreach entry $sram_clock_gates {
+    lassign $entry gate inst pin root
+    place_at_clock_pin $gate $inst $pin
+    dict lappend groups [$inst getName] [list [$gate findITerm CLK] $root]
+}
+foreach entry $sram_buffers {
+    lassign $entry buffer inst root
+    dict lappend groups [$inst getName] [list [lindex [buffer_pins $buffer] 0] $root]
+}
+
+# The SS/FF latency ratio of a tap differs from that of the register tree,
+# so each tap is judged at both corners of func.
+read_mode_sdc func {slow fast}
+propagate_all_clocks func
+set scenes  {func_slow func_fast}
+set corners {slow fast}
+set pins    [sram_clock_ports]
+
+# Tree nets within reach of each group
+set candidates {}
+dict for {macro cells} $groups {
+    set root [[ord::get_db_block] findNet [lindex $cells 0 1]]
+    set xs {}
+    set ys {}
+    foreach cell $cells {
+        lassign [[[lindex $cell 0] getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set spot [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    dict set candidates $macro [nets_in_reach [clock_tree_nets $root] $spot $::env(CTS_SRAM_REACH)]
+    if {![llength [dict get $candidates $macro]]} {
+        error "cts: no tree net lies within $::env(CTS_SRAM_REACH) um of the clock gates of $macro"
+    }
+}
+
+# The registers' mean arrival is measured on the tree as built. Then every
+# group goes on its nearest candidate, to measure each cell's delay from its
+# input to the macro pin. The arrival on another net is predicted from that
+# net's pin nearest the group.
+estimate_parasitics -placement
+set references [sram_references $pins $scenes]
+dict for {macro found} $candidates {
+    connect_group [dict get $groups $macro] [lindex [lsort -real -index 2 $found] 0 0]
+}
+estimate_parasitics -placement
+set cell_delay {}
+dict for {macro ports} $pins {
+    foreach port $ports {
+        lassign $port name kind registers input
+        foreach scene $scenes {
+            dict set cell_delay $macro $name $scene \
+                [expr {[rise_arrival [get_pins $macro/$name] $scene] - [rise_arrival $input $scene]}]
+        }
+    }
+}
+
+set ranked {}
+dict for {macro found} $candidates {
+    set scored {}
+    foreach candidate $found {
+        lassign $candidate net nearest distance
+        set arrivals {}
+        foreach port [dict get $pins $macro] {
+            set name [lindex $port 0]
+            foreach scene $scenes {
+                dict set arrivals $name $scene \
+                    [expr {[rise_arrival [iterm_pin $nearest] $scene] + [dict get $cell_delay $macro $name $scene]}]
+            }
+        }
+        set error [lindex [tap_error [dict get $pins $macro] [dict get $references $macro] $arrivals $scenes $corners] 0]
+        lappend scored [list $net $error]
+    }
+    dict set ranked $macro [lrange [lsort -real -index 1 $scored] 0 $::env(CTS_SRAM_TRIES)-1]
+}
+
+# Screening: each round puts every group on its next candidate and
+# measures it on the estimated tree, with the other groups loading it too.
+set tried {}
+for {set round 0} {$round < $::env(CTS_SRAM_TRIES)} {incr round} {
+    dict for {macro ordered} $ranked {
+        if {$round < [llength $ordered]} {
+            connect_group [dict get $groups $macro] [lindex $ordered $round 0]
+        }
+    }
+    estimate_parasitics -placement
+    set references [sram_references $pins $scenes]
+    dict for {macro ordered} $ranked {
+        if {$round >= [llength $ordered]} continue
+        lassign [tap_figures $macro [dict get $pins $macro] [dict get $references $macro] $scenes $corners] \
+            error slew figures
+        dict lappend tried $macro [list [lindex $ordered $round 0] $error $slew $figures]
+    }
+}
+
+# Choice: the groups take their nets in turn, the one with the worst best
+# screening result first. Each takes the candidate that leaves every group
+# placed so far, itself included, within its targets at both corners and
+# within the clock slew limit at the macro pins, with the least share of
+# tolerance. A tap loads its net, so a later tap can move an earlier one.
+# The slew at a gate's own clock pin is not bound, because the gate
+# restores it.
+set order {}
+dict for {macro results} $tried {
+    set results [lsort -real -index 1 $results]
+    dict set tried $macro $results
+    lappend order [list $macro [lindex $results 0 1]]
+}
+dict for {macro cells} $groups {
+    foreach cell $cells {
+        [lindex $cell 0] disconnect
+    }
+}
+
+set placed {}
+foreach entry [lsort -real -decreasing -index 1 $order] {
+    set macro [lindex $entry 0]
+    set best ""
+    set closest ""
+    foreach result [dict get $tried $macro] {
+        set net [lindex $result 0]
+        connect_group [dict get $groups $macro] $net
+        estimate_parasitics -placement
+        set references [sram_references $pins $scenes]
+        set worst 0.0
+        set within 1
+        foreach other [concat $placed [list $macro]] {
+            lassign [tap_figures $other [dict get $pins $other] [dict get $references $other] $scenes $corners] \
+                error slew figures
+            set worst [expr {max($worst, $error)}]
+            if {$error > 1.0 || $slew > $::env(CTS_MAX_SLEW)} {
+                set within 0
+            }
+            if {$other eq $macro} {
+                set own [list $error $slew $figures]
+            }
+        }
+        if {$within && ($best eq "" || $worst < [lindex $best 1])} {
+            set best [list $net $worst]
+        }
+        if {$closest eq "" || [lindex $own 0] < [lindex $closest 1]} {
+            set closest [concat [list $net] $own]
+        }
+    }
+    if {$best eq ""} {
+        lassign $closest net error slew figures
+        puts [format "tap: %s misses on every net tried, best %s, %.0f%% of tolerance, slew %.1f ps: %s" \
+            [string map {\\ {}} $macro] [$net getName] [expr {100 * $error}] $slew [join $figures {, }]]
+        error "cts: no tree net meets the SRAM clock latency targets of [string map {\\ {}} $macro]"
+    }
+    connect_group [dict get $groups $macro] [lindex $best 0]
+    lappend placed $macro
+}
+
+estimate_parasitics -placement
+set references [sram_references $pins $scenes]
+dict for {macro cells} $groups {
+    lassign [tap_figures $macro [dict get $pins $macro] [dict get $references $macro] $scenes $corners] \
+        error slew figures
+    puts [format "tap: %s on %s, %.0f%% of tolerance, slew %.1f ps: %s" [string map {\\ {}} $macro] \
+        [[[lindex $cells 0 0] getNet] getName] [expr {100 * $error}] $slew [join $figures {, }]]
+}
 
 # The macro clock gates are sized for the macro clock pin.
+set sram_gates [lmap entry $sram_clock_gates {lindex $entry 0}]
 foreach gate $sram_gates {
     set_dont_touch [$gate getName]
 }
+puts "cts: [llength $sram_gates] SRAM clock gates and [llength $sram_buffers] SRAM leaf buffers tapped by latency target"
 
 # ----------------------------------------------------------------------------
 # Latency balance
@@ -77,7 +244,7 @@ foreach gate $sram_gates {
 set ::clock_tree_built 1
 propagate_all_clocks func
 estimate_parasitics -placement
-set delay_buffers [balance_clock_latency ctl_clk $::env(CTL_CLOCK_MUX) core_clk $::env(CTS_DELAY_BUFFER)]
+set delay_buffers [balance_clock_latency ctl_clk $::env(CTL_CLOCK_MUX) core_clk $::env(CTS_DELAY_BUFFER) func_slow]
 detailed_placement
 
 # ----------------------------------------------------------------------------
