@@ -350,15 +350,18 @@ picture-floorplan: $(LAYOUT)/final.def scripts/floorplan_picture.py
 # Macro clock pins
 # ----------------------------------------------------------------------------
 
-# Slew and insertion delay at every SRAM clock pin, the delay cells on SRAM
-# inputs and the setup slack of each macro clock gate's enable, on a final
-# database (MACRO_CLOCK_DB), for comparison between layouts
+# Slew and latency at every SRAM clock pin against its target, the delay
+# cells on SRAM inputs and the setup slack of each macro clock gate's enable,
+# on a final database (MACRO_CLOCK_DB), for comparison between layouts. The
+# report fails when a pin misses its target at either corner, or when a
+# corner gives no summary.
 MACRO_CLOCK_DB  ?= $(LAYOUT)/final.odb
 MACRO_CLOCK_OUT ?= $(dir $(MACRO_CLOCK_DB))macro_clocks.txt
 
-.PHONY: macro-clock-report
+.PHONY: macro-clock-report macro-clock-report-bad
 macro-clock-report:
 	mkdir -p $(dir $(MACRO_CLOCK_OUT))
+	rm -f $(MACRO_CLOCK_OUT:.txt=_slow.txt) $(MACRO_CLOCK_OUT:.txt=_fast.txt)
 	for corner in slow fast; do \
 	    STAGE_DIR=$(dir $(MACRO_CLOCK_OUT)) FINAL_DB=$(MACRO_CLOCK_DB) MACRO_CLOCK_CORNER=$$corner \
 	        MACRO_CLOCK_OUT=$(MACRO_CLOCK_OUT:.txt=_$$corner.txt) \
@@ -367,3 +370,39 @@ macro-clock-report:
 	done
 	cat $(MACRO_CLOCK_OUT:.txt=_slow.txt) $(MACRO_CLOCK_OUT:.txt=_fast.txt) > $(MACRO_CLOCK_OUT)
 	cat $(MACRO_CLOCK_OUT)
+	@missed=$$(grep -c ' FAIL ' $(MACRO_CLOCK_OUT) || true); \
+	for corner in slow fast; do \
+	    grep -q "^$$corner latency: [0-9]* of [0-9]* SRAM clock pins" $(MACRO_CLOCK_OUT) \
+	        || { echo "macro clock report: FAIL no $$corner summary"; exit 1; }; \
+	done; \
+	if [[ $$missed -gt 0 ]]; then echo "macro clock report: FAIL $$missed pin corners miss their latency target"; exit 1; fi; \
+	echo "macro clock report: PASS every SRAM clock pin within its latency target at both corners"
+
+# The same report with every tolerance narrowed to 1 ps must fail.
+MACRO_CLOCK_BAD = $(dir $(MACRO_CLOCK_OUT))macro_clocks_bad
+narrow_targets  = $(shell echo $(1) | awk '{ for (i = 1; i <= NF; i += 3) printf "%s %s 1 ", $$i, $$(i + 1) }')
+
+macro-clock-report-bad:
+	mkdir -p $(MACRO_CLOCK_BAD)
+	! $(MAKE) --no-print-directory macro-clock-report MACRO_CLOCK_OUT=$(MACRO_CLOCK_BAD)/macro_clocks.txt \
+	    SRAM_LATENCY_SLOW='$(call narrow_targets,$(SRAM_LATENCY_SLOW))' \
+	    SRAM_LATENCY_FAST='$(call narrow_targets,$(SRAM_LATENCY_FAST))' > $(MACRO_CLOCK_BAD)/report.txt 2>&1
+	grep -E '( FAIL |^macro clock report)' $(MACRO_CLOCK_BAD)/report.txt
+	grep -q '^macro clock report: FAIL [0-9]* pin corners miss their latency target' $(MACRO_CLOCK_BAD)/report.txt
+
+# Window of clock arrival at every SRAM clock pin, counted from the mean
+# arrival at the registers of its port, and the window of each macro kind, on
+# a final database, one corner a session
+MACRO_WINDOW_OUT ?= $(dir $(MACRO_CLOCK_DB))macro_windows.txt
+
+.PHONY: macro-clock-windows
+macro-clock-windows:
+	mkdir -p $(dir $(MACRO_WINDOW_OUT))
+	for corner in slow fast; do \
+	    STAGE_DIR=$(dir $(MACRO_WINDOW_OUT)) FINAL_DB=$(MACRO_CLOCK_DB) MACRO_CLOCK_CORNER=$$corner \
+	        MACRO_CLOCK_OUT=$(MACRO_WINDOW_OUT:.txt=_$$corner.txt) \
+	        $(ROUTER_RUN) flow/macro_windows.tcl > $(MACRO_WINDOW_OUT:.txt=_$$corner.log) 2>&1 \
+	        || { tail -20 $(MACRO_WINDOW_OUT:.txt=_$$corner.log); exit 1; }; \
+	done
+	cat $(MACRO_WINDOW_OUT:.txt=_slow.txt) $(MACRO_WINDOW_OUT:.txt=_fast.txt) > $(MACRO_WINDOW_OUT)
+	cat $(MACRO_WINDOW_OUT)
