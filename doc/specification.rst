@@ -93,6 +93,83 @@ shift     1              1            0               scan_clk
 mbist     0              0            1               core_clk, ctl_clk
 ========  =============  ===========  ==============  ========================
 
+2.4 SRAM clock latency
+----------------------
+
+Each SRAM clock pin takes its clock from the register tree through its own
+clock gate, or through the demand table's buffer (section 4.5). Its latency
+is stated as an offset from the mean clock arrival at the registers that
+launch the macro's inputs, the enables of its gates included, or capture its
+read data, in ``func`` with propagated clocks. Both ports of a two-port bank
+count from the same registers, because both take one clock. Each corner is
+judged on its own, since the SS/FF latency ratio differs along the tree. In
+release 1.2 it was about 1.70 at the registers, 1.80 at map bank 0, which
+was fed from the root, and 1.65 at the two-port banks.
+
+The offset of a pin must lie in a window at each corner. Its edges are
+measured on a built layout from the pin's present offset and the worst slack
+of the paths that bind it, with the derates and uncertainties of the
+constraints and the macros' 50 ps setup and hold, as the following table
+gives.
+
+========  ========  ================================================================
+Corner    Edge      Offset moved by the worst slack of
+========  ========  ================================================================
+SS        earliest  the port's inputs at the macro (setup) or the gate's enable at
+                    the gate's clock pin (setup), taken off
+SS        latest    the read data at its capture registers (setup), added
+FF        earliest  the read data at its capture registers (hold), taken off
+FF        latest    the port's inputs at the macro (hold) less the delay of any
+                    hold cells in front of an input, added
+========  ========  ================================================================
+
+A slack moves an edge by its full value. That is exact where the macro clock
+takes the late derate and errs on the safe side where it takes the early one.
+The window of a macro kind is the overlap of the windows of its pins. The
+windows below were measured by ``make macro-clock-windows`` on the final
+database of release run K (release 1.2), where no pin had yet been placed by
+latency.
+
+==================  =======  ==================  ==================  ============================
+Kind                Corner   Earliest            Latest              Bound by
+==================  =======  ==================  ==================  ============================
+two-port bank       SS       -147.9 ps           +224.3 ps           egress 3 write setup, egress
+                                                                     0 read data setup
+two-port bank       FF       -175.1 ps           +23.9 ps            ingress 2 read data hold,
+                                                                     ingress 1 write hold
+map bank            SS       -224.8 ps           +180.6 ps           map 3 input setup, map 3
+                                                                     read data setup
+map bank            FF       -171.7 ps           -17.0 ps            map 2 read data hold, map 2
+                                                                     input hold
+demand table        SS       -136.9 ps           +637.2 ps           input setup, read data setup
+demand table        FF       -190.1 ps           +3.5 ps             read data hold, input hold
+==================  =======  ==================  ==================  ============================
+
+The target of a kind at a corner is the centre of its window rounded to
+5 ps, and the tolerance is the largest multiple of 5 ps that keeps the whole
+band 25 ps inside both edges. The 25 ps cover the difference between the
+placement estimate on which the clock tree stage chooses a tap and the
+extraction of the routed layout, and the change of the data paths from one
+layout to the next. The following table gives the targets, which the flow
+settings of the back end hold.
+
+==================  ========================  ==================  ==================
+Kind                Macro                     SS                  FF
+==================  ========================  ==================  ==================
+two-port bank       ``fakeregfile_128x64``    +40 ± 155 ps        -75 ± 70 ps
+map bank            ``fakeram_256x128``       -20 ± 175 ps        -95 ± 50 ps
+demand table        ``fakeram7_256x34``       +250 ± 360 ps       -95 ± 70 ps
+==================  ========================  ==================  ==================
+
+The clock tree stage connects each gate, and the demand table's buffer, to
+the tree net whose arrival with the gate's own delay brings every pin of the
+macro within its targets at SS and at FF, with both corners of ``func``
+loaded. The read and write gates of a two-port bank go on one net, because
+the register-file model's collision check rests on both ports seeing one
+clock. The stage stops with an error that names the macro when no net meets
+the targets. ``make macro-clock-report`` compares every SRAM clock pin with
+its targets at both corners on the final layout and fails when one misses.
+
 3 Time base
 ===========
 
@@ -241,9 +318,9 @@ within the flow's 40 ps clock slew limit. The gate latches its enable while
 the clock is low, so the enable must settle at the gate the kit's setup time
 (90 to 120 ps at SS) before the gate's clock edge, which comes a gate delay
 (about 35 ps) ahead of the macro clock pin. The flow places each gate at its
-macro's clock pin edge and feeds it from the register tree at the point that
-would feed a macro buffer, so the macro clock pins keep about the insertion
-delay of release 1.1, on which the 50 ps hold of the SRAM inputs rests. In
+macro's clock pin edge and feeds it from the register tree net that meets the
+latency targets of section 2.4 at both corners, on which the 50 ps hold of
+the SRAM inputs and the setup of the gate's enable rest. In
 ``shift`` mode ``scan_en`` holds every gate open and the macros are clocked by
 ``scan_clk`` through the gates. The data paths and the tree are those of
 ``func``, so the flow repairs their hold in ``func`` and ``mbist``, and
