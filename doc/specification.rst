@@ -109,22 +109,30 @@ was fed from the root, and 1.65 at the two-port banks.
 The offset of a pin must lie in a window at each corner. Its edges are
 measured on a built layout from the pin's present offset and the worst slack
 of the paths that bind it, with the derates and uncertainties of the
-constraints and the macros' 50 ps setup and hold, as the following table
-gives.
+constraints and the macros' 50 ps setup and hold. Every edge is taken at both
+corners, as the following table gives.
 
-========  ========  ================================================================
-Corner    Edge      Offset moved by the worst slack of
-========  ========  ================================================================
-SS        earliest  the port's inputs at the macro (setup) or the gate's enable at
-                    the gate's clock pin (setup), taken off
-SS        latest    the read data at its capture registers (setup), added
-FF        earliest  the read data at its capture registers (hold), taken off
-FF        latest    the port's inputs at the macro (hold) less the delay of any
-                    hold cells in front of an input, added
-========  ========  ================================================================
+========  ================================================================
+Edge      Offset moved by the worst slack of
+========  ================================================================
+earliest  the port's inputs at the macro (setup), the gate's enable at the
+          gate's clock pin (setup) or the read data at its capture
+          registers (hold), taken off
+latest    the read data at its capture registers (setup), or the port's
+          inputs at the macro or the gate's enable (hold) less the delay of
+          any hold cells in front of that pin, added
+========  ================================================================
 
 A slack moves an edge by its full value. That is exact where the macro clock
 takes the late derate and errs on the safe side where it takes the early one.
+The SRAM Liberty models hold one typical table that serves every corner
+(218 ps from clock to read data), and the constraints derate the macros by
+the same 10% at SS and at FF. The macro's own timing therefore does not
+change with corner while the tree's does, and every edge that rests on it is
+an estimate. For this reason read data is held with less margin at SS than
+at FF at most pins (map bank 0 in release 1.2: 26.2 ps against 83.8 ps), and
+input hold at SS binds the latest edge of every kind.
+
 The window of a macro kind is the overlap of the windows of its pins. The
 windows below were measured by ``make macro-clock-windows`` on the final
 database of release run K (release 1.2), where no pin had yet been placed by
@@ -133,15 +141,15 @@ latency.
 ==================  =======  ==================  ==================  ============================
 Kind                Corner   Earliest            Latest              Bound by
 ==================  =======  ==================  ==================  ============================
-two-port bank       SS       -147.9 ps           +224.3 ps           egress 3 write setup, egress
-                                                                     0 read data setup
-two-port bank       FF       -175.1 ps           +23.9 ps            ingress 2 read data hold,
-                                                                     ingress 1 write hold
-map bank            SS       -224.8 ps           +180.6 ps           map 3 input setup, map 3
-                                                                     read data setup
+two-port bank       SS       -147.9 ps           +102.8 ps           egress 3 write input setup,
+                                                                     ingress 1 write input hold
+two-port bank       FF       -175.2 ps           +23.8 ps            ingress 2 read data hold,
+                                                                     ingress 1 write input hold
+map bank            SS       -178.5 ps           +27.1 ps            map 1 read data hold, map 2
+                                                                     input hold
 map bank            FF       -171.7 ps           -17.0 ps            map 2 read data hold, map 2
                                                                      input hold
-demand table        SS       -136.9 ps           +637.2 ps           input setup, read data setup
+demand table        SS       -136.9 ps           +64.4 ps            input setup, input hold
 demand table        FF       -190.1 ps           +3.5 ps             read data hold, input hold
 ==================  =======  ==================  ==================  ============================
 
@@ -156,9 +164,9 @@ settings of the back end hold.
 ==================  ========================  ==================  ==================
 Kind                Macro                     SS                  FF
 ==================  ========================  ==================  ==================
-two-port bank       ``fakeregfile_128x64``    +40 ± 155 ps        -75 ± 70 ps
-map bank            ``fakeram_256x128``       -20 ± 175 ps        -95 ± 50 ps
-demand table        ``fakeram7_256x34``       +250 ± 360 ps       -95 ± 70 ps
+two-port bank       ``fakeregfile_128x64``    -25 ± 95 ps         -75 ± 70 ps
+map bank            ``fakeram_256x128``       -75 ± 75 ps         -95 ± 50 ps
+demand table        ``fakeram7_256x34``       -35 ± 70 ps         -95 ± 70 ps
 ==================  ========================  ==================  ==================
 
 The clock tree stage connects each gate, and the demand table's buffer, to

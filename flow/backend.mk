@@ -32,7 +32,7 @@ export MACRO_CLOCK_GATE = ICGx8DC_ASAP7_75t_*
 # SRAM clock latency at the macro pin against the mean arrival at the
 # registers of its port, by macro kind: target and tolerance at each corner
 # of func, from the windows of the specification, section 2.4
-export SRAM_LATENCY_SLOW = fakeregfile_128x64  40 155  fakeram_256x128 -20 175  fakeram7_256x34 250 360
+export SRAM_LATENCY_SLOW = fakeregfile_128x64 -25  95  fakeram_256x128 -75  75  fakeram7_256x34 -35  70
 export SRAM_LATENCY_FAST = fakeregfile_128x64 -75  70  fakeram_256x128 -95  50  fakeram7_256x34 -95  70
 
 # A gate is tapped only from a tree net with a pin within CTS_SRAM_REACH um,
