@@ -172,11 +172,21 @@ demand table        ``fakeram7_256x34``       -35 ± 70 ps         -95 ± 70 ps
 The clock tree stage connects each gate, and the demand table's buffer, to
 the tree net whose arrival with the gate's own delay brings every pin of the
 macro within its targets at SS and at FF, with both corners of ``func``
-loaded. The read and write gates of a two-port bank go on one net, because
-the register-file model's collision check rests on both ports seeing one
-clock. The stage stops with an error that names the macro when no net meets
-the targets. ``make macro-clock-report`` compares every SRAM clock pin with
-its targets at both corners on the final layout and fails when one misses.
+loaded. Its candidates are the nets that the gate's own ``core_clk`` net
+reaches through buffers and inverters alone, so a tap never lies below a
+register clock gate or on the ``ctl_clk`` tree, which starts at a clock mux
+of its own. The tree is built of buffers alone, so no tap is inverted. The
+read and write gates of a two-port bank go on one net, because the
+register-file model's collision check rests on both ports seeing one clock.
+The stage stops with an error that names the macro when no net meets the
+targets.
+
+``make macro-clock-report`` compares every SRAM clock pin with its targets
+at both corners on the final layout. It also lists the clock of each gate
+and of the demand table's buffer with the cell types from the clock mux to
+it, and fails when a pin misses a target, when the clock is not
+``core_clk``, or when anything but buffers or an even number of inverters
+lies on that path.
 
 3 Time base
 ===========

@@ -351,10 +351,12 @@ picture-floorplan: $(LAYOUT)/final.def scripts/floorplan_picture.py
 # ----------------------------------------------------------------------------
 
 # Slew and latency at every SRAM clock pin against its target, the delay
-# cells on SRAM inputs and the setup slack of each macro clock gate's enable,
-# on a final database (MACRO_CLOCK_DB), for comparison between layouts. The
-# report fails when a pin misses its target at either corner, or when a
-# corner gives no summary.
+# cells on SRAM inputs, the setup slack of each macro clock gate's enable and
+# the cells between the clock mux and each gate, on a final database
+# (MACRO_CLOCK_DB), for comparison between layouts. The report fails when a
+# pin misses its target at either corner, when a gate or the demand table's
+# buffer takes a clock other than core_clk or through other cells than
+# buffers, or when a summary is missing.
 MACRO_CLOCK_DB  ?= $(LAYOUT)/final.odb
 MACRO_CLOCK_OUT ?= $(dir $(MACRO_CLOCK_DB))macro_clocks.txt
 
@@ -370,13 +372,18 @@ macro-clock-report:
 	done
 	cat $(MACRO_CLOCK_OUT:.txt=_slow.txt) $(MACRO_CLOCK_OUT:.txt=_fast.txt) > $(MACRO_CLOCK_OUT)
 	cat $(MACRO_CLOCK_OUT)
-	@missed=$$(grep -c ' FAIL ' $(MACRO_CLOCK_OUT) || true); \
+	@missed=$$(grep -v '^path ' $(MACRO_CLOCK_OUT) | grep -c ' FAIL ' || true); \
+	wrong=$$(grep -c '^path .* FAIL ' $(MACRO_CLOCK_OUT) || true); \
 	for corner in slow fast; do \
 	    grep -q "^$$corner latency: [0-9]* of [0-9]* SRAM clock pins" $(MACRO_CLOCK_OUT) \
 	        || { echo "macro clock report: FAIL no $$corner summary"; exit 1; }; \
 	done; \
-	if [[ $$missed -gt 0 ]]; then echo "macro clock report: FAIL $$missed pin corners miss their latency target"; exit 1; fi; \
-	echo "macro clock report: PASS every SRAM clock pin within its latency target at both corners"
+	grep -q '^clock paths: [0-9]* of [0-9]* SRAM clock drivers' $(MACRO_CLOCK_OUT) \
+	    || { echo "macro clock report: FAIL no clock path summary"; exit 1; }; \
+	if [[ $$wrong -gt 0 ]]; then echo "macro clock report: FAIL $$wrong SRAM clock drivers off the core_clk buffer path"; fi; \
+	if [[ $$missed -gt 0 ]]; then echo "macro clock report: FAIL $$missed pin corners miss their latency target"; fi; \
+	if [[ $$wrong -gt 0 || $$missed -gt 0 ]]; then exit 1; fi; \
+	echo "macro clock report: PASS every SRAM clock pin within its latency target at both corners, every SRAM clock driver on core_clk through buffers"
 
 # The same report with every tolerance narrowed to 1 ps must fail.
 MACRO_CLOCK_BAD = $(dir $(MACRO_CLOCK_OUT))macro_clocks_bad
@@ -389,6 +396,24 @@ macro-clock-report-bad:
 	    SRAM_LATENCY_FAST='$(call narrow_targets,$(SRAM_LATENCY_FAST))' > $(MACRO_CLOCK_BAD)/report.txt 2>&1
 	grep -E '( FAIL |^macro clock report)' $(MACRO_CLOCK_BAD)/report.txt
 	grep -q '^macro clock report: FAIL [0-9]* pin corners miss their latency target' $(MACRO_CLOCK_BAD)/report.txt
+
+# A copy of the final database with one SRAM gate moved below a register
+# clock gate must fail the clock path check.
+MACRO_CLOCK_PATH_BAD = $(dir $(MACRO_CLOCK_OUT))macro_clock_path_bad
+
+.PHONY: macro-clock-path-bad
+macro-clock-path-bad:
+	mkdir -p $(MACRO_CLOCK_PATH_BAD)
+	FINAL_DB=$(MACRO_CLOCK_DB) BAD_DB=$(MACRO_CLOCK_PATH_BAD)/final.odb \
+	    $(ROUTER_RUN) flow/macro_clock_misfeed.tcl > $(MACRO_CLOCK_PATH_BAD)/misfeed.log 2>&1 \
+	    || { tail -20 $(MACRO_CLOCK_PATH_BAD)/misfeed.log; exit 1; }
+	grep '^misfeed:' $(MACRO_CLOCK_PATH_BAD)/misfeed.log
+	! $(MAKE) --no-print-directory macro-clock-report MACRO_CLOCK_DB=$(MACRO_CLOCK_PATH_BAD)/final.odb \
+	    MACRO_CLOCK_OUT=$(MACRO_CLOCK_PATH_BAD)/macro_clocks.txt > $(MACRO_CLOCK_PATH_BAD)/report.txt 2>&1
+	grep -E '(^path .* FAIL |^clock paths|^macro clock report)' $(MACRO_CLOCK_PATH_BAD)/report.txt
+	grep -q '^macro clock report: FAIL [0-9]* SRAM clock drivers off the core_clk buffer path' \
+	    $(MACRO_CLOCK_PATH_BAD)/report.txt
+	rm -f $(MACRO_CLOCK_PATH_BAD)/final.odb
 
 # Window of clock arrival at every SRAM clock pin, counted from the mean
 # arrival at the registers of its port, and the window of each macro kind, on

@@ -100,4 +100,86 @@ foreach inst [$block getInsts] {
     }
 }
 puts $out "$corner hold cells on SRAM inputs: $chained on $inputs inputs"
+
+# ----------------------------------------------------------------------------
+# Clock paths
+# ----------------------------------------------------------------------------
+
+# Cell types from the clock mux down to a clock input, and the reason the
+# walk stopped short of a clock mux, if it did
+proc clock_path {iterm} {
+    set cells     {}
+    set inverters 0
+    set net       [$iterm getNet]
+    while {[llength $cells] < 100} {
+        if {$net eq "NULL"} {
+            return [list $cells $inverters "unconnected input"]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return [list $cells $inverters "no cell drives [$net getName]"]
+        }
+        set inst   [$driver getInst]
+        set master [[$inst getMaster] getName]
+        set cells  [linsert $cells 0 $master]
+        if {[string match *clock_mux* [$inst getName]]} {
+            return [list $cells $inverters ""]
+        }
+        set cell [lindex [get_lib_cells -quiet */$master] 0]
+        if {$cell eq "" || !([$cell is_buffer] || [$cell is_inverter])} {
+            return [list $cells $inverters "[string map {\\ {}} [$inst getName]] is no buffer"]
+        }
+        if {[$cell is_inverter]} {
+            incr inverters
+        }
+        set net [input_net $inst]
+    }
+    error "clock path of [$iterm getName] runs past 100 cells"
+}
+
+# Each SRAM gate and the demand table's buffer must take core_clk from its
+# clock mux through buffers alone, or an even number of inverters. The
+# path does not change with corner, so it is listed at SS alone.
+if {$corner eq "slow"} {
+    set drivers 0
+    set wrong   0
+    puts $out [format "%-6s %-42s %-10s %-7s %s" path driver clock verdict "cells from the clock mux"]
+    dict for {macro entries} [sram_clock_ports] {
+        foreach entry $entries {
+            set input [lindex $entry 3]
+            set iterm [$block findITerm [get_full_name $input]]
+            lassign [clock_path $iterm] cells inverters stop
+            lappend cells [get_property [get_cells -of_objects $input] ref_name]
+
+            with_output_to_variable text {
+                report_arrival -scene $scene -digits 3 $input
+            }
+            set clocks [lsort -unique [lmap {match clock} [regexp -all -inline {\((\S+) \^\)} $text] {set clock}]]
+
+            set reasons {}
+            if {$stop ne ""} {
+                lappend reasons $stop
+            }
+            if {$inverters % 2} {
+                lappend reasons "$inverters inverters"
+            }
+            if {$clocks ne "core_clk"} {
+                lappend reasons "clock is not core_clk"
+            }
+            set verdict [expr {[llength $reasons] ? "FAIL" : "pass"}]
+            if {[llength $reasons]} {
+                incr wrong
+            }
+            incr drivers
+            puts $out [format "%-6s %-42s %-10s %-7s %s%s" path [string map {\\ {}} [get_full_name $input]] \
+                [expr {[llength $clocks] ? [join $clocks ,] : "none"}] $verdict [join $cells " > "] \
+                [expr {[llength $reasons] ? " ([join $reasons {, }])" : ""}]]
+        }
+    }
+    if {!$drivers} {
+        error "no SRAM clock gate or buffer found in $::env(FINAL_DB)"
+    }
+    puts $out [format "clock paths: %d of %d SRAM clock drivers on core_clk through buffers from the clock mux" \
+        [expr {$drivers - $wrong}] $drivers]
+}
 close $out
