@@ -287,14 +287,16 @@ ORIGIN_TAG  = $(TOP)_origin_$(ORIGIN_X)_$(ORIGIN_Y)
 .PHONY: ir-origin
 ir-origin:
 	mkdir -p build/origins
-	python3 scripts/origin_config.py --config signoff/$(TOP).toml \
+	python3 scripts/origin_config.py --config signoff/$(TOP).toml --def $(LAYOUT)/final.def \
 	    --offset-x $(ORIGIN_X) --offset-y $(ORIGIN_Y) --out build/origins/$(ORIGIN_TAG).toml
 	signoff run build/origins/$(ORIGIN_TAG).toml --only ir -j 2 --out build/origins/$(ORIGIN_TAG)
 
 # The drop of a whole run again, from copies of the scripts that its ir check
 # generated, with the SRAMs at the limits' estimate alone (DROP_POWER=limits)
-# or the bumps at another VDD origin (DROP_ORIGIN="X Y" in um). The figures are
-# diagnostic estimates and never take the place of sign-off's check.
+# or the bumps at another VDD origin (DROP_ORIGIN="X Y" in um). The sources
+# go on the M9 straps of the run's own DEF, the one beside the database that
+# its scripts read. The figures are diagnostic estimates and never take the
+# place of sign-off's check.
 DROP_IR     ?= build/signoff/$(TOP)/ir
 DROP_POWER  ?= run
 DROP_ORIGIN ?=

@@ -6,12 +6,16 @@
 
 import argparse
 import csv
+import functools
 import math
 import os
 import re
 import subprocess
 import sys
 import tomllib
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import bump_sources  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CONFIG = os.path.join(ROOT, "signoff", "monetite_sch.toml")
@@ -134,90 +138,93 @@ def set_macro_power(watts, cells, estimate):
 # Bump sources
 # ----------------------------------------------------------------------------
 
-def generator_points(origin_x, origin_y):
-    # Generator figures from the comment above [power], mesh as built
-    pattern = re.compile(r"\(--offset-x ([\d.]+) --offset-y ([\d.]+) (.*?)\)\.", re.S)
+def generator_figures():
+    # Figures from the comment above [power], the design origin first
+    pattern = re.compile(r"\(--offset-x ([\d.]+) --offset-y ([\d.]+)(.*?)\)\.", re.S)
     matches = [match for match in (pattern.search(open(path).read()) for path in included_files()) if match]
     if len(matches) != 1:
         fail(f"{CONFIG}: {len(matches)} included files give the generator figures above [power]")
     match = matches[0]
+    return float(match.group(1)), float(match.group(2)), match.group(3).replace("#", " ").split()
+
+
+def generator_settings(layout_path, origin_x=None, origin_y=None):
+    design_x, design_y, figures = generator_figures()
     if origin_x is None:
-        origin_x, origin_y = float(match.group(1)), float(match.group(2))
-    command = [sys.executable, os.path.join(ROOT, "scripts", "bump_sources.py"),
-               "--offset-x", str(origin_x), "--offset-y", str(origin_y),
-               "--mesh-x", match.group(1), "--format", "tcl"] + match.group(3).replace("#", " ").split()
-    result = subprocess.run(command, capture_output=True, text=True)
-    if result.returncode != 0:
-        fail(f"bump_sources.py failed: {result.stderr.strip()}")
-    points = {}
-    for line in result.stdout.splitlines():
-        net, *numbers = line.split()
-        values = [float(number) for number in numbers]
-        points[net] = list(zip(values[0::2], values[1::2]))
-    return points
+        origin_x, origin_y = design_x, design_y
+    options = ["--def", layout_path, "--offset-x", repr(origin_x), "--offset-y", repr(origin_y),
+               "--format", "tcl"] + figures
+    try:
+        return bump_sources.parser().parse_args(options)
+    except SystemExit:
+        fail(f"the generator figures above [power] do not parse: {' '.join(figures)}")
 
 
-def strap_spans(def_path, net, layer):
-    # Stripe centre x to its span in y
-    if not os.path.isfile(def_path):
-        fail(f"{def_path} is missing")
-    spans = {}
-    units = None
-    current = None
-    inside = False
-    with open(def_path) as stream:
-        for line in stream:
-            words = line.split()
-            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
-                units = int(words[3])
-            elif words[:1] == ["SPECIALNETS"]:
-                inside = True
-            elif words[:2] == ["END", "SPECIALNETS"]:
-                break
-            elif inside and words[:1] == ["-"]:
-                current = words[1]
-            elif inside and current == net and layer in words and "STRIPE" in words:
-                match = re.search(r"\( (\d+) (\d+) \) \( (\d+|\*) (\d+|\*) \)", line)
-                if not match:
-                    continue
-                x1, y1, x2, y2 = match.groups()
-                if x2 in ("*", x1) and y2 != "*":
-                    # A strap carried to the die edge comes in two pieces.
-                    low, high = min(int(y1), int(y2)), max(int(y1), int(y2))
-                    if int(x1) in spans:
-                        low, high = min(low, spans[int(x1)][0]), max(high, spans[int(x1)][1])
-                    spans[int(x1)] = (low, high)
-    if not spans or units is None:
-        fail(f"{def_path}: no {layer} stripes of {net}")
-    return units, spans
+@functools.lru_cache(maxsize=4)
+def layout_straps(layout_path):
+    try:
+        return bump_sources.read_layout(layout_path)
+    except bump_sources.LayoutError as error:
+        fail(str(error))
 
 
-def source_box(x, y, scale, size, layer, spans):
+def generator_points(layout_path, origin_x=None, origin_y=None):
+    # Rounded as the generator prints them
+    settings = generator_settings(layout_path, origin_x, origin_y)
+    points = bump_sources.all_points(settings.offset_x, settings.offset_y, layout_straps(layout_path), settings)
+    return {net: [(round(x, 3), round(y, 3)) for x, y in rail] for net, rail in points.items()}
+
+
+def run_layout(ir):
+    # The DEF lies next to the database that both rail scripts read.
+    layouts = set()
+    for rail in RAILS:
+        path = os.path.join(ir, f"{rail}.tcl")
+        if not os.path.isfile(path):
+            fail(f"{path} is missing")
+        lines = open(path).read().split("\n")
+        layouts.add(os.path.splitext(run_database(ir, lines, path))[0] + ".def")
+    if len(layouts) != 1:
+        fail(f"{ir}: the rail scripts read different layouts")
+    return layouts.pop()
+
+
+def run_database(ir, lines, path):
+    # The database keeps its place in the run folder, next to the ir folder.
+    here = plain_setting(lines, "here", path)
+    return os.path.join(os.path.dirname(os.path.abspath(ir)),
+                        os.path.relpath(plain_setting(lines, "odb", path), os.path.dirname(here)))
+
+
+def source_box(x, y, scale, size, layer, straps):
     # A square of the strap's width round the point, moved along the strap
     # so that it ends with the strap, as the run's own boxes are.
     centre_x, centre_y = round(x * scale), round(y * scale)
-    if centre_x not in spans:
-        fail(f"no {layer} strap at x = {x} um")
-    low, high = spans[centre_x]
+    spans = [(round(low * scale), round(high * scale)) for centre, _, low, high in straps
+             if round(centre * scale) == centre_x and low * scale <= centre_y <= high * scale]
+    if len(spans) != 1:
+        fail(f"no single {layer} strap under the point ({x}, {y}) um")
+    low, high = spans[0]
     half = size // 2
     bottom = min(max(centre_y - half, low), high - size)
     return (layer, centre_x - half, bottom, centre_x + half, bottom + size)
 
 
-def box_rule(boxes, points, def_path, net, path):
-    # Scale and size from the run's own boxes, each checked against its point
-    if len(boxes) != len(points):
-        fail(f"{path}: {len(boxes)} source boxes, but the generator gives {len(points)} points")
+def box_rule(boxes, points, layout, net, path):
+    # Size from the run's own boxes. A box given twice is one source, so the
+    # boxes are compared as sets with those that follow from the points.
     layer, x1, _, x2, _ = boxes[0]
-    scale = round((x1 + x2) / 2.0 / points[0][0])
     size = x2 - x1
-    units, spans = strap_spans(def_path, net, layer)
-    if units != scale:
-        fail(f"{path}: the boxes take {scale} database units per um, the layout {units}")
-    for box, (x, y) in zip(boxes, points):
-        if box != source_box(x, y, scale, size, layer, spans):
-            fail(f"{path}: source box {box} does not follow from the point ({x}, {y}) um")
-    return scale, size, layer, spans
+    scale = layout["units"]
+    straps = layout["straps"][net]
+    expected = {source_box(x, y, scale, size, layer, straps) for x, y in points}
+    if set(boxes) != expected:
+        extra = sorted(set(boxes) - expected)
+        missing = sorted(expected - set(boxes))
+        fail(f"{path}: the run's {len(set(boxes))} source boxes are not the {len(expected)} that follow "
+             f"from the generator's points ({len(extra)} not expected, first {extra[:1]}; "
+             f"{len(missing)} missing, first {missing[:1]})")
+    return scale, size, layer, straps
 
 
 # ----------------------------------------------------------------------------
@@ -265,7 +272,6 @@ def prepare(rail, args, estimate, cells, design_points, origin_points):
     if not os.path.isfile(path):
         fail(f"{path} is missing")
     lines = open(path).read().split("\n")
-    here = plain_setting(lines, "here", path)
     net = plain_setting(lines, "net", path)
     stem = plain_setting(lines, "stem", path)
     try:
@@ -273,9 +279,7 @@ def prepare(rail, args, estimate, cells, design_points, origin_points):
     except ValueError:
         fail(f"{path}: the supply voltage is not a number")
 
-    # The database keeps its place in the run folder, next to the ir folder.
-    odb = os.path.join(os.path.dirname(os.path.abspath(args.ir)),
-                       os.path.relpath(plain_setting(lines, "odb", path), os.path.dirname(here)))
+    odb = run_database(args.ir, lines, path)
     if not os.path.isfile(odb):
         fail(f"{odb} is missing")
 
@@ -292,10 +296,10 @@ def prepare(rail, args, estimate, cells, design_points, origin_points):
     sources_index, boxes = read_sources(lines, path)
     if net not in design_points:
         fail(f"{path}: the generator gives no points for {net}")
-    layout = os.path.splitext(odb)[0] + ".def"
-    scale, size, layer, spans = box_rule(boxes, design_points[net], layout, net, path)
+    layout = layout_straps(os.path.splitext(odb)[0] + ".def")
+    scale, size, layer, straps = box_rule(boxes, design_points[net], layout, net, path)
     if origin_points:
-        boxes = [source_box(x, y, scale, size, layer, spans) for x, y in origin_points[net]]
+        boxes = [source_box(x, y, scale, size, layer, straps) for x, y in origin_points[net]]
         lines[sources_index] = sources_line(boxes)
 
     work = os.path.abspath(args.work)
@@ -349,8 +353,9 @@ def main():
     cells = {name: cell for name, cell in macro_cells(table).items() if cell in estimate}
     if not cells:
         fail(f"{table}: no instance of a macro named in the limits")
-    design_points = generator_points(None, None)
-    origin_points = generator_points(*args.origin) if args.origin else None
+    layout = run_layout(args.ir)
+    design_points = generator_points(layout)
+    origin_points = generator_points(layout, *args.origin) if args.origin else None
 
     jobs = [prepare(rail, args, estimate if args.macro_power == "limits" else None,
                     cells, design_points, origin_points) for rail in RAILS]

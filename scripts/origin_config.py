@@ -14,6 +14,7 @@ import sys
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--config", required=True)
+    parser.add_argument("--def", dest="layout", required=True, help="layout that the configuration signs off")
     parser.add_argument("--offset-x", type=float, required=True)
     parser.add_argument("--offset-y", type=float, required=True)
     parser.add_argument("--out", required=True)
@@ -33,18 +34,19 @@ def main():
     holder = holders[0]
     text = open(holder).read()
 
-    # The comment above [power] gives the generator's figures for the grid
-    # as built. Only the bump origin changes; the mesh stays where it is.
-    match = re.search(r"\(--offset-x ([\d.]+) --offset-y ([\d.]+) (.*?)\)\.", text, re.S)
+    # The comment above [power] gives the generator's figures. Only the bump
+    # origin changes, and the straps come from the layout itself.
+    match = re.search(r"\(--offset-x ([\d.]+) --offset-y ([\d.]+)(.*?)\)\.", text, re.S)
     if not match:
         sys.exit("origin_config: no generator figures above [power] in " + holder)
-    mesh_x = match.group(1)
-    rest = match.group(3).replace("#", " ").split()
+    figures = match.group(3).replace("#", " ").split()
 
-    command = ["python3", "scripts/bump_sources.py",
-               "--offset-x", str(args.offset_x), "--offset-y", str(args.offset_y),
-               "--mesh-x", mesh_x] + rest
-    sources = subprocess.run(command, check=True, capture_output=True, text=True).stdout
+    command = ["python3", "scripts/bump_sources.py", "--def", args.layout,
+               "--offset-x", str(args.offset_x), "--offset-y", str(args.offset_y)] + figures
+    result = subprocess.run(command, capture_output=True, text=True)
+    if result.returncode != 0:
+        sys.exit("origin_config: " + (result.stderr.strip() or "bump_sources.py failed"))
+    sources = result.stdout
 
     # Both source lists are replaced, and nothing else.
     pattern = re.compile(r"sources\.VDD = \[.*?\n\]\nsources\.VSS = \[.*?\n\]\n", re.S)

@@ -33,14 +33,14 @@ output_ns = [0.0, 2.0]
 # ------------------------------------------------------------------
 
 # Bumps on M9: VDD on a 50 um grid from (12.5, 6.5) um, VSS half a pitch
-# further in both directions, so each rail has three rows. Each 16 um bump pad
-# feeds every M9 strap of its net that runs under it, at up to four points on
-# each, pads centred off the die included where they reach over its edge.
-# The lists are written by scripts/bump_sources.py with the floorplan's
-# figures
-# (--offset-x 12.5 --offset-y 6.5 --mesh-pitch 5.556 --strap-width 1.6
-# --die-width 211.734 --die-height 132.3 --strap-low 0.0 --strap-high
-# 129.976 --core-x-low 2.16 --core-x-high 209.574).
+# further in both directions, so each rail has three rows. A 16 um bump pad
+# feeds an M9 strap of its net where it covers the strap's whole width over
+# at least 1.6 um of its length, pads centred off the die included, at up to
+# four points on each strap. The lists are written by scripts/bump_sources.py
+# from the M9 straps of the layout's DEF with these figures
+# (--offset-x 12.5 --offset-y 6.5 --pitch 50 --pad 16 --least-overlap 1.6).
+# The lists below put the points nearest a strap end on the end itself, not
+# 0.8 um inside it, which gives the same source squares.
 [power]
 # The peak is the rebuild of test=workload, from the edge that takes its
 # first request beat to the edge that completes its last operation (make
