@@ -435,16 +435,21 @@ handoff-missing: views $(VIEWS)/port_timing.txt
 # Drop map over bump origins
 # ----------------------------------------------------------------------------
 
-# The drop of a whole run over every VDD bump origin of one pitch, refined
-# round the worst origins, from the same script copies as drop-estimate. The
-# figures are diagnostic estimates and never take the place of sign-off's
-# check. MAP_FLAGS passes other options (--step, --limit, --margin).
+# The drop of a whole run over every VDD bump origin of one pitch, from the
+# same script copies as drop-estimate. In x the origins fall into bands taken
+# from the straps of the run's DEF, and one solve of a rail stands for its
+# whole band. Each band that holds no other band's straps is solved on a y
+# grid refined until neighbours differ by less than 0.1 point. The figures
+# are diagnostic estimates and never take the place of sign-off's check.
+# MAP_FLAGS passes other options (--bands, --list, --step, --threshold,
+# --limit, --margin, --reuse).
 MAP_JOBS  ?= 4
 MAP_FLAGS ?=
 MAP_WORK  ?= build/drop_map/$(DROP_POWER)
 MAP_BAD    = build/drop_map/bad
+MAP_BAD_LAYOUT = build/drop_map/bad_layout
 
-.PHONY: drop-map drop-map-bad
+.PHONY: drop-map drop-map-bad drop-map-bad-layout
 drop-map:
 	python3 scripts/drop_map.py --ir $(DROP_IR) --work $(MAP_WORK) --macro-power $(DROP_POWER) \
 	    --jobs $(MAP_JOBS) $(MAP_FLAGS)
@@ -464,3 +469,20 @@ drop-map-bad:
 	grep -q 'drop-map: FAIL origin .*VSS: .*expected one line that sets ::so::sources, found 0' $(MAP_BAD)/error.txt
 	test ! -e $(MAP_BAD)/work/map.csv
 	test -z "$$(find $(MAP_BAD)/work -name '*.log')"
+
+# A copy of the run whose DEF has lost the M9 straps of VSS must fail the
+# whole map before any solver runs, rather than map VSS with no bands.
+drop-map-bad-layout:
+	rm -rf $(MAP_BAD_LAYOUT)
+	mkdir -p $(MAP_BAD_LAYOUT)/run/layout
+	ln -s $(abspath $(DROP_IR)) $(MAP_BAD_LAYOUT)/run/ir
+	ln -s $(abspath $(DROP_IR)/..)/power $(MAP_BAD_LAYOUT)/run/power
+	ln -s $(abspath $(DROP_IR)/..)/layout/final.odb $(MAP_BAD_LAYOUT)/run/layout/final.odb
+	awk '/^ *- /{net = $$2} !(net == "VSS" && / M9 / && /STRIPE/)' $(DROP_IR)/../layout/final.def \
+	    > $(MAP_BAD_LAYOUT)/run/layout/final.def
+	! python3 scripts/drop_map.py --ir $(MAP_BAD_LAYOUT)/run/ir --work $(MAP_BAD_LAYOUT)/work --jobs $(MAP_JOBS) \
+	    2> $(MAP_BAD_LAYOUT)/error.txt
+	cat $(MAP_BAD_LAYOUT)/error.txt
+	grep -q 'drop-map: FAIL inputs: .*final.def: no M9 stripes of VSS' $(MAP_BAD_LAYOUT)/error.txt
+	test ! -e $(MAP_BAD_LAYOUT)/work/map.csv
+	test -z "$$(find $(MAP_BAD_LAYOUT)/work -name '*.log')"

@@ -10,12 +10,11 @@ import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import bump_sources  # noqa: E402
 import drop_estimate  # noqa: E402
 
-# Bump pitch as bump_sources.py takes it by default, so an origin and the
-# same origin moved by a whole pitch give the same bumps.
-PITCH = 50.0
 RAILS = drop_estimate.RAILS
+EPSILON = 1e-6
 
 
 class OriginError(Exception):
@@ -26,41 +25,111 @@ def fail(message):
     sys.exit(f"drop-map: FAIL {message}")
 
 
-# ----------------------------------------------------------------------------
-# Origins
-# ----------------------------------------------------------------------------
-
-def wrap(value):
-    return round(value % PITCH, 3)
-
-
-def key(x, y):
-    return (wrap(x), wrap(y))
-
-
-def grid(step):
-    count = round(PITCH / step)
-    if abs(count * step - PITCH) > 1e-6:
-        fail(f"a step of {step:g} um does not divide the {PITCH:g} um pitch")
-    return [key(column * step, row * step) for column in range(count) for row in range(count)]
-
-
-def neighbours(origin, step, radius):
-    # Points of the fine grid round the origin, wrapped into one pitch
-    x, y = origin
-    low = [int((value - radius) // step) - 1 for value in origin]
-    high = [int((value + radius) // step) + 1 for value in origin]
-    points = []
-    for column in range(low[0], high[0] + 1):
-        for row in range(low[1], high[1] + 1):
-            px, py = column * step, row * step
-            if abs(px - x) <= radius + 1e-6 and abs(py - y) <= radius + 1e-6:
-                points.append(key(px, py))
-    return points
-
-
 def label(origin):
     return f"({origin[0]:g}, {origin[1]:g})"
+
+
+# ----------------------------------------------------------------------------
+# Bands
+# ----------------------------------------------------------------------------
+
+# An x band is an interval of VDD origin x, modulo the pitch, between two
+# neighbouring origins at which a strap of the rail enters or leaves the
+# cover of a pad column (|x_strap - x_pad| <= pad/2 - width/2). Inside a band
+# every pad column covers the same straps, and the points on a strap depend
+# only on the strap and on the rows, so the sources at any y are the same
+# for the whole band. At a band edge itself the strap counts on both sides,
+# which makes the edge a superset of either neighbour.
+#
+# A strap lies under at most one pad column, because the pads are far
+# narrower than the pitch, so the set of covered straps stands for the
+# (pad column, strap) pairs. A band whose set contains another band's set
+# has every source of that band and more. An ideal source holds its node at
+# the supply, and with the loads fixed one more such node can only lower the
+# drop at every node of the resistive grid, so that band reads no worse than
+# the other at any y and is not solved. Of bands with equal sets only the
+# first is solved.
+
+def x_edges(rail, straps, settings):
+    shift = bump_sources.rail_shift(rail, settings)
+    edges = set()
+    for centre, width, _, _ in straps:
+        reach = settings.pad / 2.0 - width / 2.0
+        for edge in (centre - shift - reach, centre - shift + reach):
+            edges.add(round(edge % settings.pitch, 6) % settings.pitch)
+    return sorted(edges)
+
+
+def covered(rail, origin_x, straps, settings):
+    shift = bump_sources.rail_shift(rail, settings)
+    found = set()
+    for index, strap in enumerate(straps):
+        column = origin_x + shift + settings.pitch * round((strap[0] - origin_x - shift) / settings.pitch)
+        if bump_sources.covers(column, strap, settings.pad):
+            found.add(index)
+    return frozenset(found)
+
+
+def y_edges(rail, strap_set, straps, settings):
+    # Row positions at which a pad overlaps a strap end by the least overlap
+    shift = bump_sources.rail_shift(rail, settings)
+    edges = set()
+    for index in strap_set:
+        _, _, low, high = straps[index]
+        for row in (low + settings.least_overlap - settings.pad / 2.0,
+                    high - settings.least_overlap + settings.pad / 2.0):
+            edges.add(round((row - shift) % settings.pitch, 6) % settings.pitch)
+    return sorted(edges)
+
+
+def rail_bands(rail, straps, settings):
+    edges = x_edges(rail, straps, settings)
+    bands = []
+    for index, low in enumerate(edges):
+        high = edges[index + 1] if index + 1 < len(edges) else edges[0] + settings.pitch
+        middle = round(((low + high) / 2.0) % settings.pitch, 4)
+        bands.append({
+            "rail": rail, "name": f"{rail}-{index + 1:02d}", "low": low, "high": high, "x": middle,
+            "straps": covered(rail, middle, straps, settings),
+        })
+
+    # Bound
+    for band in bands:
+        smaller = [other for other in bands if other["straps"] < band["straps"]]
+        equal = [other for other in bands if other["straps"] == band["straps"] and other is not band]
+        if smaller:
+            band["skip"] = f"contains {smaller[0]['name']}"
+        elif equal and equal[0]["low"] < band["low"]:
+            band["skip"] = f"same straps as {equal[0]['name']}"
+        else:
+            band["skip"] = None
+            band["y_edges"] = y_edges(rail, band["straps"], straps, settings)
+    return bands
+
+
+def check_bands(bands, layout_path, design_y, pitch):
+    # The generator must give one set of points over the whole of each band.
+    for band in bands:
+        width = band["high"] - band["low"]
+        inside = [band["low"] + width / 4.0, band["x"], band["high"] - width / 4.0]
+        sets = {tuple(drop_estimate.generator_points(layout_path, x % pitch, design_y)[band["rail"]])
+                for x in inside}
+        if len(sets) != 1:
+            fail(f"band {band['name']} ({band['low']:g} to {band['high']:g} um) does not hold one set of "
+                 "sources, so the band edges miss a change")
+
+
+def wrap(value, pitch):
+    return round(value % pitch, 4) % pitch
+
+
+def between(low, high, edges, pitch):
+    # An edge strictly between two y values, the second possibly wrapped
+    for edge in edges:
+        for turn in (edge, edge + pitch):
+            if low + EPSILON < turn < high - EPSILON:
+                return True
+    return False
 
 
 # ----------------------------------------------------------------------------
@@ -68,14 +137,14 @@ def label(origin):
 # ----------------------------------------------------------------------------
 
 def origin_folder(args, origin):
-    return os.path.join(args.work, "origins", f"{origin[0]:g}_{origin[1]:g}")
+    return os.path.join(args.work, "origins", f"{origin[0]:.4f}_{origin[1]:.4f}")
 
 
 def prepare_rail(context, origin, rail):
     args = context["args"]
     work = origin_folder(args, origin)
     os.makedirs(work, exist_ok=True)
-    points = drop_estimate.generator_points(*origin)
+    points = drop_estimate.generator_points(context["layout"], *origin)
     settings = argparse.Namespace(ir=args.ir, work=work)
     return drop_estimate.prepare(rail, settings, context["estimate"], context["cells"],
                                  context["design_points"], points)
@@ -96,6 +165,7 @@ def solve(context, origin, rail, job=None):
             "SCRIPT FINISHED" in open(log, errors="replace").read()
         if context["args"].reuse and finished and job is None:
             job = {"volts": volts}
+            context["reused"] += 1
         else:
             if job is None:
                 job = prepare_rail(context, origin, rail)
@@ -108,75 +178,92 @@ def solve(context, origin, rail, job=None):
     return 100.0 * drop / job["volts"]
 
 
-def solve_all(context, origins, prepared, results):
-    tasks = [(origin, rail) for origin in origins for rail in RAILS]
-    done = {origin: {} for origin in origins}
+def solve_all(context, tasks, prepared, results):
+    # Each task is an origin and the one rail judged there.
+    tasks = [task for task in dict.fromkeys(tasks) if task not in results]
     executor = concurrent.futures.ThreadPoolExecutor(max_workers=context["args"].jobs)
     futures = {executor.submit(solve, context, origin, rail, prepared.get((origin, rail))):
                (origin, rail) for origin, rail in tasks}
     try:
         for future in concurrent.futures.as_completed(futures):
             origin, rail = futures[future]
-            done[origin][rail] = future.result()
-            if len(done[origin]) == len(RAILS):
-                results[origin] = done[origin]
-                figures = ", ".join(f"{name} {done[origin][name]:.4f}%" for name in RAILS)
-                print(f"drop-map: {len(results)} origin {label(origin)} um: {figures}", flush=True)
+            results[(origin, rail)] = future.result()
+            print(f"drop-map: {len(results)} solves, {rail} at {label(origin)} um: "
+                  f"{results[(origin, rail)]:.4f}%", flush=True)
     except OriginError as error:
         print("drop-map: stopping after a failed origin, waiting for running solves", flush=True)
         executor.shutdown(wait=True, cancel_futures=True)
         fail(str(error))
     executor.shutdown(wait=True)
 
-    missing = [origin for origin in origins if set(results.get(origin, {})) != set(RAILS)]
+    missing = [task for task in tasks if task not in results]
     if missing:
-        fail(f"no result for {len(missing)} origins, first {label(missing[0])} um")
+        fail(f"no result for {len(missing)} solves, first {missing[0][1]} at {label(missing[0][0])} um")
+
+
+# ----------------------------------------------------------------------------
+# Y points of a band
+# ----------------------------------------------------------------------------
+
+def first_ys(band, args, pitch):
+    # A grid point on a y band edge is left to the points either side of it.
+    ys = set()
+    for edge in band["y_edges"]:
+        ys.update((wrap(edge - args.edge_step, pitch), wrap(edge + args.edge_step, pitch)))
+    count = round(pitch / args.step)
+    for row in range(count):
+        y = wrap(row * args.step, pitch)
+        if all(abs(y - edge) > EPSILON for edge in band["y_edges"]):
+            ys.add(y)
+    return ys
+
+
+def pairs(ys, pitch):
+    ordered = sorted(ys)
+    return [(low, ordered[index + 1] if index + 1 < len(ordered) else ordered[0] + pitch)
+            for index, low in enumerate(ordered)]
+
+
+def refine(band, ys, drops, args, pitch):
+    # Neighbours within one y band that differ by the threshold or more get
+    # their midpoint. A step across a y band edge is left as it is.
+    more, unresolved = set(), []
+    for low, high in pairs(ys, pitch):
+        if between(low, high, band["y_edges"], pitch):
+            continue
+        if abs(drops[wrap(low, pitch)] - drops[wrap(high, pitch)]) < args.threshold:
+            continue
+        if high - low <= args.least_step + EPSILON:
+            unresolved.append((low, high))
+            continue
+        more.add(wrap((low + high) / 2.0, pitch))
+    return more - set(ys), unresolved
 
 
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 
-def worse(results, origin):
-    return max(results[origin].values())
+def band_text(band, pitch=50.0):
+    high = band["high"] - pitch if band["high"] >= pitch else band["high"]
+    return f"{band['name']} (x {band['low']:g} to {high:g} um)"
 
 
-def write_csv(path, results):
+def write_csv(path, rows):
     with open(path, "w") as out:
-        out.write("origin_x_um,origin_y_um,vdd_pct,vss_pct,worse_pct\n")
-        for origin in sorted(results):
-            out.write(f"{origin[0]:g},{origin[1]:g},{results[origin]['VDD']:.4f},"
-                      f"{results[origin]['VSS']:.4f},{worse(results, origin):.4f}\n")
+        out.write("rail,band,x_um,y_um,drop_pct\n")
+        for band, x, y, drop in sorted(rows, key=lambda row: (row[0]["name"], row[2])):
+            out.write(f"{band['rail']},{band['name']},{x:.4f},{y:.4f},{drop:.4f}\n")
 
 
-def figures(results, origin):
-    return (f"VDD {results[origin]['VDD']:.4f}%, VSS {results[origin]['VSS']:.4f}%, "
-            f"worse {worse(results, origin):.4f}%")
-
-
-def summary(args, results, counts, design):
-    ranked = sorted(results, key=lambda origin: (-worse(results, origin), origin))
-    lines = [
-        f"ir folder {args.ir}, SRAM power {'as run' if args.macro_power == 'run' else 'from the limits'}",
-        f"{counts['grid']} origins at {args.step:g} um, {counts['fine']} more at {args.fine_step:g} um "
-        f"in {counts['rounds']} rounds, until the {counts['near']} origins within {args.window:g} point "
-        f"of the worst had every neighbour solved, "
-        f"{len(results)} origins in all",
-        f"worst origin {label(ranked[0])} um: {figures(results, ranked[0])}",
-        "three worst origins: " + ", ".join(f"{label(origin)} um {worse(results, origin):.4f}%"
-                                            for origin in ranked[:3]),
-        f"design origin {label(design)} um: {figures(results, design)}",
-    ]
-
-    bound = args.limit - args.margin
-    meeting = [origin for origin in results if worse(results, origin) <= bound + 1e-9]
-    text = f"{len(meeting)} of {len(results)} origins meet {args.limit:g}% with a {args.margin:g} point margin"
-    if meeting:
-        xs = [origin[0] for origin in meeting]
-        ys = [origin[1] for origin in meeting]
-        text += f" (worse <= {bound:g}%), x {min(xs):g} to {max(xs):g} um, y {min(ys):g} to {max(ys):g} um"
-    lines.append(text)
-    return [f"drop-map: {line}" for line in lines]
+def write_bands(path, bands, worst):
+    with open(path, "w") as out:
+        out.write("rail,band,x_low_um,x_high_um,straps,status,worst_pct\n")
+        for band in bands:
+            status = band["skip"] or ("solved" if band["name"] in worst else "not solved")
+            figure = f"{worst[band['name']]:.4f}" if band["name"] in worst else ""
+            out.write(f"{band['rail']},{band['name']},{band['low']:.4f},{band['high']:.4f},"
+                      f"{len(band['straps'])},{status},{figure}\n")
 
 
 # ----------------------------------------------------------------------------
@@ -189,12 +276,16 @@ def main():
     parser.add_argument("--work", required=True, help="folder for the map and the origins' copies")
     parser.add_argument("--macro-power", choices=("run", "limits"), default="run")
     parser.add_argument("--jobs", type=int, default=4, help="solves at once, one process each")
-    parser.add_argument("--step", type=float, default=5.0, help="grid of the first map in um")
-    parser.add_argument("--fine-step", type=float, default=1.0, help="grid of the refinement in um")
-    parser.add_argument("--radius", type=float, default=2.0,
-                        help="reach of the refinement in um; every point of a 1 um grid lies within 2 um of the 5 um grid")
-    parser.add_argument("--window", type=float, default=0.3,
-                        help="origins refined, in percentage points below the worst")
+    parser.add_argument("--step", type=float, default=5.0, help="first y grid of each band in um")
+    parser.add_argument("--edge-step", type=float, default=0.05,
+                        help="distance of the points either side of a y band edge in um")
+    parser.add_argument("--threshold", type=float, default=0.1,
+                        help="largest step in points left between neighbouring y of one band")
+    parser.add_argument("--least-step", type=float, default=0.1,
+                        help="closest y points of the refinement in um")
+    parser.add_argument("--bands", nargs="+", metavar="NAME",
+                        help="solve only these bands (VDD-03 and so on); the others are reported unsolved")
+    parser.add_argument("--list", action="store_true", help="print the bands and the first y points, solve nothing")
     parser.add_argument("--design-origin", type=float, nargs=2, default=(12.5, 6.5), metavar=("X", "Y"))
     parser.add_argument("--limit", type=float, default=2.4, help="drop limit in percent")
     parser.add_argument("--margin", type=float, default=0.1, help="margin below the limit in points")
@@ -204,77 +295,146 @@ def main():
 
     if args.jobs < 1:
         fail("--jobs must be at least 1")
+    if min(args.step, args.edge_step, args.least_step, args.threshold) <= 0:
+        fail("--step, --edge-step, --least-step and --threshold must be positive")
     if not os.path.isdir(args.ir):
         fail(f"{args.ir} is not a folder")
     os.makedirs(args.work, exist_ok=True)
-    csv_path = os.path.join(args.work, "map.csv")
-    summary_path = os.path.join(args.work, "summary.txt")
-    for path in (csv_path, summary_path):
+    outputs = {name: os.path.join(args.work, name) for name in ("map.csv", "bands.csv", "summary.txt")}
+    for path in outputs.values():
         if os.path.exists(path):
             os.remove(path)
 
     # Shared inputs
-    estimate = drop_estimate.limits_watts()
-    table = os.path.join(os.path.dirname(os.path.abspath(args.ir)), "power", "instances.tsv")
-    cells = {name: cell for name, cell in drop_estimate.macro_cells(table).items() if cell in estimate}
-    if not cells:
-        fail(f"{table}: no instance of a macro named in the limits")
-    design_points = drop_estimate.generator_points(None, None)
+    try:
+        estimate = drop_estimate.limits_watts()
+        table = os.path.join(os.path.dirname(os.path.abspath(args.ir)), "power", "instances.tsv")
+        cells = {name: cell for name, cell in drop_estimate.macro_cells(table).items() if cell in estimate}
+        if not cells:
+            fail(f"{table}: no instance of a macro named in the limits")
+        layout_path = drop_estimate.run_layout(args.ir)
+        layout = drop_estimate.layout_straps(layout_path)
+        settings = drop_estimate.generator_settings(layout_path)
+        design_points = drop_estimate.generator_points(layout_path)
+    except SystemExit as error:
+        fail(f"inputs: {error.code}")
+    pitch = settings.pitch
     context = {
-        "args": args, "cells": cells, "design_points": design_points,
-        "estimate": estimate if args.macro_power == "limits" else None,
+        "args": args, "cells": cells, "design_points": design_points, "layout": layout_path,
+        "estimate": estimate if args.macro_power == "limits" else None, "reused": 0,
     }
 
-    design = key(*args.design_origin)
-    if drop_estimate.generator_points(*design) != design_points:
-        fail(f"the design origin {label(design)} um does not give the run's generator points")
+    # Bands of each rail
+    bands = [band for rail in RAILS for band in rail_bands(rail, layout["straps"][rail], settings)]
+    check_bands(bands, layout_path, args.design_origin[1], pitch)
+    names = {band["name"] for band in bands}
+    if args.bands and not set(args.bands) <= names:
+        fail(f"no band {sorted(set(args.bands) - names)[0]}, the bands are {bands[0]['name']} and on")
+    chosen = [band for band in bands if band["skip"] is None and (not args.bands or band["name"] in args.bands)]
+    first = {band["name"]: first_ys(band, args, pitch) for band in chosen}
+    for rail in RAILS:
+        own = [band for band in bands if band["rail"] == rail]
+        print(f"drop-map: {rail} {len(own)} x bands, {sum(1 for band in own if band['skip'])} skipped by the bound")
+    for band in bands:
+        ys = sorted(first.get(band["name"], ()))
+        note = band["skip"] or (f"y band edges {', '.join(f'{edge:g}' for edge in band['y_edges'])} um, "
+                                f"{len(ys)} first points" if ys else "not chosen")
+        print(f"drop-map: {band_text(band)}, {len(band['straps'])} straps: {note}")
+    print(f"drop-map: first round {sum(len(ys) for ys in first.values())} solves and the design origin's two")
+    if args.list:
+        return
 
     # Both scripts of the design origin are written before any solve starts,
     # so a damaged run folder is refused at once.
+    design = (wrap(args.design_origin[0], pitch), wrap(args.design_origin[1], pitch))
     prepared = {}
     for rail in RAILS:
         try:
             prepared[(design, rail)] = prepare_rail(context, design, rail)
         except SystemExit as error:
             fail(f"origin {label(design)} um, {rail}: {error.code}")
-
     context["rails"] = {rail: (prepared[(design, rail)]["stem"], prepared[(design, rail)]["volts"])
                         for rail in RAILS}
 
-    # First map
+    # First round, then refinement
     results = {}
-    first = grid(args.step)
-    counts = {"grid": len(first)}
-    solve_all(context, sorted(set(first) | {design}), prepared, results)
-
-    # Refinement round the origins near the worst
-    if args.fine_step <= 0 or args.radius < 0:
-        fail("the refinement needs a positive step and a radius of zero or more")
-    # The drop moves in steps as a pad gains or loses a strap, so a finer
-    # point can be worse than every first one. Rounds go on until no origin
-    # near the worst has an unsolved neighbour.
-    near = set()
-    counts.update(fine=0, rounds=0)
+    tasks = [(design, rail) for rail in RAILS]
+    tasks += [((band["x"], y), band["rail"]) for band in chosen for y in sorted(first[band["name"]])]
+    solve_all(context, tasks, prepared, results)
+    ys = {name: set(values) for name, values in first.items()}
+    unresolved = {}
+    rounds = 0
     while True:
-        worst = max(worse(results, origin) for origin in results)
-        near = {origin for origin in results if worse(results, origin) >= worst - args.window - 1e-9}
-        fine = sorted({point for origin in near for point in neighbours(origin, args.fine_step, args.radius)}
-                      - set(results))
-        if not fine:
+        tasks = []
+        for band in chosen:
+            drops = {y: results[((band["x"], y), band["rail"])] for y in ys[band["name"]]}
+            more, unresolved[band["name"]] = refine(band, ys[band["name"]], drops, args, pitch)
+            ys[band["name"]] |= more
+            tasks += [((band["x"], y), band["rail"]) for y in sorted(more)]
+        if not tasks:
             break
-        counts["fine"] += len(fine)
-        counts["rounds"] += 1
-        print(f"drop-map: worst {worst:.4f}%, refining round {len(near)} origins, {len(fine)} more origins",
-              flush=True)
-        solve_all(context, fine, {}, results)
-    counts["near"] = len(near)
+        rounds += 1
+        print(f"drop-map: refinement round {rounds}, {len(tasks)} more solves", flush=True)
+        solve_all(context, tasks, {}, results)
 
-    write_csv(csv_path, results)
-    lines = summary(args, results, counts, design)
-    with open(summary_path, "w") as out:
+    # Figures
+    rows = [(band, band["x"], y, results[((band["x"], y), band["rail"])])
+            for band in chosen for y in ys[band["name"]]]
+    worst = {}
+    for band, _, _, drop in rows:
+        worst[band["name"]] = max(drop, worst.get(band["name"], drop))
+    ranked = sorted(rows, key=lambda row: (-row[3], row[0]["name"], row[2]))
+    solves = len(results) - context["reused"]
+
+    def origin_text(row):
+        band, x, y, drop = row
+        return f"{band['rail']} {drop:.4f}% at ({x:g}, {y:g}) um, band {band_text(band)}"
+
+    lines = [
+        f"ir folder {args.ir}, layout {layout_path}, SRAM power "
+        f"{'as run' if args.macro_power == 'run' else 'from the limits'}",
+    ]
+    for rail in RAILS:
+        own = [band for band in bands if band["rail"] == rail]
+        contain = sum(1 for band in own if band["skip"] and band["skip"].startswith("contains"))
+        same = sum(1 for band in own if band["skip"] and band["skip"].startswith("same"))
+        solved = [band for band in chosen if band["rail"] == rail]
+        lines.append(f"{rail}: {len(own)} x bands, {contain + same} skipped by the bound "
+                     f"({contain} contain another band, {same} repeat one), {len(solved)} solved")
+    lines.append(f"{len(results)} results, {solves} solves and {context['reused']} taken from an earlier map, "
+                 f"{rounds} refinement rounds to {args.threshold:g} point")
+    for rail in RAILS:
+        own = [row for row in ranked if row[0]["rail"] == rail]
+        lines.append(f"worst {rail} origin: " + (origin_text(own[0]) if own else "none solved"))
+    lines.append("three worst origins: " + "; ".join(origin_text(row) for row in ranked[:3]))
+    lines.append(f"design origin {label(design)} um: VDD {results[(design, 'VDD')]:.4f}%, "
+                 f"VSS {results[(design, 'VSS')]:.4f}%")
+
+    bound = args.limit - args.margin
+    above = [band for band in chosen if worst[band["name"]] > bound + 1e-9]
+    lines.append(f"{len(chosen) - len(above)} of {len(chosen)} solved bands meet {args.limit:g}% with a "
+                 f"{args.margin:g} point margin (worst <= {bound:g}%) at every y solved")
+    for band in above:
+        lines.append(f"above {bound:g}%: {band_text(band)} worst {worst[band['name']]:.4f}%")
+
+    unsolved = [band for band in bands if band["skip"] is None and band not in chosen]
+    if unsolved:
+        lines.append(f"not solved: {len(unsolved)} bands, " + ", ".join(band_text(band) for band in unsolved))
+    left = [(name, pair) for name, found in unresolved.items() for pair in found]
+    if left:
+        lines.append(f"{len(left)} steps of {args.threshold:g} point or more left between y points "
+                     f"{args.least_step:g} um apart: "
+                     + ", ".join(f"{name} y {low:g} to {high:g}" for name, (low, high) in left))
+    else:
+        lines.append("every step of the y grids left is across a y band edge or under the threshold")
+    lines = [f"drop-map: {line}" for line in lines]
+
+    write_csv(outputs["map.csv"], rows)
+    write_bands(outputs["bands.csv"], bands, worst)
+    with open(outputs["summary.txt"], "w") as out:
         out.write("\n".join(lines) + "\n")
     print("\n".join(lines))
-    print(f"drop-map: map in {csv_path}")
+    print(f"drop-map: map in {outputs['map.csv']}, bands in {outputs['bands.csv']}")
 
 
 if __name__ == "__main__":
