@@ -249,21 +249,28 @@ def band_text(band, pitch=50.0):
     return f"{band['name']} (x {band['low']:g} to {high:g} um)"
 
 
-def write_csv(path, rows):
+def write_csv(path, rows, design, results):
     with open(path, "w") as out:
         out.write("rail,band,x_um,y_um,drop_pct\n")
+        for rail in RAILS:
+            out.write(f"{rail},design,{design[0]:.4f},{design[1]:.4f},{results[(design, rail)]:.4f}\n")
         for band, x, y, drop in sorted(rows, key=lambda row: (row[0]["name"], row[2])):
             out.write(f"{band['rail']},{band['name']},{x:.4f},{y:.4f},{drop:.4f}\n")
 
 
 def write_bands(path, bands, worst):
+    # A skipped band reads no worse than any solved band whose straps it holds.
+    by_name = {band["name"]: band for band in bands}
     with open(path, "w") as out:
-        out.write("rail,band,x_low_um,x_high_um,straps,status,worst_pct\n")
+        out.write("rail,band,x_low_um,x_high_um,straps,status,worst_pct,bound_pct\n")
         for band in bands:
             status = band["skip"] or ("solved" if band["name"] in worst else "not solved")
             figure = f"{worst[band['name']]:.4f}" if band["name"] in worst else ""
+            held = [worst[name] for name in worst
+                    if by_name[name]["rail"] == band["rail"] and by_name[name]["straps"] <= band["straps"]]
+            bound = f"{min(held):.4f}" if held else ""
             out.write(f"{band['rail']},{band['name']},{band['low']:.4f},{band['high']:.4f},"
-                      f"{len(band['straps'])},{status},{figure}\n")
+                      f"{len(band['straps'])},{status},{figure},{bound}\n")
 
 
 # ----------------------------------------------------------------------------
@@ -429,7 +436,7 @@ def main():
         lines.append("every step of the y grids left is across a y band edge or under the threshold")
     lines = [f"drop-map: {line}" for line in lines]
 
-    write_csv(outputs["map.csv"], rows)
+    write_csv(outputs["map.csv"], rows, design, results)
     write_bands(outputs["bands.csv"], bands, worst)
     with open(outputs["summary.txt"], "w") as out:
         out.write("\n".join(lines) + "\n")
