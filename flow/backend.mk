@@ -60,10 +60,12 @@ export HOLD_CELLS       = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_
 # overflowed, at 0.15 on M6 and M7 33, and at 0.10 none. Above the corner of
 # the first map bank the routes round the macro on M2 and M4, where the
 # repaired route of 57fbefc left two edges a track over at 0.25 and one at
-# 0.20 on M4 alone. With the SRAM clock taps placed by latency, 0.20 on M2
-# and M4 left one edge a track over below the corner of egress bank 2, and
-# 0.15 none.
-export GRT_ADJUSTMENT   = M2 0.15 M3 0.25 M4 0.15 M5 0.25 M6 0.10 M7 0.10
+# 0.20 on M4 alone. Below egress bank 2, whose read data pins face east,
+# routes to the logic west of it turn round the bank's foot in the core
+# margin on M2 and M4. With the SRAM clock taps placed by latency, 0.20 on
+# both left one gcell edge there a track over, and with the taps of the
+# release 1.3 targets 0.15 still did, so both take 0.10.
+export GRT_ADJUSTMENT   = M2 0.10 M3 0.25 M4 0.10 M5 0.25 M6 0.10 M7 0.10
 export GRT_SETUP_MARGIN = 5
 
 # Sign-off read hold at the fast corner 3 ps below the router's extraction,
