@@ -82,6 +82,13 @@ export FILL_CELLS       = $(foreach vt,$(VT_TAGS),$(addsuffix _ASAP7_75t_$(vt),$
 # the ECO repairs hold to 5 ps.
 export ECO_HOLD_MARGIN  = 5
 
+# Paths from the input ports keep more hold in the ECO, since sign-off counts
+# their budgets from another register (eco.tcl), in ps. A delay cell goes
+# only where setup keeps PORT_HOLD_SETUP_ROOM.
+export PORT_HOLD_MARGIN     = 20
+export PORT_HOLD_CELL       = HB2xp67_ASAP7_75t_L
+export PORT_HOLD_SETUP_ROOM = 100
+
 # Final files. Cells without logic stay out of the netlist, and the SRAM
 # stand-ins, which have no layout, stay empty in the GDS.
 export PHYSICAL_CELLS   = TAPCELL* FILLER* DECAP*
@@ -117,7 +124,7 @@ ROUTE_SETTINGS   = DESIGN_NAME SLOW_LIB_FILES FAST_LIB_FILES MACRO_LIB_FILES DON
                    GRT_ADJUSTMENT GRT_SETUP_MARGIN GRT_HOLD_MARGIN ROUTE_GATE ANTENNA_MARGIN FILL_CELLS ROUTER_VERSION
 
 ECO_INPUTS       = $(BACKEND)/route/route.odb flow/eco.tcl $(BACKEND_COMMON)
-ECO_SETTINGS     = $(ROUTE_SETTINGS) ECO_HOLD_MARGIN
+ECO_SETTINGS     = $(ROUTE_SETTINGS) ECO_HOLD_MARGIN PORT_HOLD_MARGIN PORT_HOLD_CELL PORT_HOLD_SETUP_ROOM
 
 FINAL_INPUTS     = $(BACKEND)/eco/eco.odb flow/final.tcl scripts/merge_gds.py $(BACKEND_COMMON)
 FINAL_SETTINGS   = DESIGN_NAME SLOW_LIB_FILES FAST_LIB_FILES MACRO_LIB_FILES MODES PHYSICAL_CELLS \

@@ -58,6 +58,30 @@ if {[worst_slack_all min] < $::env(ECO_HOLD_MARGIN)} {
     set_dont_use $::env(HOLD_CELLS)
 }
 
+# Port budgets count from a register near the mean clock arrival. Sign-off
+# picks that register at each corner alone, and this session, with both
+# corners loaded, one register for both. At SS sign-off's register of the
+# release 1.3 layout arrived 14.5 ps earlier than this session's, and a scan
+# input that kept 14 ps of hold here missed by 0.4 ps there. Paths from the
+# input ports therefore keep PORT_HOLD_MARGIN, with a delay cell ahead of
+# each endpoint that does not, where setup has room for it.
+unset_dont_use $::env(HOLD_CELLS)
+set port_ends {}
+foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay min \
+        -slack_max $::env(PORT_HOLD_MARGIN) -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $end endpoint]
+    dict set port_ends [get_full_name $pin] $pin
+}
+set port_cells 0
+dict for {name pin} $port_ends {
+    if {[get_property $pin slack_max] < $::env(PORT_HOLD_SETUP_ROOM)} continue
+    insert_buffer -buffer_cell $::env(PORT_HOLD_CELL) -load_pins [list $pin] \
+        -buffer_name port_hold_$port_cells -net_name port_hold_net_$port_cells
+    incr port_cells
+}
+set_dont_use $::env(HOLD_CELLS)
+puts "eco: [dict size $port_ends] port input endpoints under $::env(PORT_HOLD_MARGIN) ps of hold, $port_cells delay cells added"
+
 # Only new and resized cells move. Every other cell is locked while the
 # placement is legalized.
 set moved [changed_cells $before]
