@@ -96,7 +96,13 @@ def read_layout(path):
     straps = {rail: [(centre / scale, width / scale, low / scale, high / scale)
                      for centre, width, low, high in merge(pieces[rail])]
               for rail in RAILS}
-    return {"units": units, "die": tuple(value / scale for value in die), "straps": straps}
+    # The pieces as drawn, for a source square, which sign-off keeps within
+    # the piece that holds its point
+    drawn = {rail: sorted((centre / scale, width / scale, low / scale, high / scale)
+                          for centre, width, low, high in pieces[rail])
+             for rail in RAILS}
+    return {"units": units, "die": tuple(value / scale for value in die), "straps": straps,
+            "pieces": drawn}
 
 
 # ----------------------------------------------------------------------------

@@ -196,15 +196,20 @@ def run_database(ir, lines, path):
                         os.path.relpath(plain_setting(lines, "odb", path), os.path.dirname(here)))
 
 
-def source_box(x, y, scale, size, layer, straps):
+def source_box(x, y, scale, size, layer, pieces):
     # A square of the strap's width round the point, moved along the strap
-    # so that it ends with the strap, as the run's own boxes are.
+    # so that it ends with the drawn piece that holds the point, as the run's
+    # own boxes are. A strap carried to the die edge is drawn in three
+    # pieces. A point on the joint of two pieces takes the one that holds
+    # its whole square, else the lower.
     centre_x, centre_y = round(x * scale), round(y * scale)
-    spans = [(round(low * scale), round(high * scale)) for centre, _, low, high in straps
-             if round(centre * scale) == centre_x and low * scale <= centre_y <= high * scale]
-    if len(spans) != 1:
-        fail(f"no single {layer} strap under the point ({x}, {y}) um")
-    low, high = spans[0]
+    spans = [(round(low * scale), round(high * scale)) for centre, _, low, high in pieces
+             if round(centre * scale) == centre_x and round(low * scale) <= centre_y <= round(high * scale)]
+    if not spans:
+        fail(f"no {layer} strap under the point ({x}, {y}) um")
+    half = size // 2
+    whole = [span for span in spans if span[0] <= centre_y - half and centre_y + half <= span[1]]
+    low, high = sorted(whole or spans)[0]
     half = size // 2
     bottom = min(max(centre_y - half, low), high - size)
     return (layer, centre_x - half, bottom, centre_x + half, bottom + size)
@@ -216,7 +221,7 @@ def box_rule(boxes, points, layout, net, path):
     layer, x1, _, x2, _ = boxes[0]
     size = x2 - x1
     scale = layout["units"]
-    straps = layout["straps"][net]
+    straps = layout["pieces"][net]
     expected = {source_box(x, y, scale, size, layer, straps) for x, y in points}
     if set(boxes) != expected:
         extra = sorted(set(boxes) - expected)
