@@ -439,10 +439,12 @@ handoff-missing: views $(VIEWS)/port_timing.txt
 # same script copies as drop-estimate. In x the origins fall into bands taken
 # from the straps of the run's DEF, and one solve of a rail stands for its
 # whole band. Each band that holds no other band's straps is solved on a y
-# grid refined until neighbours differ by less than 0.1 point. The figures
-# are diagnostic estimates and never take the place of sign-off's check.
-# MAP_FLAGS passes other options (--bands, --list, --step, --threshold,
-# --limit, --margin, --reuse).
+# grid refined until neighbours differ by less than 0.1 point. The bands
+# within 0.3 point of the worst are then solved either side of every origin
+# at which a source square gains or loses a V8 array, and refined again. The
+# figures are diagnostic estimates and never take the place of sign-off's
+# check. MAP_FLAGS passes other options (--bands, --list, --step,
+# --threshold, --window, --node-pitch, --limit, --margin, --reuse).
 MAP_JOBS  ?= 4
 MAP_FLAGS ?=
 MAP_WORK  ?= build/drop_map/$(DROP_POWER)

@@ -6,6 +6,7 @@
 
 import argparse
 import concurrent.futures
+import math
 import os
 import sys
 
@@ -14,6 +15,7 @@ import bump_sources  # noqa: E402
 import drop_estimate  # noqa: E402
 
 RAILS = drop_estimate.RAILS
+BAR_LAYER = "M8"
 EPSILON = 1e-6
 
 
@@ -80,6 +82,102 @@ def y_edges(rail, strap_set, straps, settings):
                     high - settings.least_overlap + settings.pad / 2.0):
             edges.add(round((row - shift) % settings.pitch, 6) % settings.pitch)
     return sorted(edges)
+
+
+# ----------------------------------------------------------------------------
+# V8 links
+# ----------------------------------------------------------------------------
+
+# The solver meshes every M9 strap with nodes a fixed spacing apart, counted
+# from the die's south edge at half a spacing (0.8 um in its written network
+# of the release 1.2 layout). A V8 array joins the strap at the nodes within
+# half a spacing of its M8 strap, and a source square reaches the array
+# directly only while it holds one of those nodes. A square therefore gains
+# or loses its array where one of its edges passes the outermost joined node,
+# and the drop of a band steps there by up to 0.17 point. Those origins are
+# y band edges as well.
+
+def read_bars(path):
+    # Horizontal M8 straps of each rail, in um: centre y, width, west and east ends
+    pieces = {rail: [] for rail in RAILS}
+    units = None
+    net = None
+    inside = False
+    try:
+        stream = open(path)
+    except OSError as error:
+        fail(f"inputs: {path}: {error.strerror}")
+    with stream:
+        for number, line in enumerate(stream, 1):
+            words = line.split()
+            if not words:
+                continue
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = int(words[3])
+            elif words[0] == "SPECIALNETS":
+                inside = True
+            elif words[:2] == ["END", "SPECIALNETS"]:
+                break
+            elif inside and words[0] == "-":
+                net = words[1]
+            elif inside and net in pieces and BAR_LAYER in words and "STRIPE" in words:
+                found = bump_sources.PAIR.findall(line)
+                if len(found) == 1 and not line.rstrip().endswith(")"):
+                    continue
+                width = words[words.index(BAR_LAYER) + 1]
+                if len(found) != 2 or not width.isdigit() or "*" in found[0]:
+                    fail(f"inputs: {path}:{number}: unparsed {BAR_LAYER} stripe")
+                (x1, y1), (x2, y2) = found
+                x2 = x1 if x2 == "*" else x2
+                y2 = y1 if y2 == "*" else y2
+                if y1 != y2:
+                    fail(f"inputs: {path}:{number}: {BAR_LAYER} stripe not horizontal")
+                pieces[net].append((int(y1), int(width), min(int(x1), int(x2)), max(int(x1), int(x2))))
+
+    if units is None:
+        fail(f"inputs: {path}: no UNITS")
+    for rail in RAILS:
+        if not pieces[rail]:
+            fail(f"inputs: {path}: no {BAR_LAYER} stripes of {rail}")
+    return {rail: [tuple(value / units for value in piece) for piece in sorted(set(found))]
+            for rail, found in pieces.items()}
+
+
+def joined_nodes(bar, south, node):
+    # Lowest and highest strap node within half a spacing of the M8 strap
+    centre, width, _, _ = bar
+    low = centre - width / 2.0 - node / 2.0
+    high = centre + width / 2.0 + node / 2.0
+    first = math.floor((low - south) / node - 0.5 + EPSILON) + 1
+    last = math.ceil((high - south) / node - 0.5 - EPSILON) - 1
+    return south + (first + 0.5) * node, south + (last + 0.5) * node
+
+
+def link_edges(band, straps, bars, die, settings, node):
+    # Origin y at which a square edge passes the outermost joined node of an
+    # array on a covered strap, kept where the generator puts a point there.
+    rail = band["rail"]
+    shift = bump_sources.rail_shift(rail, settings)
+    half = settings.least_overlap / 2.0
+    offsets = [-0.375 * settings.pad + step * settings.pad / 4.0 for step in range(4)]
+    candidates = {}
+    for index in band["straps"]:
+        strap = straps[index]
+        for bar in bars:
+            if not bar[2] <= strap[0] <= bar[3]:
+                continue
+            lowest, highest = joined_nodes(bar, die[1], node)
+            for point in (highest + half, lowest - half):
+                for offset in offsets:
+                    y = wrap(point - offset - shift, settings.pitch)
+                    candidates.setdefault(y, set()).add((strap[0], point))
+    edges = []
+    for y, wanted in sorted(candidates.items()):
+        points = bump_sources.rail_points(band["x"] + shift, y + shift, straps, die, settings)
+        if any(abs(x - strap_x) < EPSILON and abs(py - point) < 1e-4
+               for x, py in points for strap_x, point in wanted):
+            edges.append(y)
+    return edges
 
 
 def rail_bands(rail, straps, settings):
@@ -240,6 +338,29 @@ def refine(band, ys, drops, args, pitch):
     return more - set(ys), unresolved
 
 
+def settle(context, bands, ys, results, rounds):
+    # Refine every band until no step inside a y band is left to split.
+    args = context["args"]
+    pitch = context["pitch"]
+    unresolved = {}
+    while True:
+        tasks = []
+        for band in bands:
+            drops = {y: results[((band["x"], y), band["rail"])] for y in ys[band["name"]]}
+            more, unresolved[band["name"]] = refine(band, ys[band["name"]], drops, args, pitch)
+            ys[band["name"]] |= more
+            tasks += [((band["x"], y), band["rail"]) for y in sorted(more)]
+        if not tasks:
+            return unresolved, rounds
+        rounds += 1
+        print(f"drop-map: refinement round {rounds}, {len(tasks)} more solves", flush=True)
+        solve_all(context, tasks, {}, results)
+
+
+def edge_ys(edges, args, pitch):
+    return {wrap(edge + side * args.edge_step, pitch) for edge in edges for side in (-1, 1)}
+
+
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
@@ -258,13 +379,14 @@ def write_csv(path, rows, design, results):
             out.write(f"{band['rail']},{band['name']},{x:.4f},{y:.4f},{drop:.4f}\n")
 
 
-def write_bands(path, bands, worst):
+def write_bands(path, bands, worst, linked):
     # A skipped band reads no worse than any solved band whose straps it holds.
     by_name = {band["name"]: band for band in bands}
     with open(path, "w") as out:
         out.write("rail,band,x_low_um,x_high_um,straps,status,worst_pct,bound_pct\n")
         for band in bands:
-            status = band["skip"] or ("solved" if band["name"] in worst else "not solved")
+            status = band["skip"] or ("not solved" if band["name"] not in worst else
+                                      "solved" if band["name"] in linked else "first pass only")
             figure = f"{worst[band['name']]:.4f}" if band["name"] in worst else ""
             held = [worst[name] for name in worst
                     if by_name[name]["rail"] == band["rail"] and by_name[name]["straps"] <= band["straps"]]
@@ -296,14 +418,21 @@ def main():
     parser.add_argument("--design-origin", type=float, nargs=2, default=(12.5, 6.5), metavar=("X", "Y"))
     parser.add_argument("--limit", type=float, default=2.4, help="drop limit in percent")
     parser.add_argument("--margin", type=float, default=0.1, help="margin below the limit in points")
+    parser.add_argument("--node-pitch", type=float, default=0.8,
+                        help="spacing of the solver's nodes along an M9 strap in um")
+    parser.add_argument("--window", type=float, default=0.3,
+                        help="bands whose first-pass worst lies this many points or less below the "
+                             "map's worst are solved at their V8 link edges")
     parser.add_argument("--reuse", action="store_true",
                         help="take the results that an earlier map left in the work folder")
     args = parser.parse_args()
 
     if args.jobs < 1:
         fail("--jobs must be at least 1")
-    if min(args.step, args.edge_step, args.least_step, args.threshold) <= 0:
-        fail("--step, --edge-step, --least-step and --threshold must be positive")
+    if min(args.step, args.edge_step, args.least_step, args.threshold, args.node_pitch) <= 0:
+        fail("--step, --edge-step, --least-step, --threshold and --node-pitch must be positive")
+    if args.window < 0:
+        fail("--window must not be negative")
     if not os.path.isdir(args.ir):
         fail(f"{args.ir} is not a folder")
     os.makedirs(args.work, exist_ok=True)
@@ -325,10 +454,11 @@ def main():
         design_points = drop_estimate.generator_points(layout_path)
     except SystemExit as error:
         fail(f"inputs: {error.code}")
+    bars = read_bars(layout_path)
     pitch = settings.pitch
     context = {
         "args": args, "cells": cells, "design_points": design_points, "layout": layout_path,
-        "estimate": estimate if args.macro_power == "limits" else None, "reused": 0,
+        "estimate": estimate if args.macro_power == "limits" else None, "reused": 0, "pitch": pitch,
     }
 
     # Bands of each rail
@@ -339,15 +469,21 @@ def main():
         fail(f"no band {sorted(set(args.bands) - names)[0]}, the bands are {bands[0]['name']} and on")
     chosen = [band for band in bands if band["skip"] is None and (not args.bands or band["name"] in args.bands)]
     first = {band["name"]: first_ys(band, args, pitch) for band in chosen}
+    links = {band["name"]: link_edges(band, layout["straps"][band["rail"]], bars[band["rail"]],
+                                      layout["die"], settings, args.node_pitch) for band in chosen}
     for rail in RAILS:
         own = [band for band in bands if band["rail"] == rail]
         print(f"drop-map: {rail} {len(own)} x bands, {sum(1 for band in own if band['skip'])} skipped by the bound")
     for band in bands:
         ys = sorted(first.get(band["name"], ()))
         note = band["skip"] or (f"y band edges {', '.join(f'{edge:g}' for edge in band['y_edges'])} um, "
-                                f"{len(ys)} first points" if ys else "not chosen")
+                                f"{len(ys)} first points, {len(links[band['name']])} V8 link edges "
+                                f"({len(edge_ys(links[band['name']], args, pitch) - set(ys))} more points)"
+                                if ys else "not chosen")
         print(f"drop-map: {band_text(band)}, {len(band['straps'])} straps: {note}")
-    print(f"drop-map: first round {sum(len(ys) for ys in first.values())} solves and the design origin's two")
+    print(f"drop-map: first round {sum(len(ys) for ys in first.values())} solves and the design origin's two, "
+          f"then up to {sum(len(edge_ys(links[name], args, pitch) - first[name]) for name in first)} "
+          f"at the V8 link edges of the bands within {args.window:g} point of the worst")
     if args.list:
         return
 
@@ -369,20 +505,31 @@ def main():
     tasks += [((band["x"], y), band["rail"]) for band in chosen for y in sorted(first[band["name"]])]
     solve_all(context, tasks, prepared, results)
     ys = {name: set(values) for name, values in first.items()}
-    unresolved = {}
-    rounds = 0
-    while True:
-        tasks = []
-        for band in chosen:
-            drops = {y: results[((band["x"], y), band["rail"])] for y in ys[band["name"]]}
-            more, unresolved[band["name"]] = refine(band, ys[band["name"]], drops, args, pitch)
-            ys[band["name"]] |= more
-            tasks += [((band["x"], y), band["rail"]) for y in sorted(more)]
-        if not tasks:
-            break
-        rounds += 1
-        print(f"drop-map: refinement round {rounds}, {len(tasks)} more solves", flush=True)
-        solve_all(context, tasks, {}, results)
+    unresolved, rounds = settle(context, chosen, ys, results, 0)
+
+    # V8 link edges of the bands near the worst
+    # A band left out can still hide a step of up to 0.17 point and some
+    # 0.08 point of spread between its link edges, so the window must stay
+    # above their sum.
+    first_worst = {band["name"]: max(results[((band["x"], y), band["rail"])] for y in ys[band["name"]])
+                   for band in chosen}
+    peak = max(first_worst.values()) if first_worst else 0.0
+    linked = [band for band in chosen if first_worst[band["name"]] >= peak - args.window - EPSILON]
+    left_out = [band for band in chosen if band not in linked]
+    for band in left_out:
+        print(f"drop-map: {band_text(band)} not solved at its V8 link edges, first-pass worst "
+              f"{first_worst[band['name']]:.4f}%", flush=True)
+    tasks = []
+    for band in linked:
+        band["y_edges"] = sorted(set(band["y_edges"]) | set(links[band["name"]]))
+        more = edge_ys(links[band["name"]], args, pitch) - ys[band["name"]]
+        ys[band["name"]] |= more
+        tasks += [((band["x"], y), band["rail"]) for y in sorted(more)]
+    print(f"drop-map: V8 link edges of {len(linked)} bands within {args.window:g} point of "
+          f"{peak:.4f}%, {len(tasks)} more points", flush=True)
+    solve_all(context, tasks, {}, results)
+    more_unresolved, rounds = settle(context, linked, ys, results, rounds)
+    unresolved.update(more_unresolved)
 
     # Figures
     rows = [(band, band["x"], y, results[((band["x"], y), band["rail"])])
@@ -410,6 +557,11 @@ def main():
                      f"({contain} contain another band, {same} repeat one), {len(solved)} solved")
     lines.append(f"{len(results)} results, {solves} solves and {context['reused']} taken from an earlier map, "
                  f"{rounds} refinement rounds to {args.threshold:g} point")
+    lines.append(f"V8 link edges (nodes {args.node_pitch:g} um apart) solved in {len(linked)} bands within "
+                 f"{args.window:g} point of the first-pass worst {peak:.4f}%"
+                 + "".join(f", {band['name']} {len(links[band['name']])} edges" for band in linked))
+    for band in left_out:
+        lines.append(f"first pass only: {band_text(band)} worst {first_worst[band['name']]:.4f}%")
     for rail in RAILS:
         own = [row for row in ranked if row[0]["rail"] == rail]
         lines.append(f"worst {rail} origin: " + (origin_text(own[0]) if own else "none solved"))
@@ -437,7 +589,7 @@ def main():
     lines = [f"drop-map: {line}" for line in lines]
 
     write_csv(outputs["map.csv"], rows, design, results)
-    write_bands(outputs["bands.csv"], bands, worst)
+    write_bands(outputs["bands.csv"], bands, worst, {band["name"] for band in linked})
     with open(outputs["summary.txt"], "w") as out:
         out.write("\n".join(lines) + "\n")
     print("\n".join(lines))
