@@ -450,8 +450,9 @@ MAP_FLAGS ?=
 MAP_WORK  ?= build/drop_map/$(DROP_POWER)
 MAP_BAD    = build/drop_map/bad
 MAP_BAD_LAYOUT = build/drop_map/bad_layout
+MAP_BAD_BARS   = build/drop_map/bad_bars
 
-.PHONY: drop-map drop-map-bad drop-map-bad-layout
+.PHONY: drop-map drop-map-bad drop-map-bad-layout drop-map-bad-bars
 drop-map:
 	python3 scripts/drop_map.py --ir $(DROP_IR) --work $(MAP_WORK) --macro-power $(DROP_POWER) \
 	    --jobs $(MAP_JOBS) $(MAP_FLAGS)
@@ -488,3 +489,20 @@ drop-map-bad-layout:
 	grep -q 'drop-map: FAIL inputs: .*final.def: no M9 stripes of VSS' $(MAP_BAD_LAYOUT)/error.txt
 	test ! -e $(MAP_BAD_LAYOUT)/work/map.csv
 	test -z "$$(find $(MAP_BAD_LAYOUT)/work -name '*.log')"
+
+# A copy of the run whose DEF has lost the M8 straps of VSS must fail the
+# whole map before any solver runs, rather than map VSS with no V8 links.
+drop-map-bad-bars:
+	rm -rf $(MAP_BAD_BARS)
+	mkdir -p $(MAP_BAD_BARS)/run/layout
+	ln -s $(abspath $(DROP_IR)) $(MAP_BAD_BARS)/run/ir
+	ln -s $(abspath $(DROP_IR)/..)/power $(MAP_BAD_BARS)/run/power
+	ln -s $(abspath $(DROP_IR)/..)/layout/final.odb $(MAP_BAD_BARS)/run/layout/final.odb
+	awk '/^ *- /{net = $$2} !(net == "VSS" && / M8 [1-9]/ && /STRIPE/)' $(DROP_IR)/../layout/final.def \
+	    > $(MAP_BAD_BARS)/run/layout/final.def
+	! python3 scripts/drop_map.py --ir $(MAP_BAD_BARS)/run/ir --work $(MAP_BAD_BARS)/work --jobs $(MAP_JOBS) \
+	    2> $(MAP_BAD_BARS)/error.txt
+	cat $(MAP_BAD_BARS)/error.txt
+	grep -q 'drop-map: FAIL inputs: .*final.def: no M8 stripes of VSS' $(MAP_BAD_BARS)/error.txt
+	test ! -e $(MAP_BAD_BARS)/work/map.csv
+	test -z "$$(find $(MAP_BAD_BARS)/work -name '*.log')"
