@@ -378,6 +378,56 @@ DRC_RUNS ?= build/signoff/$(TOP) $(sort $(wildcard build/signoff/drc-seed*))
 drc-windows:
 	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_RUNS) --die $(wordlist 3,4,$(DIE_AREA))
 
+# The windows of every seed in DRC_SEEDS, each from a short start of the drc
+# check stopped once its window files are cut, and the seeds chosen greedily
+# to reach every edge window. DRC_SEED_ROOT is the folder that sign-off runs
+# from, and the configuration's paths are relative to it. Seeds already in the
+# table are not started again. The chosen seeds then run in full, four at a
+# time, into DRC_DRAW_OUT.
+DRC_SEED_CONFIG ?= signoff/$(TOP).toml
+DRC_SEED_ROOT   ?= .
+DRC_SEED_GDS    ?= $(LAYOUT)/final.gds
+DRC_SEEDS       ?= 1 200
+DRC_SEED_OUT    ?= build/drc_seeds/$(basename $(notdir $(DRC_SEED_CONFIG)))
+DRC_DRAW_OUT    ?= build/signoff
+DRC_SEED_BAD     = build/drc_seeds/bad
+
+drc_seeds = $(PYTHON_EXE) scripts/drc_seeds.py --die $(wordlist 3,4,$(DIE_AREA)) \
+            --layers $(PLATFORM_DIR)/KLayout/asap7.lyp --gds $(abspath $(DRC_SEED_GDS))
+
+.PHONY: drc-seeds drc-seeds-choose drc-seeds-bad drc-draws
+drc-seeds:
+	$(drc_seeds) --out $(DRC_SEED_OUT) search --config $(DRC_SEED_CONFIG) --root $(DRC_SEED_ROOT) \
+	    --seeds $(DRC_SEEDS) --stop-at-edges
+
+drc-seeds-choose:
+	$(drc_seeds) --out $(DRC_SEED_OUT) choose
+
+drc-draws:
+	mkdir -p $(DRC_DRAW_OUT)
+	cut -f 2 $(DRC_SEED_OUT)/chosen.tsv | tail -n +2 | \
+	    (cd $(DRC_SEED_ROOT) && xargs -P 4 -I SEED sh -c 'signoff run $(DRC_SEED_CONFIG) --only drc --seed SEED -j 1 \
+	    --out $(abspath $(DRC_DRAW_OUT))/drc-seedSEED > $(abspath $(DRC_DRAW_OUT))/drc-seedSEED.log 2>&1') || \
+	    { tail -3 $(abspath $(DRC_DRAW_OUT))/drc-seed*.log; exit 1; }
+
+# Placement must stop on a window file cut short, and the search on a start
+# that ends before its windows are cut (here a configuration that cannot be
+# read). Neither may leave a row in the table.
+drc-seeds-bad:
+	rm -rf $(DRC_SEED_BAD)
+	mkdir -p $(DRC_SEED_BAD)/cut/drc
+	ln -s $(abspath $(SIGNOFF_RUN))/drc/window*.gds $(DRC_SEED_BAD)/cut/drc/
+	rm $(DRC_SEED_BAD)/cut/drc/window7.gds
+	head -c 100000 $(SIGNOFF_RUN)/drc/window7.gds > $(DRC_SEED_BAD)/cut/drc/window7.gds
+	! $(drc_seeds) --out $(DRC_SEED_BAD)/table place $(DRC_SEED_BAD)/cut 2> $(DRC_SEED_BAD)/place.txt
+	echo 'this is not a configuration' > $(DRC_SEED_BAD)/broken.toml
+	! $(drc_seeds) --out $(DRC_SEED_BAD)/table search --config $(DRC_SEED_BAD)/broken.toml --seeds 1 1 \
+	    2> $(DRC_SEED_BAD)/search.txt
+	cat $(DRC_SEED_BAD)/place.txt $(DRC_SEED_BAD)/search.txt
+	grep -q 'window7.gds cannot be read' $(DRC_SEED_BAD)/place.txt
+	grep -q 'the start of seed 1 ended (status [0-9]*) before its windows were cut' $(DRC_SEED_BAD)/search.txt
+	test ! -s $(DRC_SEED_BAD)/table/seeds.tsv || test $$(wc -l < $(DRC_SEED_BAD)/table/seeds.tsv) -eq 1
+
 # ----------------------------------------------------------------------------
 # Hand-off package
 # ----------------------------------------------------------------------------
