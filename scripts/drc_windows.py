@@ -65,11 +65,11 @@ def window_place(path, columns, rows, width, height):
     # window (32 reach further in the files seen), and no other window is
     # near so many.
     order = numpy.argsort(counts, axis=None)[::-1]
-    first, second = (numpy.unravel_index(index, counts.shape) for index in order[:2])
+    first, second = (tuple(int(axis) for axis in numpy.unravel_index(index, counts.shape)) for index in order[:2])
     if counts[first] < len(edges) - STRAYS or counts[second] > 0.9 * len(edges):
         raise Unplaced(f"{path}: no clear window among {len(edges)} shapes "
              f"({counts[first]} near {first}, {counts[second]} near {second})")
-    return int(first[0]), int(first[1])
+    return first
 
 
 def die_grid(die, window):
