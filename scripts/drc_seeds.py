@@ -122,13 +122,14 @@ def search(args):
     pending = [seed for seed in range(args.seeds[0], args.seeds[1] + 1) if seed not in table]
     print(f"seeds {args.seeds[0]} to {args.seeds[1]}: {len(table)} in {table_path}, {len(pending)} to start", flush=True)
 
-    # A stop signal must reach the finally clause, which stops the starts.
-    signal.signal(signal.SIGTERM, lambda number, frame: sys.exit(f"drc_seeds: stopped by signal {number}"))
-
     # Starts are placed in the background, so that the next ones begin at once.
     running = []
     placing = []
     pool = multiprocessing.Pool(args.place_jobs)
+
+    # A stop signal must reach the finally clause, which stops the starts. The
+    # pool is made first, since its workers would take the handler too.
+    signal.signal(signal.SIGTERM, lambda number, frame: sys.exit(f"drc_seeds: stopped by signal {number}"))
     try:
         while pending or running or placing:
             if args.stop_at_edges and reached == edges:
