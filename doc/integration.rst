@@ -73,20 +73,40 @@ M9       supply mesh, vertical                                VDD and VSS straps
 =======  ===================================================  ====================
 
 No signal or clock wire lies above M7. M8 and M9 carry the block's own supply
-mesh, a pair of 1.6 um straps (VDD and VSS) every 5.556 um on each layer over
-the core, and the abstract gives the M9 straps as the supply pins. The
-chip's own grid must therefore stop at the outline, and the supply reaches
-the block only through the bumps above it (section 7).
+mesh, a pair of 1.6 um straps (VDD and VSS) every 5.556 um on each layer,
+carried to 0.5 um from every edge of the outline, with further M9 straps at
+the west and east edges (specification, section 10.3). The abstract gives
+every M9 strap as a supply pin over its whole length. The chip's own grid
+must therefore stop 0.5 um short of the outline (section 2.3), and the
+supply reaches the block only through the bumps above it (section 7).
 
 2.3 Keep-outs
 -------------
 
 The level above places no cell and routes no wire inside the outline. The
 outline holds its own margin of 2.16 um between the die edge and the core
-rows, and the macro halos lie inside it. Outside the outline the block asks
-for no keep-out, but the pins lie on the edge itself, so a neighbour must
-keep the usual spacing to them. No DRC has been run across the outline with
-a neighbour in place.
+rows, and the macro halos lie inside it. The signal pins lie on the edge
+itself, so a neighbour must keep the usual spacing to them. On M8 and M9 the
+block keeps its shapes 0.5 um inside the outline, half the deck's 1 um
+spacing between edges longer than 1 um, and asks the same of every
+neighbour. The following table gives the keep-out outside the outline.
+
+=========  ====================  ===========================================
+Layer      Keep-out outside the  Reason
+           outline
+=========  ====================  ===========================================
+M1 to M7   usual spacing to the  signal pins on the west (M4) and north
+           pins                  (M5) edges
+M8, M9     0.5 um on all four    the block's straps end, or run along the
+           edges                 edge, 0.5 um inside the outline
+=========  ====================  ===========================================
+
+The kit's technology LEF asks for the 1 um spacing only where two wide
+shapes run side by side for 1.8 um or more, so a router does not keep it
+between strap ends that face each other across the edge, while the deck
+does. The fabric-link block's own M8 and M9 straps on its south edge, and
+the chip's grid at the other three edges, must stop 0.5 um short of the
+outline. No DRC has been run across the outline with a neighbour in place.
 
 3 North edge and abutment
 =========================
@@ -377,24 +397,31 @@ on its registers directly.
 
 The block has one supply domain, VDD and VSS, with no power switch. It takes
 its current only from bumps above it, through a mesh of 1.6 um M8 and M9
-straps at a 5.556 um pitch for each net. The chip's bumps must lie on a 50 um
+straps at a 5.556 um pitch for each net, carried to 0.5 um from every edge
+of the outline, with further M9 straps at the west edge (VSS outermost, VDD
+inside it) and the east edge (VSS). The chip's bumps must lie on a 50 um
 grid for each rail, with the VSS bumps 25 um from the VDD bumps in both
 directions.
 
-The static drop of the block depends on where that grid falls. A bump whose
-pad covers part of the block feeds every M9 strap of its net under that part,
-including pads centred just off the block, and the M9 straps run down to the
-south edge for that reason.
+A bump feeds the block through a V9 array wherever its pad covers an M9
+strap of its net over the strap's whole width along at least 1.6 um, with
+14 by 14 cuts of 40 nm at a 0.114 um pitch in each such square, as the
+block's own V8 arrays have. Every M9 strap is part of the VDD or VSS pin of
+the abstract over its whole length, the edge straps and the ends over the
+core margin included. Pads centred just off the block feed it where they
+overlap it so.
 
-The block needs the VDD bump origin, taken modulo 50 um in the block's
-coordinates, outside 19.5 to 27.5 um in x, at any y. The design point is
-(12.5, 6.5) um, which puts 12 bumps of each rail on the block. In the
-excluded band the drop over the rebuild reaches 2.71% on VSS, at (26, 16) um,
-against the 2.4% that the specification allows, because the VSS row south of
-the block falls where no pad covers the die and a VSS column lies just
-beyond the reach of the block's straps. Outside it the map read at most
-2.28% (*SRAM clock gating, release 1.2*, section 8). With its bump grid in
-the band, the block does not meet the specification's drop limit.
+The static drop of the block depends on where the bump grid falls. The
+block needs the VDD bump origin (x0, y0), taken modulo 50 um in the block's
+coordinates, outside the box 41.9 <= x0 <= 46.9 um and 42.0 <= y0 <= 44.1 um.
+In the box the drop over the rebuild reaches 2.3369% on VDD, because the
+west VDD column then stands just off the die and only two VDD rows reach
+it, against the 2.3% that leaves 0.1 point of the specification's 2.4% for
+origins between the map's samples. Outside it the map read at most
+2.1544% (*Grid at the die edges and SRAM clock latency, release
+1.3*, section 6). The design point is (12.5, 6.5) um, which puts 12 bumps of
+each rail on the block. Release 1.2 needed the VDD origin outside 19.7 to
+27.6 um in x at any y, and this release lifts that rule.
 
 7.2 Power and drop
 ------------------
@@ -519,38 +546,43 @@ must allow for them.
 10 Measured figures
 ===================
 
-The following table gives the figures of the release run K on commit
-b7263d3 (*Release 1.2, release sign-off run K*), unless another run is
+The following table gives the figures of the release run N on commit
+23dab27 (*Release 1.3, release sign-off run N*), unless another run is
 named.
 
 =======================================  ==========================  ==========================
 Figure                                   Value                       Run
 =======================================  ==========================  ==========================
-Worst setup slack                        +79.1 ps (func, SS)         K
-Worst hold slack                         +4.9 ps (FF)                K
-Clock skew                               59.2 ps                     K
-Port skew                                29.9 ps                     K
-Insertion delay, ``core_clk``            360 ps SS, 264 ps TT,       K (mean arrival at the
-                                         212 ps FF                   registers)
-Insertion delay, ``ctl_clk``             364 ps SS, 269 ps TT,       K
-                                         213 ps FF
-Hold slack between the two domains,      +8.1 ps ``core_clk`` to     K
-20 ps skew budget included               ``ctl_clk``, +32.3 ps back
+Worst setup slack                        +72.2 ps (func, SS)         N
+Worst hold slack                         +5.1 ps (FF), +22.4 ps      N
+                                         (SS)
+Clock skew                               56.0 ps                     N
+Port skew                                24.9 ps                     N
+Insertion delay, ``core_clk``            305 ps SS, 231 ps TT,       N (mean arrival at the
+                                         190 ps FF                   registers)
+Insertion delay, ``ctl_clk``             318 ps SS, 235 ps TT,       N
+                                         186 ps FF
+Hold slack between the two domains,      +9.0 ps ``core_clk`` to     L
+20 ps skew budget included               ``ctl_clk``, +21.1 ps back
                                          (FF)
-Setup slack between the two domains,     +337.7 ps ``core_clk`` to   K
-20 ps skew budget included               ``ctl_clk``, +224.7 ps
+Setup slack between the two domains,     +390.4 ps ``core_clk`` to   L
+20 ps skew budget included               ``ctl_clk``, +367.0 ps
                                          back (SS)
-Power over the rebuild                   74.55 mW (TT, func)         K
-SRAM power over the rebuild              62.61 mW, 19.61 mW from     K
+SRAM clock pins against their targets    21 of 21 at SS and at FF    ``macro-clock-report``
+                                                                     on L's layout
+Power over the rebuild                   74.53 mW (TT, func)         N
+SRAM power over the rebuild              62.61 mW, 19.61 mW from     N
                                          the kit model and 43.00 mW
                                          from the specification
-Drop over the rebuild, VDD               1.91% (13.4 mV), 2.39% at   K
+Drop over the rebuild, VDD               1.97% (13.8 mV), 2.46% at   N
                                          1.25 times the power
-Drop over the rebuild, VSS               1.78% (12.5 mV), 2.23% at   K
+Drop over the rebuild, VSS               1.93% (13.5 mV), 2.41% at   N
                                          1.25 times the power
-Drop at the worst bump origin            2.71% (VSS) at (26, 16)     ``ir-origin`` (26, 16)
-                                         um, outside the rule
-Scan chains                              16 of 598 to 599 flops      K
-DRC windows drawn                        62 of 308                   K
-Cells placed                             45,113                      K
+Drop at the worst bump origin            2.3369% (VDD) at (43.064,   ``drop-map``,
+                                         43.55) um, inside the box   ``ir-origin``
+                                         of section 7.1
+DRC windows drawn                        62 of 308 in N, and 36 of   N and four further draws
+                                         the 68 edge windows in      (``runs/grid_edges.rst``)
+                                         five draws
+Cells placed                             44,524                      N
 =======================================  ==========================  ==========================

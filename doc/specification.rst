@@ -587,10 +587,67 @@ pitch further in both directions, so each rail has 12 bumps and three rows on
 this die. The grid has M1 and M2 rails, M5 and M6 straps every 10.8 um, M7
 straps every 5.4 um, and a mesh of M8 and M9 straps every 5.556 um for each
 net, a ninth of the bump pitch, so that the bumps of both rails land on straps
-of their own net. Every M9 strap runs down to the south die edge, so that a
-bump row just south of the block still feeds the SRAM row through the part of
-its pads that covers the die. The SRAMs have their own M5 straps every
-2.16 um.
+of their own net. The SRAMs have their own M5 straps every 2.16 um.
+
+The mesh covers the core, and the M8 and M9 straps are carried across the
+2.16 um core margin to a clearance of 0.5 um from the die edge. The clearance
+is half the deck's 1 um spacing between M8 or M9 edges longer than 1 um, so
+a neighbour that keeps the same half meets the rule across the edge
+(integration notes, section 2.3). Every M9 shape is part of its net's supply
+pin.
+
+Without more straps, the nearest straps of the mesh stand 6.1 um (VDD) and
+8.9 um (VSS) in from the west edge and 4.0 um (VDD) and 6.8 um (VSS) in
+from the east edge. A bump column over the margin then feeds nothing, and
+the next column of its net is 50 um away. In release 1.2 this gave the worst
+drop of any bump origin, 2.71% on VSS with the VSS column at x = 1 um. The
+west and east edges therefore get M9 straps of their own, each joined to
+every M8 strap of its net. The two nets alternate, so only one can be
+outermost. VSS is outermost on both edges, because its mesh straps stand
+further in, and at the west a VDD strap follows one mesh spacing (1.178 um)
+inside it, which brings VDD as near the west edge as the mesh's own VDD
+strap is to the east edge. On the south and north edges every M9 strap ends
+at the clearance and the outermost M8 strap is the mesh's own. The following
+table gives the strap of each net nearest each edge, with its span across the
+edge in um.
+
+=======  =====================================  ======================================
+Edge     VDD                                    VSS
+=======  =====================================  ======================================
+West     M9 edge strap, x 3.278 to 4.878        M9 edge strap, x 0.500 to 2.100
+East     M9 mesh strap, x 206.160 to 207.760    M9 edge strap, x 209.634 to 211.234
+South    M8 mesh strap, y 5.700 to 7.300;       M8 mesh strap, y 8.478 to 10.078;
+         M9 straps end at y 0.500               M9 straps end at y 0.500
+North    M8 mesh strap, y 127.932 to 129.532;   M8 mesh strap, y 125.154 to 126.754;
+         M9 straps end at y 131.800             M9 straps end at y 131.800
+=======  =====================================  ======================================
+
+A bump feeds the block only through the M9 straps of its net under its
+16 um pad. A pad counts on a strap where it covers the strap's whole width
+along at least one strap width, a 1.6 um square. That square holds a V9
+array like the mesh's own V8 arrays (14 by 14 cuts of 40 nm at a 0.114 um
+pitch) and is the source square of the drop analysis. In x a pad centred at
+x covers a strap centred within 7.2 um of x. In y the pad must overlap the
+strap by 1.6 um. With the VDD bump origin at (x0, y0), modulo 50 um, the
+outer rows and columns reach the edge straps as follows.
+
+=======  ==========================  =============================================
+Edge     Pads                        Reach the block's straps
+=======  ==========================  =============================================
+West     VSS column at x0 - 25       for x0 from 19.1 to 33.5 (VSS edge strap)
+West     VDD column at x0 - 50       for x0 from 46.878 (VDD edge strap)
+East     VSS column at x0 + 175      for x0 from 28.234 to 42.634 (VSS edge
+                                     strap)
+South    VSS row at y0 - 25          from y0 = 19.1
+South    VDD row at y0 - 50          from y0 = 44.1
+North    VSS row at y0 + 125         up to y0 = 13.2
+North    VDD row at y0 + 100         up to y0 = 38.2
+=======  ==========================  =============================================
+
+The rows of a rail touch the 132.3 um die only while their centres lie
+between -8 and 140.3 um, a span under three pitches. For y0 between 13.2 and
+19.1 um only two VSS rows feed the block, and for y0 between 38.2 and
+44.1 um only two VDD rows, whatever the grid.
 
 The drop limit is 3% per rail at 1.25 times the peak-workload power, which is
 2.4% at the workload's own power. The peak is the frame rebuild, and the
@@ -598,11 +655,22 @@ power of the rebuild gives the drop. The two-port banks and the demand table
 are the densest loads, so the worst drop lies along the south edge.
 
 The chip places the block on its own bump grid, so the block states the
-origin that it needs. The VDD bump origin, modulo 50 um, must lie outside
-19.5 to 27.5 um in x, at any y. In that band the VSS row south of the block
-falls where no pad covers the die and a VSS column lies beyond the reach of
-the block's straps, and the drop reaches 2.71% (the record of the SRAM clock
-gating in runs/).
+origin that it needs. The drop was mapped over every VDD bump origin of one
+pitch, band by band (*Grid at the die edges and SRAM clock latency, release
+1.3*, section 6). It
+reads more than 2.3%, which leaves 0.1 point for the origins between samples,
+only in one corner of the pitch, where the west VDD column stands just off
+the die, so that no VDD pad covers a strap in the west 39 um, and only two
+VDD rows reach the die. There the demand table in the south-west corner
+draws its VDD current from a bump about 40 um away, and the drop reaches
+2.3369%. The VDD bump origin (x0, y0), modulo 50 um, must therefore not
+lie in the box 41.9 <= x0 <= 46.9 um and 42.0 <= y0 <= 44.1 um. The box's
+edges are band edges of the map rounded outward: in x the worst band and
+the bands beside it that the map bounds by it alone, from 41.924 to
+46.878 um, and in y from the step at 42.1 um, where a source square
+leaves a V8 array, to 44.1 um, where the VDD row south of the block starts
+to overlap the strap ends by 1.6 um. Outside the box the map reads at most
+2.1544%.
 
 10.4 RTL freeze
 ---------------
