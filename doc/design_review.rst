@@ -414,3 +414,146 @@ findings remain.
        1 at it.
      - ``gatesim`` runs of ``test=bist`` and ``test=order`` on both netlists.
        Run K: 24 of 24 passed
+
+The power grid at the die edges, the bump sources, the map over the bump
+origins and the SRAM clock latency targets of release 1.3 (specification
+2.4 and 10.3) were worked through against the release 1.2 layout, its
+abstract, its sign-off reports and the kit's deck. Cases 32 to 36 come from
+the cases stated for the change, and 37 to 41 from the same reading.
+
+.. list-table:: Findings of the die-edge and SRAM latency reading
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 32
+     - An edge rule alone cannot remove every failing origin. A row of a
+       rail touches the 132.3 um die only while its centre lies between
+       -8 and 140.3 um, under three pitches, so for VDD origins with y
+       between 13.2 and 19.1 um no outer VSS row reaches the die. With an
+       edge strap on the mesh's own phase (VSS at 4.166 um) the west VSS
+       column would cover it only from x = 21.97 um, and (20.5, 16) um would
+       keep release 1.2's 2.51%.
+     - serious
+     - The outermost strap at the west edge is VSS, at the 0.5 um clearance
+       (covered from x = 19.1 um). The band map decides whether a bump rule
+       remains.
+     - The band map of the release 1.3 layout and sign-off ``ir`` at its
+       worst origins (``runs/grid_edges.rst``)
+   * - 33
+     - The source generator credited a pad that only touches a strap's end.
+       At (26, 17) um it added 8 VSS points at y = 0 from pads spanning -16
+       to 0 um. Treating y as smooth, a 0.1 point refinement never ends
+       across such a step.
+     - serious
+     - A pad counts only where it covers a strap's width over 1.6 um of its
+       length. The map derives its band edges in x and y from the geometry
+       and refines only within a band.
+     - The corrected generator on release 1.2's worst origins; the band map
+   * - 34
+     - DRC draws never reached the windows of the new straps. The 30 draws
+       on release 1.1 never drew the corner windows (0, 13), (21, 0),
+       (21, 13), 9 of the 14 east-edge windows, (0, 1), (0, 3) or (17, 0),
+       and short starts of over 60 seeds never drew 25 of the 36 windows
+       missed. Sign-off counts M8.S.8, M9.S.8 and the V8 enclosure rules
+       among the rules that stock blocks break and does not judge them, so
+       a strap 0.74 um from its neighbour would pass every draw.
+     - serious
+     - Seeds are searched over a stated range and the ones that add edge
+       windows are run in full. Every marker of an M8, M9, V8 or V9 rule is
+       recorded per draw. A window that no seed reaches is listed as
+       unchecked, and the floorplan check holds the strap positions and the
+       edge clearance on the whole die.
+     - Further ``drc`` draws on the release 1.3 GDS, ``make drc-windows``;
+       ``make check-floorplan``
+   * - 35
+     - Release 1.2's bump rule is wrong at its upper edge. The band that reads
+       2.71% runs to 27.52 um, so the allowed origin (27.51, 16) um reads
+       2.71%.
+     - moderate
+     - A rule, where one remains, has its edges on band edges computed from
+       the strap positions and rounded outward. The release 1.2 notes are
+       corrected.
+     - The band map; ``runs/clock_gating.rst`` section 8
+   * - 36
+     - One latency target across two corners. The SS/FF latency ratio is
+       1.70 at the registers, 1.80 at map bank 0 and 1.65 at the two-port
+       banks, so a bound checked at SS is about 7 ps optimistic at FF against
+       an 8.4 ps worst SRAM input hold. The attach ran with only ``func`` at
+       SS loaded.
+     - moderate
+     - Targets by corner; both corners of ``func`` loaded when the tap is
+       chosen; a two-port bank's read and write gates on one net.
+     - ``make macro-clock-report`` at SS and FF; sign-off ``slack``
+   * - 37
+     - The straps added after the grid generator were not supply pins. In
+       release 1.2 the abstract's M9 pins ran from y = 2.151 to 130.149 um
+       only, so the south pieces fed nothing at chip level. At (26, 16) um
+       the west VSS column covers only the new edge strap, and without a pin
+       the chip would place no V9 there.
+     - serious
+     - Every M9 shape that the flow adds joins its net's pin.
+     - ``make check-floorplan`` (supply pins), which fails on release 1.2's
+       DEF; the abstract in ``views/``
+   * - 38
+     - The 0.5 um clearance holds only if every neighbour keeps 0.5 um too.
+       The kit's LEF asks for 1 um between wide shapes only over a 1.8 um
+       run, so a router lets a neighbour's M9 strap end 0.54 um from the
+       block's M9 ends, and an M8 strap of the chip stop end-on at the
+       outline, 0.5 um from the block's, while the deck's M8.S.8 and M9.S.8
+       want 1 um.
+     - serious
+     - The integration notes state a 0.5 um keep-out outside the outline on
+       M8 and M9 on all four edges, the fabric-link block included.
+     - Integration notes 2.3; ``make check-floorplan`` (edge clearance)
+   * - 39
+     - With a VSS edge strap alone at the west, a VDD column just west of the
+       die still fed nothing. At VDD origin (45, 40) um the westmost fed VDD
+       strap stands 40.3 um in and VDD read 2.09%, and for origins from
+       47.48 to 49.74 um the next strap stands 45.8 um in (estimate 2.3 to
+       2.35%, never solved). The first plan also put the east strap on VDD
+       for a reason that the map did not show.
+     - serious
+     - A VDD strap one mesh spacing inside the west VSS strap, reached from
+       x = 46.878 um. VSS is outermost at the east, where its mesh strap
+       stands further in.
+     - The band map of the release 1.3 layout
+   * - 40
+     - The tap query could pick a net below a register clock gate or on
+       ``ctl_clk``, whose registers see about the same arrival as
+       ``core_clk``'s. A macro under a register gate passes shift, misses
+       edges in ``func`` and may get no clock in ``mbist``, and timing flags
+       none of it.
+     - serious
+     - Candidates are nets of the ``core_clk`` tree with only buffers
+       between the clock mux and the net. The SRAM clock report lists each
+       gate's clock path and fails on anything else.
+     - ``make macro-clock-report`` and its bad copy; ``gatesim`` runs of
+       ``test=bist`` and ``test=workload`` on the final netlist
+   * - 41
+     - The windows left out the hold of the read data at SS. The SRAM models
+       are one table at every corner (218 ps clock to output), while the
+       tree is 1.7 times slower at SS, so read data holds least at SS. A tap
+       at 150 ps SS on ingress bank 1 met every bound of the plan and left
+       its read data at -76.4 ps of hold at SS. The attach also read
+       arrivals before connecting, had no bound on tap length and said
+       nothing of a miss.
+     - moderate
+     - Each window takes setup and hold at both corners; the tap is chosen
+       on the tree with every tap connected and measured again, within
+       100 um of a tree net; the stage stops with an error naming the macro
+       when no net meets its targets; the window of a kind is the overlap of
+       its pins' windows.
+     - ``make macro-clock-windows`` and ``make macro-clock-report``;
+       sign-off ``slack`` (hold at SS) and ``power`` against the goal
+   * - 42
+     - The plan gave a V9 cut of 0.12 um for the pad's landing on a strap.
+       V9.W.1 flags a 0.12 um square cut, so a landing drawn so would fail.
+     - minor
+     - The specification states the V9 array as 14 by 14 cuts of 40 nm at a
+       0.114 um pitch in the 1.6 um square, as the mesh's V8 arrays are.
+     - Specification 10.3 (the block draws no V9)
