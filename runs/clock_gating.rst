@@ -281,6 +281,16 @@ In release 1.1 the rule was 10 to 14 um in x and 3.5 to 7.5 um in y, a
 window of 16 um2 of the 2,500 um2 pitch. The new rule allows 42 of the 50 um
 in x at every y, and the design origin (12.5, 6.5) um lies in it.
 
+That upper edge is wrong. The band of x that reads 2.71% runs from 25.270 to
+27.522 um, and the slivers up to 27.534 um hold no strap that it lacks, so
+the origin (27.51, 16) um, which the rule allows, reads 2.71% as well. The
+band map of release 1.3 (*Grid at the die edges and SRAM clock latency,
+release 1.3*, section 6) computed the band edges of this layout from its
+strap positions. On them the rule of release 1.2 reads: outside 19.7 to
+27.6 um in x, at any y, rounded outward from 19.702 and 27.534 um. The bands
+from 16.426 to 19.702 um hold every strap of a band that reads at most 2.24%
+in the first pass of that map.
+
 9 Mutant proof
 ==============
 

@@ -67,3 +67,19 @@ mutants_1_2,644a79a,signoff partial,,,,,,,clock_gating.rst
 drop_map_j,67340cf,diagnostic,,,,,,,clock_gating.rst
 macro_clocks_1_1_1_2,99f5bf4,diagnostic,,,,,,,clock_gating.rst
 ci_cc607e3,cc607e3,place,,,,,,,release_1_2.rst
+grid_edges_flow,5ec7a33,final,66.1,0,5.1,0,0,,grid_edges.rst
+grid_edges_power_ir,5ec7a33,signoff partial,,,,,,,grid_edges.rst
+latency_taps_first,1554822,final,36.6,0,5.3,0,0,,grid_edges.rst
+route_targets_1_3,833c831,global route,,,,1,,,grid_edges.rst
+route_margin_region,833c831,global route,,,,19,,,grid_edges.rst
+flow_1_3,86701bc,final,66.3,0,5.1,0,0,,grid_edges.rst
+signoff_l_first,2ee9123,signoff fail,,,-0.4,0,0,,grid_edges.rst
+power_ir_1_3,2ee9123,signoff partial,,,,,,,grid_edges.rst
+flow_1_3_port_hold,21b0bf0,final,66.3,0,5.9,0,0,,grid_edges.rst
+signoff_l,eb4f7fe,signoff,72.2,0,5.1,0,0,15458,grid_edges.rst
+drop_map_1_3,7369bc6,diagnostic,,,,,,,grid_edges.rst
+ir_origin_1_3_worst,7369bc6,signoff partial,,,,,,,grid_edges.rst
+signoff_m_release,23dab27,signoff,72.2,0,5.1,0,0,15458,release_1_3.rst
+drc_draws_1_3,eb4f7fe,signoff partial,,,,,0,,grid_edges.rst
+ci_183d3e4,183d3e4,place,,,,,,,grid_edges.rst
+signoff_n_release,23dab27,signoff,72.2,0,5.1,0,0,15458,release_1_3.rst
