@@ -303,8 +303,9 @@ the GDS of the grid-only build and on release 1.2's, although 10 of the
 window files differed, and every full draw drew the windows of its short
 start, so the search was made on the GDS of the grid-only build
 (``build/grid``). Seeds 1 to 170 reached all 68 edge windows, and 22 seeds,
-starting 117, 116, 77, 169, 170, 49, 145, 24, 20, 4, 42, 66, cover them all
-and 272 of the 308 windows.
+117, 116, 77, 169, 170, 49, 145, 24, 20, 4, 42, 66, 11, 39, 41, 69, 46,
+52, 62, 57, 74 and 156 in that order, cover them all and 272 of the 308
+windows.
 
 A full draw took about 70 minutes at one job on the loaded machine. The
 following table gives the draws made on the release GDS (the working build
