@@ -443,7 +443,9 @@ the cases stated for the change, and 37 to 41 from the same reading.
        (covered from x = 19.1 um). The band map decides whether a bump rule
        remains.
      - The band map of the release 1.3 layout and sign-off ``ir`` at its
-       worst origins (``runs/grid_edges.rst``)
+       worst origins (``runs/grid_edges.rst``). Result: the VSS bands read
+       at most 2.1516% with the west VSS column feeding the edge strap; a
+       VDD box remains (row 39), open in ``signoff/pending``
    * - 33
      - The source generator credited a pad that only touches a strap's end.
        At (26, 17) um it added 8 VSS points at y = 0 from pads spanning -16
@@ -453,7 +455,9 @@ the cases stated for the change, and 37 to 41 from the same reading.
      - A pad counts only where it covers a strap's width over 1.6 um of its
        length. The map derives its band edges in x and y from the geometry
        and refines only within a band.
-     - The corrected generator on release 1.2's worst origins; the band map
+     - The corrected generator on release 1.2's worst origins: (26, 17) um
+       loses 8 points and reads 2.6357% (2.4764% before); the band map,
+       712 origins with the V8 link edges of two bands
    * - 34
      - DRC draws never reached the windows of the new straps. The 30 draws
        on release 1.1 never drew the corner windows (0, 13), (21, 0),
@@ -469,7 +473,10 @@ the cases stated for the change, and 37 to 41 from the same reading.
        unchecked, and the floorplan check holds the strap positions and the
        edge clearance on the whole die.
      - Further ``drc`` draws on the release 1.3 GDS, ``make drc-windows``;
-       ``make check-floorplan``
+       ``make check-floorplan``. Result: the search reached all 68 edge
+       windows with 22 seeds, and four draws drew 36 of them with no marker
+       of an M8, M9, V8 or V9 rule; 32 not drawn, open in
+       ``signoff/pending``
    * - 35
      - Release 1.2's bump rule is wrong at its upper edge. The band that reads
        2.71% runs to 27.52 um, so the allowed origin (27.51, 16) um reads
@@ -478,7 +485,10 @@ the cases stated for the change, and 37 to 41 from the same reading.
      - A rule, where one remains, has its edges on band edges computed from
        the strap positions and rounded outward. The release 1.2 notes are
        corrected.
-     - The band map; ``runs/clock_gating.rst`` section 8
+     - The band map; ``runs/clock_gating.rst`` section 8. Result: release
+       1.2's rule restated as 19.7 to 27.6 um; release 1.3's box has edges
+       on band edges (41.924 to 46.878 um, 42.1 and 44.1 um) rounded
+       outward
    * - 36
      - One latency target across two corners. The SS/FF latency ratio is
        1.70 at the registers, 1.80 at map bank 0 and 1.65 at the two-port
@@ -488,7 +498,9 @@ the cases stated for the change, and 37 to 41 from the same reading.
      - moderate
      - Targets by corner; both corners of ``func`` loaded when the tap is
        chosen; a two-port bank's read and write gates on one net.
-     - ``make macro-clock-report`` at SS and FF; sign-off ``slack``
+     - ``make macro-clock-report`` at SS and FF; sign-off ``slack``.
+       Result on the layout of run L: 21 of 21 pins within their targets at
+       both corners; run N ``slack`` 54 of 54
    * - 37
      - The straps added after the grid generator were not supply pins. In
        release 1.2 the abstract's M9 pins ran from y = 2.151 to 130.149 um
@@ -497,8 +509,8 @@ the cases stated for the change, and 37 to 41 from the same reading.
        the chip would place no V9 there.
      - serious
      - Every M9 shape that the flow adds joins its net's pin.
-     - ``make check-floorplan`` (supply pins), which fails on release 1.2's
-       DEF; the abstract in ``views/``
+     - ``make check-floorplan`` (supply pins, 76 of 76 straps in run N),
+       which fails on release 1.2's DEF; the abstract in ``views/``
    * - 38
      - The 0.5 um clearance holds only if every neighbour keeps 0.5 um too.
        The kit's LEF asks for 1 um between wide shapes only over a 1.8 um
@@ -509,7 +521,8 @@ the cases stated for the change, and 37 to 41 from the same reading.
      - serious
      - The integration notes state a 0.5 um keep-out outside the outline on
        M8 and M9 on all four edges, the fabric-link block included.
-     - Integration notes 2.3; ``make check-floorplan`` (edge clearance)
+     - Integration notes 2.3; ``make check-floorplan`` (edge clearance,
+       0.500 um in run N; a copy with a strap on the die edge fails)
    * - 39
      - With a VSS edge strap alone at the west, a VDD column just west of the
        die still fed nothing. At VDD origin (45, 40) um the westmost fed VDD
@@ -521,7 +534,10 @@ the cases stated for the change, and 37 to 41 from the same reading.
      - A VDD strap one mesh spacing inside the west VSS strap, reached from
        x = 46.878 um. VSS is outermost at the east, where its mesh strap
        stands further in.
-     - The band map of the release 1.3 layout
+     - The band map of the release 1.3 layout. Result: VDD reads above
+       2.3% only for origins in x 41.9 to 46.9 um with y 42.0 to 44.1 um,
+       at most 2.3369% (sign-off ``ir`` the same), where no VDD pad covers
+       the west 39 um; that box stays a rule, open in ``signoff/pending``
    * - 40
      - The tap query could pick a net below a register clock gate or on
        ``ctl_clk``, whose registers see about the same arrival as
@@ -533,7 +549,10 @@ the cases stated for the change, and 37 to 41 from the same reading.
        between the clock mux and the net. The SRAM clock report lists each
        gate's clock path and fails on anything else.
      - ``make macro-clock-report`` and its bad copy; ``gatesim`` runs of
-       ``test=bist`` and ``test=workload`` on the final netlist
+       ``test=bist`` and ``test=workload`` on the final netlist. Result: 21
+       of 21 clock paths on ``core_clk`` through buffers alone, the copy
+       with a gate below a register clock gate fails; run N ``gatesim`` 24
+       of 24
    * - 41
      - The windows left out the hold of the read data at SS. The SRAM models
        are one table at every corner (218 ps clock to output), while the
@@ -549,7 +568,9 @@ the cases stated for the change, and 37 to 41 from the same reading.
        when no net meets its targets; the window of a kind is the overlap of
        its pins' windows.
      - ``make macro-clock-windows`` and ``make macro-clock-report``;
-       sign-off ``slack`` (hold at SS) and ``power`` against the goal
+       sign-off ``slack`` (hold at SS) and ``power`` against the goal.
+       Result: SS targets changed (map bank -75 ± 75 ps); run N hold at SS
+       +22.4 ps, power 74.531 mW against 74.7 mW
    * - 42
      - The plan gave a V9 cut of 0.12 um for the pad's landing on a strap.
        V9.W.1 flags a 0.12 um square cut, so a landing drawn so would fail.

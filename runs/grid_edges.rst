@@ -392,3 +392,10 @@ solver's node spacing along M9 rests on its network as read once. The DRC
 draws cover the windows listed in section 9 and no more, and no DRC has
 been run across the outline with a neighbour in place. The SRAM latency
 windows rest on typical-only SRAM models at every corner.
+
+Two items stay open after the release, as rows of ``signoff/pending``: the
+box of bump origins where the map reads up to 2.3369% against the 2.3% that
+would withdraw the rule (``bump_origin_box``), and the 32 edge windows not
+yet drawn (``drc_edge_windows``). Neither is judged by a sign-off check of
+the release, which passes the drop at the design origin and its own 62 DRC
+windows.
