@@ -113,6 +113,12 @@ export BUMP_OFFSET_Y     = 6.5
 # bumps land on VSS straps.
 export MESH_PITCH        = 5.556
 
+# Width of each M8 and M9 strap, the widest that keeps the deck's 1 um
+# spacing of long edges between neighbouring VDD and VSS straps (half a mesh
+# pitch apart), less 2 nm. The drop at the worst bump origin is mostly in
+# these two layers.
+export MESH_WIDTH        = 1.776
+
 # Bump pad edge; the drop estimate feeds every strap point under the pad.
 export BUMP_PAD          = 16
 

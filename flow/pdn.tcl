@@ -48,7 +48,7 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offs
 # offset and VSS straps half a mesh pitch further, which puts every VSS bump
 # (half a bump pitch from the VDD bumps) on a VSS strap as well. Strap
 # offsets count from the core edge to the strap centre.
-set mesh_width   1.6
+set mesh_width   $::env(MESH_WIDTH)
 set mesh_pitch   $::env(MESH_PITCH)
 set mesh_spacing [expr {$mesh_pitch / 2.0 - $mesh_width}]
 set mesh_x       [expr {fmod($::env(BUMP_OFFSET) - $core_x0, $mesh_pitch)}]
@@ -167,7 +167,7 @@ foreach name {VDD VSS} {
 puts "pdn: $carried M8 and M9 straps carried to [format %.2f $::env(EDGE_CLEARANCE)] um from the die edges"
 
 # The edge straps take the V8 array of the mesh's own crossings, which have
-# the same 1.6 um widths on both layers.
+# the same width on both layers.
 proc mesh_via {net} {
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {

@@ -181,7 +181,7 @@ def parser():
     options.add_argument("--offset-y", type=float, required=True)
     options.add_argument("--pitch", type=float, default=50.0)
     options.add_argument("--pad", type=float, default=16.0)
-    options.add_argument("--least-overlap", type=float, default=1.6,
+    options.add_argument("--least-overlap", type=float, default=1.776,
                          help="least length of strap under a pad, also the side of the source square")
     options.add_argument("--format", choices=("toml", "tcl"), default="toml")
     return options
