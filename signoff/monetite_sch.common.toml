@@ -35,10 +35,10 @@ output_ns = [0.0, 2.0]
 # Bumps on M9: VDD on a 50 um grid from (12.5, 6.5) um, VSS half a pitch
 # further in both directions, so each rail has three rows. A 16 um bump pad
 # feeds an M9 strap of its net where it covers the strap's whole width over
-# at least 1.6 um of its length, pads centred off the die included, at up to
+# at least 1.776 um of its length, pads centred off the die included, at up to
 # four points on each strap. The lists are written by scripts/bump_sources.py
 # from the M9 straps of the final layout's DEF with these figures
-# (--offset-x 12.5 --offset-y 6.5 --pitch 50 --pad 16 --least-overlap 1.6).
+# (--offset-x 12.5 --offset-y 6.5 --pitch 50 --pad 16 --least-overlap 1.776).
 [power]
 # The peak is the rebuild of test=workload, from the edge that takes its
 # first request beat to the edge that completes its last operation (make
@@ -47,19 +47,19 @@ output_ns = [0.0, 2.0]
 from_ns = 29226.96
 to_ns   = 32702.32
 sources.VDD = [
-    ["M9",    6.944,    1.30], ["M9",    6.944,    4.50], ["M9",    6.944,    8.50], ["M9",    6.944,   12.50],
-    ["M9",   12.500,    1.30], ["M9",   12.500,    4.50], ["M9",   12.500,    8.50], ["M9",   12.500,   12.50],
-    ["M9",   18.056,    1.30], ["M9",   18.056,    4.50], ["M9",   18.056,    8.50], ["M9",   18.056,   12.50],
-    ["M9",   56.948,    1.30], ["M9",   56.948,    4.50], ["M9",   56.948,    8.50], ["M9",   56.948,   12.50],
-    ["M9",   62.504,    1.30], ["M9",   62.504,    4.50], ["M9",   62.504,    8.50], ["M9",   62.504,   12.50],
-    ["M9",   68.060,    1.30], ["M9",   68.060,    4.50], ["M9",   68.060,    8.50], ["M9",   68.060,   12.50],
-    ["M9",  106.952,    1.30], ["M9",  106.952,    4.50], ["M9",  106.952,    8.50], ["M9",  106.952,   12.50],
-    ["M9",  112.508,    1.30], ["M9",  112.508,    4.50], ["M9",  112.508,    8.50], ["M9",  112.508,   12.50],
-    ["M9",  118.064,    1.30], ["M9",  118.064,    4.50], ["M9",  118.064,    8.50], ["M9",  118.064,   12.50],
-    ["M9",  156.956,    1.30], ["M9",  156.956,    4.50], ["M9",  156.956,    8.50], ["M9",  156.956,   12.50],
-    ["M9",  162.512,    1.30], ["M9",  162.512,    4.50], ["M9",  162.512,    8.50], ["M9",  162.512,   12.50],
-    ["M9",  168.068,    1.30], ["M9",  168.068,    4.50], ["M9",  168.068,    8.50], ["M9",  168.068,   12.50],
-    ["M9",  206.960,    1.30], ["M9",  206.960,    4.50], ["M9",  206.960,    8.50], ["M9",  206.960,   12.50],
+    ["M9",    6.944,    1.39], ["M9",    6.944,    4.50], ["M9",    6.944,    8.50], ["M9",    6.944,   12.50],
+    ["M9",   12.500,    1.39], ["M9",   12.500,    4.50], ["M9",   12.500,    8.50], ["M9",   12.500,   12.50],
+    ["M9",   18.056,    1.39], ["M9",   18.056,    4.50], ["M9",   18.056,    8.50], ["M9",   18.056,   12.50],
+    ["M9",   56.948,    1.39], ["M9",   56.948,    4.50], ["M9",   56.948,    8.50], ["M9",   56.948,   12.50],
+    ["M9",   62.504,    1.39], ["M9",   62.504,    4.50], ["M9",   62.504,    8.50], ["M9",   62.504,   12.50],
+    ["M9",   68.060,    1.39], ["M9",   68.060,    4.50], ["M9",   68.060,    8.50], ["M9",   68.060,   12.50],
+    ["M9",  106.952,    1.39], ["M9",  106.952,    4.50], ["M9",  106.952,    8.50], ["M9",  106.952,   12.50],
+    ["M9",  112.508,    1.39], ["M9",  112.508,    4.50], ["M9",  112.508,    8.50], ["M9",  112.508,   12.50],
+    ["M9",  118.064,    1.39], ["M9",  118.064,    4.50], ["M9",  118.064,    8.50], ["M9",  118.064,   12.50],
+    ["M9",  156.956,    1.39], ["M9",  156.956,    4.50], ["M9",  156.956,    8.50], ["M9",  156.956,   12.50],
+    ["M9",  162.512,    1.39], ["M9",  162.512,    4.50], ["M9",  162.512,    8.50], ["M9",  162.512,   12.50],
+    ["M9",  168.068,    1.39], ["M9",  168.068,    4.50], ["M9",  168.068,    8.50], ["M9",  168.068,   12.50],
+    ["M9",  206.960,    1.39], ["M9",  206.960,    4.50], ["M9",  206.960,    8.50], ["M9",  206.960,   12.50],
     ["M9",    6.944,   50.50], ["M9",    6.944,   54.50], ["M9",    6.944,   58.50], ["M9",    6.944,   62.50],
     ["M9",   12.500,   50.50], ["M9",   12.500,   54.50], ["M9",   12.500,   58.50], ["M9",   12.500,   62.50],
     ["M9",   18.056,   50.50], ["M9",   18.056,   54.50], ["M9",   18.056,   58.50], ["M9",   18.056,   62.50],
@@ -112,15 +112,15 @@ sources.VSS = [
     ["M9",  181.958,   75.50], ["M9",  181.958,   79.50], ["M9",  181.958,   83.50], ["M9",  181.958,   87.50],
     ["M9",  187.514,   75.50], ["M9",  187.514,   79.50], ["M9",  187.514,   83.50], ["M9",  187.514,   87.50],
     ["M9",  193.070,   75.50], ["M9",  193.070,   79.50], ["M9",  193.070,   83.50], ["M9",  193.070,   87.50],
-    ["M9",   31.946,  125.50], ["M9",   31.946,  129.50], ["M9",   31.946,  131.00], ["M9",   37.502,  125.50],
-    ["M9",   37.502,  129.50], ["M9",   37.502,  131.00], ["M9",   43.058,  125.50], ["M9",   43.058,  129.50],
-    ["M9",   43.058,  131.00], ["M9",   81.950,  125.50], ["M9",   81.950,  129.50], ["M9",   81.950,  131.00],
-    ["M9",   87.506,  125.50], ["M9",   87.506,  129.50], ["M9",   87.506,  131.00], ["M9",   93.062,  125.50],
-    ["M9",   93.062,  129.50], ["M9",   93.062,  131.00], ["M9",  131.954,  125.50], ["M9",  131.954,  129.50],
-    ["M9",  131.954,  131.00], ["M9",  137.510,  125.50], ["M9",  137.510,  129.50], ["M9",  137.510,  131.00],
-    ["M9",  143.066,  125.50], ["M9",  143.066,  129.50], ["M9",  143.066,  131.00], ["M9",  181.958,  125.50],
-    ["M9",  181.958,  129.50], ["M9",  181.958,  131.00], ["M9",  187.514,  125.50], ["M9",  187.514,  129.50],
-    ["M9",  187.514,  131.00], ["M9",  193.070,  125.50], ["M9",  193.070,  129.50], ["M9",  193.070,  131.00],
+    ["M9",   31.946,  125.50], ["M9",   31.946,  129.50], ["M9",   31.946,  130.91], ["M9",   37.502,  125.50],
+    ["M9",   37.502,  129.50], ["M9",   37.502,  130.91], ["M9",   43.058,  125.50], ["M9",   43.058,  129.50],
+    ["M9",   43.058,  130.91], ["M9",   81.950,  125.50], ["M9",   81.950,  129.50], ["M9",   81.950,  130.91],
+    ["M9",   87.506,  125.50], ["M9",   87.506,  129.50], ["M9",   87.506,  130.91], ["M9",   93.062,  125.50],
+    ["M9",   93.062,  129.50], ["M9",   93.062,  130.91], ["M9",  131.954,  125.50], ["M9",  131.954,  129.50],
+    ["M9",  131.954,  130.91], ["M9",  137.510,  125.50], ["M9",  137.510,  129.50], ["M9",  137.510,  130.91],
+    ["M9",  143.066,  125.50], ["M9",  143.066,  129.50], ["M9",  143.066,  130.91], ["M9",  181.958,  125.50],
+    ["M9",  181.958,  129.50], ["M9",  181.958,  130.91], ["M9",  187.514,  125.50], ["M9",  187.514,  129.50],
+    ["M9",  187.514,  130.91], ["M9",  193.070,  125.50], ["M9",  193.070,  129.50], ["M9",  193.070,  130.91],
 ]
 
 # ------------------------------------------------------------------
