@@ -201,7 +201,9 @@ def source_box(x, y, scale, size, layer, pieces):
     # so that it ends with the drawn piece that holds the point, as the run's
     # own boxes are. A strap carried to the die edge is drawn in three
     # pieces. A point on the joint of two pieces takes the one that holds
-    # its whole square, else the lower.
+    # its whole square, else the lower. A piece shorter than the strap's
+    # width (the 1.651 um end over the core margin) shrinks the square to
+    # its length, as the run does.
     centre_x, centre_y = round(x * scale), round(y * scale)
     spans = [(round(low * scale), round(high * scale)) for centre, _, low, high in pieces
              if round(centre * scale) == centre_x and round(low * scale) <= centre_y <= round(high * scale)]
@@ -210,16 +212,17 @@ def source_box(x, y, scale, size, layer, pieces):
     half = size // 2
     whole = [span for span in spans if span[0] <= centre_y - half and centre_y + half <= span[1]]
     low, high = sorted(whole or spans)[0]
+    size = min(size, high - low)
     half = size // 2
     bottom = min(max(centre_y - half, low), high - size)
-    return (layer, centre_x - half, bottom, centre_x + half, bottom + size)
+    return (layer, centre_x - half, bottom, centre_x - half + size, bottom + size)
 
 
 def box_rule(boxes, points, layout, net, path):
     # Size from the run's own boxes. A box given twice is one source, so the
     # boxes are compared as sets with those that follow from the points.
-    layer, x1, _, x2, _ = boxes[0]
-    size = x2 - x1
+    layer = boxes[0][0]
+    size = max(box[3] - box[1] for box in boxes)
     scale = layout["units"]
     straps = layout["pieces"][net]
     expected = {source_box(x, y, scale, size, layer, straps) for x, y in points}
