@@ -113,11 +113,14 @@ export BUMP_OFFSET_Y     = 6.5
 # bumps land on VSS straps.
 export MESH_PITCH        = 5.556
 
-# Width of each M8 and M9 strap, the widest that keeps the deck's 1 um
+# Strap widths. M9 takes the widest strap that keeps the deck's 1 um
 # spacing of long edges between neighbouring VDD and VSS straps (half a mesh
-# pitch apart), less 2 nm. The drop at the worst bump origin is mostly in
-# these two layers.
-export MESH_WIDTH        = 1.776
+# pitch apart), less 2 nm, because the drop at the worst bump origin lies
+# mostly in M8 and M9. M8 stays at 1.6 um: the placer's routing estimate
+# counts M8's horizontal capacity, and a wider M8 moved every cell and grew
+# the clock tree past the power goal.
+export MESH_WIDTH_M8     = 1.6
+export MESH_WIDTH_M9     = 1.776
 
 # Bump pad edge; the drop estimate feeds every strap point under the pad.
 export BUMP_PAD          = 16

@@ -90,7 +90,7 @@ puts [format "drop: logic %.2f mW, SRAMs %.2f mW, margin %.2f included" $logic_m
 # feeds the M9 straps of its net that lie under it, at points 4 um apart.
 proc write_bumps {file start start_y width height voltage} {
     set pitch $::env(BUMP_PITCH)
-    set reach [expr {($::env(BUMP_PAD) - $::env(MESH_WIDTH)) / 2.0}]
+    set reach [expr {($::env(BUMP_PAD) - $::env(MESH_WIDTH_M9)) / 2.0}]
     set out [open $file w]
     set count 0
     for {set x $start} {$x < $width} {set x [expr {$x + $pitch}]} {
@@ -99,7 +99,7 @@ proc write_bumps {file start start_y width height voltage} {
                 set along [expr {$x + $strap * $::env(MESH_PITCH)}]
                 if {abs($along - $x) > $reach || $along < 0 || $along > $width} continue
                 for {set point -6} {$point <= 6} {incr point 4} {
-                    puts $out [format "%.3f,%.3f,%s,%s" $along [expr {$y + $point}] $::env(MESH_WIDTH) $voltage]
+                    puts $out [format "%.3f,%.3f,%s,%s" $along [expr {$y + $point}] $::env(MESH_WIDTH_M9) $voltage]
                 }
             }
             incr count

@@ -48,21 +48,23 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offs
 # offset and VSS straps half a mesh pitch further, which puts every VSS bump
 # (half a bump pitch from the VDD bumps) on a VSS strap as well. Strap
 # offsets count from the core edge to the strap centre.
-set mesh_width   $::env(MESH_WIDTH)
 set mesh_pitch   $::env(MESH_PITCH)
-set mesh_spacing [expr {$mesh_pitch / 2.0 - $mesh_width}]
+set m8_width     $::env(MESH_WIDTH_M8)
+set m9_width     $::env(MESH_WIDTH_M9)
+set m8_spacing   [expr {$mesh_pitch / 2.0 - $m8_width}]
+set m9_spacing   [expr {$mesh_pitch / 2.0 - $m9_width}]
 set mesh_x       [expr {fmod($::env(BUMP_OFFSET) - $core_x0, $mesh_pitch)}]
 set mesh_y       [expr {fmod($::env(BUMP_OFFSET_Y) - $core_y0, $mesh_pitch)}]
-if {$mesh_x < $mesh_width} {
+if {$mesh_x < $m9_width} {
     set mesh_x [expr {$mesh_x + $mesh_pitch}]
 }
-if {$mesh_y < $mesh_width} {
+if {$mesh_y < $m8_width} {
     set mesh_y [expr {$mesh_y + $mesh_pitch}]
 }
 
 # The generator starts a strap pair with ground unless told otherwise.
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_y -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_x -starts_with POWER
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $mesh_pitch -offset $mesh_y -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $mesh_pitch -offset $mesh_x -starts_with POWER
 
 # V6 and V7 cuts need 0.078 um pitch and V8 cuts 0.114 um, wider than the
 # generator's default arrays, to meet the cut spacing rules.
@@ -108,8 +110,8 @@ set edge_x0   [expr {[$die xMin] + $clearance}]
 set edge_x1   [expr {[$die xMax] - $clearance}]
 set edge_y0   [expr {[$die yMin] + $clearance}]
 set edge_y1   [expr {[$die yMax] - $clearance}]
-set width     [expr {round($mesh_width * $dbu)}]
-set spacing   [expr {round($mesh_spacing * $dbu)}]
+set width     [expr {round($m9_width * $dbu)}]
+set spacing   [expr {round($m9_spacing * $dbu)}]
 
 # Each strap's ends, per net, layer and strap position
 proc strap_ends {net layer} {
@@ -167,7 +169,7 @@ foreach name {VDD VSS} {
 puts "pdn: $carried M8 and M9 straps carried to [format %.2f $::env(EDGE_CLEARANCE)] um from the die edges"
 
 # The edge straps take the V8 array of the mesh's own crossings, which have
-# the same width on both layers.
+# the same M8 and M9 widths.
 proc mesh_via {net} {
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
@@ -200,8 +202,8 @@ foreach {name x0} $edge_straps {
     dict for {key end} [strap_ends $net $m8] {
         lassign $key y0 y1
         lassign $end swire
-        if {$y1 - $y0 != $width} {
-            error "pdn: M8 strap of $name at y $y0 is not $mesh_width um wide"
+        if {$y1 - $y0 != round($m8_width * $dbu)} {
+            error "pdn: M8 strap of $name at y $y0 is not $m8_width um wide"
         }
         odb::dbSBox_create $swire $via [expr {$x0 + $width / 2}] [expr {($y0 + $y1) / 2}] STRIPE
         incr joined

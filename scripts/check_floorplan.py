@@ -552,7 +552,7 @@ def check_supply_edges(design, report):
                                     f"({x0:.3f}, {y0:.3f}) to ({x1:.3f}, {y1:.3f}) um")
 
     # Edge straps, listed from the die edge inwards
-    mesh_width = setting_float("MESH_WIDTH")
+    mesh_width = setting_float("MESH_WIDTH_M9")
     width = round(mesh_width * units)
     spacing = round((setting_float("MESH_PITCH") / 2 - mesh_width) * units)
     wanted = [("west", net, lx + clearance + index * (width + spacing))
