@@ -578,3 +578,61 @@ the cases stated for the change, and 37 to 41 from the same reading.
      - The specification states the V9 array as 14 by 14 cuts of 40 nm at a
        0.114 um pitch in the 1.6 um square, as the mesh's V8 arrays are.
      - Specification 10.3 (the block draws no V9)
+
+The wider mesh straps of release 1.3 (specification 10.3) were worked
+through against the layout with 1.776 um straps on M8 and M9, its DEF and
+the kit's deck, with the deck's M7 to M9 and V7 to V9 rules run on the
+final GDS and on a copy mirrored across each die edge as a neighbour.
+Every VDD and VSS strap pair stands 1.002 um apart, no shape is wider than
+2 um, the V7 and V8 arrays meet the cut, spacing and enclosure rules, a
+mirrored neighbour stands exactly 1.000 um away, and every figure of the
+edge and reach tables recomputes. M8 was later returned to 1.6 um for the
+power goal (specification 10.3), which leaves the M9 findings below as
+they were.
+
+.. list-table:: Findings of the wider mesh reading
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 43
+     - A pad now reaches a strap centred 7.112 um away (7.2 um before) and
+       must overlap a strap end by 1.776 um, so the west VDD column feeds
+       the block from x0 = 47.054 um (46.878) and the south VDD row from
+       y0 = 44.276 um (44.1). At VDD origin (47.0, 44.2) um both fed the
+       block with 1.6 um straps and neither does now, so that origin, outside
+       the old box, joins the corner with no VDD pad over the west 39 um and
+       two VDD rows.
+     - moderate
+     - The map takes its band edges from the straps of the layout, so its
+       x bands and y edges move with the width. The specification states
+       no drop for the wider straps until the map has run.
+     - ``make drop-map`` on the drop scripts of release run Q, whose
+       layout equals run P's. Result: the corner band is VDD-62 (x0 41.848
+       to 44.280 um), with 2.2334% at (43.064, 43.462) um and sign-off's
+       ``ir`` 2.2336% there. Every origin solved meets 2.3%, and the V8 link
+       edges of eight bands that were not solved are bounded at up to
+       2.3584% (run record *Wider M9 straps for every bump origin, release
+       1.3*, section 6).
+   * - 44
+     - Two sentences of the changed text were wrong. The west VDD edge
+       strap was said to stand as near the west edge as the mesh's VDD strap
+       stands to the east edge (3.278 against 3.886 um), and the cause of
+       the first release 1.3 figure was referred to the section that holds
+       the sentence.
+     - minor
+     - The text gives both distances and refers to the map paragraph.
+     - Specification 10.3
+   * - 45
+     - The kit's generated rule for a via from M9 to the pad layer draws
+       32 nm cuts at a 0.078 um pitch (23 by 23 in the square), which
+       V9.W.1 flags. A chip router that uses it would draw a landing that
+       fails the deck and differs from the drop analysis.
+     - minor
+     - The integration notes state that the chip draws the 40 nm arrays
+       (15 by 16 at a 0.114 um pitch) itself.
+     - Integration notes 7.1 (the block draws no V9)

@@ -73,9 +73,10 @@ M9       supply mesh, vertical                                VDD and VSS straps
 =======  ===================================================  ====================
 
 No signal or clock wire lies above M7. M8 and M9 carry the block's own supply
-mesh, a pair of 1.6 um straps (VDD and VSS) every 5.556 um on each layer,
-carried to 0.5 um from every edge of the outline, with further M9 straps at
-the west and east edges (specification, section 10.3). The abstract gives
+mesh, a pair of straps (VDD and VSS) every 5.556 um on each layer, 1.776 um
+wide on M9 and 1.6 um on M8, carried to 0.5 um from every edge of the
+outline, with further M9 straps at the west and east edges (specification,
+section 10.3). The abstract gives
 every M9 strap as a supply pin over its whole length. The chip's own grid
 must therefore stop 0.5 um short of the outline (section 2.3), and the
 supply reaches the block only through the bumps above it (section 7).
@@ -396,32 +397,38 @@ on its registers directly.
 -------------------
 
 The block has one supply domain, VDD and VSS, with no power switch. It takes
-its current only from bumps above it, through a mesh of 1.6 um M8 and M9
-straps at a 5.556 um pitch for each net, carried to 0.5 um from every edge
-of the outline, with further M9 straps at the west edge (VSS outermost, VDD
-inside it) and the east edge (VSS). The chip's bumps must lie on a 50 um
-grid for each rail, with the VSS bumps 25 um from the VDD bumps in both
-directions.
+its current only from bumps above it, through a mesh of M9 straps 1.776 um
+wide and M8 straps 1.6 um wide, at a 5.556 um pitch for each net, carried to
+0.5 um from every edge of the outline, with further M9 straps at the west edge
+(VSS outermost, VDD inside it) and the east edge (VSS). The chip's bumps must
+lie on a 50 um grid for each rail, with the VSS bumps 25 um from the VDD bumps
+in both directions.
 
-A bump feeds the block through a V9 array wherever its pad covers an M9
-strap of its net over the strap's whole width along at least 1.6 um, with
-14 by 14 cuts of 40 nm at a 0.114 um pitch in each such square, as the
-block's own V8 arrays have. Every M9 strap is part of the VDD or VSS pin of
-the abstract over its whole length, the edge straps and the ends over the
-core margin included. Pads centred just off the block feed it where they
-overlap it so.
+A bump feeds the block through a V9 array wherever its pad covers an M9 strap
+of its net over the strap's whole width along at least 1.776 um, with 15 by 16
+cuts of 40 nm at a 0.114 um pitch in each such square, the cut and pitch of
+the block's own V8 arrays. The chip must draw these arrays itself, because the
+kit's generated rule for a via from M9 to the pad layer gives 32 nm cuts,
+which the deck's V9.W.1 flags. Every M9 strap is part of the VDD or VSS pin of
+the abstract over its whole length, the edge straps and the ends over the core
+margin included. Pads centred just off the block feed it where they overlap it
+so.
 
-The static drop of the block depends on where the bump grid falls. The
-block needs the VDD bump origin (x0, y0), taken modulo 50 um in the block's
-coordinates, outside the box 41.9 <= x0 <= 46.9 um and 42.0 <= y0 <= 44.1 um.
-In the box the drop over the rebuild reaches 2.3369% on VDD, because the
-west VDD column then stands just off the die and only two VDD rows reach
-it, against the 2.3% that leaves 0.1 point of the specification's 2.4% for
-origins between the map's samples. Outside it the map read at most
-2.1544% (*Grid at the die edges and SRAM clock latency, release
-1.3*, section 6). The design point is (12.5, 6.5) um, which puts 12 bumps of
-each rail on the block. Release 1.2 needed the VDD origin outside 19.7 to
-27.6 um in x at any y, and this release lifts that rule.
+The static drop of the block depends on where the bump grid falls. The worst
+VDD bump origins (x0, y0), taken modulo 50 um in the block's coordinates, lie
+near (43, 43.5) um, where the west VDD column stands just off the die and only
+two VDD rows reach it. There the drop over the rebuild reads 2.2336% on VDD in
+sign-off's own check, within the 2.3% that leaves 0.1 point of the
+specification's 2.4% for origins between the map's samples, so the block needs
+no rule on the bump origin at the origins that the map solved (*Wider M9
+straps for every bump origin, release 1.3*, section 6). At the V8 link edges
+of eight bands of the map, which were not solved, its bound allows up to
+2.3584%, under 2.4% but without the margin, and no rule is stated for them.
+The design point is (12.5, 6.5) um, which puts 12 bumps of each rail on the
+block. Release 1.2 needed the VDD origin outside 19.7 to 27.6 um in x at any
+y, and the first release 1.3 layout, with 1.6 um M9 straps (commit 23dab27),
+outside the box 41.9 <= x0 <= 46.9 um with 42.0 <= y0 <= 44.1 um, where it
+read up to 2.3369%.
 
 7.2 Power and drop
 ------------------
@@ -541,48 +548,50 @@ must allow for them.
 * The BIST fault run plants one fault in the demand table and one cell fault
   in every occupancy and map bank, so it shows that each macro kind is
   compared, but not that a fault is reported under its own bank's bit.
-* The drop meets the specification only for the bump origins of section 7.1.
+* The 0.1 point margin of the drop below the specification's 2.4% is shown
+  at every bump origin that the map solved, but not at the V8 link edges of
+  eight of its bands, where the map's bound allows up to 2.3584%
+  (section 7.1).
 
 10 Measured figures
 ===================
 
-The following table gives the figures of the release run N on commit
-23dab27 (*Release 1.3, release sign-off run N*), unless another run is
-named.
+The following table gives the figures of the release run Q on commit
+06353fb (*Release 1.3, release sign-off runs N and Q*), unless another run
+is named.
 
 =======================================  ==========================  ==========================
 Figure                                   Value                       Run
 =======================================  ==========================  ==========================
-Worst setup slack                        +72.2 ps (func, SS)         N
-Worst hold slack                         +5.1 ps (FF), +22.4 ps      N
+Worst setup slack                        +72.2 ps (func, SS)         Q
+Worst hold slack                         +5.2 ps (FF), +22.4 ps      Q
                                          (SS)
-Clock skew                               56.0 ps                     N
-Port skew                                24.9 ps                     N
-Insertion delay, ``core_clk``            305 ps SS, 231 ps TT,       N (mean arrival at the
+Clock skew                               56.0 ps                     Q
+Port skew                                24.9 ps                     Q
+Insertion delay, ``core_clk``            305 ps SS, 231 ps TT,       Q (mean arrival at the
                                          190 ps FF                   registers)
-Insertion delay, ``ctl_clk``             318 ps SS, 235 ps TT,       N
+Insertion delay, ``ctl_clk``             318 ps SS, 235 ps TT,       Q
                                          186 ps FF
-Hold slack between the two domains,      +9.0 ps ``core_clk`` to     L
+Hold slack between the two domains,      +9.0 ps ``core_clk`` to     Q (``domain-slacks``)
 20 ps skew budget included               ``ctl_clk``, +21.1 ps back
                                          (FF)
-Setup slack between the two domains,     +390.4 ps ``core_clk`` to   L
+Setup slack between the two domains,     +391.6 ps ``core_clk`` to   Q (``domain-slacks``)
 20 ps skew budget included               ``ctl_clk``, +367.0 ps
                                          back (SS)
 SRAM clock pins against their targets    21 of 21 at SS and at FF    ``macro-clock-report``
-                                                                     on L's layout
-Power over the rebuild                   74.53 mW (TT, func)         N
-SRAM power over the rebuild              62.61 mW, 19.61 mW from     N
+                                                                     on Q's layout
+Power over the rebuild                   74.53 mW (TT, func)         Q
+SRAM power over the rebuild              62.61 mW, 19.61 mW from     Q
                                          the kit model and 43.00 mW
                                          from the specification
-Drop over the rebuild, VDD               1.97% (13.8 mV), 2.46% at   N
+Drop over the rebuild, VDD               1.95% (13.7 mV), 2.44% at   Q
                                          1.25 times the power
-Drop over the rebuild, VSS               1.93% (13.5 mV), 2.41% at   N
+Drop over the rebuild, VSS               1.93% (13.5 mV), 2.41% at   Q
                                          1.25 times the power
-Drop at the worst bump origin            2.3369% (VDD) at (43.064,   ``drop-map``,
-                                         43.55) um, inside the box   ``ir-origin``
-                                         of section 7.1
-DRC windows drawn                        62 of 308 in N, and 36 of   N and four further draws
-                                         the 68 edge windows in      (``runs/grid_edges.rst``)
-                                         five draws
-Cells placed                             44,524                      N
+Drop at the worst bump origin            2.2336% (VDD) at (43.064,   ``drop-map``,
+                                         43.462) um                  ``ir-origin``, Q's layout
+DRC windows drawn                        62 of 308 in Q, 268 of      Q and 22 further draws
+                                         308 and 67 of the 68 edge   (``runs/wider_mesh.rst``)
+                                         windows in 23 draws
+Cells placed                             44,523                      Q
 =======================================  ==========================  ==========================

@@ -589,6 +589,18 @@ straps every 5.4 um, and a mesh of M8 and M9 straps every 5.556 um for each
 net, a ninth of the bump pitch, so that the bumps of both rails land on straps
 of their own net. The SRAMs have their own M5 straps every 2.16 um.
 
+The M9 straps are 1.776 um wide and the M8 straps 1.6 um. A VDD strap and
+the VSS strap beside it stand half a mesh pitch (2.778 um) apart, and the
+deck wants 1 um between M8 or M9 edges longer than 1 um, so 1.778 um is the
+widest strap that the pitch allows, and M9 keeps 2 nm of that. Release 1.3
+first used 1.6 um on both layers, with which the worst bump origin read
+2.3369% (the drop map at the end of this section). Widening M8 as well
+lowered the drop further, but the placer's routing estimate counts M8's
+horizontal capacity, so every cell moved, the clock tree grew and the power
+over the rebuild rose to 74.707 mW, past the goal of section 4.5. M8 was
+therefore left at 1.6 um, with which placement, tree and routing equal
+those of the first release 1.3 layout.
+
 The mesh covers the core, and the M8 and M9 straps are carried across the
 2.16 um core margin to a clearance of 0.5 um from the die edge. The clearance
 is half the deck's 1 um spacing between M8 or M9 edges longer than 1 um, so
@@ -597,16 +609,16 @@ a neighbour that keeps the same half meets the rule across the edge
 pin.
 
 Without more straps, the nearest straps of the mesh stand 6.1 um (VDD) and
-8.9 um (VSS) in from the west edge and 4.0 um (VDD) and 6.8 um (VSS) in
+8.8 um (VSS) in from the west edge and 3.9 um (VDD) and 6.7 um (VSS) in
 from the east edge. A bump column over the margin then feeds nothing, and
 the next column of its net is 50 um away. In release 1.2 this gave the worst
 drop of any bump origin, 2.71% on VSS with the VSS column at x = 1 um. The
 west and east edges therefore get M9 straps of their own, each joined to
 every M8 strap of its net. The two nets alternate, so only one can be
 outermost. VSS is outermost on both edges, because its mesh straps stand
-further in, and at the west a VDD strap follows one mesh spacing (1.178 um)
-inside it, which brings VDD as near the west edge as the mesh's own VDD
-strap is to the east edge. On the south and north edges every M9 strap ends
+further in, and at the west a VDD strap follows one mesh spacing (1.002 um)
+inside it, 3.3 um from the west edge, nearer than the mesh's own VDD strap
+is to the east edge (3.9 um). On the south and north edges every M9 strap ends
 at the clearance and the outermost M8 strap is the mesh's own. The following
 table gives the strap of each net nearest each edge, with its span across the
 edge in um.
@@ -614,8 +626,8 @@ edge in um.
 =======  =====================================  ======================================
 Edge     VDD                                    VSS
 =======  =====================================  ======================================
-West     M9 edge strap, x 3.278 to 4.878        M9 edge strap, x 0.500 to 2.100
-East     M9 mesh strap, x 206.160 to 207.760    M9 edge strap, x 209.634 to 211.234
+West     M9 edge strap, x 3.278 to 5.054        M9 edge strap, x 0.500 to 2.276
+East     M9 mesh strap, x 206.072 to 207.848    M9 edge strap, x 209.458 to 211.234
 South    M8 mesh strap, y 5.700 to 7.300;       M8 mesh strap, y 8.478 to 10.078;
          M9 straps end at y 0.500               M9 straps end at y 0.500
 North    M8 mesh strap, y 127.932 to 129.532;   M8 mesh strap, y 125.154 to 126.754;
@@ -624,53 +636,54 @@ North    M8 mesh strap, y 127.932 to 129.532;   M8 mesh strap, y 125.154 to 126.
 
 A bump feeds the block only through the M9 straps of its net under its
 16 um pad. A pad counts on a strap where it covers the strap's whole width
-along at least one strap width, a 1.6 um square. That square holds a V9
-array like the mesh's own V8 arrays (14 by 14 cuts of 40 nm at a 0.114 um
-pitch) and is the source square of the drop analysis. In x a pad centred at
-x covers a strap centred within 7.2 um of x. In y the pad must overlap the
-strap by 1.6 um. With the VDD bump origin at (x0, y0), modulo 50 um, the
+along at least one strap width, a 1.776 um square. That square holds a V9
+array of 15 by 16 cuts of 40 nm at a 0.114 um pitch, the cut and pitch of
+the mesh's own V8 arrays, and is the source square of the drop analysis. In x a pad centred at
+x covers a strap centred within 7.112 um of x. In y the pad must overlap the
+strap by 1.776 um. With the VDD bump origin at (x0, y0), modulo 50 um, the
 outer rows and columns reach the edge straps as follows.
 
 =======  ==========================  =============================================
 Edge     Pads                        Reach the block's straps
 =======  ==========================  =============================================
-West     VSS column at x0 - 25       for x0 from 19.1 to 33.5 (VSS edge strap)
-West     VDD column at x0 - 50       for x0 from 46.878 (VDD edge strap)
-East     VSS column at x0 + 175      for x0 from 28.234 to 42.634 (VSS edge
+West     VSS column at x0 - 25       for x0 from 19.276 to 33.5 (VSS edge strap)
+West     VDD column at x0 - 50       for x0 from 47.054 (VDD edge strap)
+East     VSS column at x0 + 175      for x0 from 28.234 to 42.458 (VSS edge
                                      strap)
-South    VSS row at y0 - 25          from y0 = 19.1
-South    VDD row at y0 - 50          from y0 = 44.1
-North    VSS row at y0 + 125         up to y0 = 13.2
-North    VDD row at y0 + 100         up to y0 = 38.2
+South    VSS row at y0 - 25          from y0 = 19.276
+South    VDD row at y0 - 50          from y0 = 44.276
+North    VSS row at y0 + 125         up to y0 = 13.024
+North    VDD row at y0 + 100         up to y0 = 38.024
 =======  ==========================  =============================================
 
 The rows of a rail touch the 132.3 um die only while their centres lie
-between -8 and 140.3 um, a span under three pitches. For y0 between 13.2 and
-19.1 um only two VSS rows feed the block, and for y0 between 38.2 and
-44.1 um only two VDD rows, whatever the grid.
+between -8 and 140.3 um, a span under three pitches. For y0 between 13.024
+and 19.276 um only two VSS rows feed the block, and for y0 between 38.024
+and 44.276 um only two VDD rows, whatever the grid.
 
 The drop limit is 3% per rail at 1.25 times the peak-workload power, which is
 2.4% at the workload's own power. The peak is the frame rebuild, and the
 power of the rebuild gives the drop. The two-port banks and the demand table
 are the densest loads, so the worst drop lies along the south edge.
 
-The chip places the block on its own bump grid, so the block states the
-origin that it needs. The drop was mapped over every VDD bump origin of one
-pitch, band by band (*Grid at the die edges and SRAM clock latency, release
-1.3*, section 6). It
-reads more than 2.3%, which leaves 0.1 point for the origins between samples,
-only in one corner of the pitch, where the west VDD column stands just off
-the die, so that no VDD pad covers a strap in the west 39 um, and only two
-VDD rows reach the die. There the demand table in the south-west corner
-draws its VDD current from a bump about 40 um away, and the drop reaches
-2.3369%. The VDD bump origin (x0, y0), modulo 50 um, must therefore not
-lie in the box 41.9 <= x0 <= 46.9 um and 42.0 <= y0 <= 44.1 um. The box's
-edges are band edges of the map rounded outward: in x the worst band and
-the bands beside it that the map bounds by it alone, from 41.924 to
-46.878 um, and in y from the step at 42.1 um, where a source square
-leaves a V8 array, to 44.1 um, where the VDD row south of the block starts
-to overlap the strap ends by 1.6 um. Outside the box the map reads at most
-2.1544%.
+The chip places the block on its own bump grid, so the block states the origin
+that it needs. The drop was mapped over every VDD bump origin of one pitch,
+band by band (run record *Wider M9 straps for every bump origin, release 1.3*,
+section 6). The worst origins lie where the west VDD column stands just off
+the die and only two VDD rows reach it, so that the demand table in the
+south-west corner draws its VDD current from a bump about 40 um away. There
+sign-off's own drop check reads 2.2336% at (43.064, 43.462) um (the map
+2.2334%), and no origin solved reads more, within the 2.3% that leaves 0.1
+point of the 2.4% limit for the origins between samples. The block needs no
+bump rule at the origins solved.
+
+In y the drop can step by up to 0.17 point where a source square gains or
+loses its V8 array. These link edges were solved in the three worst bands,
+where they raised the band's worst by 0.040 point at most. In the other 15
+bands the map bounds the drop at its link edges by the first pass plus 0.25
+point, which holds every origin under the 2.4% limit, at most 2.3584%, but
+leaves eight bands, seven of VSS and one of VDD, without the 0.1 point margin
+shown until their link edges are solved.
 
 10.4 RTL freeze
 ---------------

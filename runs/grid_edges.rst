@@ -210,7 +210,10 @@ overlap a strap to feed it, and at these origins no VDD pad overlaps the
 west 39 um of the die, whatever straps stand there. Only a mesh of lower
 resistance from x = 40 um to the south-west corner could lower the drop,
 and the deck caps the width and the spacing of the M8 and M9 straps (run
-record *Drop against the bump origin*). That was not tried in this release.
+record *Drop against the bump origin*). That was not tried on this layout.
+The M9 straps were later widened to the deck's limit for the box (run
+record *Wider M9 straps for every bump origin, release 1.3*), and release
+1.3 was made again from that layout.
 
 Sign-off's own ``ir`` check (``make ir-origin``, on the final layout with
 the port hold cells) at the three worst origins of the map and run N at the
@@ -398,4 +401,5 @@ box of bump origins where the map reads up to 2.3369% against the 2.3% that
 would withdraw the rule (``bump_origin_box``), and the 32 edge windows not
 yet drawn (``drc_edge_windows``). Neither is judged by a sign-off check of
 the release, which passes the drop at the design origin and its own 62 DRC
-windows.
+windows. Both were taken up again on the layout with wider M9 straps (run
+record *Wider M9 straps for every bump origin, release 1.3*).

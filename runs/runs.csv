@@ -83,3 +83,10 @@ signoff_m_release,23dab27,signoff,72.2,0,5.1,0,0,15458,release_1_3.rst
 drc_draws_1_3,eb4f7fe,signoff partial,,,,,0,,grid_edges.rst
 ci_183d3e4,183d3e4,place,,,,,,,grid_edges.rst
 signoff_n_release,23dab27,signoff,72.2,0,5.1,0,0,15458,release_1_3.rst
+signoff_o,b09073d,signoff,133.6,0,5.5,0,0,15496,wider_mesh.rst
+signoff_p,87a1004,signoff,72.2,0,5.2,0,0,15458,wider_mesh.rst
+signoff_q_release,06353fb,signoff,72.2,0,5.2,0,0,15458,release_1_3.rst
+ci_954915a,954915a,place,,,,,,,release_1_3.rst
+drop_map_1_3_q,06353fb,diagnostic,,,,,,,wider_mesh.rst
+ir_origin_1_3_q,06353fb,signoff partial,,,,,,,wider_mesh.rst
+drc_draws_1_3_q,06353fb,signoff partial,,,,,0,,wider_mesh.rst
