@@ -212,7 +212,8 @@ Each run took about 17 minutes at two jobs and put the worst VDD node at the
 demand table's supply pin, (6.625, 23.328) um, and the worst VSS node at the
 clock buffer at (88.776, 80.46) um. The map's figure and sign-off's differ
 by 0.0002 point at most. At the first layout's worst origin, (43.064,
-43.55) um, sign-off read 2.2329% on VDD and 2.0226% on VSS.
+43.55) um, sign-off read 2.2329% on VDD and 2.0226% on VSS on the build of
+whole run P.
 
 8 DRC over the edge windows
 ===========================
