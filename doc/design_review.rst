@@ -445,7 +445,8 @@ the cases stated for the change, and 37 to 41 from the same reading.
      - The band map of the release 1.3 layout and sign-off ``ir`` at its
        worst origins (``runs/grid_edges.rst``). Result: the VSS bands read
        at most 2.1516% with the west VSS column feeding the edge strap; a
-       VDD box remains (row 39), open in ``signoff/pending``
+       VDD box remained (row 39). With 1.776 um M9 straps (release run Q,
+       ``runs/wider_mesh.rst``) the VSS bands solved read at most 2.1199%
    * - 33
      - The source generator credited a pad that only touches a strap's end.
        At (26, 17) um it added 8 VSS points at y = 0 from pads spanning -16
@@ -475,8 +476,9 @@ the cases stated for the change, and 37 to 41 from the same reading.
      - Further ``drc`` draws on the release 1.3 GDS, ``make drc-windows``;
        ``make check-floorplan``. Result: the search reached all 68 edge
        windows with 22 seeds, and four draws drew 36 of them with no marker
-       of an M8, M9, V8 or V9 rule; 32 not drawn, open in
-       ``signoff/pending``
+       of an M8, M9, V8 or V9 rule. On run Q's GDS the 22 draws drew 67 of
+       the 68 with no such marker; (11, 0) not drawn, open in
+       ``signoff/pending`` (``drc_edge_windows``)
    * - 35
      - Release 1.2's bump rule is wrong at its upper edge. The band that reads
        2.71% runs to 27.52 um, so the allowed origin (27.51, 16) um reads
@@ -486,9 +488,9 @@ the cases stated for the change, and 37 to 41 from the same reading.
        the strap positions and rounded outward. The release 1.2 notes are
        corrected.
      - The band map; ``runs/clock_gating.rst`` section 8. Result: release
-       1.2's rule restated as 19.7 to 27.6 um; release 1.3's box has edges
-       on band edges (41.924 to 46.878 um, 42.1 and 44.1 um) rounded
-       outward
+       1.2's rule restated as 19.7 to 27.6 um; the first release 1.3
+       layout's box had edges on band edges (41.924 to 46.878 um, 42.1 and
+       44.1 um) rounded outward, and run Q's layout needs no box
    * - 36
      - One latency target across two corners. The SS/FF latency ratio is
        1.70 at the registers, 1.80 at map bank 0 and 1.65 at the two-port
@@ -537,7 +539,9 @@ the cases stated for the change, and 37 to 41 from the same reading.
      - The band map of the release 1.3 layout. Result: VDD reads above
        2.3% only for origins in x 41.9 to 46.9 um with y 42.0 to 44.1 um,
        at most 2.3369% (sign-off ``ir`` the same), where no VDD pad covers
-       the west 39 um; that box stays a rule, open in ``signoff/pending``
+       the west 39 um. With 1.776 um M9 straps (run Q) the same corner reads
+       2.2336% and the box is withdrawn; eight bands not solved at their
+       link edges stay open (``bump_origin_link_edges``)
    * - 40
      - The tap query could pick a net below a register clock gate or on
        ``ctl_clk``, whose registers see about the same arrival as

@@ -90,3 +90,4 @@ ci_954915a,954915a,place,,,,,,,release_1_3.rst
 drop_map_1_3_q,06353fb,diagnostic,,,,,,,wider_mesh.rst
 ir_origin_1_3_q,06353fb,signoff partial,,,,,,,wider_mesh.rst
 drc_draws_1_3_q,06353fb,signoff partial,,,,,0,,wider_mesh.rst
+drc_seeds_1_3_q,06353fb,signoff partial,,,,,,,wider_mesh.rst
