@@ -88,9 +88,11 @@ def y_edges(rail, strap_set, straps, settings):
 # V8 links
 # ----------------------------------------------------------------------------
 
-# The solver meshes every M9 strap with nodes a fixed spacing apart, counted
-# from the die's south edge at half a spacing (0.8 um in its written network
-# of the release 1.2 layout). A V8 array joins the strap at the nodes within
+# The solver meshes every M9 strap with nodes a fixed spacing apart, the
+# first half a spacing above the strap's south end (0.8 um in its written
+# network, nodes at 0.4 um and up on release 1.2, whose straps reach the
+# south edge, and at 0.9 um and up on release 1.3, whose straps end 0.5 um
+# inside the die). A V8 array joins the strap at the nodes within
 # half a spacing of its M8 strap, and a source square reaches the array
 # directly only while it holds one of those nodes. A square therefore gains
 # or loses its array where one of its edges passes the outermost joined node,
@@ -166,7 +168,7 @@ def link_edges(band, straps, bars, die, settings, node):
         for bar in bars:
             if not bar[2] <= strap[0] <= bar[3]:
                 continue
-            lowest, highest = joined_nodes(bar, die[1], node)
+            lowest, highest = joined_nodes(bar, strap[2], node)
             for point in (highest + half, lowest - half):
                 for offset in offsets:
                     y = wrap(point - offset - shift, settings.pitch)
