@@ -256,8 +256,11 @@ No draw reported a judged marker, and none a marker of an M8, M9, V8 or V9
 rule. The stock markers, 77,770 to 86,147 a draw, lie in the 14 rules of
 the first layout's draws and in LIG.LISD.S.7, which four draws (seeds 49,
 52, 62 and 156) showed with 4 markers in one cell at (2.3, 57.6) um, in
-window (0, 6). Sign-off counts that rule among those that stock blocks
-break too and does not judge it.
+window (0, 6). Both edges of each of the four lie inside the outline of
+the design's only tie cell, the TIELOx1 at (2.268, 57.51) um that drives
+bit 0 of ``axi_bresp`` and ``axi_rresp``, so they come from the cell's own
+layout. Sign-off counts that rule among those that stock blocks break too
+and does not judge it.
 
 The 23 draws covered 268 of the 308 windows and 67 of the 68 edge windows.
 On this GDS no seed of the 22 drew window (11, 0), which they reached on the
