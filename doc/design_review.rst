@@ -477,8 +477,8 @@ the cases stated for the change, and 37 to 41 from the same reading.
        ``make check-floorplan``. Result: the search reached all 68 edge
        windows with 22 seeds, and four draws drew 36 of them with no marker
        of an M8, M9, V8 or V9 rule. On run Q's GDS the 22 draws drew 67 of
-       the 68 with no such marker; (11, 0) not drawn, open in
-       ``signoff/pending`` (``drc_edge_windows``)
+       the 68 with no such marker, and seed 334, found by a search of seeds
+       219 to 400, drew (11, 0) on the same layout (run R) with none
    * - 35
      - Release 1.2's bump rule is wrong at its upper edge. The band that reads
        2.71% runs to 27.52 um, so the allowed origin (27.51, 16) um reads

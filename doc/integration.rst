@@ -590,8 +590,8 @@ Drop over the rebuild, VSS               1.93% (13.5 mV), 2.41% at   Q
                                          1.25 times the power
 Drop at the worst bump origin            2.2336% (VDD) at (43.064,   ``drop-map``,
                                          43.462) um                  ``ir-origin``, Q's layout
-DRC windows drawn                        62 of 308 in Q, 268 of      Q and 22 further draws
-                                         308 and 67 of the 68 edge   (``runs/wider_mesh.rst``)
-                                         windows in 23 draws
+DRC windows drawn                        62 of 308 in Q, 271 of      Q, 22 further draws and
+                                         308 and all 68 edge         seed 334 on run R
+                                         windows in 24 draws         (``runs/wider_mesh.rst``)
 Cells placed                             44,523                      Q
 =======================================  ==========================  ==========================

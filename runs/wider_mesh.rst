@@ -263,29 +263,43 @@ layout. Sign-off counts that rule among those that stock blocks break too
 and does not judge it.
 
 The 23 draws covered 268 of the 308 windows and 67 of the 68 edge windows.
-On this GDS no seed of the 22 drew window (11, 0), which they reached on the
-GDS of the search. A further search on this GDS (the search of ``make drc-seeds``, run with
-seeds 171 to 230 and three short starts at a time) placed seeds 171 to 182
-in 17 minutes, none of which drew it, and was stopped for lack of time. Window (11, 0), x 105.87 to
-115.49 um and y 0 to 9.45 um, holds the south core margin with the M9 strap
+On this GDS no seed of the 22 drew window (11, 0), x 105.87 to 115.49 um
+and y 0 to 9.45 um, which holds the south core margin with the M9 strap
 ends and part of the black box of egress bank 1, its pin channel and the
-M8 straps at y 5.700 to 7.300 um (VDD) and 8.478 to 10.078 um (VSS). It is
-not checked by the deck in this release. The same content, the margin
-above a two-port bank and the strap ends, was drawn in the other 21 windows
-of row 0, among them (8, 0), (14, 0) and (18, 0) over egress banks 0, 2
-and 3. The 40 windows never drawn are these, as (column, row).
+M8 straps at y 5.700 to 7.300 um (VDD) and 8.478 to 10.078 um (VSS). A
+further search of ``make drc-seeds`` on this GDS placed seeds 171 to 218
+without reaching it. Run R, ``make release`` on commit 06353fb in a clone
+with an empty build folder, rebuilt the release layout equal to run Q's
+(section 6). A search of seeds 219 to 400 on its GDS, two short starts at a
+time, reached 66 of the 68 edge windows, and (11, 0) with seeds 281, 307, 334 and 379. Seed 334,
+which the search's greedy cover chose first, was then drawn in full on
+run R's GDS in 28 minutes at one job. The following lines are from
+``make drc-windows`` over run R's own draw, the same 62 windows as run Q's,
+and that draw.
 
 .. code-block:: text
 
-   (2,2) (3,4) (6,1) (6,2) (7,10) (7,12) (8,6) (8,12) (10,2) (10,3) (10,5) (10,6) (10,8) (11,0)
-   (11,1) (11,2) (11,4) (13,2) (13,4) (13,6) (13,8) (14,2) (17,2) (17,3) (17,5) (18,1) (18,3) (18,6)
-   (19,3) (19,4) (20,1) (20,2) (20,3) (20,4) (20,5) (20,6) (20,7) (20,8) (20,10) (20,12)
+     # run                                      status windows markers  stock straps  new covered
+     1 /work/rel13q/build/signoff/monetite_sch  pass        62       0  82950      0   62      62
+     2 /work/rel13q/build/signoff/drc-seed334   pass        62       0  80249      0   44     106
 
-Besides (11, 0), 31 lie in the columns of the map and egress banks (10,
-11, 13, 14 and 17 to 20), most of them over the banks' black boxes, which
-hold no shape that the deck reads, and 8 over standard cells further west.
-The widened M9 straps cross them as they cross the windows drawn, where no
-M9 or V8 rule gave a marker.
+Seed 334 reported no judged marker and none of an M8, M9, V8 or V9 rule.
+Its 80,249 stock markers lie in 13 of the 14 rules of the earlier draws.
+It drew (11, 0), (10, 3) and (11, 4), which no earlier draw had reached, so
+the 24 draws cover 271 of the 308 windows and all 68 edge windows. The 37
+windows never drawn are these, as (column, row).
+
+.. code-block:: text
+
+   (2,2) (3,4) (6,1) (6,2) (7,10) (7,12) (8,6) (8,12) (10,2) (10,5) (10,6) (10,8) (11,1) (11,2)
+   (13,2) (13,4) (13,6) (13,8) (14,2) (17,2) (17,3) (17,5) (18,1) (18,3) (18,6) (19,3) (19,4)
+   (20,1) (20,2) (20,3) (20,4) (20,5) (20,6) (20,7) (20,8) (20,10) (20,12)
+
+Of these, 29 lie in the columns of the map and egress banks (10, 11, 13,
+14 and 17 to 20), most of them over the banks' black boxes, which hold no
+shape that the deck reads, and 8 over standard cells further west. The
+widened M9 straps cross them as they cross the windows drawn, where no M9
+or V8 rule gave a marker.
 
 9 Before and after
 ==================
@@ -333,7 +347,7 @@ The V8 link edges of 15 of the 18 solved bands were not solved, and the
 map's bound holds 8 of them only to 2.3584% (section 6). The origins that
 a stopped map solved in VSS-37 are not in the figures. The solver's node
 spacing along M9, on which the link edges rest, was read from its network
-once, on release 1.2. DRC window (11, 0) and 39 inner windows were not
-drawn (section 8), and no DRC ran across the outline with a neighbour in
+once, on release 1.2. Of the inner DRC windows, 37 were not drawn
+(section 8), and no DRC ran across the outline with a neighbour in
 place. The drop and power rest on the typical-only SRAM views and are
 estimates.
