@@ -539,9 +539,9 @@ the cases stated for the change, and 37 to 41 from the same reading.
      - The band map of the release 1.3 layout. Result: VDD reads above
        2.3% only for origins in x 41.9 to 46.9 um with y 42.0 to 44.1 um,
        at most 2.3369% (sign-off ``ir`` the same), where no VDD pad covers
-       the west 39 um. With 1.776 um M9 straps (run Q) the same corner reads
-       2.2336% and the box is withdrawn; eight bands not solved at their
-       link edges stay open (``bump_origin_link_edges``)
+       the west 39 um. With 1.776 um M9 straps (run Q, rebuilt as run R)
+       the same corner reads 2.2339% and the box is withdrawn; every band
+       is held to 2.3% at its link edges, solved or bounded (row 46)
    * - 40
      - The tap query could pick a net below a register clock gate or on
        ``ctl_clk``, whose registers see about the same arrival as
@@ -617,11 +617,10 @@ they were.
        no drop for the wider straps until the map has run.
      - ``make drop-map`` on the drop scripts of release run Q, whose
        layout equals run P's. Result: the corner band is VDD-62 (x0 41.848
-       to 44.280 um), with 2.2334% at (43.064, 43.462) um and sign-off's
-       ``ir`` 2.2336% there. Every origin solved meets 2.3%, and the V8 link
-       edges of eight bands that were not solved are bounded at up to
-       2.3584% (run record *Wider M9 straps for every bump origin, release
-       1.3*, section 6).
+       to 44.280 um), with 2.2340% at (43.064, 43.438) um on the corrected
+       link edges (row 46) and sign-off's ``ir`` 2.2339% there. Every
+       origin solved meets 2.3% (run record *Wider M9 straps for every bump
+       origin, release 1.3*, section 6).
    * - 44
      - Two sentences of the changed text were wrong. The west VDD edge
        strap was said to stand as near the west edge as the mesh's VDD strap
@@ -640,3 +639,33 @@ they were.
      - The integration notes state that the chip draws the 40 nm arrays
        (15 by 16 at a 0.114 um pitch) itself.
      - Integration notes 7.1 (the block draws no V9)
+
+The solver's written network for the release 1.3 layout (run Q's database,
+VDD at the design origin) was read after the first map of that layout,
+against the node spacing and node origin that the map assumes.
+
+.. list-table:: Finding of the network reading
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 46
+     - The map counted the solver's nodes along each M9 strap from the
+       die's south edge, at 0.4 um and every 0.8 um above, as on release
+       1.2, whose straps reach that edge. The release 1.3 straps end 0.5 um
+       inside the die, and the written network holds their nodes at 0.9 um
+       and every 0.8 um above. Every V8 link edge of the map lay 0.3 um
+       from its true place, so the two origins solved beside an edge lay on
+       one side of it and the step there was never sampled. The first map
+       of the layout with 1.6 um M9 straps made the same error.
+     - moderate
+     - The map counts the nodes from each strap's own south end (commit
+       4561042).
+     - ``make drop-map`` on run R, a rebuild of release 1.3, with the link
+       edges of the 11 bands whose bound exceeded 2.3%. Result: the link
+       edges raised VDD-62 from 2.1933% to 2.2340% and the VSS bands by
+       0.012 point at most, and every origin solved meets 2.3%

@@ -417,13 +417,12 @@ so.
 The static drop of the block depends on where the bump grid falls. The worst
 VDD bump origins (x0, y0), taken modulo 50 um in the block's coordinates, lie
 near (43, 43.5) um, where the west VDD column stands just off the die and only
-two VDD rows reach it. There the drop over the rebuild reads 2.2336% on VDD in
+two VDD rows reach it. There the drop over the rebuild reads 2.2339% on VDD in
 sign-off's own check, within the 2.3% that leaves 0.1 point of the
-specification's 2.4% for origins between the map's samples, so the block needs
-no rule on the bump origin at the origins that the map solved (*Wider M9
-straps for every bump origin, release 1.3*, section 6). At the V8 link edges
-of eight bands of the map, which were not solved, its bound allows up to
-2.3584%, under 2.4% but without the margin, and no rule is stated for them.
+specification's 2.4% for origins between the map's samples. Every other
+origin of the pitch reads no more in the map or is held under 2.3% by its
+bound, so the block needs no rule on the bump origin (*Wider M9 straps for
+every bump origin, release 1.3*, section 6).
 The design point is (12.5, 6.5) um, which puts 12 bumps of each rail on the
 block. Release 1.2 needed the VDD origin outside 19.7 to 27.6 um in x at any
 y, and the first release 1.3 layout, with 1.6 um M9 straps (commit 23dab27),
@@ -548,10 +547,9 @@ must allow for them.
 * The BIST fault run plants one fault in the demand table and one cell fault
   in every occupancy and map bank, so it shows that each macro kind is
   compared, but not that a fault is reported under its own bank's bit.
-* The 0.1 point margin of the drop below the specification's 2.4% is shown
-  at every bump origin that the map solved, but not at the V8 link edges of
-  eight of its bands, where the map's bound allows up to 2.3584%
-  (section 7.1).
+* The map solved the V8 link edges of 11 of its 18 bands. In the other
+  seven the 0.1 point margin of the drop below the specification's 2.4% rests
+  on the map's bound of the first pass plus 0.25 point (section 7.1).
 
 10 Measured figures
 ===================
@@ -588,8 +586,8 @@ Drop over the rebuild, VDD               1.95% (13.7 mV), 2.44% at   Q
                                          1.25 times the power
 Drop over the rebuild, VSS               1.93% (13.5 mV), 2.41% at   Q
                                          1.25 times the power
-Drop at the worst bump origin            2.2336% (VDD) at (43.064,   ``drop-map``,
-                                         43.462) um                  ``ir-origin``, Q's layout
+Drop at the worst bump origin            2.2339% (VDD) at (43.064,   ``drop-map``,
+                                         43.438) um                  ``ir-origin``, run R
 DRC windows drawn                        62 of 308 in Q, 271 of      Q, 22 further draws and
                                          308 and all 68 edge         seed 334 on run R
                                          windows in 24 draws         (``runs/wider_mesh.rst``)

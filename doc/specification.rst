@@ -672,18 +672,18 @@ band by band (run record *Wider M9 straps for every bump origin, release 1.3*,
 section 6). The worst origins lie where the west VDD column stands just off
 the die and only two VDD rows reach it, so that the demand table in the
 south-west corner draws its VDD current from a bump about 40 um away. There
-sign-off's own drop check reads 2.2336% at (43.064, 43.462) um (the map
-2.2334%), and no origin solved reads more, within the 2.3% that leaves 0.1
-point of the 2.4% limit for the origins between samples. The block needs no
-bump rule at the origins solved.
+sign-off's own drop check reads 2.2339% at (43.064, 43.438) um (the map
+2.2340%), and no origin solved reads more, within the 2.3% that leaves 0.1
+point of the 2.4% limit for the origins between samples.
 
 In y the drop can step by up to 0.17 point where a source square gains or
-loses its V8 array. These link edges were solved in the three worst bands,
-where they raised the band's worst by 0.040 point at most. In the other 15
-bands the map bounds the drop at its link edges by the first pass plus 0.25
-point, which holds every origin under the 2.4% limit, at most 2.3584%, but
-leaves eight bands, seven of VSS and one of VDD, without the 0.1 point margin
-shown until their link edges are solved.
+loses its V8 array. These link edges follow from the solver's nodes along
+each M9 strap, 0.8 um apart from half a spacing above the strap's south end.
+They were solved in the 11 bands whose first pass plus 0.25 point exceeds
+2.3%, where they raised a band's worst by 0.041 point at most. In the other
+seven bands the map bounds the drop at its link edges by the first pass plus
+0.25 point, at most 2.2986%. Every origin is therefore held to 2.3%,
+and the block needs no bump rule.
 
 10.4 RTL freeze
 ---------------

@@ -390,8 +390,14 @@ Wire length                                489,384 um                   484,188 
 The map and the ``ir`` check at its worst origin ran on the layouts named in
 section 6, the map on the power and drop run before the 46 port hold cells
 of section 7, whose sign-off ``ir`` at the design origin read the same
-figures as run L. Only two bands were solved at every V8 link edge. The
-solver's node spacing along M9 rests on its network as read once. The DRC
+figures as run L. Only two bands were solved at every V8 link edge, and
+those edges were counted from the die's south edge. The M9 straps of this
+layout end 0.5 um inside the die, and the solver's first node lies half a
+spacing above a strap's own end, so every link edge of this record lies
+0.3 um from the origins solved for it and the steps at the link edges were
+not sampled (run record *Wider M9 straps for every bump origin, release
+1.3*, section 6). The solver's node spacing along M9 rests on its network
+as read once. The DRC
 draws cover the windows listed in section 9 and no more, and no DRC has
 been run across the outline with a neighbour in place. The SRAM latency
 windows rest on typical-only SRAM models at every corner.

@@ -92,5 +92,7 @@ ir_origin_1_3_q,06353fb,signoff partial,,,,,,,wider_mesh.rst
 drc_draws_1_3_q,06353fb,signoff partial,,,,,0,,wider_mesh.rst
 drc_seeds_1_3_q,06353fb,signoff partial,,,,,,,wider_mesh.rst
 signoff_r_release,06353fb,signoff,72.2,0,5.2,0,0,15458,wider_mesh.rst
+drop_map_1_3_r,4561042,diagnostic,,,,,,,wider_mesh.rst
+ir_origin_1_3_r,06353fb,signoff partial,,,,,,,wider_mesh.rst
 drc_seeds_1_3_r,06353fb,signoff partial,,,,,,,wider_mesh.rst
 drc_draw_1_3_r334,06353fb,signoff partial,,,,,0,,wider_mesh.rst

@@ -121,29 +121,46 @@ and Q*).
 6 Map over the bump origins
 ===========================
 
-``make drop-map`` re-ran the drop scripts of run Q's ``ir`` check at every
-band of the pitch (``DROP_IR`` at run Q's ``ir`` folder, ``MAP_FLAGS``
-given below), with the sources of each origin from the corrected generator
-and its 1.776 um least overlap. A strap now enters or leaves a pad 7.112 um
-from its centre, so the x bands are 2.43 um wide where they were 2.26 um,
-and the y band edges lie at 13.024 and 19.276 um for VSS and 38.024 and
-44.276 um for VDD (specification 10.3). Of the 76 x bands of each rail, 67
-hold the straps of another band and are skipped by the bound, and 9 are
-solved.
+``make drop-map`` re-ran the drop scripts of a whole run's ``ir`` check at
+every band of the pitch (``DROP_IR`` at the run's ``ir`` folder,
+``MAP_FLAGS`` given below), with the sources of each origin from the
+corrected generator and its 1.776 um least overlap. The figures below come
+from the script of commit 4561042 on run R, a rebuild of commit 06353fb in a
+clone with an empty build folder (``make release``, ``SIGNOFF PASS`` with 30
+checks under the release bars in 21 minutes), whose sign-off ``record``
+check found every recorded figure equal to run Q's. A strap now enters or
+leaves a pad 7.112 um from its centre, so the x bands are 2.43 um wide where
+they were 2.26 um, and the y band edges lie at 13.024 and 19.276 um for VSS
+and 38.024 and 44.276 um for VDD (specification 10.3). Of the 76 x bands of
+each rail, 67 hold the straps of another band and are skipped by the bound,
+and 9 are solved.
 
 The first pass and its refinement took 261 origins, the design origin
 among them, and gave 1.9516% (VDD) and 1.9267% (VSS) at the design origin,
-equal to sign-off's. The worst band of the first pass, VDD-62, was then
-solved on both sides of each of its 144 V8 link edges (``--window 0``, 288
-more origins), which raised it from 2.1933% to 2.2334%.
-Further maps with ``--reuse`` and ``--window 0.079`` took in the next two
-bands, VSS-55 and VSS-46, at their link edges (576 more origins), which
-raised them by 0.003 and 0.002 point. The map then held 1,125 origins, the
-figures below. A map with ``--window 0.0853``, which adds VSS-64 and
-VSS-37, was stopped for time after 144 of VSS-37's 288 link-edge origins,
-and those origins are not in the figures. On this machine a solve took
-about a minute at one thread, and 14 or 15 ran side by side once the DRC
-draws had ended.
+equal to sign-off's. The bands were then solved on both sides of each of
+their 144 V8 link edges, 288 more origins a band, in the order of their
+first-pass worst. Maps with ``--reuse`` and ``--window`` from 0 to 0.098
+took in VDD-62, VSS-55, VSS-46, VSS-64, VSS-37 and VSS-20, and maps with
+``--reuse`` and ``--bands``, each in a folder of its own that links the
+solved origins, took in VDD-12, VSS-04, VSS-12, VSS-29 and VSS-72. These
+are the 11 bands whose first pass plus the bound's 0.25 point (below)
+exceeds 2.3%. The map then held 3,429 origins. On this machine a solve
+took about 50 seconds at one thread, and 12 to 15 ran side by side. A map
+over all 11 bands at once stopped when the solver's current files filled
+the disk, and the 15 empty results that it left were deleted and solved
+again; every other result holds all 119,920 nodes.
+
+The link edges rest on the solver's nodes along each M9 strap. The network
+that the solver writes for run Q's database, with VDD at the design origin,
+holds those nodes 0.8 um apart from 0.9 um up, half a spacing above the
+strap's south end, which lies 0.5 um inside the die. An earlier map of this
+record counted them from the die's south edge, at 0.4 um and up, as on
+release 1.2, whose straps reach that edge. Each of its link edges lay
+0.3 um from the two origins solved beside it, so its steps went unsampled.
+It read 2.2334% at (43.064, 43.462) um and solved the link edges of VDD-62,
+VSS-55 and VSS-46 only, and its figures are replaced by those below. The
+corrected script counts the nodes from each strap's own end (review
+row 46).
 
 The map's bound for a band left out of the link edges is its first-pass
 worst plus 0.25 point: up to 0.17 point of step where a source square
@@ -156,64 +173,61 @@ else the bound.
 Rail   Band     VDD origin x, um      First pass   With link edges  Bound
 =====  =======  ====================  ===========  ===============  ==========
 VDD    VDD-04   2.960 to 5.388        2.0446%                       2.2946%
-VDD    VDD-12   8.516 to 10.944       2.0526%                       2.3026%
+VDD    VDD-12   8.516 to 10.944       2.0526%      2.0780%
 VDD    VDD-22   14.072 to 16.500      2.0486%                       2.2986%
 VDD    VDD-30   19.624 to 22.056      2.0317%                       2.2817%
 VDD    VDD-38   25.180 to 27.612      2.0124%                       2.2624%
 VDD    VDD-46   30.736 to 33.168      2.0039%                       2.2539%
 VDD    VDD-54   36.292 to 38.724      2.0189%                       2.2689%
-VDD    VDD-62   41.848 to 44.280      2.1933%      2.2334%
+VDD    VDD-62   41.848 to 44.280      2.1933%      2.2340%
 VDD    VDD-71   47.404 to 49.832      2.0341%                       2.2841%
-VSS    VSS-04   2.958 to 5.390        2.0780%                       2.3280%
-VSS    VSS-12   8.514 to 10.946       2.0774%                       2.3274%
-VSS    VSS-20   14.070 to 16.502      2.0956%                       2.3456%
-VSS    VSS-29   19.626 to 22.058      2.0900%                       2.3400%
-VSS    VSS-37   25.182 to 27.610      2.1080%                       2.3580%
-VSS    VSS-46   30.738 to 33.166      2.1149%      2.1171%
-VSS    VSS-55   36.294 to 38.722      2.1167%      2.1199%
-VSS    VSS-64   42.458 to 44.278      2.1084%                       2.3584%
-VSS    VSS-72   47.402 to 49.834      2.0931%                       2.3431%
+VSS    VSS-04   2.958 to 5.390        2.0780%      2.0780%
+VSS    VSS-12   8.514 to 10.946       2.0774%      2.0774%
+VSS    VSS-20   14.070 to 16.502      2.0956%      2.1076%
+VSS    VSS-29   19.626 to 22.058      2.0900%      2.0900%
+VSS    VSS-37   25.182 to 27.610      2.1080%      2.1140%
+VSS    VSS-46   30.738 to 33.166      2.1149%      2.1206%
+VSS    VSS-55   36.294 to 38.722      2.1167%      2.1220%
+VSS    VSS-64   42.458 to 44.278      2.1084%      2.1089%
+VSS    VSS-72   47.402 to 49.834      2.0931%      2.0931%
 =====  =======  ====================  ===========  ===============  ==========
 
 The worst origins are in VDD-62, where the west VDD column stands just off
 the die and only two VDD rows reach it, the corner that held the box of the
-first release 1.3 layout. There the map now reads 2.2334% at
-(43.064, 43.462) um against 2.3369% before, so the wider M9 straps took
-about 0.10 point off the worst origin, more than the 0.07 point that
-section 2 gave for M9 alone. Every origin solved reads at most 2.2334%, within the 2.3% that
-leaves 0.1 point of the specification's 2.4% for the origins between
-samples. In the 15 bands left at their first pass the bound reaches
-2.3584% (VSS-64), under the 2.4% limit, but eight of them, whose first
-pass lies above 2.05%, are not held to 2.3% by it: VSS-64, VSS-37, VSS-20,
-VSS-72, VSS-29, VSS-04, VSS-12 and VDD-12. The link edges of the three
-bands solved added 0.040 point at most, against the 0.25 point that the
-bound allows, but that says nothing certain of the others, so the
-withdrawal of the bump rule is shown only at the origins solved. The worst
-origin solved lies 0.07 point below 2.3%, so the map calls for no further
-grid change, and the eight bands need about 2,300 more solves.
+first release 1.3 layout. There the map reads 2.2340% at (43.064, 43.438) um
+against 2.3369% before, so the wider M9 straps took about 0.10 point off the
+worst origin, more than the 0.07 point that section 2 gave for M9 alone. The
+link edges raised VDD-62 by 0.041 point, VDD-12 by 0.025 point and the VSS
+bands by 0.012 point at most (VSS-20), and the worst VSS origin reads
+2.1220% at (37.508, 14.438) um in VSS-55. Every origin solved reads at most
+2.2340%, and the bound of each of the seven bands left at their first pass,
+all of VDD, is at most 2.2986% (VDD-22). Every origin of the pitch is
+therefore held to the 2.3% that leaves 0.1 point of the specification's
+2.4% for the origins between samples, and the block needs no bump rule.
 
 7 Sign-off's drop at the worst origins
 ======================================
 
 Sign-off's own ``ir`` check (``make ir-origin``) ran at the three worst
-origins of the map on run Q's layout, with the sources that its
+origins of the corrected map on run R's layout, with the sources that its
 configuration copy takes from the same generator.
 
 =====================  ===========  ===========  ===========  ==========
 VDD origin             Map, VDD     VDD          VSS          Verdict
 =====================  ===========  ===========  ===========  ==========
-(43.064, 43.462) um    2.2334%      2.2336%      2.0210%      pass
+(43.064, 43.438) um    2.2340%      2.2339%      2.0210%      pass
 (43.064, 43.562) um    2.2327%      2.2327%      2.0229%      pass
-(43.064, 43.862) um    2.2079%      2.2079%      2.0169%      pass
-(12.5, 6.5) um, run Q  1.9516%      1.9516%      1.9267%      pass
+(43.064, 43.838) um    2.2080%      2.2080%      2.0169%      pass
+(12.5, 6.5) um, run R  1.9516%      1.9516%      1.9267%      pass
 =====================  ===========  ===========  ===========  ==========
 
-Each run took about 17 minutes at two jobs and put the worst VDD node at the
+Each run took about 9 minutes at two jobs and put the worst VDD node at the
 demand table's supply pin, (6.625, 23.328) um, and the worst VSS node at the
 clock buffer at (88.776, 80.46) um. The map's figure and sign-off's differ
-by 0.0002 point at most. At the first layout's worst origin, (43.064,
-43.55) um, sign-off read 2.2329% on VDD and 2.0226% on VSS on the build of
-whole run P.
+by 0.0001 point at most. The earlier map's worst origins, (43.064, 43.462)
+and (43.064, 43.862) um, read 2.2336% and 2.2079% in the same check on run
+Q's layout, and the first layout's worst origin, (43.064, 43.55) um, read
+2.2329% on the build of whole run P.
 
 8 DRC over the edge windows
 ===========================
@@ -306,20 +320,18 @@ or V8 rule gave a marker.
 
 The following table compares release 1.2 (release run K), the first release
 1.3 layout (release run N) and release 1.3 (release run Q). Figures that
-rest on the typical-only SRAM views are estimates.
+rest on the typical-only SRAM views are estimates. The drop over the bump
+origins in the last column comes from run R, whose layout equals run Q's.
 
 =========================================  ======================  =======================  =======================
 Figure                                     Release 1.2, run K      First 1.3 layout, run N  Release 1.3, run Q
 =========================================  ======================  =======================  =======================
 Width of the M8 / M9 straps                1.6 / 1.6 um            1.6 / 1.6 um             1.6 / 1.776 um
 Drop at the design origin, VDD / VSS       1.9131% / 1.7817%       1.9657% / 1.9287%        1.9516% / 1.9267%
-Worst drop over the bump origins           2.7143% (VSS) at (26,   2.3369% (VDD) at         2.2336% (VDD) at
-                                           16) um                  (43.064, 43.55) um       (43.064, 43.462) um
-                                                                                            solved, 2.3584% bound
-                                                                                            at link edges not
-                                                                                            solved
-Bump rule on the VDD origin                x outside 19.7 to       not in 41.9 <= x <=      none at the origins
-                                           27.6 um at any y        46.9 um with 42.0 <= y   solved
+Worst drop over the bump origins           2.7143% (VSS) at (26,   2.3369% (VDD) at         2.2339% (VDD) at
+                                           16) um                  (43.064, 43.55) um       (43.064, 43.438) um
+Bump rule on the VDD origin                x outside 19.7 to       not in 41.9 <= x <=      none
+                                           27.6 um at any y        46.9 um with 42.0 <= y
                                                                    <= 44.1 um
 SRAM clock pins within their targets       7 of 21                 21 of 21                 21 of 21
 Map bank clocks, offset SS / FF            -199 to -21 / -121 to   -132 to -96 / -92 to     -132 to -96 / -92 to
@@ -343,11 +355,9 @@ them.
 10 Not checked
 ==============
 
-The V8 link edges of 15 of the 18 solved bands were not solved, and the
-map's bound holds 8 of them only to 2.3584% (section 6). The origins that
-a stopped map solved in VSS-37 are not in the figures. The solver's node
-spacing along M9, on which the link edges rest, was read from its network
-once, on release 1.2. Of the inner DRC windows, 37 were not drawn
-(section 8), and no DRC ran across the outline with a neighbour in
-place. The drop and power rest on the typical-only SRAM views and are
-estimates.
+The V8 link edges of the seven bands whose bound stays under 2.3% were not
+solved (section 6). The solver's node spacing and first node along M9, on
+which the link edges rest, were read from its written network on release
+1.2 and on run Q's database only. Of the inner DRC windows, 37 were not drawn
+(section 8), and no DRC ran across the outline with a neighbour in place.
+The drop and power rest on the typical-only SRAM views and are estimates.
