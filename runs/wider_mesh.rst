@@ -147,8 +147,9 @@ are the 11 bands whose first pass plus the bound's 0.25 point (below)
 exceeds 2.3%. The map then held 3,429 origins. On this machine a solve
 took about 50 seconds at one thread, and 12 to 15 ran side by side. A map
 over all 11 bands at once stopped when the solver's current files filled
-the disk, and the 15 empty results that it left were deleted and solved
-again; every other result holds all 119,920 nodes.
+the disk. The 15 empty results that it left were deleted and solved again,
+every other result then in the folder held all 119,920 nodes, and the later
+solves ran with the disk a third full.
 
 The link edges rest on the solver's nodes along each M9 strap. The network
 that the solver writes for run Q's database, with VDD at the design origin,
