@@ -128,7 +128,19 @@ corrected generator and its 1.776 um least overlap. The figures below come
 from the script of commit 4561042 on run R, a rebuild of commit 06353fb in a
 clone with an empty build folder (``make release``, ``SIGNOFF PASS`` with 30
 checks under the release bars in 21 minutes), whose sign-off ``record``
-check found every recorded figure equal to run Q's. A strap now enters or
+check found every recorded figure equal to run Q's. These lines are from
+run R's summary.
+
+.. code-block:: text
+
+   PASS  power        5 of 5 items passed, 544 s
+   PASS  ir           2 of 2 items passed, 694 s
+   PASS  drc          3 of 3 items passed, 829 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS monetite_sch: 30 passed; not applicable: frozen, antenna, levels, faults
+
+A strap now enters or
 leaves a pad 7.112 um from its centre, so the x bands are 2.43 um wide where
 they were 2.26 um, and the y band edges lie at 13.024 and 19.276 um for VSS
 and 38.024 and 44.276 um for VDD (specification 10.3). Of the 76 x bands of
@@ -297,6 +309,14 @@ and that draw.
      # run                                      status windows markers  stock straps  new covered
      1 /work/rel13q/build/signoff/monetite_sch  pass        62       0  82950      0   62      62
      2 /work/rel13q/build/signoff/drc-seed334   pass        62       0  80249      0   44     106
+
+The draw's own summary read as follows.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1659 s
+           note: the deck ran on 62 of the die's 308 windows; --seed draws others
+           note: 80249 markers lie in 13 rules that stock blocks break too, and are not judged
 
 Seed 334 reported no judged marker and none of an M8, M9, V8 or V9 rule.
 Its 80,249 stock markers lie in 13 of the 14 rules of the earlier draws.
