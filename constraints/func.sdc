@@ -13,7 +13,6 @@ source $constraints/clocks.sdc
 
 set_case_analysis 0 [get_ports test_mode]   ;# clock muxes select core_clk and ctl_clk
 set_case_analysis 0 [get_ports scan_en]     ;# scan flops take functional data
-set_case_analysis 0 [get_ports mbist_mode]  ;# memories belong to the scheduler
 set_case_analysis 0 [get_ports scan_clk]    ;# the scan clock is stopped
 
 source $constraints/environment.sdc

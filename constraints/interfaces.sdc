@@ -58,13 +58,13 @@ set_output_delay {*}$core_outside -min 0   $scan_out
 # Asynchronous inputs
 # ----------------------------------------------------------------------------
 
-set core_async    [get_ports {core_rst_n mbist_start}]
+set core_async    [get_ports {core_rst_n mbist_mode mbist_start}]
 set control_async [get_ports ctl_rst_n]
 
 set_input_delay 0 -clock core_clk $core_async
 set_input_delay 0 -clock ctl_clk  $control_async
 
-# The resets and mbist_start may change at any time and reach only the first
+# The resets and BIST pins may change at any time and reach only the first
 # stage of their synchronizers. Their wire to that stage is bounded to one
 # core_clk period so the synchronizer keeps its full settling time.
 set_max_delay 1120 -ignore_clock_latency -from [concat $core_async $control_async]

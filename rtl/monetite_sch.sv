@@ -164,6 +164,7 @@ module monetite_sch #(
   logic [33:0]       dem_rdata;
   logic              bist_done;
   logic              bist_fail;
+  logic              bist_session_done;
   logic [3:0][63:0]  ingress_rdata;
   logic [3:0][63:0]  egress_rdata;
   logic [3:0][127:0] map_rdata;
@@ -176,6 +177,7 @@ module monetite_sch #(
     .bist_active    (bist_active),
     .mbist_done     (bist_done),
     .mbist_fail     (bist_fail),
+    .session_done   (bist_session_done),
     .bist_result    (bist_result),
     .bist_dem_ce    (bist_dem_ce),
     .bist_dem_we    (bist_dem_we),
@@ -266,9 +268,9 @@ module monetite_sch #(
     .bist_result      (bist_result)
   );
 
-  // The result stays in STATUS after the mode ends; the pins show it only in mode
-  assign mbist_done = bist_done & bist_active;
-  assign mbist_fail = bist_fail & bist_active;
+  // the pins show only this session's run
+  assign mbist_done = bist_session_done & bist_active;
+  assign mbist_fail = bist_fail & bist_session_done & bist_active;
 
   // ----------------------------------------------------------------------------
   // Intake and issue
@@ -284,7 +286,8 @@ module monetite_sch #(
   logic [1:0]  issue_bank;
   logic        issue_retry;
   logic [2:0]  issue_entry;
-  logic [7:0]  issue_stamp;
+  logic [8:0]  issue_stamp;
+  logic        issue_late;
   logic        issue_kill;
   logic        kill_next;
   logic        op_valid;
@@ -295,7 +298,8 @@ module monetite_sch #(
   logic [1:0]  op_bank;
   logic        op_retry;
   logic [2:0]  op_entry;
-  logic [7:0]  op_stamp;
+  logic [8:0]  op_stamp;
+  logic        op_late;
   logic        op_kill;
   logic [15:0] op_egress_odd;
   logic        path_placed;
@@ -327,6 +331,7 @@ module monetite_sch #(
     .retry_limit       (retry_limit),
     .demand_req        (demand_req),
     .demand_addr       (demand_addr),
+    .demand_done       (demand_done),
     .retry_count       (retry_count),
     .bank_full         (bank_full),
     .issue_valid       (issue_valid),
@@ -338,6 +343,7 @@ module monetite_sch #(
     .issue_retry       (issue_retry),
     .issue_entry       (issue_entry),
     .issue_stamp       (issue_stamp),
+    .issue_late        (issue_late),
     .issue_kill        (issue_kill),
     .kill_next         (kill_next),
     .op_valid          (op_valid),
@@ -348,6 +354,7 @@ module monetite_sch #(
     .op_retry          (op_retry),
     .op_entry          (op_entry),
     .op_stamp          (op_stamp),
+    .op_late           (op_late),
     .op_kill           (op_kill),
     .path_placed       (path_placed),
     .reserve_failed    (reserve_failed),
@@ -404,6 +411,7 @@ module monetite_sch #(
     .issue_retry   (issue_retry),
     .issue_entry   (issue_entry),
     .issue_stamp   (issue_stamp),
+    .issue_late    (issue_late),
     .issue_kill    (issue_kill),
     .kill_next     (kill_next),
     .op_valid      (op_valid),
@@ -415,6 +423,7 @@ module monetite_sch #(
     .op_retry      (op_retry),
     .op_entry      (op_entry),
     .op_stamp      (op_stamp),
+    .op_late       (op_late),
     .op_kill       (op_kill),
     .op_egress_odd (op_egress_odd),
     .ingress_busy  (ingress_busy),
@@ -609,7 +618,6 @@ module monetite_sch #(
     .dem_addr        (dem_addr),
     .dem_wdata       (dem_wdata),
     .dem_rdata       (dem_rdata),
-    .demand_done     (demand_done),
     .demand_word     (demand_word),
     .ev_parity_error (ev_parity_error)
   );

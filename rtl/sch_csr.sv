@@ -93,6 +93,10 @@ module sch_csr (
 
   logic        core_ready;
   logic        slave_ready;
+  logic        address_held;
+  logic        data_held;
+  logic        take_address;
+  logic        take_data;
   logic        take_write;
   logic        take_read;
   logic        request;
@@ -121,9 +125,26 @@ module sch_csr (
     core_ready <= ~rst_early & ~rst;
   end
 
-  assign slave_ready = ~request & ~write_response & ~read_response & core_ready & ~ctl_rst_early & ~ctl_rst;
-  assign take_write  = axi_awvalid & axi_wvalid & slave_ready;
-  assign take_read   = axi_arvalid & slave_ready;
+  assign slave_ready  = ~request & ~write_response & ~read_response & core_ready & ~ctl_rst_early & ~ctl_rst;
+  assign axi_awready  = slave_ready & ~address_held;
+  assign axi_wready   = slave_ready & ~data_held;
+  assign axi_arready  = slave_ready;
+  assign take_address = axi_awvalid & axi_awready;
+  assign take_data    = axi_wvalid & axi_wready;
+  assign take_write   = (take_address | address_held) & (take_data | data_held);
+  assign take_read    = axi_arvalid & axi_arready;
+
+  // The address and data handshakes may come at different edges. The first
+  // one is held, with its ready low, until the other completes the write.
+  always_ff @(posedge ctl_clk) begin
+    if (ctl_rst || take_write) begin
+      address_held <= 1'b0;
+      data_held    <= 1'b0;
+    end else begin
+      address_held <= address_held | take_address;
+      data_held    <= data_held | take_data;
+    end
+  end
 
   // A write and a read taken at one edge go to the core as one request.
   always_ff @(posedge ctl_clk) begin
@@ -158,18 +179,17 @@ module sch_csr (
 
   // request fields
   always_ff @(posedge ctl_clk) begin
-    if (take_write) begin
+    if (take_address) begin
       write_address <= axi_awaddr;
-      write_data    <= axi_wdata;
-      write_strobe  <= axi_wstrb;
+    end
+    if (take_data) begin
+      write_data   <= axi_wdata;
+      write_strobe <= axi_wstrb;
     end
     if (take_read)
       read_address <= axi_araddr;
   end
 
-  assign axi_awready = slave_ready;
-  assign axi_wready  = slave_ready;
-  assign axi_arready = slave_ready;
   assign axi_bvalid  = write_response & ~ctl_rst_early & ~ctl_rst;
   assign axi_bresp   = {write_error, 1'b0};
   assign axi_rvalid  = read_response & ~ctl_rst_early & ~ctl_rst;
@@ -279,14 +299,16 @@ module sch_csr (
 
   // The demand word holds needed in 11:0, allocated in 23:12, retries in
   // 27:24, moves in 31:28 and parity in 33:32, so it splits directly into
-  // DEMAND_COUNT and DEMAND_STATUS.
+  // DEMAND_COUNT and DEMAND_STATUS. The intake learns of a new address one
+  // edge after it is written, so a read that ends at that edge is dropped
+  // here.
   always_ff @(posedge clk) begin
     if (rst) begin
       demand_value    <= '0;
       demand_complete <= 1'b0;
     end else if (write_demand_addr) begin
       demand_complete <= 1'b0;
-    end else if (demand_done) begin
+    end else if (demand_done && !demand_req) begin
       demand_value    <= demand_word;
       demand_complete <= 1'b1;
     end

@@ -40,7 +40,6 @@ module sch_demand (
   input  logic [33:0] dem_rdata,
 
   // register read and parity events
-  output logic        demand_done,
   output logic [33:0] demand_word,
   output logic        ev_parity_error
 );
@@ -156,10 +155,8 @@ module sch_demand (
   always_ff @(posedge clk) begin
     if (rst) begin
       ev_parity_error <= 1'b0;
-      demand_done     <= 1'b0;
     end else begin
       ev_parity_error <= op_valid & even_cycle & (parity(stored[31:0]) != stored[PARITY +: 2]);
-      demand_done     <= op_done & (op_kind == KIND_READ);
     end
   end
 

@@ -24,6 +24,7 @@ module sch_intake #(
   input  logic [3:0]  retry_limit,
   input  logic        demand_req,
   input  logic [7:0]  demand_addr,
+  output logic        demand_done,
   output logic [3:0]  retry_count,
 
   // map buffer space
@@ -38,7 +39,8 @@ module sch_intake #(
   output logic [1:0]  issue_bank,
   output logic        issue_retry,
   output logic [2:0]  issue_entry,
-  output logic [7:0]  issue_stamp,
+  output logic [8:0]  issue_stamp,
+  output logic        issue_late,
   output logic        issue_kill,
   output logic        kill_next,
 
@@ -50,7 +52,8 @@ module sch_intake #(
   input  logic [6:0]  op_slot,
   input  logic        op_retry,
   input  logic [2:0]  op_entry,
-  input  logic [7:0]  op_stamp,
+  input  logic [8:0]  op_stamp,
+  input  logic        op_late,
   input  logic        op_kill,
 
   // outcome at the coming edge
@@ -76,7 +79,8 @@ module sch_intake #(
 
   localparam int POINTER_WIDTH = (QUEUE_DEPTH > 1) ? $clog2(QUEUE_DEPTH) : 1;
   localparam int COUNT_WIDTH   = $clog2(QUEUE_DEPTH + 1);
-  localparam int ENTRY_WIDTH   = 22;
+  localparam int ENTRY_WIDTH   = 23;
+  localparam int STORE_DEPTH   = 2 ** POINTER_WIDTH;
 
   // ----------------------------------------------------------------------------
   // Helpers
@@ -151,15 +155,36 @@ module sch_intake #(
   // Edge counter
   // ----------------------------------------------------------------------------
 
-  logic [7:0] edge_count;
+  logic [8:0] edge_count;
+  logic       tick;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       edge_count <= '0;
     end else begin
-      edge_count <= edge_count + 8'd1;
+      edge_count <= edge_count + 9'd1;
     end
   end
+
+  // Waits are stamped in 9 bits, and a request is marked late at the first
+  // tick at which it has waited 256 edges or more. Ticks come every 128
+  // edges, at counts ending in 127, so a request that is not late has waited
+  // under 384 edges and its 9-bit difference is exact. The tick is registered
+  // because it reaches every queue entry.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tick <= 1'b0;
+    end else begin
+      tick <= edge_count[6:0] == 7'd126;
+    end
+  end
+
+  // wait of 256 or more at a tick, from the top two stamp bits
+  function automatic logic waited_long(input logic [1:0] stamp_high, input logic [1:0] count_high);
+    logic [1:0] difference;
+    difference = count_high - stamp_high;
+    return difference[1];
+  endfunction
 
   // ----------------------------------------------------------------------------
   // Beat register
@@ -168,7 +193,9 @@ module sch_intake #(
   logic                         take;
   logic [3:0]                   beat_pending;
   logic [63:0]                  beat_data;
-  logic [7:0]                   beat_stamp;
+  logic [8:0]                   beat_stamp;
+  logic                         beat_late;
+  logic                         beat_late_next;
   logic                         beat_clk;
   logic [3:0][3:0]              lane_ingress;
   logic [3:0][ENTRY_WIDTH-1:0]  lane_entry;
@@ -188,6 +215,16 @@ module sch_intake #(
   always_ff @(posedge beat_clk) begin
     beat_data  <= req_data;
     beat_stamp <= edge_count;
+  end
+
+  assign beat_late_next = beat_late | (tick & waited_long(beat_stamp[8:7], edge_count[8:7]));
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      beat_late <= 1'b0;
+    end else begin
+      beat_late <= beat_late_next;
+    end
   end
 
   // A lane waits behind a lower pending lane of the same IM, to keep the port
@@ -230,15 +267,18 @@ module sch_intake #(
   logic [15:0]                  queue_pop;
   logic [15:0][ENTRY_WIDTH-1:0] queue_word;
   logic [15:0][ENTRY_WIDTH-1:0] head_word;
+  logic [15:0]                  head_late;
   logic [15:0]                  queue_ready;
 
   for (genvar x = 0; x < 16; x++) begin : g_queue
     logic [COUNT_WIDTH-1:0]                  count;
     logic [POINTER_WIDTH-1:0]                head;
     logic [POINTER_WIDTH-1:0]                tail;
-    logic [QUEUE_DEPTH-1:0][ENTRY_WIDTH-1:0] store;
+    logic [STORE_DEPTH-1:0][ENTRY_WIDTH-1:0] store;
+    logic [STORE_DEPTH-1:0]                  store_late;
     logic [3:0]                              lane_here;
     logic                                    head_reserve;
+    logic                                    late_clk;
 
     // push from the lanes
     for (genvar l = 0; l < 4; l++) begin : g_push
@@ -246,6 +286,13 @@ module sch_intake #(
     end
 
     assign queue_push[x] = |lane_here;
+
+    cell_clock_gate u_late_gate (
+      .clk         (clk),
+      .enable      (tick | queue_push[x]),
+      .test_enable (scan_en),
+      .gated_clk   (late_clk)
+    );
 
     always_comb begin
       queue_word[x] = '0;
@@ -257,6 +304,7 @@ module sch_intake #(
     for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_entry
       logic                   entry_clk;
       logic [ENTRY_WIDTH-1:0] entry;
+      logic                   late;
 
       cell_clock_gate u_entry_gate (
         .clk         (clk),
@@ -269,7 +317,22 @@ module sch_intake #(
         entry <= queue_word[x];
       end
 
-      assign store[e] = entry;
+      always_ff @(posedge late_clk) begin
+        if (queue_push[x] && tail == POINTER_WIDTH'(e)) begin
+          late <= beat_late_next;
+        end else begin
+          late <= late | (tick & waited_long(entry[8:7], edge_count[8:7]));
+        end
+      end
+
+      assign store[e]      = entry;
+      assign store_late[e] = late;
+    end
+
+    // codes past the last entry
+    for (genvar e = QUEUE_DEPTH; e < STORE_DEPTH; e++) begin : g_unused
+      assign store[e]      = '0;
+      assign store_late[e] = 1'b0;
     end
 
     always_ff @(posedge clk) begin
@@ -288,14 +351,13 @@ module sch_intake #(
       end
     end
 
-    assign queue_full[x] = count == COUNT_WIDTH'(QUEUE_DEPTH);
-    // The pointer never passes QUEUE_DEPTH - 1, but with a depth that is not a
-    // power of two the unused codes would read outside the array.
-    assign head_word[x]  = (head < POINTER_WIDTH'(QUEUE_DEPTH)) ? store[head] : '0;
+    assign queue_full[x]  = count == COUNT_WIDTH'(QUEUE_DEPTH);
+    assign head_word[x]   = store[head];
+    assign head_late[x]   = store_late[head];
 
     // reserves held for map buffer space
-    assign head_reserve   = ~head_word[x][19];
-    assign queue_ready[x] = (count != '0) & ~(head_reserve & bank_full[head_word[x][21:20]]);
+    assign head_reserve   = ~head_word[x][20];
+    assign queue_ready[x] = (count != '0) & ~(head_reserve & bank_full[head_word[x][22:21]]);
   end
 
   // ----------------------------------------------------------------------------
@@ -443,10 +505,14 @@ module sch_intake #(
 
   logic                   demand_pending;
   logic [7:0]             demand_pair;
+  logic                   read_issued;
+  logic                   read_selected;
+  logic                   read_finish;
   logic [3:0]             round_robin;
   logic [15:0]            round_robin_mask;
   logic [15:0]            queue_pick;
   logic [ENTRY_WIDTH-1:0] queue_chosen;
+  logic                   late_chosen;
   logic [14:0]            retry_chosen;
   logic [2:0]             retry_index;
   logic [1:0]             next_kind;
@@ -457,14 +523,16 @@ module sch_intake #(
 
   // issue priority
   assign queue_pick   = pick_from(queue_ready, round_robin_mask);
-  assign choose_read  = demand_pending;
-  assign choose_retry = ~demand_pending & (|retry_ready);
-  assign choose_queue = ~demand_pending & ~(|retry_ready) & (|queue_ready);
+  assign choose_read  = demand_pending & ~read_issued & ~read_selected;
+  assign choose_retry = ~choose_read & (|retry_ready);
+  assign choose_queue = ~choose_read & ~(|retry_ready) & (|queue_ready);
 
   always_comb begin
     queue_chosen = '0;
+    late_chosen  = 1'b0;
     for (int x = 0; x < 16; x++) begin
       queue_chosen = queue_chosen | (head_word[x] & {ENTRY_WIDTH{queue_pick[x]}});
+      late_chosen  = late_chosen | (head_late[x] & queue_pick[x]);
     end
     retry_chosen = '0;
     retry_index  = '0;
@@ -488,11 +556,11 @@ module sch_intake #(
       next_slot    = retry_chosen[6:0];
       next_bank    = bank_of(retry_chosen[9:8], retry_chosen[1:0]);
     end else begin
-      next_kind    = queue_chosen[19] ? KIND_RELEASE : KIND_RESERVE;
+      next_kind    = queue_chosen[20] ? KIND_RELEASE : KIND_RESERVE;
       next_ingress = encode(queue_pick);
-      next_egress  = queue_chosen[18:15];
-      next_slot    = queue_chosen[14:8];
-      next_bank    = queue_chosen[21:20];
+      next_egress  = queue_chosen[19:16];
+      next_slot    = queue_chosen[15:9];
+      next_bank    = queue_chosen[22:21];
     end
   end
 
@@ -517,7 +585,8 @@ module sch_intake #(
       issue_bank    <= next_bank;
       issue_retry   <= choose_retry;
       issue_entry   <= retry_index;
-      issue_stamp   <= queue_chosen[7:0];
+      issue_stamp   <= queue_chosen[8:0];
+      issue_late    <= late_chosen;
       issue_kill    <= retry_cancel & choose_retry & (|(retry_pick & cancel_pick));
     end
   end
@@ -537,6 +606,11 @@ module sch_intake #(
     end
   end
 
+  // A demand read stays pending until its word is written. A new address
+  // replaces the read in flight, and the BIST mode empties the pipeline that
+  // carries it; in both cases the read is issued again.
+  assign read_finish = op_valid & odd_cycle & (op_kind == KIND_READ) & read_selected & ~demand_req;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       demand_pending <= 1'b0;
@@ -544,8 +618,27 @@ module sch_intake #(
     end else if (demand_req) begin
       demand_pending <= 1'b1;
       demand_pair    <= demand_addr;
-    end else if (odd_cycle && choose_read) begin
+    end else if (read_finish) begin
       demand_pending <= 1'b0;
+    end
+  end
+
+  // read in the issue and operation registers
+  always_ff @(posedge clk) begin
+    if (flush || demand_req) begin
+      read_issued   <= 1'b0;
+      read_selected <= 1'b0;
+    end else if (odd_cycle) begin
+      read_issued   <= choose_read;
+      read_selected <= read_issued;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      demand_done <= 1'b0;
+    end else begin
+      demand_done <= read_finish;
     end
   end
 
@@ -573,9 +666,13 @@ module sch_intake #(
     end
   end
 
+  logic [8:0] wait_edges;
+
+  assign wait_edges = edge_count - op_stamp;
+
   always_ff @(posedge clk) begin
     if (op_done) begin
-      lat_cycles <= edge_count - op_stamp;
+      lat_cycles <= (op_late || wait_edges[8]) ? 8'hFF : wait_edges[7:0];
     end
   end
 

@@ -11,6 +11,7 @@ module sch_mbist (
   output logic         bist_active,
   output logic         mbist_done,
   output logic         mbist_fail,
+  output logic         session_done,
   output logic [12:0]  bist_result,
 
   // demand table
@@ -42,7 +43,7 @@ module sch_mbist (
   // ==========================================================================
 
   logic start_level;
-  logic start_previous;
+  logic start_armed;
   logic start;
 
   sync_bit u_sync_mode (
@@ -59,14 +60,16 @@ module sch_mbist (
     .q   (start_level)
   );
 
+  // The two synchronizers can resolve one edge apart, so the start is the
+  // rise of both levels together, whichever comes first.
   always_ff @(posedge clk) begin
     if (rst)
-      start_previous <= 1'b0;
+      start_armed <= 1'b0;
     else
-      start_previous <= start_level;
+      start_armed <= bist_active & start_level;
   end
 
-  assign start = bist_active & start_level & ~start_previous;
+  assign start = bist_active & start_level & ~start_armed;
 
   // ==========================================================================
   // Sequencers
@@ -172,6 +175,7 @@ module sch_mbist (
 
   logic [12:0] mismatch;
   logic        run;
+  logic        run_end;
 
   // A solid background lets each comparison be a wide AND or OR.
   always_comb begin
@@ -181,6 +185,8 @@ module sch_mbist (
     for (int bank = 0; bank < 4; bank++)
       mismatch[9 + bank] = check[0] && (expected[0] ? !(&map_rdata[128*bank +: 128]) : (|map_rdata[128*bank +: 128]));
   end
+
+  assign run_end = bist_active & run & ~busy[0] & ~busy[1] & ~check[0] & ~check[1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -197,11 +203,21 @@ module sch_mbist (
       bist_result <= bist_result | mismatch;
       if (!bist_active) begin
         run <= 1'b0;
-      end else if (run && !busy[0] && !busy[1] && !check[0] && !check[1]) begin
+      end else if (run_end) begin
         run        <= 1'b0;
         mbist_done <= 1'b1;
         mbist_fail <= |bist_result;
       end
+    end
+  end
+
+  // The flags above stay for STATUS. The pins show only a run that ended
+  // since the mode last rose.
+  always_ff @(posedge clk) begin
+    if (rst || !bist_active || start) begin
+      session_done <= 1'b0;
+    end else if (run_end) begin
+      session_done <= 1'b1;
     end
   end
 

@@ -19,7 +19,8 @@ module sch_select (
   input  logic [1:0]        issue_bank,
   input  logic              issue_retry,
   input  logic [2:0]        issue_entry,
-  input  logic [7:0]        issue_stamp,
+  input  logic [8:0]        issue_stamp,
+  input  logic              issue_late,
   input  logic              issue_kill,
   input  logic              kill_next,
 
@@ -32,7 +33,8 @@ module sch_select (
   output logic [1:0]        op_bank,
   output logic              op_retry,
   output logic [2:0]        op_entry,
-  output logic [7:0]        op_stamp,
+  output logic [8:0]        op_stamp,
+  output logic              op_late,
   output logic              op_kill,
   output logic [15:0]       op_egress_odd,
 
@@ -123,6 +125,7 @@ module sch_select (
       op_retry   <= issue_retry;
       op_entry   <= issue_entry;
       op_stamp   <= issue_stamp;
+      op_late    <= issue_late;
       op_kill    <= issue_kill | kill_next;
 
       ingress_select <= 16'(1) << issue_ingress;

@@ -158,32 +158,19 @@ from   = ["core_rst_n", "ctl_rst_n"]
 modes  = ["shift"]
 reason = "in test_mode the tester drives the resets straight to the registers, and they stay still during a shift"
 
-# The BIST start is a level from outside, taken by a two-flop
-# synchronizer. mbist_mode goes through the same kind of synchronizer,
-# but every timed mode holds it by case analysis, so it is no crossing.
+# The BIST pins are levels from outside, each taken by a two-flop
+# synchronizer. In shift the scan enable cuts them off at the first stage.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["mbist_start"]
+from   = ["mbist_mode", "mbist_start"]
 modes  = ["func", "mbist"]
-reason = "outside BIST start pin, synchronized in u_mbist.u_sync_start"
+reason = "outside BIST pins, synchronized in u_mbist.u_sync_mode and u_mbist.u_sync_start"
 
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by location after global placement"
-
-# ------------------------------------------------------------------
-# Coverage
-# ------------------------------------------------------------------
-
-# The head pointer wraps from QUEUE_DEPTH - 1 to 0, so at a depth of 6
-# it never holds 6 or 7, and the guard that keeps those codes inside
-# the array never takes its else arm.
-[[coverage.exclude]]
-module = "sch_intake"
-text   = ["(head < POINTER_WIDTH'(QUEUE_DEPTH)) ? store[head] : '0"]
-reason = "the head pointer wraps at QUEUE_DEPTH - 1, so the out-of-range codes that select 0 never occur"
 
 # ------------------------------------------------------------------
 # Structure

@@ -25,7 +25,8 @@ module issue_hold (
   input  logic [6:0]  op_slot,
   input  logic        op_retry,
   input  logic [2:0]  op_entry,
-  input  logic [7:0]  op_stamp,
+  input  logic [8:0]  op_stamp,
+  input  logic        op_late,
   input  logic        op_kill,
   input  logic        path_placed,
   input  logic        reserve_failed,
@@ -67,6 +68,7 @@ module issue_hold (
   // ==========================================================================
 
   logic       intake_ready;
+  logic       demand_done;
   logic [3:0] retry_count;
   logic       issue_valid;
   logic [1:0] issue_kind;
@@ -76,7 +78,8 @@ module issue_hold (
   logic [1:0] issue_bank;
   logic       issue_retry;
   logic [2:0] issue_entry;
-  logic [7:0] issue_stamp;
+  logic [8:0] issue_stamp;
+  logic       issue_late;
   logic       issue_kill;
   logic       kill_next;
   logic       retry_enter;
@@ -106,6 +109,7 @@ module issue_hold (
     .retry_limit       (retry_limit),
     .demand_req        (demand_req),
     .demand_addr       (demand_addr),
+    .demand_done       (demand_done),
     .retry_count       (retry_count),
     .bank_full         (bank_full),
     .issue_valid       (issue_valid),
@@ -117,6 +121,7 @@ module issue_hold (
     .issue_retry       (issue_retry),
     .issue_entry       (issue_entry),
     .issue_stamp       (issue_stamp),
+    .issue_late        (issue_late),
     .issue_kill        (issue_kill),
     .kill_next         (kill_next),
     .op_valid          (op_valid),
@@ -127,6 +132,7 @@ module issue_hold (
     .op_retry          (op_retry),
     .op_entry          (op_entry),
     .op_stamp          (op_stamp),
+    .op_late           (op_late),
     .op_kill           (op_kill),
     .path_placed       (path_placed),
     .reserve_failed    (reserve_failed),
