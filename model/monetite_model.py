@@ -218,11 +218,17 @@ class Scheduler:
         unstated, so the pointer is marked unknown and exact CM choices are
         not checked until the next core reset.
         """
-        self.clear_schedule()
-        self.pointer_known = False
+        self.bist_mode()
         self.bist_result = result
         self.bist_done = True
         self.bist_failed = result != 0
+
+    def bist_mode(self):
+        """The BIST mode entered and left with no run. The sweep clears the
+        schedule and restarts the frame count, and BIST_RESULT and STATUS keep
+        the last run's result."""
+        self.clear_schedule()
+        self.pointer_known = False
         self.frame = 0
 
     # counters

@@ -47,6 +47,11 @@ module monetite_sch_tb;
   localparam logic [7:0] OP_SLOT_TIMING   = 8'h27;
   localparam logic [7:0] OP_TEST_MODE     = 8'h28;
   localparam logic [7:0] OP_RETRY_RACE    = 8'h29;
+  localparam logic [7:0] OP_SPLIT_WRITE   = 8'h2A;
+  localparam logic [7:0] OP_DEMAND_RACE   = 8'h2B;
+  localparam logic [7:0] OP_DEMAND_BIST   = 8'h2C;
+  localparam logic [7:0] OP_BIST_SESSION  = 8'h2D;
+  localparam logic [7:0] OP_LATENCY_LOAD  = 8'h2E;
 
   // registers
   localparam logic [11:0] REG_ID            = 12'h000;
@@ -172,7 +177,11 @@ module monetite_sch_tb;
   logic         pin_mbist_mode;
   logic         pin_mbist_start;
 
+`ifdef QUEUE_DEPTH
+  monetite_sch #(.QUEUE_DEPTH(`QUEUE_DEPTH)) dut (
+`else
   monetite_sch dut (
+`endif
     .core_clk    (core_clk),
     .ctl_clk     (ctl_clk),
     .scan_clk    (scan_clk),
@@ -256,6 +265,7 @@ module monetite_sch_tb;
   longint      mbist_low_cycles;
   logic        write_open;
   logic        read_open;
+  logic        lone_handshake;
   longint      handshake_edges [$];
 
   function automatic void drive_pins();
@@ -309,7 +319,7 @@ module monetite_sch_tb;
         fail("bvalid with no write open");
       if (axi_rvalid && !read_open)
         fail("rvalid with no read open");
-      if (axi_awready != axi_wready)
+      if (axi_awready != axi_wready && !lone_handshake)
         fail("awready and wready differ");
     end
   end
@@ -560,6 +570,17 @@ module monetite_sch_tb;
   function automatic logic [15:0] request(input logic op, input int ingress, input int egress, input int slot);
     return {op, 4'(ingress), 4'(egress), 7'(slot)};
   endfunction
+
+  // edge that took each request, while logged
+  longint taken_edges [$];
+  logic   taken_log;
+
+  always @(posedge core_clk) begin
+    if (taken_log && s_req_ready)
+      for (int lane = 0; lane < 4; lane++)
+        if (pin_req_valid[lane])
+          taken_edges.push_back(cycle);
+  end
 
   // ==========================================================================
   // AXI4-Lite master
@@ -2066,6 +2087,493 @@ module monetite_sch_tb;
   endtask
 
   // ==========================================================================
+  // test=registers: address and data handshakes at different edges
+  // ==========================================================================
+
+  // The first channel is presented alone and dropped after its handshake.
+  // The other follows after gap edges with neither valid, and the write is
+  // taken at its own handshake. In between, only the ready of the channel
+  // still open may be 1.
+  task automatic split_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobes,
+                             input logic address_first, input int gap);
+    string  order;
+    string  channel;
+    logic   wrong_ready;
+    longint start;
+    if (address_first) begin
+      order   = "address first";
+      channel = "address";
+    end else begin
+      order   = "data first";
+      channel = "data";
+    end
+
+    @(posedge ctl_clk);
+    if (address_first) begin
+      axi_awaddr  = address;
+      axi_awvalid = 1'b1;
+    end else begin
+      axi_wdata  = data;
+      axi_wstrb  = strobes;
+      axi_wvalid = 1'b1;
+    end
+
+    // first handshake, with the slave idle
+    @(posedge ctl_clk);
+    axi_awvalid = 1'b0;
+    axi_wvalid  = 1'b0;
+    if (!(s_awready && s_wready && s_arready)) begin
+      fail($sformatf("split write to 0x%03h, %s: slave not idle", address, order));
+      return;
+    end
+    lone_handshake = 1'b1;
+    wrong_ready = 1'b0;
+    for (int index = 0; index < gap; index++) begin
+      @(posedge ctl_clk);
+      if (!wrong_ready && (s_awready == address_first || s_wready != address_first)) begin
+        fail($sformatf("split write to 0x%03h, %s: awready %0d wready %0d after the lone %s handshake",
+                       address, order, s_awready, s_wready, channel));
+        wrong_ready = 1'b1;
+      end
+    end
+
+    // second handshake takes the write
+    if (address_first) begin
+      axi_wdata  = data;
+      axi_wstrb  = strobes;
+      axi_wvalid = 1'b1;
+    end else begin
+      axi_awaddr  = address;
+      axi_awvalid = 1'b1;
+    end
+    start = cycle;
+    forever begin
+      @(posedge ctl_clk);
+      if (address_first ? s_wready : s_awready)
+        break;
+      if (cycle - start > 128) begin
+        fail($sformatf("split write to 0x%03h, %s: second handshake not taken", address, order));
+        axi_awvalid    = 1'b0;
+        axi_wvalid     = 1'b0;
+        lone_handshake = 1'b0;
+        return;
+      end
+    end
+    axi_awvalid    = 1'b0;
+    axi_wvalid     = 1'b0;
+    lone_handshake = 1'b0;
+    aw_edge        = cycle;
+    write_open     = 1'b1;
+    if (address == REG_CM_DISABLE) begin
+      cm_mask_inflight = merge_mask(cm_mask_value, data, strobes);
+      cm_check &= cm_mask_inflight;
+    end
+
+    // one response within 64 ctl_clk edges
+    start = cycle;
+    forever begin
+      @(posedge ctl_clk);
+      if (s_bvalid)
+        break;
+      if (cycle - start > 128) begin
+        fail($sformatf("split write to 0x%03h, %s: no write response 64 ctl_clk edges after both handshakes",
+                       address, order));
+        write_open       = 1'b0;
+        cm_mask_inflight = 16'hFFFF;
+        return;
+      end
+    end
+    write_open       = 1'b0;
+    cm_mask_inflight = 16'hFFFF;
+    if (s_bresp !== OKAY)
+      fail($sformatf("split write to 0x%03h, %s: response %0d", address, order, s_bresp));
+    else if (address == REG_CM_DISABLE) begin
+      cm_mask_value = merge_mask(cm_mask_value, data, strobes);
+      cm_mask_since = cycle;
+    end
+    $display("split write to 0x%03h, %s: taken at edge %0d, answered at %0d", address, order, aw_edge, cycle);
+  endtask
+
+  // ==========================================================================
+  // test=registers: a second DEMAND_ADDR write during the first read
+  // ==========================================================================
+
+  // The second write is presented as soon as the first is taken, so the
+  // slave takes it at the first edge after the first is answered, while
+  // the first read is in flight. DEMAND_STATUS and then DEMAND_COUNT are
+  // read likewise, from the first edge after the second write is answered.
+  // A read that sees bit 31 must get the second pair's word in both.
+  task automatic demand_race(input logic [7:0] first, input logic [7:0] second, input logic [31:0] count,
+                             input logic [31:0] status);
+    logic [31:0] seen_status;
+    logic [31:0] seen_count;
+    longint      write_edges [2];
+    longint      start;
+    int          writes;
+    int          reads;
+    int          answers;
+    int          polls;
+
+    @(posedge ctl_clk);
+    axi_awaddr  = REG_DEMAND_ADDR;
+    axi_wdata   = {24'd0, first};
+    axi_wstrb   = 4'hF;
+    axi_awvalid = 1'b1;
+    axi_wvalid  = 1'b1;
+    writes  = 0;
+    reads   = 0;
+    answers = 0;
+    start   = cycle;
+    while (answers < 2) begin
+      @(posedge ctl_clk);
+      if (s_bvalid) begin
+        write_open = 1'b0;
+        if (s_bresp !== OKAY)
+          fail($sformatf("demand race: DEMAND_ADDR write response %0d", s_bresp));
+      end
+      if (s_rvalid) begin
+        read_open = 1'b0;
+        if (answers == 0)
+          seen_status = s_rdata;
+        else
+          seen_count = s_rdata;
+        answers++;
+      end
+      if (s_awvalid && s_awready && s_wvalid && s_wready) begin
+        write_open          = 1'b1;
+        write_edges[writes] = cycle;
+        writes++;
+        if (writes == 1) begin
+          axi_wdata = {24'd0, second};
+        end else begin
+          axi_awvalid = 1'b0;
+          axi_wvalid  = 1'b0;
+          axi_araddr  = REG_DEMAND_STATUS;
+          axi_arvalid = 1'b1;
+        end
+      end
+      if (s_arvalid && s_arready) begin
+        read_open = 1'b1;
+        reads++;
+        if (reads == 1)
+          axi_araddr = REG_DEMAND_COUNT;
+        else
+          axi_arvalid = 1'b0;
+      end
+      if (cycle - start > 400) begin
+        fail("demand race: accesses not answered");
+        axi_awvalid = 1'b0;
+        axi_wvalid  = 1'b0;
+        axi_arvalid = 1'b0;
+        write_open  = 1'b0;
+        read_open   = 1'b0;
+        return;
+      end
+    end
+    $display("demand race: pair 0x%02h written %0d edges after pair 0x%02h, STATUS 0x%08h COUNT 0x%08h",
+             second, write_edges[1] - write_edges[0], first, seen_status, seen_count);
+    if (seen_status[31] && (seen_status != status || seen_count != count))
+      fail($sformatf("demand race: bit 31 set with STATUS 0x%08h COUNT 0x%08h, pair 0x%02h gives 0x%08h 0x%08h",
+                     seen_status, seen_count, second, status, count));
+
+    polls = 0;
+    while (!seen_status[31] && polls < 50) begin
+      read_value(REG_DEMAND_STATUS, seen_status);
+      polls++;
+    end
+    read_value(REG_DEMAND_COUNT, seen_count);
+    if (seen_status != status || seen_count != count)
+      fail($sformatf("demand race: pair 0x%02h ends with STATUS 0x%08h COUNT 0x%08h, expected 0x%08h 0x%08h",
+                     second, seen_status, seen_count, status, count));
+  endtask
+
+  // ==========================================================================
+  // test=bist: a demand read in flight when the BIST mode starts
+  // ==========================================================================
+
+  // The mode rises delay cycles after the edge that takes the DEMAND_ADDR
+  // write and falls 40 cycles later with no BIST run. The read must
+  // complete after the sweep, on the swept word.
+  task automatic demand_across_bist(input logic [7:0] pair, input int delay, input logic [31:0] count,
+                                    input logic [31:0] status);
+    logic [31:0] seen_status;
+    logic [31:0] seen_count;
+    logic        answered;
+    longint      taken;
+    int          polls;
+
+    answered = 1'b0;
+    fork
+      begin
+        write_okay(REG_DEMAND_ADDR, {24'd0, pair});
+        answered = 1'b1;
+      end
+    join_none
+    while (!write_open && !answered)
+      @(posedge core_clk);
+    taken = aw_edge;
+    while (cycle < taken + delay)
+      @(posedge core_clk);
+    mbist_mode       = 1'b1;
+    bursts_suspended = 1'b1;
+    wait_cycles(40);
+    while (!answered)
+      @(posedge core_clk);
+    mbist_mode       = 1'b0;
+    bursts_suspended = 1'b0;
+    await_sweep("demand across BIST");
+
+    polls = 0;
+    do begin
+      read_value(REG_DEMAND_STATUS, seen_status);
+      polls++;
+    end while (!seen_status[31] && polls < 50);
+    read_value(REG_DEMAND_COUNT, seen_count);
+    if (!seen_status[31])
+      fail($sformatf("demand across BIST: read of pair 0x%02h, mode raised %0d cycles after the write, never completed",
+                     pair, delay));
+    else if (seen_status != status || seen_count != count)
+      fail($sformatf("demand across BIST: pair 0x%02h reads STATUS 0x%08h COUNT 0x%08h, swept word gives 0x%08h 0x%08h",
+                     pair, seen_status, seen_count, status, count));
+  endtask
+
+  // ==========================================================================
+  // test=bist and test=bist_fault: BIST sessions after the first
+  // ==========================================================================
+
+  // March C- makes 10 operations a word on 256 words, so no run can end
+  // sooner than this after its start.
+  localparam longint BIST_LEAST_CYCLES = 2560;
+
+  logic   session_watch;
+  longint session_early;
+
+  always @(posedge core_clk) begin
+    if (session_watch && session_early < 0 && (s_mbist_done || s_mbist_fail))
+      session_early = cycle;
+  end
+
+  // mbist_start rises offset cycles after mbist_mode, or before it when
+  // offset is negative, and both stay high until the run ends. From the
+  // mode's rise the done and fail pins must stay 0 until this session's run
+  // has ended. With the start after the mode, STATUS must still give the
+  // last run's result (previous, fail and done) until the start.
+  task automatic bist_session(input int offset, input logic expect_fail, input logic [12:0] result,
+                              input logic [1:0] previous);
+    longint      mode_rise;
+    longint      run_start;
+    longint      finished;
+    logic [31:0] data;
+
+    @(posedge core_clk);
+    if (offset < 0) begin
+      mbist_start = 1'b1;
+      wait_cycles(-offset);
+    end
+    mbist_mode       = 1'b1;
+    bursts_suspended = 1'b1;
+    mode_rise        = cycle;
+    session_early    = -1;
+    session_watch    = 1'b1;
+    if (offset > 0) begin
+      read_value(REG_STATUS, data);
+      if (data[2:1] != previous)
+        fail($sformatf("bist session: STATUS reads 0x%08h before the start, last run gives done %0d fail %0d",
+                       data, previous[0], previous[1]));
+      while (cycle < mode_rise + offset)
+        @(posedge core_clk);
+      mbist_start = 1'b1;
+    end
+    run_start = cycle;
+
+    while (!s_mbist_done) begin
+      @(posedge core_clk);
+      if (cycle - run_start > 3 * BIST_LEAST_CYCLES) begin
+        fail($sformatf("bist session: no BIST ran, mbist_done low %0d cycles after both pins rose", cycle - run_start));
+        break;
+      end
+    end
+    finished      = cycle;
+    session_watch = 1'b0;
+    $display("bist session: start %0d cycles after the mode, done %0d cycles after both pins rose, fail %0d",
+             offset, finished - run_start, s_mbist_fail);
+    if (session_early >= 0 && session_early < finished)
+      fail($sformatf("bist session: mbist_done %0d mbist_fail %0d at edge %0d, %0d cycles after the mode rose",
+                     s_mbist_done, s_mbist_fail, session_early, session_early - mode_rise));
+    if (s_mbist_done && finished - run_start < BIST_LEAST_CYCLES)
+      fail($sformatf("bist session: mbist_done rose %0d cycles after both pins rose, before a BIST could end",
+                     finished - run_start));
+    if (s_mbist_done && s_mbist_fail !== expect_fail)
+      fail($sformatf("bist session: mbist_fail %0d, expected %0d", s_mbist_fail, expect_fail));
+    read_expect(REG_BIST_RESULT, {19'd0, result}, "bist session BIST_RESULT");
+    read_value(REG_STATUS, data);
+    if (data[2:1] != {expect_fail, 1'b1})
+      fail($sformatf("bist session: STATUS reads 0x%08h after the run", data));
+
+    mbist_start = 1'b0;
+    wait_cycles(16);
+    if (!s_mbist_done || s_mbist_fail !== expect_fail)
+      fail("bist session: mbist_done or mbist_fail did not hold");
+    @(posedge core_clk);
+    mbist_mode       = 1'b0;
+    bursts_suspended = 1'b0;
+    await_sweep("bist session");
+  endtask
+
+  // ==========================================================================
+  // test=latency: waits past 256 edges
+  // ==========================================================================
+
+  // A read of COMPLETED taken at an edge counts the writes made before that
+  // edge. A request that it does not count and that the port took this many
+  // edges before has waited past 256 edges, with two to spare.
+  localparam longint LONG_WAIT = 258;
+
+`ifdef QUEUE_DEPTH
+  localparam int BENCH_QUEUE_DEPTH = `QUEUE_DEPTH;
+`else
+  localparam int BENCH_QUEUE_DEPTH = 6;
+`endif
+
+  function automatic int taken_before(input longint limit);
+    int count;
+    count = 0;
+    foreach (taken_edges[index])
+      if (taken_edges[index] <= limit)
+        count++;
+    return count;
+  endfunction
+
+  // The beats keep every queue full while DEMAND_ADDR is written back to
+  // back, each write taken at one edge with a read of COMPLETED or LATENCY.
+  // The demand reads issue first, so the waits grow. Where COMPLETED shows
+  // that a request has waited past 256 edges, the largest LATENCY field must
+  // read 255, and the last field as well once that holds for the last
+  // request taken. The lone request then reads as an idle one.
+  task automatic latency_load(input int first_line, input int beats, input logic [7:0] pair,
+                              input logic [15:0] lone);
+    logic [31:0] completed_start;
+    logic [31:0] data;
+    logic [31:0] latency;
+    logic        reading_latency;
+    logic        next_latency;
+    longint      read_taken;
+    longint      long_edge;
+    longint      tail_wait;
+    longint      last_take;
+    longint      start;
+    int          total;
+    int          completed;
+    int          largest;
+
+    total = 0;
+    for (int index = 0; index < beats; index++) begin
+      stream_beats.push_back(program_lines[first_line + index][67:0]);
+      total += $countones(program_lines[first_line + index][67:64]);
+    end
+    read_value(REG_COMPLETED, completed_start);
+    taken_edges.delete();
+    taken_log = 1'b1;
+    stream_start();
+
+    long_edge       = -1;
+    tail_wait       = 0;
+    last_take       = -1;
+    largest         = 0;
+    completed       = 0;
+    reading_latency = 1'b0;
+    next_latency    = 1'b0;
+    read_taken      = 0;
+    start           = cycle;
+    @(posedge ctl_clk);
+    axi_awaddr  = REG_DEMAND_ADDR;
+    axi_wdata   = {24'd0, pair};
+    axi_wstrb   = 4'hF;
+    axi_araddr  = REG_COMPLETED;
+    axi_awvalid = 1'b1;
+    axi_wvalid  = 1'b1;
+    axi_arvalid = 1'b1;
+    forever begin
+      @(posedge ctl_clk);
+      if (s_bvalid) begin
+        write_open = 1'b0;
+        if (s_bresp !== OKAY)
+          fail($sformatf("latency load: DEMAND_ADDR write response %0d", s_bresp));
+      end
+      if (s_rvalid) begin
+        read_open = 1'b0;
+        if (s_rresp !== OKAY)
+          fail($sformatf("latency load: read response %0d", s_rresp));
+        if (reading_latency) begin
+          latency = s_rdata;
+          if (latency[31:16] != 0 || latency[7:0] > latency[15:8] || int'(latency[15:8]) < largest)
+            fail($sformatf("latency load: LATENCY reads 0x%08h after a largest field of %0d", latency, largest));
+          largest = latency[15:8];
+        end else begin
+          completed = s_rdata - completed_start;
+          if (taken_edges.size() == total)
+            last_take = taken_edges[total - 1];
+          if (long_edge < 0 && completed < taken_before(read_taken - LONG_WAIT))
+            long_edge = read_taken;
+          if (last_take >= 0 && completed < total)
+            tail_wait = read_taken - last_take;
+          if (completed >= total) begin
+            axi_awvalid = 1'b0;
+            axi_wvalid  = 1'b0;
+            axi_arvalid = 1'b0;
+            break;
+          end
+        end
+      end
+      if (s_awvalid && s_awready && s_wvalid && s_wready)
+        write_open = 1'b1;
+      if (s_arvalid && s_arready) begin
+        read_open       = 1'b1;
+        read_taken      = cycle;
+        reading_latency = next_latency;
+        next_latency    = !next_latency;
+        axi_araddr      = next_latency ? REG_LATENCY : REG_COMPLETED;
+      end
+      if (cycle - start > 40000) begin
+        fail($sformatf("latency load: %0d of %0d requests completed", completed, total));
+        axi_awvalid = 1'b0;
+        axi_wvalid  = 1'b0;
+        axi_arvalid = 1'b0;
+        break;
+      end
+    end
+    wait_cycles(8);
+    write_open = 1'b0;
+    read_open  = 1'b0;
+    taken_log  = 1'b0;
+    stream_join();
+
+    // The request that completes last was taken by the last beat's edge.
+    read_value(REG_LATENCY, data);
+    $display("latency load: %0d requests, last beat at edge %0d, requests still waiting %0d edges after it, LATENCY 0x%08h",
+             total, last_take, tail_wait, data);
+    if (long_edge >= 0)
+      $display("latency load: a request taken by edge %0d was still waiting at edge %0d", long_edge - LONG_WAIT, long_edge);
+    if (tail_wait >= LONG_WAIT && data[15:0] != 16'hFFFF)
+      fail($sformatf("latency load: LATENCY reads 0x%08h after the last request waited %0d edges or more", data, tail_wait));
+    else if (long_edge >= 0 && data[15:8] != 8'hFF)
+      fail($sformatf("latency load: largest LATENCY field %0d after a wait past %0d edges", data[15:8], LONG_WAIT));
+
+    // Queues of fewer than 6 entries hold too few requests for such waits.
+    if (tail_wait < LONG_WAIT && BENCH_QUEUE_DEPTH >= 6)
+      fail($sformatf("latency load: the last beat waited only %0d edges", tail_wait));
+    else if (tail_wait < LONG_WAIT)
+      $display("latency load: %0d-entry queues, no wait of 256 edges to judge", BENCH_QUEUE_DEPTH);
+
+    // a lone request afterwards
+    send_beat({48'd0, lone}, 4'b0001, 1'b0);
+    wait_cycles(12);
+    read_value(REG_LATENCY, latency);
+    if (latency[7:0] < 6 || latency[7:0] > 8 || latency[15:8] != data[15:8] || latency[31:16] != 0)
+      fail($sformatf("latency load: LATENCY reads 0x%08h after a lone request, 0x%08h before", latency, data));
+  endtask
+
+  // ==========================================================================
   // Command interpreter
   // ==========================================================================
 
@@ -2240,6 +2748,24 @@ module monetite_sch_tb;
         OP_RETRY_RACE:
           retry_race();
 
+        OP_SPLIT_WRITE:
+          split_write(line[75:64], line[31:0], line[79:76], line[80], line[63:56]);
+
+        OP_DEMAND_RACE:
+          demand_race(line[71:64], line[79:72], line[31:0], line[63:32]);
+
+        OP_DEMAND_BIST:
+          demand_across_bist(line[71:64], line[79:72], line[31:0], line[63:32]);
+
+        OP_BIST_SESSION:
+          bist_session(int'($signed(line[31:24])), line[16], line[12:0], line[18:17]);
+
+        OP_LATENCY_LOAD: begin
+          count = line[31:0];
+          latency_load(pc, count, line[55:48], line[47:32]);
+          pc += count;
+        end
+
         default: begin
           fail($sformatf("line %0d: unknown command 0x%02h", pc - 1, opcode));
           return;
@@ -2296,6 +2822,10 @@ module monetite_sch_tb;
     mbist_low_cycles = 0;
     write_open       = 1'b0;
     read_open        = 1'b0;
+    lone_handshake   = 1'b0;
+    taken_log        = 1'b0;
+    session_watch    = 1'b0;
+    session_early    = -1;
     write_dropped    = 1'b0;
     read_dropped     = 1'b0;
     bursts_suspended = 1'b1;

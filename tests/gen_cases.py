@@ -58,6 +58,11 @@ OVERTAKE = 0x26
 SLOT_TIMING = 0x27
 TEST_MODE = 0x28
 RETRY_RACE = 0x29
+SPLIT_WRITE = 0x2A
+DEMAND_RACE = 0x2B
+DEMAND_BIST = 0x2C
+BIST_SESSION = 0x2D
+LATENCY_LOAD = 0x2E
 END = 0x00
 
 MAGIC = 0x4D534348
@@ -337,6 +342,58 @@ class Program:
         self.emit(READ, (LATENCY << 64) | (0xFFFFFFFF << 32) | value)
         self.spend(COST_ACCESS)
 
+    # directed register and BIST sequences
+    def split_write(self, address, data, address_first, gap, strobes=0xF):
+        """A write whose address and data handshakes fall gap edges apart."""
+        assert self.model.write(address, data, strobes) == mm.OKAY
+        self.emit(SPLIT_WRITE, (int(address_first) << 80) | (strobes << 76) | (address << 64) |
+                  (gap << 56) | data)
+        self.spend(COST_ACCESS * 2)
+
+    def demand_race(self, first, second):
+        """DEMAND_ADDR written with two pairs back to back."""
+        first_pair = first[0] * MODULES + first[1]
+        second_pair = second[0] * MODULES + second[1]
+        self.model.write(DEMAND_ADDR, first_pair)
+        self.model.write(DEMAND_ADDR, second_pair)
+        self.demand_reads += 2
+        count = self.model.demand_count
+        status = self.model.demand_status
+        self.emit(DEMAND_RACE, (second_pair << 72) | (first_pair << 64) | (status << 32) | count)
+        self.spend(COST_DEMAND * 2)
+
+    def demand_across_bist(self, ingress, egress, delay):
+        """A demand read still in flight when the BIST mode starts. The mode
+        falls again with no run, and the read completes after the sweep."""
+        pair = ingress * MODULES + egress
+        self.model.write(DEMAND_ADDR, pair)
+        self.model.bist_mode()
+        count, status = self.model.demand_read(pair)
+        self.demand_reads += 1
+        self.emit(DEMAND_BIST, (delay << 72) | (pair << 64) | (status << 32) | count)
+        self.exact = False
+
+    def bist_session(self, result, offset):
+        """A BIST run with mbist_start rising offset cycles after mbist_mode
+        (before it when negative), checked from the mode's rise."""
+        previous = (int(self.model.bist_failed) << 1) | int(self.model.bist_done)
+        self.emit(BIST_SESSION, (previous << 17) | ((offset & 0xFF) << 24) | (int(result != 0) << 16) | result)
+        self.model.bist(result)
+        self.exact = False
+
+    def latency_load(self, requests, pair, lone):
+        """Full beats of requests while DEMAND_ADDR is written back to back,
+        then one lone request."""
+        beats = [requests[start:start + 4] for start in range(0, len(requests), 4)]
+        self.emit(LATENCY_LOAD, (pair << 48) | (lone << 32) | len(beats))
+        for lanes in beats:
+            self.lines.append(beat_line(lanes))
+        outcomes = [self.model.operate(word) for word in requests + [lone]]
+        self.model.write(DEMAND_ADDR, pair)
+        self.demand_reads += len(outcomes)
+        self.exact = False
+        return outcomes
+
 
 # ----------------------------------------------------------------------------
 # Load rules for order-free traffic
@@ -482,7 +539,22 @@ def workload():
 # ----------------------------------------------------------------------------
 
 def latency():
-    program = Program("latency", watchdog=40000)
+    program = Program("latency", watchdog=60000)
+
+    # Two lone reserves of different IMs in consecutive beats, and a release
+    # two frames later, each carried out from its own queue word. Every
+    # queue depth must give the same paths.
+    program.label("queue words")
+    program.beat([request_word(RESERVE, 5, 9, 77)])
+    program.beat([request_word(RESERVE, 6, 3, 40)], gap=GAP)
+    program.check_map()
+    program.idle(1024)
+    program.beat([request_word(RELEASE, 5, 9, 77)], gap=GAP)
+    program.read_latency()
+    program.check_map()
+    program.release(6, 3, 40, expect="freed")
+
+    program.label("sweep")
     program.write(CONTROL, 2)
     program.read_latency_value(0)
     program.emit(LATENCY_SWEEP)
@@ -507,6 +579,31 @@ def latency():
                 program.beat(lanes, gap=GAP)
                 program.read_latency()
     program.check_map()
+
+    # Every queue kept full while demand reads take issue slots, so that
+    # waits pass 256 edges. Pair (0, 0) is read and never requested.
+    program.label("long waits")
+    rng = random.Random(256)
+    tracker = LoadTracker()
+    requests = []
+    while len(requests) < 1200:
+        ingress = len(requests) % MODULES
+        egress = rng.randrange(1 if ingress == 0 else 0, MODULES)
+        slot = rng.randrange(SLOTS)
+        if tracker.can_reserve(ingress, egress, slot):
+            tracker.reserve(ingress, egress, slot)
+            requests.append(request_word(RESERVE, ingress, egress, slot))
+    lone = request_word(RELEASE, *mm.decode_request(requests[0])[1:])
+    assert_all(program.latency_load(requests, 0, lone), ("placed", "freed"))
+    program.write(CONTROL, 2)
+    program.read_latency_value(0)
+    releases = [word | (RELEASE << 15) for word in requests[1:]]
+    rng.shuffle(releases)
+    assert_all(program.stream(releases), ("freed",))
+    program.join()
+    program.check_counts()
+    program.read_counters()
+    program.demand(0, 0)
     program.end()
     return program
 
@@ -1041,6 +1138,18 @@ def registers():
     program.write(DEMAND_ADDR, 0xFFFFFF00)
     program.read(DEMAND_ADDR)
 
+    # address and data handshakes at different edges, both orders
+    program.label("split write")
+    program.split_write(CM_DISABLE, 0x000000F0, address_first=False, gap=1)
+    program.read(CM_DISABLE)
+    program.split_write(CM_DISABLE, 0x00001234, address_first=True, gap=2)
+    program.read(CM_DISABLE)
+    program.split_write(RETRY_LIMIT, 0x00000009, address_first=False, gap=3)
+    program.read(RETRY_LIMIT)
+    program.write(CM_DISABLE, 0)
+    program.write(RETRY_LIMIT, 3)
+    program.read(CM_DISABLE)
+
     # unmapped addresses
     program.label("unmapped")
     for address in UNMAPPED:
@@ -1117,6 +1226,12 @@ def registers():
     program.read(DEMAND_ADDR)
     program.read(DEMAND_COUNT)
     program.read(DEMAND_STATUS)
+
+    # a second DEMAND_ADDR write while the first read is in flight
+    program.label("demand race")
+    for first, second in (((1, 0), (3, 0)), ((3, 0), (1, 0)), ((1, 2), (2, 0)), ((2, 0), (1, 2))):
+        program.demand_race(first, second)
+    program.read(DEMAND_ADDR)
     program.end()
     return program
 
@@ -1142,11 +1257,29 @@ def bist(fault):
     some_paths(program)
     program.read_counters(nonzero=(PARITY_ERRORS,) if fault else ())
 
+    # A demand read in flight when the mode rises completes after the sweep.
+    # The stuck bit of the fault run would set parity in the swept word.
+    if not fault:
+        program.label("demand mode")
+        for delay in (2, 3, 4, 5):
+            program.demand_across_bist(1, 2, delay)
+        program.read(STATUS)
+        program.read(BIST_RESULT)
+
     # The demand table (macro 0) has a data bit stuck at 1 at every word, and
     # each of the other twelve macros a cell stuck at 0, so every macro fails.
     program.label("bist")
     result = 0x1FFF if fault else 0
     program.bist(result)
+    program.read(STATUS)
+    program.read(BIST_RESULT)
+    program.check_counts()
+
+    # Later sessions: the start 20 cycles after the mode, or already high
+    # when the mode rises.
+    program.label("again")
+    for offset in ((-1, -20) if fault else (20,)):
+        program.bist_session(result, offset)
     program.read(STATUS)
     program.read(BIST_RESULT)
     program.check_counts()
