@@ -241,12 +241,12 @@ clock's mean arrival, and an output budget is the time that it needs before
 the next edge. In shift mode every data port has 2.0 ns in and out on
 ``scan_clk``.
 
-``core_rst_n``, ``ctl_rst_n`` and ``mbist_start`` are asynchronous. Each
-reaches only the first stage of its synchronizer, by a wire bounded to one
-``core_clk`` period, and has no hold relation. ``test_mode`` and
-``scan_en`` are held by case analysis in every mode, and ``mbist_mode`` in
-func and mbist. ``mbist_mode`` is synchronized in the block and may change at
-any time, while ``test_mode`` and ``scan_en`` are static (section 8).
+``core_rst_n``, ``ctl_rst_n``, ``mbist_mode`` and ``mbist_start`` are
+asynchronous and may change at any time. Each reaches only the first stage of
+its synchronizer, by a wire bounded to one ``core_clk`` period, and has no
+hold relation. ``test_mode`` and ``scan_en`` are static and held by case
+analysis in every mode (section 8). The func and mbist modes differ only in
+name, because ``mbist_mode`` selects nothing before its synchronizer.
 
 5.2 Drivers and loads
 ---------------------
@@ -510,8 +510,11 @@ The following table gives the procedure.
 Step   Action
 =====  ==================================================================
 1      Set ``mbist_mode`` to 1. Scheduling stops and ``req_ready`` falls.
-2      Raise ``mbist_start``. Its rising edge starts the test.
-3      Wait for ``mbist_done``. The 256-word macros take 2,560 cycles of
+2      Raise ``mbist_start`` and hold it for at least two cycles, after
+       at least two cycles at 0. The test starts once both pins are seen
+       at 1, in either order.
+3      Wait for ``mbist_done``, which stays 0 in this session until this
+       test has ended. The 256-word macros take 2,560 cycles of
        operations (specification, section 9).
 4      Read ``mbist_fail``, and ``BIST_RESULT`` (0x024) for the failing
        macro, bit 0 the demand table, bits 1 to 4 the ingress banks,
@@ -521,7 +524,8 @@ Step   Action
 
 ``mbist_mode`` and ``mbist_start`` are synchronized in the block and may
 change at any time. ``BIST_RESULT`` and bits 1 and 2 of ``STATUS`` keep the
-result until the next core reset or BIST. The BIST overwrites every macro,
+result until the next core reset or BIST start, while ``mbist_done`` and
+``mbist_fail`` show it only in the session that ran it. The BIST overwrites every macro,
 so the schedule must be placed again afterwards.
 
 9 Estimates and unchecked items

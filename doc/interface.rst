@@ -40,15 +40,19 @@ Port                Dir    Description
 ``scan_out[15:0]``  out    scan chain outputs
 ``mbist_mode``      in     1 stops scheduling and hands the memories to the BIST
                            controller
-``mbist_start``     in     a rising edge starts the memory BIST while ``mbist_mode`` is 1
-``mbist_done``      out    1 once the BIST has ended, until ``mbist_mode`` falls
-``mbist_fail``      out    1 when any macro failed the BIST, valid while ``mbist_done``
-                           is 1
+``mbist_start``     in     starts the memory BIST when it and ``mbist_mode`` are both 1
+                           (section 4.3)
+``mbist_done``      out    0 from the rise of ``mbist_mode`` until a BIST started since
+                           then has ended, and 1 from then until ``mbist_mode`` falls
+``mbist_fail``      out    1 when any macro failed that BIST, valid while ``mbist_done``
+                           is 1, otherwise 0
 ==================  =====  ===============================================================
 
-``mbist_mode`` and ``mbist_start`` are synchronized in the block and may change
-at any time. ``test_mode`` and ``scan_en`` are static in functional operation
-and must be 0.
+``mbist_mode`` and ``mbist_start`` are synchronized in the block by two
+``core_clk`` flip-flops each and may change at any time. A level is seen only if
+it is held for at least two cycles, and a shorter pulse may be missed. A pulse
+of ``mbist_mode`` that is seen enters the BIST mode as a longer one does.
+``test_mode`` and ``scan_en`` are static in functional operation and must be 0.
 
 1.2 Fabric buses
 ----------------
@@ -84,13 +88,26 @@ channels carry the usual signals with the prefix ``axi_``: ``awaddr``,
 ``rdata``, ``rresp``, ``rvalid`` and ``rready``. The protection signals are not
 used and have no ports.
 
-The slave handles one transfer at a time. A write is taken at the ``ctl_clk``
-edge where ``axi_awvalid``, ``axi_wvalid``, ``axi_awready`` and ``axi_wready``
-are all 1, and ``axi_awready`` and ``axi_wready`` rise together. A read is taken
-where ``axi_arvalid`` and ``axi_arready`` are 1. Bytes whose ``axi_wstrb`` bit is
-0 are not written. Addresses that no register decodes return ``SLVERR`` (2) and
-read data 0. Other accesses return ``OKAY`` (0). A write to a read-only register
-has no effect and returns ``OKAY``.
+The write address and write data channels are independent, and each handshake
+completes at a ``ctl_clk`` edge where its valid and ready are both 1. While the
+slave is idle, ``axi_awready``, ``axi_wready`` and ``axi_arready`` are 1. An
+address or data handshake that comes alone is held, and its ready stays 0
+until the other one completes. The write is taken at the edge where the second
+of the two handshakes completes, or where both complete together. A read is
+taken where ``axi_arvalid`` and ``axi_arready`` are 1. The readies are driven
+from registers, never from the valids of the same cycle.
+
+Once it has taken a transfer, the slave holds all three readies at 0 until
+the response has been accepted. A read and a write taken at the same edge are
+both carried out. The read then returns the register's value from before the
+write, and the two responses are offered together. A read taken while the
+other half of a write is awaited is answered first, and the write is taken
+afterwards.
+
+Bytes whose ``axi_wstrb`` bit is 0 are not written. Addresses that no register
+decodes, among them every address whose bits 1:0 are not 0, return ``SLVERR``
+(2) and read data 0. Other accesses return ``OKAY`` (0). A write to a read-only
+register has no effect and returns ``OKAY``.
 
 2 Requests
 ==========
@@ -231,8 +248,8 @@ Offset   Name                  Access  Reset       Content
                                                    bit 2 BIST failed, bits 11:8 retry queue entries
 0x00C    ``CM_DISABLE``        RW      0           bits 15:0, 1 disables CM m
 0x010    ``RETRY_LIMIT``       RW      3           bits 3:0, retries before a reserve is refused
-0x014    ``LATENCY``           RO      0           bits 7:0 latency of the last request taken from
-                                                   the port, bits 15:8 the largest since cleared
+0x014    ``LATENCY``           RO      0           bits 7:0 latency of the request that completed
+                                                   last, bits 15:8 the largest since cleared
 0x018    ``DEMAND_ADDR``       RW      0           bits 7:0 pair 16i+j; a write starts a read of
                                                    that demand word
 0x01C    ``DEMAND_COUNT``      RO      0           bits 11:0 needed, bits 23:12 allocated
@@ -259,9 +276,27 @@ counts twice.
 
 ``LATENCY`` counts, for a request taken from the port, the edges from the edge
 that took its beat to the edge at which its occupancy writes are made (or would
-be made, for an operation that writes nothing). Retried reserves do not update
-it. A ``DEMAND_ADDR`` write clears bit 31 of ``DEMAND_STATUS``, and the bit is
-set once ``DEMAND_COUNT`` and ``DEMAND_STATUS`` hold the word that was read.
+be made, for an operation that writes nothing). Both fields saturate, so a wait
+of 256 edges or more reads as 255. Retried reserves do not update it. Requests
+of different IMs can complete out of port order, so bits 7:0 show the request
+that reached its write edge last.
+
+A ``DEMAND_ADDR`` write clears bit 31 of ``DEMAND_STATUS`` and starts a read of
+the pair's demand word. The read is issued at the first odd edge at least two
+edges after the write acts, ahead of every queue, so its word includes every
+operation issued before it. Bit 31 is set 5 edges after the issue, once
+``DEMAND_COUNT`` and ``DEMAND_STATUS`` hold the word. A read still in flight
+when a new address is written is dropped, so bit 31 is set only with the word
+of the last address written. A read that the BIST mode interrupts is issued
+again after the initialization sweep.
+
+An AXI read returns the registers as they stand after the ``ctl_clk`` edge that
+takes it. A write taken at that edge acts at the next core edge, so the read
+does not see it. The event counters and ``LATENCY`` show an operation one edge
+after its write edge, ``STATUS`` bits 11:8 at its write edge, and ``FRAME`` at
+the edge at which the frame count advances. An operation uses ``CM_DISABLE``
+and ``RETRY_LIMIT`` as they stand in its select cycle, three edges after its
+issue.
 
 4.2 Demand word
 ---------------
@@ -281,8 +316,9 @@ allocated    12     paths placed: +1 for each reserve that places a path,
                     -1 for each release that frees one
 retries      4      retry queue entries of the pair, saturating at 15
 moves        4      reserves of the pair placed by a move, saturating at 15
-parity       2      even parity, bit 0 over needed and allocated bits 3:0,
-                    bit 1 over the rest
+parity       2      even parity, bit 0 over word bits 15:0 (needed and
+                    allocated bits 3:0), bit 1 over word bits 31:16
+                    (allocated bits 11:4, retries and moves)
 ===========  =====  ========================================================
 
 A reserve refused on its first try changes no field. The fields are written at
@@ -291,10 +327,17 @@ the operation's own write edge, with its final outcome.
 4.3 Memory BIST
 ---------------
 
-While ``mbist_mode`` is 1, a rising edge of ``mbist_start`` runs March C- on all
-13 macros at once, and on both ports of each two-port bank. ``mbist_done`` rises
-when it ends, and ``mbist_fail`` is then the OR of the macros' results. The
-following table gives the macro numbers used in ``BIST_RESULT``.
+The BIST runs March C- on all 13 macros at once, and on both ports of each
+two-port bank. It starts at the first edge at which the synchronized
+``mbist_mode`` and ``mbist_start`` are both 1, whichever of the two rose last,
+so a start that is already high, or rises in the same cycle, when the mode rises
+starts it too. A further rise of ``mbist_start`` in the mode restarts it.
+``mbist_start`` must be held at 1 for at least two cycles, after at least two
+cycles at 0, to be seen. ``mbist_done`` rises when the BIST ends, and
+``mbist_fail`` is then the OR of the macros' results. Both pins are 0 from the
+rise of ``mbist_mode`` until a BIST started in this session has ended, so they
+never show the result of an earlier session. The following table gives the
+macro numbers used in ``BIST_RESULT``.
 
 =======  =================================
 Bit      Macro
@@ -305,9 +348,12 @@ Bit      Macro
 9 to 12  map banks 0 to 3
 =======  =================================
 
-The BIST destroys the schedule. When ``mbist_mode`` falls, the block runs the
-initialization sweep, restarts the time base and keeps ``BIST_RESULT`` and
-``STATUS`` bits 1 and 2 until the next core reset or BIST.
+The BIST destroys the schedule. No map or grant burst is sent from the start of
+the BIST mode until the first burst after the sweep, and ``STATUS`` bit 0 is 0
+meanwhile. When ``mbist_mode`` falls, the block runs the initialization sweep,
+restarts the time base and keeps ``BIST_RESULT`` and ``STATUS`` bits 1 and 2
+until the next core reset or BIST start. A core reset while ``mbist_mode`` is 1
+leaves the block in the BIST mode, and the sweep runs when the mode falls.
 
 5 Resets
 ========
@@ -360,8 +406,9 @@ No transfer is taken from E5 until the readies rise after the reset.
 
 A control reset is seen at the second ``ctl_clk`` edge after it asserts, and its
 end likewise. The AXI ready outputs are 0 from the ``ctl_clk`` edge at which the
-control reset is seen until it ends, and the slave's registers are reset one
-``ctl_clk`` edge later. Both clocks must run while a reset is asserted, for at
+control reset is seen, and the slave's registers are reset one ``ctl_clk`` edge
+later. The readies rise when the slave's registers leave reset, one
+``ctl_clk`` edge after the end of the reset is seen. Both clocks must run while a reset is asserted, for at
 least four cycles of its clock. An AXI access presented in the first
 ``ctl_clk`` cycle after the readies rise is taken.
 
@@ -401,6 +448,11 @@ Retries                                       A reserve is refused after ``RETRY
 Requests during initialization or BIST        None is taken: ``req_ready`` is 0.
 An operation and a burst read of one word     The burst shows the word wholly before or
                                               wholly after the operation's writes.
+A read and a write of one register taken at  The read returns the value from before the
+one ``ctl_clk`` edge                          write.
+A ``DEMAND_ADDR`` write while a demand read   The earlier read is dropped, and bit 31 of
+is in flight                                  ``DEMAND_STATUS`` is set only with the word
+                                              of the pair written last.
 ``CM_DISABLE`` written during traffic         Operations issued after the write takes
                                               effect in the core never place a path on the
                                               CM; those already in the pipeline may.

@@ -282,7 +282,9 @@ into the buffer of its bank at its write edge, and the buffer writes the bank
 at any edge at which neither an operation nor the broadcaster reads it. A word
 already in the buffer is replaced, not added again. Reads by operations and by
 the broadcaster take a word from the buffer where it is there. A reserve is
-held at issue only when the buffer of its bank could be full at its write edge.
+held when, at the even edge before its issue, the words in its bank's buffer
+plus the reserves of that bank already issued and not yet written number four
+or more, each reserve counted as a new word.
 
 Each bank is free for draining at two of the four odd edges of a slot period
 and at every even edge at which no operation reads it. Operations spread over
@@ -433,8 +435,10 @@ move is a pipeline stage, so it adds no stall.
 A reserve that is not placed after the move enters the retry queue of eight
 entries, unless it has been retried ``RETRY_LIMIT`` times already or the queue is
 full, in which case it is refused. An entry becomes eligible for issue when the
-frame count next advances. An issued entry stays in the queue until its
-outcome is known at its write edge.
+frame count next advances after the edge that made it, so an entry made at the
+edge of an advance waits for the following one. An issued entry stays in the
+queue until its outcome is known at its write edge. A retried reserve that
+fails again keeps its entry and its age, so a full queue never refuses it.
 
 6.4 Release
 -----------
@@ -462,18 +466,28 @@ The beat register takes a beat when it is empty or is emptied at that edge.
 Each cycle it passes its pending lanes, lowest first, to the queues of their
 IMs. A lane waits while its queue is full or while a lower pending lane goes
 to the same queue. Each IM has a queue of ``QUEUE_DEPTH`` entries in
-flip-flops, and each entry carries the request and the low bits of its arrival
-edge for the latency register.
+flip-flops, and each entry carries the request, the low nine bits of its
+arrival edge and a late flag for the latency register. The flag is set at the
+first edge whose count ends in 127 (one each 128 edges) at which the request
+has waited 256 edges or more. A request without it has waited under 384 edges,
+so its nine-bit difference is exact, and one with it reads as 255.
 
 When the BIST mode starts, the beat register, the queues, the retry queue,
 the pipeline and the map write buffers are emptied, because the BIST overwrites
 every macro. A pending demand-table read for the registers and the pointer P
-are kept.
+are kept. The read stays pending until its word is written, so a read that the
+BIST mode empties from the pipeline is issued again once the sweep has ended.
 
 The arbiter issues one operation at each odd edge at which the pipeline can
 take it. It takes, in this order, a pending demand-table read for the
-registers, the oldest eligible retry entry, and otherwise the IM queues in
-round-robin order, starting from the IM after the last one issued.
+registers that is not already in the pipeline, the oldest eligible retry
+entry, and otherwise the IM queues in round-robin order, starting from the IM
+after the last one issued from a queue. After a core reset the search starts
+at IM 0, and only an issue from an IM queue moves it on. A reserve that is held
+for map buffer space, whether at a queue head or in the retry queue, is passed
+over, and the arbiter takes the next candidate in its order. A new
+``DEMAND_ADDR`` write replaces a read that has not yet issued, and a read
+already in the pipeline then completes without setting the registers.
 
 8 Map broadcaster
 =================
