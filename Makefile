@@ -168,7 +168,7 @@ bench:
 
 # CI adds the mutant draw and the coverage of the same runs.
 ci: BENCH_CHECKS := lock,design,bench,mutants,coverage
-ci: bench place equiv early check-floorplan check-flow
+ci: bench bench-depths bench-depths-bad place equiv early check-floorplan check-flow
 
 # ----------------------------------------------------------------------------
 # Mutant proofs

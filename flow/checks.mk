@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # checks.mk
-# Project checks: unknown start, scan shift, SLVT share, macro clocks
+# Project checks on the RTL, netlists and layout
 # ----------------------------------------------------------------------------
 
 include tools/simulate.mk
@@ -168,3 +168,84 @@ check-macro-clocks-bad:
 	sed 's/( g_ingress\\\[2\\\]\.u_ram\.u_write_gate\.u_icg GCLK )/& ( g_ingress\\[2\\].u_ram.u_ram rclk )/' \
 	    $(LAYOUT)/final.def > $(OWN)/$@/final.def
 	$(call macro_clocks,$@,$(OWN)/$@/final.def,gate g_ingress\[2\]\.u_ram\.u_write_gate\.u_icg drives 2 pins)
+
+# ----------------------------------------------------------------------------
+# Bench at other queue depths
+# ----------------------------------------------------------------------------
+
+# Sign-off runs the bench at the default queue depth alone. Here each run of
+# the bench in design.json is repeated at every depth of DEPTHS, in a folder
+# of its own, DEPTHS_JOBS at a time. A run passes only on BENCH PASS with no
+# failure line, a zero exit, no time-out and the depth it was asked for.
+DEPTHS         ?= 2 4
+DEPTHS_DIR     ?= build/bench_depths
+DEPTHS_RTL_DIR ?= rtl
+DEPTHS_RTL     ?= $(patsubst rtl/%,$(DEPTHS_RTL_DIR)/%,$(RTL_FILES))
+DEPTHS_BENCH   ?= tb/$(TOP)_tb.sv
+DEPTHS_JOBS    ?= 4
+DEPTHS_BAD      = build/bench_depths_bad
+
+BENCH_COUNT     = $(shell python3 -c 'import json; print(len(json.load(open("design.json"))["bench"]["plusargs"]))')
+DEPTH_RUNS      = $(foreach depth,$(DEPTHS),$(foreach run,$(shell seq -w $(BENCH_COUNT)),depth$(depth)_run$(run)))
+
+run_depth  = $(patsubst depth%,%,$(firstword $(subst _, ,$(1))))
+run_number = $(patsubst run%,%,$(lastword $(subst _, ,$(1))))
+
+.PHONY: bench-depths bench-depths-bad
+
+# The bench passes the depth to the design only where it checks for the
+# define, and otherwise builds the default. A module bound into it prints the
+# depth that the intake was built with, so that such a run cannot pass.
+bench-depths: $(CELL_MODELS)
+	rm -rf $(DEPTHS_DIR)
+	mkdir -p $(DEPTHS_DIR)
+	printf '%s\n' 'module depth_report;' \
+	    '  initial $$display("QUEUE_DEPTH %0d", $(TOP)_tb.dut.u_intake.QUEUE_DEPTH);' 'endmodule' \
+	    'bind $(TOP)_tb depth_report u_depth_report ();' > $(DEPTHS_DIR)/depth_report.sv
+	printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(DEPTHS_RTL) $(DEPTHS_BENCH) $(DEPTHS_DIR)/depth_report.sv \
+	    > $(DEPTHS_DIR)/files.f
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	    > $(DEPTHS_DIR)/plusargs.txt
+	test "$(BENCH_COUNT)" -gt 0
+	test $$(wc -l < $(DEPTHS_DIR)/plusargs.txt) -eq $(BENCH_COUNT)
+	$(MAKE) --no-print-directory -k -j $(DEPTHS_JOBS) $(DEPTH_RUNS:%=$(DEPTHS_DIR)/%/sim.log) || true
+	for run in $(DEPTH_RUNS); do \
+	    log=$(DEPTHS_DIR)/$$run/sim.log; \
+	    depth=$${run%%_*}; \
+	    plusargs=$$(sed -n $${run##*_run}p $(DEPTHS_DIR)/plusargs.txt); \
+	    status=$$(cat $(DEPTHS_DIR)/$$run/status 2> /dev/null || echo none); \
+	    failure=$$(grep -m1 'BENCH FAIL' $$log 2> /dev/null || true); \
+	    verdict=FAIL; \
+	    if [[ ! -s $$log ]]; then reason=': no log'; \
+	    elif [[ $$status == 124 ]]; then reason=': timed out after $(OWN_TIMEOUT) s'; \
+	    elif [[ -n $$failure ]]; then reason=": $$failure"; \
+	    elif [[ $$status != 0 ]]; then reason=": simulator exit $$status"; \
+	    elif ! grep -qx "QUEUE_DEPTH $${depth#depth}" $$log; then reason=": not built at QUEUE_DEPTH $${depth#depth}"; \
+	    elif ! grep -q '^BENCH PASS' $$log; then reason=': no BENCH PASS'; \
+	    else verdict=PASS; reason=; fi; \
+	    printf '%-14s %s  %s%s\n' $$run $$verdict "$$plusargs" "$$reason"; \
+	done | tee $(DEPTHS_DIR)/summary.txt
+	test $$(grep -c '^depth[0-9]*_run[0-9]* *PASS  ' $(DEPTHS_DIR)/summary.txt) -eq $(words $(DEPTH_RUNS))
+
+# A run records its exit status and never stops the others.
+$(DEPTHS_DIR)/%/sim.log:
+	mkdir -p $(@D)
+	status=0; \
+	timeout $(OWN_TIMEOUT) $(call sim_bench,$(TOP)_tb,$(DEPTHS_DIR)/files.f,QUEUE_DEPTH=$(call run_depth,$*),$$(sed -n $(call run_number,$*)p $(DEPTHS_DIR)/plusargs.txt)) \
+	    > $@ 2>&1 || status=$$?; \
+	echo $$status > $(@D)/status
+
+# The queue head read gets back the release guard, which never passes at a
+# depth that is a power of two. The runs at depth 2 must then end in the
+# bench's own failure lines, and nothing else may fail them.
+bench-depths-bad: $(CELL_MODELS)
+	rm -rf $(DEPTHS_BAD)
+	mkdir -p $(DEPTHS_BAD)
+	sed -e "s/^\( *assign head_word\[x\] *= \).*/\1(head < POINTER_WIDTH'(QUEUE_DEPTH)) ? store[head] : '0;/" \
+	    rtl/sch_intake.sv > $(DEPTHS_BAD)/sch_intake.sv
+	test $$(diff rtl/sch_intake.sv $(DEPTHS_BAD)/sch_intake.sv | grep -c '^>') -eq 1
+	! $(MAKE) --no-print-directory bench-depths DEPTHS=2 DEPTHS_DIR=$(DEPTHS_BAD)/runs \
+	    DEPTHS_RTL="$(patsubst rtl/sch_intake.sv,$(DEPTHS_BAD)/sch_intake.sv,$(RTL_FILES))" > $(DEPTHS_BAD)/make.log 2>&1
+	cat $(DEPTHS_BAD)/runs/summary.txt
+	test $$(grep -c ' FAIL  .*: BENCH FAIL ' $(DEPTHS_BAD)/runs/summary.txt) -gt 0
+	test $$(grep -cE ' (PASS  |FAIL  .*: BENCH FAIL )' $(DEPTHS_BAD)/runs/summary.txt) -eq $(BENCH_COUNT)
