@@ -5,16 +5,16 @@ monetite_sch,bench_one_bank_ops_per_kcycle,376
 monetite_sch,bench_one_group_ops_per_kcycle,500
 monetite_sch,bench_ops_per_kcycle,500
 monetite_sch,bench_two_group_ops_per_kcycle,500
-monetite_sch,cell_area_um2,7217.65
+monetite_sch,cell_area_um2,7425.26
 monetite_sch,core_area_um2,26544.8
 monetite_sch,die_area_um2,28012.4
-monetite_sch,excepted_endpoints,3522
-monetite_sch,exceptions,16
-monetite_sch,hold_slack_ns,0.005154
+monetite_sch,excepted_endpoints,3542
+monetite_sch,exceptions,14
+monetite_sch,hold_slack_ns,0.004572
 monetite_sch,max_delays_ns,6.12
 monetite_sch,period_ns,1.12
-monetite_sch,power_mw,74.5303
-monetite_sch,setup_slack_ns,0.072203
-monetite_sch,synth_cells,41074
-monetite_sch,timed_endpoints,64303
-monetite_sch,wire_length_um,484187
+monetite_sch,power_mw,74.813
+monetite_sch,setup_slack_ns,0.152333
+monetite_sch,synth_cells,40741
+monetite_sch,timed_endpoints,65582
+monetite_sch,wire_length_um,476363

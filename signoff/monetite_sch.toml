@@ -53,7 +53,10 @@ built     = "build/monetite_sch/views/monetite_sch_pins.txt"
 
 # Power over the rebuild window: 107.64 mW for release 1.1, less the 33.05 mW
 # that the SRAM clock gates remove at the rebuild's enable duties, plus about
-# 0.1 mW for the 20 gates themselves. It is 69.4% of the release 1.1 figure.
+# 0.1 mW for the 20 gates themselves, gives 74.7 mW. The queue entries' late
+# flags, nine-bit stamps and 16 flag clock gates add 0.28 mW, measured against
+# release 1.3 rebuilt with the same tools (74.53 mW), most of it in the clock
+# tree, so the goal is 75.0 mW.
 [[goal]]
 figure = "power_mw"
-max    = 74.7
+max    = 75.0
