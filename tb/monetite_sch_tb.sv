@@ -1990,10 +1990,18 @@ module monetite_sch_tb;
   // The waiter's own bank is idle, so it must issue at the boundary ahead of
   // the release of its own pair sent two cycles before, which then frees the
   // placed path instead of cancelling the waiter.
-  localparam int RACE_SLOT   = 20;
-  localparam int RACE_OM     = 9;
-  localparam int RACE_LOAD   = 40;
-  localparam int RACE_TRIALS = 32;
+  //
+  // The release shares the port with the load, so the whole load must be
+  // taken before the release's edge. Shallow queues take it only as it
+  // issues, so a trial whose load comes too late is run again with every
+  // later load started one bank rotation earlier. The broadcaster reads the
+  // banks in the same order after each rotation, so the loaded bank is in
+  // the same state at the boundary, with fewer reserves still queued.
+  localparam int RACE_SLOT     = 20;
+  localparam int RACE_OM       = 9;
+  localparam int RACE_LOAD     = 40;
+  localparam int RACE_TRIALS   = 32;
+  localparam int RACE_ROTATION = 32;
 
   // Reserve n of the load on bank, from IMs 8 to 15 in slots 24 to 43.
   function automatic logic [15:0] race_reserve(input logic op, input int bank, input int index);
@@ -2020,10 +2028,13 @@ module monetite_sch_tb;
     logic [31:0] data;
     longint      frame;
     longint      boundary;
+    int          trial;
     int          waiter;
     int          slot;
     int          bank;
     int          shift;
+    int          lead;
+    logic        late;
 
     write_okay(REG_CM_DISABLE, 32'h0000_FF00);
     for (int offset = 0; offset < 4; offset++)
@@ -2036,7 +2047,9 @@ module monetite_sch_tb;
       @(posedge core_clk);
     wait_cycles(64);
 
-    for (int trial = 0; trial < RACE_TRIALS; trial++) begin
+    trial = 0;
+    lead  = 0;
+    while (trial < RACE_TRIALS) begin
       waiter = trial % 8;
       shift  = 2 * (trial / 8);
       slot   = RACE_SLOT + 1 + (trial / 8 + waiter) % 2;
@@ -2061,12 +2074,14 @@ module monetite_sch_tb;
 
       // other bank loaded, then the release two cycles before the boundary
       boundary = last_slot2_cycle + 1024 - 1;
-      if (cycle > boundary - 120)
+      if (cycle > boundary - 120 - lead)
         fail($sformatf("retry race %0d: setup ran past the frame boundary", trial));
-      while (cycle < boundary - 60 + shift)
+      while (cycle < boundary - 60 + shift - lead)
         @(posedge core_clk);
       race_load_send(1'b0, bank);
-      beat_at(boundary - 2, {48'd0, request(1'b1, waiter, RACE_OM, slot)}, 4'b0001);
+      late = cycle >= boundary - 2;
+      if (!late)
+        beat_at(boundary - 2, {48'd0, request(1'b1, waiter, RACE_OM, slot)}, 4'b0001);
       wait_cycles(160);
       read_value(REG_STATUS, data);
       if (data[11:8] != 4'd0)
@@ -2076,12 +2091,33 @@ module monetite_sch_tb;
         fail($sformatf("retry race %0d: the release cancelled the waiter of IM %0d in slot %0d, which should have issued first",
                        trial, waiter, slot));
 
+      // unraced waiter placed at the boundary, its path freed
+      if (late) begin
+        send_beat({48'd0, request(1'b1, waiter, RACE_OM, slot)}, 4'b0001, 1'b0);
+        wait_cycles(12);
+      end
+
       // load released, IM 8's path placed again
       race_load_send(1'b1, bank);
       wait_cycles(60);
       send_beat({48'd0, request(1'b0, 8, RACE_OM, slot)}, 4'b0001, 1'b0);
       wait_cycles(12);
+
+      // A load started two rotations early can issue in full before the
+      // boundary and leave its bank idle there, so the race stops instead.
+      if (!late) begin
+        trial++;
+      end else if (lead >= RACE_ROTATION) begin
+        fail($sformatf("retry race %0d: load taken after the release's edge %0d even %0d edges early",
+                       trial, boundary - 2, lead));
+        break;
+      end else begin
+        lead += RACE_ROTATION;
+        $display("retry race %0d: load taken after the release's edge %0d, run again with loads %0d edges early",
+                 trial, boundary - 2, lead);
+      end
     end
+    $display("retry race: %0d of %0d trials raced, loads %0d edges early", trial, RACE_TRIALS, lead);
     wait_fresh_frame();
     write_okay(REG_CM_DISABLE, 32'd0);
   endtask
