@@ -669,3 +669,92 @@ against the node spacing and node origin that the map assumes.
        edges of the 11 bands whose bound exceeded 2.3%. Result: the link
        edges raised VDD-62 from 2.1933% to 2.2340% and the VSS bands by
        0.012 point at most, and every origin solved meets 2.3%
+
+The RTL and constraints of release 1.3 hold the faults below, found against
+the AMBA AXI protocol specification (A3.2.1, A3.3.1), the interface
+description and the specification at every allowed queue depth. Nos. 47 to 53
+were shown by cases in the four-state simulator, No. 53 by applying at the
+pins the order that the two synchronizers' late resolution gives, and No. 54
+by reading the constraints. Each fix is in commit 0664688, and each test of
+Nos. 47 to 53 fails on the RTL of release 1.3.
+
+.. list-table:: Findings at the register port, the BIST port and the queues
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 47
+     - An AXI4-Lite write whose address and data handshakes fall at
+       different edges is lost, and its master waits for ever for
+       ``axi_bvalid``: both readies followed the idle state alone, while the
+       write needed both valids at one edge.
+     - serious
+     - A lone handshake is held, with its channel's ready low, until the
+       other completes (interface 1.3).
+     - ``test=registers``: handshakes one to three edges apart in both
+       orders, one OKAY and the value read back
+   * - 48
+     - At ``QUEUE_DEPTH`` 2 and 4 every request is carried out as a reserve
+       for its IM, OM 0, slot 0: the head read's guard compared with the
+       depth cast to the pointer width, which drops its top bit.
+     - serious
+     - Each queue array is padded to the pointer's range and read without a
+       guard (specification 7).
+     - ``test=latency`` (two reserves and a release against the model), and
+       every run at depths 2 and 4 in ``make bench-depths``
+   * - 49
+     - A second DEMAND_ADDR write while the first pair's read is in flight:
+       the first read completes after the second write and sets bit 31 with
+       the first pair's word.
+     - moderate
+     - The intake marks which read is current; only its word sets bit 31
+       (interface 4.1).
+     - ``test=registers``: two writes six edges apart in four orders
+   * - 50
+     - In a later BIST session ``mbist_done`` and ``mbist_fail`` show the
+       previous run's verdict from the mode's rise, before any start, so a
+       controller at core speed reads an old pass.
+     - serious
+     - The pins show only a run that ended since the mode last rose;
+       STATUS keeps the last result (interface 1.1, 4.3).
+     - ``test=bist``: second session, pins 0 from the mode's rise until its
+       own run ends
+   * - 51
+     - A demand read issued 2 to 5 cycles before the BIST mode starts never
+       completes: the read's pending flag was cleared at issue, and the
+       flush emptied the pipeline that carried it.
+     - moderate
+     - The read stays pending until its word is written and is issued again
+       after the sweep (specification 7).
+     - ``test=bist``: a read taken 2 to 5 cycles before the mode rises
+       completes after the sweep
+   * - 52
+     - LATENCY wraps at 256: a request that waited 266 edges reads 10, and
+       bits 15:8 miss it.
+     - moderate
+     - Nine-bit stamps and a late flag per queue entry; waits of 256 edges
+       or more read 255 (interface 4.1).
+     - ``test=latency``: 1,200 reserves with back-to-back DEMAND_ADDR
+       writes, both fields 255
+   * - 53
+     - ``mbist_mode`` and ``mbist_start`` set in one cycle: where the mode's
+       synchronizer resolves one edge after the start's, the start edge
+       detector never pulses and no BIST runs.
+     - serious
+     - The start is the rise of the registered AND of the two synchronized
+       levels (interface 4.3).
+     - ``test=bist_fault``: ``mbist_start`` raised 1 and 20 cycles before
+       ``mbist_mode``, both held, runs a whole BIST
+   * - 54
+     - Case analysis held ``mbist_mode`` at 0 and 1 in ``func`` and
+       ``mbist`` while it selected no logic, so the pin had no bound and no
+       crossing entry, and sign-off's crossing check did not judge it.
+     - moderate
+     - The case analysis is removed; the pin takes the bound and hold
+       exception of ``mbist_start`` and its crossing entry (integration
+       notes 5.1).
+     - Sign-off's ``crossings`` check in whole run S and release run T

@@ -417,12 +417,16 @@ so.
 The static drop of the block depends on where the bump grid falls. The worst
 VDD bump origins (x0, y0), taken modulo 50 um in the block's coordinates, lie
 near (43, 43.5) um, where the west VDD column stands just off the die and only
-two VDD rows reach it. There the drop over the rebuild reads 2.2339% on VDD in
-sign-off's own check, within the 2.3% that leaves 0.1 point of the
-specification's 2.4% for origins between the map's samples. Every other
-origin of the pitch reads no more in the map or is held under 2.3% by its
-bound, so the block needs no rule on the bump origin (*Wider M9 straps for
-every bump origin, release 1.3*, section 6).
+two VDD rows reach it. There the drop over the rebuild reads 2.2317% on VDD in
+sign-off's own check on the release 1.4 layout (*Release 1.4, whole run S
+and release sign-off run T*, section 4), within the 2.3% that leaves 0.1
+point of the specification's 2.4% for origins between the map's samples.
+The map over every origin of the pitch was made on the release 1.3 layout,
+whose grid, straps and pins release 1.4 keeps: there every other origin read
+no more than 2.2339% or was held under 2.3% by its bound (*Wider M9 straps
+for every bump origin, release 1.3*, section 6). On that ground the block
+needs no rule on the bump origin; the map was not made again on the release
+1.4 layout.
 The design point is (12.5, 6.5) um, which puts 12 bumps of each rail on the
 block. Release 1.2 needed the VDD origin outside 19.7 to 27.6 um in x at any
 y, and the first release 1.3 layout, with 1.6 um M9 straps (commit 23dab27),
@@ -551,49 +555,55 @@ must allow for them.
 * The BIST fault run plants one fault in the demand table and one cell fault
   in every occupancy and map bank, so it shows that each macro kind is
   compared, but not that a fault is reported under its own bank's bit.
-* The map solved the V8 link edges of 11 of its 18 bands. In the other
+* The map of the drop over every bump origin was made on the release 1.3
+  layout, and on the release 1.4 layout sign-off's drop check ran at the
+  design origin and at the map's three worst origins alone (section 7.1).
+  The map solved the V8 link edges of 11 of its 18 bands. In the other
   seven the 0.1 point margin of the drop below the specification's 2.4% rests
-  on the map's bound of the first pass plus 0.25 point (section 7.1).
+  on the map's bound of the first pass plus 0.25 point.
+* The block is laid out and signed off at ``QUEUE_DEPTH`` 6. At depths 2 and
+  4 the testbench passes in the four-state simulator, and nothing else was
+  checked.
 
 10 Measured figures
 ===================
 
-The following table gives the figures of the release run Q on commit
-06353fb (*Release 1.3, release sign-off runs N and Q*), unless another run
-is named.
+The following table gives the figures of the release run T on commit
+179a3e0 (*Release 1.4, whole run S and release sign-off run T*), unless
+another run is named.
 
 =======================================  ==========================  ==========================
 Figure                                   Value                       Run
 =======================================  ==========================  ==========================
-Worst setup slack                        +72.2 ps (func, SS)         Q
-Worst hold slack                         +5.2 ps (FF), +22.4 ps      Q
+Worst setup slack                        +152.3 ps (func, SS)        T
+Worst hold slack                         +4.6 ps (FF), +19.8 ps      T
                                          (SS)
-Clock skew                               56.0 ps                     Q
-Port skew                                24.9 ps                     Q
-Insertion delay, ``core_clk``            305 ps SS, 231 ps TT,       Q (mean arrival at the
-                                         190 ps FF                   registers)
-Insertion delay, ``ctl_clk``             318 ps SS, 235 ps TT,       Q
-                                         186 ps FF
-Hold slack between the two domains,      +9.0 ps ``core_clk`` to     Q (``domain-slacks``)
-20 ps skew budget included               ``ctl_clk``, +21.1 ps back
+Clock skew                               63.2 ps                     T
+Port skew                                25.0 ps                     T
+Insertion delay, ``core_clk``            310 ps SS, 234 ps TT,       T (mean arrival at the
+                                         193 ps FF                   registers)
+Insertion delay, ``ctl_clk``             315 ps SS, 233 ps TT,       T
+                                         184 ps FF
+Hold slack between the two domains,      +10.9 ps ``core_clk`` to    T (``domain-slacks``)
+20 ps skew budget included               ``ctl_clk``, +18.1 ps back
                                          (FF)
-Setup slack between the two domains,     +391.6 ps ``core_clk`` to   Q (``domain-slacks``)
-20 ps skew budget included               ``ctl_clk``, +367.0 ps
+Setup slack between the two domains,     +400.1 ps ``core_clk`` to   T (``domain-slacks``)
+20 ps skew budget included               ``ctl_clk``, +423.7 ps
                                          back (SS)
 SRAM clock pins against their targets    21 of 21 at SS and at FF    ``macro-clock-report``
-                                                                     on Q's layout
-Power over the rebuild                   74.53 mW (TT, func)         Q
-SRAM power over the rebuild              62.61 mW, 19.61 mW from     Q
+                                                                     on T's layout
+Power over the rebuild                   74.81 mW (TT, func)         T
+SRAM power over the rebuild              62.59 mW, 19.59 mW from     T
                                          the kit model and 43.00 mW
                                          from the specification
-Drop over the rebuild, VDD               1.95% (13.7 mV), 2.44% at   Q
+Drop over the rebuild, VDD               1.22% (8.52 mV), 1.52% at   T
                                          1.25 times the power
-Drop over the rebuild, VSS               1.93% (13.5 mV), 2.41% at   Q
+Drop over the rebuild, VSS               1.42% (9.91 mV), 1.77% at   T
                                          1.25 times the power
-Drop at the worst bump origin            2.2339% (VDD) at (43.064,   ``drop-map``,
-                                         43.438) um                  ``ir-origin``, run R
-DRC windows drawn                        62 of 308 in Q, 271 of      Q, 22 further draws and
-                                         308 and all 68 edge         seed 334 on run R
-                                         windows in 24 draws         (``runs/wider_mesh.rst``)
-Cells placed                             44,523                      Q
+Drop at the worst bump origin of the     2.2317% (VDD) at (43.064,   ``ir-origin`` on T's
+release 1.3 map                          43.438) um                  layout
+DRC windows drawn                        62 of 308 in T, 225 of      T and 10 further draws
+                                         308 and 47 of 68 edge       on its GDS
+                                         windows in 11 draws
+Cells placed                             45,154                      T
 =======================================  ==========================  ==========================

@@ -101,8 +101,8 @@ section 3 stands.
 and 4 in the four-state simulator, with the testbench as it stood after
 commit 0664688, which passes the define ``QUEUE_DEPTH`` to the design. On the
 RTL of release 1.3 all 24 runs fail. On the RTL of commit 0664688, 23 of them
-pass, and ``test=workload`` reaches 500 operations per 1,000 cycles at both
-depths. The run that fails is ``test=rearrange`` at depth 2, whose summary
+passed, and ``test=workload`` reached 500 operations per 1,000 cycles at both
+depths. The run that failed was ``test=rearrange`` at depth 2, whose summary
 line and last lines of log follow::
 
     depth2_run05   FAIL  +test=rearrange: BENCH FAIL planned beat edge 18672 already passed (cycle 18680)
@@ -116,9 +116,22 @@ the others at one operation every two cycles. A probe bound into the
 testbench for this diagnosis found the first load taken after 65 cycles, 55
 of them with ``req_ready`` low, against 21 cycles at depth 4 and 10 at
 depth 6. A lane waits while its queue is full (specification, section 7), so
-the failure comes from the timing plan of the testbench and not from the RTL.
-Because of it the retry race is unchecked at depth 2, and the run stops at
-the 20th of its 32 trials.
+the failure came from the timing plan of the testbench and not from the RTL.
+
+Commit 179a3e0 changes that plan: a trial whose load is not taken before the
+release's edge runs again with every later load started 32 edges earlier,
+one bank rotation, and a load still late then fails the case. With it all 24
+runs pass (``make bench-depths`` on the working tree of commit 179a3e0, 12
+jobs). At depth 2 the log reads::
+
+    retry race 0: load taken after the release's edge 18672, run again with loads 32 edges early
+    retry race: 32 of 32 trials raced, loads 32 edges early
+
+At depths 4 and 6 no trial is late (``make bench-depths DEPTHS="6 4"`` on the
+same tree: 24 of 24 pass, and both logs read "32 of 32 trials raced, loads 0
+edges early"), so at the default depth the case runs as before. That a load started 32 edges early still holds
+its bank busy at the boundary rests on the broadcaster's fixed bank order;
+the bench does not check it at depth 2.
 
 Timing at depths 2 and 4 was estimated at synthesis alone, and no layout was
 made at those depths. Sign-off's testbench runs, coverage and mutants still

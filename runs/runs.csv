@@ -96,3 +96,12 @@ drop_map_1_3_r,4561042,diagnostic,,,,,,,wider_mesh.rst
 ir_origin_1_3_r,06353fb,signoff partial,,,,,,,wider_mesh.rst
 drc_seeds_1_3_r,06353fb,signoff partial,,,,,,,wider_mesh.rst
 drc_draw_1_3_r334,06353fb,signoff partial,,,,,0,,wider_mesh.rst
+synth_qd2_repaired,0664688,synth,,,,,,13494,queue_depth.rst
+synth_qd4_repaired,0664688,synth,,,,,,13859,queue_depth.rst
+synth_qd6_repaired,0664688,synth,,,,,,14243,queue_depth.rst
+bench_depths_179a3e0,179a3e0,simulation,,,,,,,queue_depth.rst
+signoff_r13_rebuild,06353fb,signoff,,,,,,,release_1_4.rst
+signoff_s,0664688,signoff,152.3,0,4.6,0,0,15665,release_1_4.rst
+signoff_t_release,179a3e0,signoff,152.3,0,4.6,0,0,15665,release_1_4.rst
+ir_origin_1_4_t,179a3e0,signoff partial,,,,,,,release_1_4.rst
+drc_draws_1_4_t,179a3e0,signoff partial,,,,,0,,release_1_4.rst

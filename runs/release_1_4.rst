@@ -1,0 +1,205 @@
+.. ----------------------------------------------------------------------------
+.. release_1_4.rst
+.. Release 1.4: whole run S and release sign-off run T
+.. ----------------------------------------------------------------------------
+
+===================================================
+Release 1.4, whole run S and release sign-off run T
+===================================================
+
+1 Run T
+=======
+
+Release 1.4 is commit 179a3e0. Its RTL is that of commit 0664688, which
+repairs the faults of ``doc/design_review.rst``, Nos. 47 to 54, at the
+register port, the BIST port and the request queues, with the constraints of
+``mbist_mode``. The repairs add a late flag to each queue entry, a ninth bit
+to each stamp and a clock gate to the flags of each queue, so the layout is
+a new run of the whole flow from synthesis, with the floorplan, grid and
+scripts of release 1.3.
+
+The commit was cloned into an empty folder beside the project's own
+checkout, with an empty build folder, and ``make release`` was run. It built
+the block from synthesis to GDS and its views at the pinned 8 threads, ran a
+whole sign-off run with ``--release``, under which nothing may be open, and
+then the project's own checks and the floorplan checks on the final netlist
+and DEF. The target took 24 minutes, while ``.ci/run`` on another clone of
+the same commit shared the machine for its first 6.
+
+2 Results
+=========
+
+The run ended ``SIGNOFF PASS`` with 30 checks, ``lock``, ``rebuilt``,
+``goals`` and ``record`` among them. ``rebuilt`` found the LEF, the three
+Liberty views and the pin order equal to those kept in ``views/``, which
+come from the build of whole run S (section 3). ``record`` compared 21
+figures with run S's row in ``runs/signoff.csv``, and every one equals it
+to the digits recorded. The following lines are from the run's log.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      5 of 5 items passed, 1 s
+   PASS  equiv        6 of 6 items passed, 126 s
+   PASS  slack        54 of 54 items passed, 282 s
+   PASS  crossings    7 of 7 items passed, 296 s
+   PASS  bench        17 of 17 items passed, 738 s
+   PASS  drc          3 of 3 items passed, 950 s
+   PASS  gatesim      24 of 24 items passed, 962 s
+   PASS  power        5 of 5 items passed, 1030 s
+   PASS  mutants      2 of 2 items passed, 1044 s
+   PASS  ir           2 of 2 items passed, 1105 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS monetite_sch: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The following lines are items of the ``power``, ``ir``, ``slack``,
+``crossings``, ``coverage`` and ``goals`` checks, from the report.
+
+.. code-block:: text
+
+   pass total: 74.81 mW on the run test=workload, mode func, corner TT
+   pass drop/VDD: 1.217 % (at most 2.4), 8.52 mV at clkbuf_2_0__f__10838_ (85.86, 65.61)
+   pass drop/VSS: 1.4156 % (at most 2.4), 9.91 mV at u_demand_ram.u_ram (6.625, 22.944)
+   pass setup/func/SS: 0.15233 ns (at least 0), u_select.op_egress_odd[6]$_DFFE_PP_/QN to u_select.move_target[107]$_DFFE_PP_/D
+   pass hold/func/SS: 0.019771 ns (at least 0), u_csr.demand_addr[4]$_SDFFE_PP0P_/QN to u_intake.demand_pair[4]$_SDFFE_PP0P_/D
+   pass hold/func/FF: 0.004572 ns (at least 0), u_broadcast.fill_om[7][10][2]$_DFFE_PP_/QN to u_broadcast.send_om[7][10][2]$_DFF_P_/D
+   pass synchroniser/mbist_mode: 2 crossings
+   pass lines: 100 % (at least 90), 851 of 851 covered
+   pass branches: 100 % (at least 90), 376 of 376 covered
+   pass power_mw: 74.813 (at most 75)
+
+The ``crossings`` check judged ``mbist_mode`` through its own entry, which
+release 1.3 lacked, and no case analysis holds the pin in any timed mode.
+Coverage counts every line and branch with no exclusion; the exclusion of
+release 1.3's queue read guard went with the guard. The mutant draw caught
+29 of 30 (19 of 20 in control); its survivors are No. 16, the test enable
+of an occupancy bank's read gate held at 1, and No. 102, the reset value of
+the grant store's swap. The ``drc`` check drew 62 of the 308 windows with
+the default seed, ran 258 rules and found no judged marker, and 83,175
+markers in the 13 rules that stock blocks break too. The power note reads
+that the activity is counted from 29227 to 32702.3 ns of the run's 35677,
+the rebuild window of release 1.3, since the repairs leave
+``test=workload`` unchanged pin for pin.
+
+Against release 1.3 (run Q), setup rose from +72.2 to +152.3 ps and hold at
+FF fell from +5.2 to +4.6 ps. The worst drop at the design origin fell from
+1.95% to 1.22% (VDD) and from 1.93% to 1.42% (VSS): the worst VDD node moved
+from a clock buffer at (88.776, 80.73) um to one at (85.86, 65.61) um, and
+the worst VSS node to the demand table's supply pin.
+
+After the run, on its database: ``make macro-clock-report`` found 21 of 21
+SRAM clock pins within their targets at SS and FF, the nearest egress bank
+1's at FF, 14.8 ps inside its band, and every SRAM clock driver on
+``core_clk`` through buffers. ``make domain-slacks`` gave, with the 20 ps
+skew budget counted, hold +10.9 ps from ``core_clk`` to ``ctl_clk`` and
++18.1 ps back at FF, and setup +400.1 and +423.7 ps at SS. ``make
+port-slacks`` gave the worst port hold at FF as +13.4 ps on ``req_valid[0]``
+and +13.8 ps on ``scan_in[9]``. ``make handoff`` collected 104 files.
+
+The project's checks passed on the release netlist and DEF: ``xprop-rtl``
+and ``xprop-netlist`` (6,000 cycles), ``scan-shift`` (16 chains of 611 to 612
+flops, 9,777 in all), ``slvt-share`` (2.21%, 996 of 45,154 cells),
+``check-macro-clocks`` (20 of 20 pins) and the floorplan checks with the
+supply edges and pins (222 of 222 M9 straps in their pins, 54.29% at the
+floorplan), and each of their damaged inputs failed. A clean clone of
+commit 179a3e0 passed ``.ci/run`` with an empty home in 356 s, with
+``make bench-depths`` at 24 of 24 runs (``runs/queue_depth.rst``,
+section 4).
+
+3 Whole run S and the power goal
+================================
+
+Whole run S, ``make signoff`` on a clone of commit 0664688, passed every
+check but two: ``rebuilt``, which found the timing models of release 1.3 in
+``views/``, and ``goals``, whose power read 74.813 mW against release 1.3's
+goal of 74.7 mW. Its other figures are those of run T. Commit 239a56d keeps
+its views and records its 21 figures in ``runs/signoff.csv``; the LEF and
+the pin order did not change.
+
+Run R13 is a whole run on a fresh build of release 1.3 (commit 06353fb) with
+the tools of run S. It read 74.530 mW, the figure of release run Q, so the
+tools add nothing. The difference of 0.283 mW lies in the clock tree (2.903
+to 3.127 mW), the registers (+0.055 mW) and the logic (+0.021 mW), which the
+late flags, the nine-bit stamps and the 16 flag clock gates explain: the
+flags are new registers on the clock tree, and their gates open at each
+128-edge tick and at each push. The goal was set to 75.0 mW, the measured
+figure with 0.19 mW to spare, and ``signoff/monetite_sch.toml`` gives its
+derivation. It is the project's goal; the requirements set no power target
+beyond the drop.
+
+4 Drop at other bump origins
+============================
+
+Sign-off's own ``ir`` check (``make ir-origin``) ran on run T's layout at
+the three worst origins of the release 1.3 map (run record *Wider M9 straps
+for every bump origin, release 1.3*, section 7), each in about 10 minutes
+at two jobs, three side by side.
+
+=====================  ===============  ===========  ===========  ==========
+VDD origin             Release 1.3,     VDD          VSS          Verdict
+                       VDD (run R)
+=====================  ===============  ===========  ===========  ==========
+(43.064, 43.438) um    2.2339%          2.2317%      1.2654%      pass
+(43.064, 43.562) um    2.2327%          2.2306%      1.2669%      pass
+(43.064, 43.838) um    2.2080%          2.2059%      1.2634%      pass
+(12.5, 6.5) um, run T  1.9516%          1.2170%      1.4156%      pass
+=====================  ===============  ===========  ===========  ==========
+
+At each of the three the worst VDD node is the demand table's supply pin,
+(6.625, 23.328) um, as on release 1.3, and the worst VSS node a cell at
+(121.905, 72.9) um. The VDD figures lie 0.002 point under release 1.3's;
+the demand table's current in the analysis is the specification's estimate
+in both releases. The map over every origin, which bounded
+release 1.3 at 2.2986%, was not made on this layout.
+
+5 Further DRC draws
+===================
+
+Ten further seeds of the ``drc`` check were drawn in full on run T's GDS,
+one job each, up to ten at a time, each in 28 to 32 minutes: the first nine
+that the greedy cover chose on release 1.3's GDS and seed 334, which reached
+window (11, 0) there (run record *Wider M9 straps for every bump origin,
+release 1.3*, section 8). No seed search was made on this GDS. The
+following lines are from ``make drc-windows`` over run T's own draw (row 1)
+and the ten further draws.
+
+.. code-block:: text
+
+     # run                                      status windows markers  stock straps  new covered
+     1 build/signoff/monetite_sch               pass        62       0  83175      0   62      62
+     2 build/signoff/drc-seed117                pass        62       0  82702      0   40     102
+     3 build/signoff/drc-seed116                pass        62       0  82719      0   39     141
+     4 build/signoff/drc-seed77                 pass        62       0  83779      0   20     161
+     5 build/signoff/drc-seed169                pass        62       0  85079      0   13     174
+     6 build/signoff/drc-seed170                pass        62       0  81146      0   12     186
+     7 build/signoff/drc-seed49                 pass        62       0  84584      0    9     195
+     8 build/signoff/drc-seed145                pass        62       0  84488      0   11     206
+     9 build/signoff/drc-seed24                 pass        62       0  79877      0    8     214
+    10 build/signoff/drc-seed20                 pass        62       0  81305      0    8     222
+    11 build/signoff/drc-seed334                pass        62       0  81654      0    3     225
+
+No draw reported a judged marker, and none a marker of an M8, M9, V8 or V9
+rule (column ``straps``). The stock markers, 79,877 to 85,079 a draw, lie in
+the 14 rules of the release 1.3 draws and in V1.S.4, which seed 49 showed
+with 2 markers; sign-off counts it among the rules that stock blocks break
+too. The 11 draws cover 225 of the 308 windows and 47 of the 68 edge
+windows. The edge windows never drawn on this GDS are (0, 0), (0, 2),
+(0, 3), (0, 11), (0, 13), (4, 0), (5, 0), (5, 13), (8, 13), (11, 0),
+(19, 0), (20, 0), (21, 0), (21, 1), (21, 4), (21, 5), (21, 6), (21, 7),
+(21, 10), (21, 11) and (21, 13). On the release 1.3 GDS, whose grid,
+straps and pins this layout keeps and whose cells differ, 24 draws covered
+all 68.
+
+6 Not checked
+=============
+
+The map of the drop over every bump origin (``make drop-map``) and the
+search for DRC seeds that reach every edge window (``make drc-seeds``) were
+made on the release 1.3 layout and not on this one. The mutant proofs (``make proofs``) are not
+part of the run; they passed, 12 of 12 jobs, on the working tree of commit
+179a3e0 beside it. The
+testbench at queue depths 2 and 4 ran in the four-state simulator alone
+(``runs/queue_depth.rst``, section 4). LVS traced metal to the cells' pins,
+since the kit has no device-level deck. The SRAM timing and power rest on
+typical-only stand-in views and are estimates.
