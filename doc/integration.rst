@@ -602,8 +602,8 @@ Drop over the rebuild, VSS               1.42% (9.91 mV), 1.77% at   T
                                          1.25 times the power
 Drop at the worst bump origin of the     2.2317% (VDD) at (43.064,   ``ir-origin`` on T's
 release 1.3 map                          43.438) um                  layout
-DRC windows drawn                        62 of 308 in T, 225 of      T and 10 further draws
-                                         308 and 47 of 68 edge       on its GDS
-                                         windows in 11 draws
+DRC windows drawn                        62 of 308 in T, 269 of      T and 26 further draws
+                                         308 and all 68 edge         on its GDS
+                                         windows in 27 draws
 Cells placed                             45,154                      T
 =======================================  ==========================  ==========================

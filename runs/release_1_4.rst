@@ -89,8 +89,8 @@ from a clock buffer at (88.776, 80.73) um to one at (85.86, 65.61) um, and
 the worst VSS node to the demand table's supply pin.
 
 After the run, on its database: ``make macro-clock-report`` found 21 of 21
-SRAM clock pins within their targets at SS and FF, the nearest egress bank
-1's at FF, 14.8 ps inside its band, and every SRAM clock driver on
+SRAM clock pins within their targets at SS and FF, the nearest to its band
+edge egress bank 1 at FF, 14.8 ps inside, and every SRAM clock driver on
 ``core_clk`` through buffers. ``make domain-slacks`` gave, with the 20 ps
 skew budget counted, hold +10.9 ps from ``core_clk`` to ``ctl_clk`` and
 +18.1 ps back at FF, and setup +400.1 and +423.7 ps at SS. ``make
@@ -117,15 +117,15 @@ goal of 74.7 mW. Its other figures are those of run T. Commit 239a56d keeps
 its views and records its 21 figures in ``runs/signoff.csv``; the LEF and
 the pin order did not change.
 
-Run R13 is a whole run on a fresh build of release 1.3 (commit 06353fb) with
-the tools of run S. It read 74.530 mW, the figure of release run Q, so the
-tools add nothing. The difference of 0.283 mW lies in the clock tree (2.903
-to 3.127 mW), the registers (+0.055 mW) and the logic (+0.021 mW), which the
-late flags, the nine-bit stamps and the 16 flag clock gates explain: the
-flags are new registers on the clock tree, and their gates open at each
-128-edge tick and at each push. The goal was set to 75.0 mW, the measured
-figure with 0.19 mW to spare, and ``signoff/monetite_sch.toml`` gives its
-derivation. It is the project's goal; the requirements set no power target
+Run R13 built release 1.3 (commit 06353fb) afresh with the tools of run S, and
+sign-off's power check read 74.530 mW on it, the figure of release run Q, so
+the tools add nothing. The difference of 0.283 mW is +0.224 mW in the clock
+tree (2.903 to 3.127 mW), +0.055 mW in the registers and +0.021 mW in the
+logic, less about 0.02 mW in the SRAMs. The late flags are new registers on
+the clock tree, with the nine-bit stamps and 16 flag clock gates, which open
+at each 128-edge tick and at each push. The goal was set to 75.0 mW, the
+measured figure with 0.19 mW to spare, and ``signoff/monetite_sch.toml`` gives
+its derivation. It is the project's goal; the requirements set no power target
 beyond the drop.
 
 4 Drop at other bump origins
@@ -156,13 +156,17 @@ release 1.3 at 2.2986%, was not made on this layout.
 5 Further DRC draws
 ===================
 
-Ten further seeds of the ``drc`` check were drawn in full on run T's GDS,
-one job each, up to ten at a time, each in 28 to 32 minutes: the first nine
-that the greedy cover chose on release 1.3's GDS and seed 334, which reached
-window (11, 0) there (run record *Wider M9 straps for every bump origin,
-release 1.3*, section 8). No seed search was made on this GDS. The
-following lines are from ``make drc-windows`` over run T's own draw (row 1)
-and the ten further draws.
+26 further seeds of the ``drc`` check were drawn in full on run T's GDS,
+one job each, up to 16 at a time, each in 28 to 36 minutes. The first ten
+were the first nine that the greedy cover chose on release 1.3's GDS and
+seed 334, which reached window (11, 0) there (run record *Wider M9 straps
+for every bump origin, release 1.3*, section 8); together with run T's draw
+they reached 47 of the 68 edge windows. ``make drc-seeds`` then searched
+seeds 1 to 171 on run T's GDS, from short starts, and reached all 68. The
+short starts of seeds 20, 24 and 49 drew the same windows as their full
+draws. The other 16 seeds were chosen from the search's table, greedily,
+for the 21 edge windows not yet drawn. The following lines are from ``make
+drc-windows`` over run T's own draw (row 1) and the 26 further draws.
 
 .. code-block:: text
 
@@ -178,27 +182,47 @@ and the ten further draws.
      9 build/signoff/drc-seed24                 pass        62       0  79877      0    8     214
     10 build/signoff/drc-seed20                 pass        62       0  81305      0    8     222
     11 build/signoff/drc-seed334                pass        62       0  81654      0    3     225
+    12 build/signoff/drc-seed52                 pass        62       0  82521      0    6     231
+    13 build/signoff/drc-seed12                 pass        62       0  82254      0    6     237
+    14 build/signoff/drc-seed57                 pass        62       0  83867      0    5     242
+    15 build/signoff/drc-seed4                  pass        62       0  86497      0    2     244
+    16 build/signoff/drc-seed10                 pass        62       0  89083      0    1     245
+    17 build/signoff/drc-seed11                 pass        62       0  82316      0    4     249
+    18 build/signoff/drc-seed15                 pass        62       0  83507      0    1     250
+    19 build/signoff/drc-seed23                 pass        62       0  85909      0    1     251
+    20 build/signoff/drc-seed26                 pass        62       0  85018      0    4     255
+    21 build/signoff/drc-seed42                 pass        62       0  85497      0    2     257
+    22 build/signoff/drc-seed46                 pass        62       0  85960      0    2     259
+    23 build/signoff/drc-seed62                 pass        62       0  84424      0    1     260
+    24 build/signoff/drc-seed66                 pass        62       0  84977      0    3     263
+    25 build/signoff/drc-seed69                 pass        62       0  84615      0    3     266
+    26 build/signoff/drc-seed74                 pass        62       0  86090      0    2     268
+    27 build/signoff/drc-seed156                pass        62       0  83727      0    1     269
 
 No draw reported a judged marker, and none a marker of an M8, M9, V8 or V9
-rule (column ``straps``). The stock markers, 79,877 to 85,079 a draw, lie in
-the 14 rules of the release 1.3 draws and in V1.S.4, which seed 49 showed
-with 2 markers; sign-off counts it among the rules that stock blocks break
-too. The 11 draws cover 225 of the 308 windows and 47 of the 68 edge
-windows. The edge windows never drawn on this GDS are (0, 0), (0, 2),
-(0, 3), (0, 11), (0, 13), (4, 0), (5, 0), (5, 13), (8, 13), (11, 0),
-(19, 0), (20, 0), (21, 0), (21, 1), (21, 4), (21, 5), (21, 6), (21, 7),
-(21, 10), (21, 11) and (21, 13). On the release 1.3 GDS, whose grid,
-straps and pins this layout keeps and whose cells differ, 24 draws covered
-all 68.
+rule (column ``straps``). The stock markers, 79,877 to 89,083 a draw, lie in
+the 14 rules of the release 1.3 draws, LIG.LISD.S.7 among them with 4
+markers in five draws, and in V1.S.4, which five draws showed with 2
+markers each; sign-off counts it among the rules that stock blocks break
+too. The 27 draws cover 269 of the 308 windows and all 68 edge
+windows. The 39 windows never drawn are inner windows, 36 of them in rows
+1 to 8, the band of the SRAM row:
+
+.. code-block:: text
+
+   (1,5) (2,5) (3,4) (6,1) (6,2) (8,11) (8,12) (10,2) (10,3) (10,4) (10,6)
+   (10,8) (11,1) (11,2) (13,2) (13,3) (13,6) (13,8) (14,2) (16,2) (17,2)
+   (17,3) (17,7) (18,1) (18,3) (18,4) (18,6) (19,2) (19,3) (19,4) (19,8)
+   (20,1) (20,2) (20,3) (20,4) (20,5) (20,7) (20,8) (20,10)
 
 6 Not checked
 =============
 
-The map of the drop over every bump origin (``make drop-map``) and the
-search for DRC seeds that reach every edge window (``make drc-seeds``) were
-made on the release 1.3 layout and not on this one. The mutant proofs (``make proofs``) are not
-part of the run; they passed, 12 of 12 jobs, on the working tree of commit
-179a3e0 beside it. The
+The map of the drop over every bump origin (``make drop-map``) was made on
+the release 1.3 layout and not on this one; section 4 gives sign-off's drop
+at its three worst origins. The 39 inner DRC windows of section 5 were not
+drawn. The mutant proofs (``make proofs``) are not part of the run; they
+passed, 12 of 12 jobs, on the working tree of commit 179a3e0 beside it. The
 testbench at queue depths 2 and 4 ran in the four-state simulator alone
 (``runs/queue_depth.rst``, section 4). LVS traced metal to the cells' pins,
 since the kit has no device-level deck. The SRAM timing and power rest on

@@ -105,3 +105,4 @@ signoff_s,0664688,signoff,152.3,0,4.6,0,0,15665,release_1_4.rst
 signoff_t_release,179a3e0,signoff,152.3,0,4.6,0,0,15665,release_1_4.rst
 ir_origin_1_4_t,179a3e0,signoff partial,,,,,,,release_1_4.rst
 drc_draws_1_4_t,179a3e0,signoff partial,,,,,0,,release_1_4.rst
+drc_seeds_1_4_t,179a3e0,signoff partial,,,,,,,release_1_4.rst
