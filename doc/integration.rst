@@ -421,12 +421,9 @@ two VDD rows reach it. There the drop over the rebuild reads 2.2317% on VDD in
 sign-off's own check on the release 1.4 layout (*Release 1.4, whole run S
 and release sign-off run T*, section 4), within the 2.3% that leaves 0.1
 point of the specification's 2.4% for origins between the map's samples.
-The map over every origin of the pitch was made on the release 1.3 layout,
-whose grid, straps and pins release 1.4 keeps: there every other origin read
-no more than 2.2339% or was held under 2.3% by its bound (*Wider M9 straps
-for every bump origin, release 1.3*, section 6). On that ground the block
-needs no rule on the bump origin; the map was not made again on the release
-1.4 layout.
+Every other origin of the pitch reads no more in the map of the release
+1.4 layout or is held under 2.3% by its bound, so the block needs no rule on
+the bump origin (same record, section 4).
 The design point is (12.5, 6.5) um, which puts 12 bumps of each rail on the
 block. Release 1.2 needed the VDD origin outside 19.7 to 27.6 um in x at any
 y, and the first release 1.3 layout, with 1.6 um M9 straps (commit 23dab27),
@@ -555,12 +552,10 @@ must allow for them.
 * The BIST fault run plants one fault in the demand table and one cell fault
   in every occupancy and map bank, so it shows that each macro kind is
   compared, but not that a fault is reported under its own bank's bit.
-* The map of the drop over every bump origin was made on the release 1.3
-  layout, and on the release 1.4 layout sign-off's drop check ran at the
-  design origin and at the map's three worst origins alone (section 7.1).
-  The map solved the V8 link edges of 11 of its 18 bands. In the other
-  seven the 0.1 point margin of the drop below the specification's 2.4% rests
-  on the map's bound of the first pass plus 0.25 point.
+* The map of the drop over every bump origin solved the V8 link edges of 2
+  of its 18 bands. In the other 16 the 0.1 point margin of the drop below
+  the specification's 2.4% rests on the map's bound of the first pass plus
+  0.25 point (section 7.1).
 * The block is laid out and signed off at ``QUEUE_DEPTH`` 6. At depths 2 and
   4 the testbench passes in the four-state simulator, and nothing else was
   checked.
@@ -600,8 +595,8 @@ Drop over the rebuild, VDD               1.22% (8.52 mV), 1.52% at   T
                                          1.25 times the power
 Drop over the rebuild, VSS               1.42% (9.91 mV), 1.77% at   T
                                          1.25 times the power
-Drop at the worst bump origin of the     2.2317% (VDD) at (43.064,   ``ir-origin`` on T's
-release 1.3 map                          43.438) um                  layout
+Drop at the worst bump origin            2.2317% (VDD) at (43.064,   ``drop-map``,
+                                         43.438) um                  ``ir-origin`` on T's layout
 DRC windows drawn                        62 of 308 in T, 269 of      T and 26 further draws
                                          308 and all 68 edge         on its GDS
                                          windows in 27 draws

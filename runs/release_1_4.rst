@@ -150,8 +150,54 @@ At each of the three the worst VDD node is the demand table's supply pin,
 (6.625, 23.328) um, as on release 1.3, and the worst VSS node a cell at
 (121.905, 72.9) um. The VDD figures lie 0.002 point under release 1.3's;
 the demand table's current in the analysis is the specification's estimate
-in both releases. The map over every origin, which bounded
-release 1.3 at 2.2986%, was not made on this layout.
+in both releases.
+
+``make drop-map`` then mapped the drop of run T over every VDD bump origin
+of the pitch, from copies of run T's own drop scripts, at 12 solves at a
+time (``MAP_FLAGS="--window 0"``, 42 minutes, 702 solves). The bands and
+the bound are those of release 1.3 (run record *Wider M9 straps for every
+bump origin, release 1.3*, section 6): of the 76 x bands of each rail, 67
+hold the straps of another band, and 9 are solved, each on a y grid refined
+to 0.1 point. The worst band, VDD-62, was solved at its 144 V8 link edges
+in the same map. VSS-20, whose first-pass worst plus the bound's 0.25 point
+exceeded 2.3%, was solved at its link edges in a second map (``--reuse
+--bands VSS-20 --window 0``, in a folder of its own that links the first
+map's results, 290 solves). The following table gives every solved band.
+
+=====  =======  ====================  ===========  ===============  ==========
+Rail   Band     VDD origin x, um      First pass   With link edges  Bound
+=====  =======  ====================  ===========  ===============  ==========
+VDD    VDD-04   2.960 to 5.388        1.6327%                       1.8827%
+VDD    VDD-12   8.516 to 10.944       1.5637%                       1.8137%
+VDD    VDD-22   14.072 to 16.500      1.5857%                       1.8357%
+VDD    VDD-30   19.624 to 22.056      1.6230%                       1.8730%
+VDD    VDD-38   25.180 to 27.612      1.7021%                       1.9521%
+VDD    VDD-46   30.736 to 33.168      1.8197%                       2.0697%
+VDD    VDD-54   36.292 to 38.724      1.9993%                       2.2493%
+VDD    VDD-62   41.848 to 44.280      2.1914%      2.2317%
+VDD    VDD-71   47.404 to 49.832      1.6569%                       1.9069%
+VSS    VSS-04   2.958 to 5.390        1.6471%                       1.8971%
+VSS    VSS-12   8.514 to 10.946       1.8370%                       2.0870%
+VSS    VSS-20   14.070 to 16.502      2.0606%      2.1051%
+VSS    VSS-29   19.626 to 22.058      1.6149%                       1.8649%
+VSS    VSS-37   25.182 to 27.610      1.6849%                       1.9349%
+VSS    VSS-46   30.738 to 33.166      1.4910%                       1.7410%
+VSS    VSS-55   36.294 to 38.722      1.4813%                       1.7313%
+VSS    VSS-64   42.458 to 44.278      1.4970%                       1.7470%
+VSS    VSS-72   47.402 to 49.834      1.5384%                       1.7884%
+=====  =======  ====================  ===========  ===============  ==========
+
+The map reads 1.2170% (VDD) and 1.4156% (VSS) at the design origin, equal
+to sign-off's, and its three worst origins, in VDD-62, agree with
+sign-off's ``ir`` above to 0.0002 point. The link edges raised VDD-62 by
+0.040 point and VSS-20 by 0.045 point, within the bound's 0.25 point. Every
+origin solved reads at most 2.2317%, and every band left at its first pass
+is bounded by at most 2.2493% (VDD-54), so every origin of the pitch is
+held to the 2.3% that leaves 0.1 point of the specification's 2.4%, and
+the block still needs no bump rule. Against release 1.3 the VDD bands
+other than VDD-62 read 0.02 to 0.49 point lower and the VSS bands 0.04 to
+0.64 point lower in the first pass, and VDD-62, whose worst node is the
+demand table's supply pin, 0.002 point lower.
 
 5 Further DRC draws
 ===================
@@ -218,9 +264,8 @@ windows. The 39 windows never drawn are inner windows, 36 of them in rows
 6 Not checked
 =============
 
-The map of the drop over every bump origin (``make drop-map``) was made on
-the release 1.3 layout and not on this one; section 4 gives sign-off's drop
-at its three worst origins. The 39 inner DRC windows of section 5 were not
+The map of the drop solved the V8 link edges of two of its 18 bands, and
+bounds the others (section 4). The 39 inner DRC windows of section 5 were not
 drawn. The mutant proofs (``make proofs``) are not part of the run; they
 passed, 12 of 12 jobs, on the working tree of commit 179a3e0 beside it. The
 testbench at queue depths 2 and 4 ran in the four-state simulator alone

@@ -106,3 +106,4 @@ signoff_t_release,179a3e0,signoff,152.3,0,4.6,0,0,15665,release_1_4.rst
 ir_origin_1_4_t,179a3e0,signoff partial,,,,,,,release_1_4.rst
 drc_draws_1_4_t,179a3e0,signoff partial,,,,,0,,release_1_4.rst
 drc_seeds_1_4_t,179a3e0,signoff partial,,,,,,,release_1_4.rst
+drop_map_1_4_t,179a3e0,diagnostic,,,,,,,release_1_4.rst
