@@ -676,7 +676,10 @@ description and the specification at every allowed queue depth. Nos. 47 to 53
 were shown by cases in the four-state simulator, No. 53 by applying at the
 pins the order that the two synchronizers' late resolution gives, and No. 54
 by reading the constraints. Each fix is in commit 0664688, and each test of
-Nos. 47 to 53 fails on the RTL of release 1.3.
+Nos. 47 to 53 fails on the RTL of release 1.3. Each test passes in release
+run T on commit 179a3e0 (sign-off's ``bench`` 17 of 17 and ``gatesim`` 24
+of 24 on both netlists), and No. 48's also in ``make bench-depths`` at
+depths 2 and 4 (24 of 24, CI on commit 179a3e0).
 
 .. list-table:: Findings at the register port, the BIST port and the queues
    :header-rows: 1
@@ -757,4 +760,6 @@ Nos. 47 to 53 fails on the RTL of release 1.3.
      - The case analysis is removed; the pin takes the bound and hold
        exception of ``mbist_start`` and its crossing entry (integration
        notes 5.1).
-     - Sign-off's ``crossings`` check in whole run S and release run T
+     - Sign-off's ``crossings`` check in whole run S and release run T.
+       Result: ``synchroniser/mbist_mode`` passes, 2 crossings, and no
+       crossing is unlisted in ``func`` or ``mbist``
