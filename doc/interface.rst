@@ -44,6 +44,7 @@ Port                Dir    Description
                            (section 4.3)
 ``mbist_done``      out    0 from the rise of ``mbist_mode`` until a BIST started since
                            then has ended, and 1 from then until ``mbist_mode`` falls
+                           or a further start restarts the BIST
 ``mbist_fail``      out    1 when any macro failed that BIST, valid while ``mbist_done``
                            is 1, otherwise 0
 ==================  =====  ===============================================================
@@ -331,7 +332,8 @@ The BIST runs March C- on all 13 macros at once, and on both ports of each
 two-port bank. It starts at the first edge at which the synchronized
 ``mbist_mode`` and ``mbist_start`` are both 1, whichever of the two rose last,
 so a start that is already high, or rises in the same cycle, when the mode rises
-starts it too. A further rise of ``mbist_start`` in the mode restarts it.
+starts it too. A further rise of ``mbist_start`` in the mode restarts it, and
+``mbist_done`` and ``mbist_fail`` are 0 until the restarted BIST ends.
 ``mbist_start`` must be held at 1 for at least two cycles, after at least two
 cycles at 0, to be seen. ``mbist_done`` rises when the BIST ends, and
 ``mbist_fail`` is then the OR of the macros' results. Both pins are 0 from the

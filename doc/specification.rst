@@ -279,12 +279,16 @@ cleared.
 
 Each map bank has a write buffer of four entries. A reserve puts its map word
 into the buffer of its bank at its write edge, and the buffer writes the bank
-at any edge at which neither an operation nor the broadcaster reads it. A word
-already in the buffer is replaced, not added again. Reads by operations and by
-the broadcaster take a word from the buffer where it is there. A reserve is
-held when, at the even edge before its issue, the words in its bank's buffer
-plus the reserves of that bank already issued and not yet written number four
-or more, each reserve counted as a new word.
+at any edge at which neither an operation nor the broadcaster reads it. A new
+word takes the lowest free entry, and the lowest occupied entry is written to
+the bank first. A word already in the buffer is replaced, not added again, and
+a word replaced at the edge that writes its entry to the bank stays in the
+buffer with the new data. Reads by operations and by the broadcaster take a
+word from the buffer where it is there. A reserve is held when the words in its
+bank's buffer plus the reserves of that bank already issued and not yet written
+number four or more, each reserve counted as a new word. Both are counted as
+they stand just before the even edge before its issue, so a word that this edge
+writes to the bank is still counted.
 
 Each bank is free for draining at two of the four odd edges of a slot period
 and at every even edge at which no operation reads it. Operations spread over
