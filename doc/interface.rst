@@ -450,8 +450,8 @@ Retries                                       A reserve is refused after ``RETRY
 Requests during initialization or BIST        None is taken: ``req_ready`` is 0.
 An operation and a burst read of one word     The burst shows the word wholly before or
                                               wholly after the operation's writes.
-A read and a write of one register taken at  The read returns the value from before the
-one ``ctl_clk`` edge                          write.
+A read and a write of one register taken      The read returns the value from before the
+at one ``ctl_clk`` edge                       write.
 A ``DEMAND_ADDR`` write while a demand read   The earlier read is dropped, and bit 31 of
 is in flight                                  ``DEMAND_STATUS`` is set only with the word
                                               of the pair written last.

@@ -149,7 +149,8 @@ No.    Draw     Change                                      Outcome
 =====  =======  ==========================================  =========================================
 20     default  ``sch_mbist.sv:138``: the reset of the      caught by ``test=bist_fault``
                 128-word sequencer's compare flag stuck at
-                1, so the occupancy banks are never compared
+                1, so the occupancy banks are never
+                compared
 101    default  ``sch_broadcast.sv:55``: the broadcaster's  proved to change no output,
                 swap flag resets to 1                       ``make proof-swap-reset``
 19     seed 2   ``sch_intake.sv:134``: retry entry 3 waits  caught by ``test=rearrange``
