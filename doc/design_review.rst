@@ -763,3 +763,41 @@ depths 2 and 4 (24 of 24, CI on commit 179a3e0).
      - Sign-off's ``crossings`` check in whole run S and release run T.
        Result: ``synchroniser/mbist_mode`` passes, 2 crossings, and no
        crossing is unlisted in ``func`` or ``mbist``
+
+The documents of release 1.4 hold the two faults below, found by reading the
+specification and the interface description against the RTL. Both were
+corrected in the documents alone (commit a9d4f1e), since the block's
+behaviour is the intended one.
+
+.. list-table:: Findings in the map buffer and BIST documents
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 55
+     - Two words in bank b's buffer, two reserves of bank b in flight, and
+       one word written to the bank at even edge t: the block counts 4 and
+       holds the next reserve of bank b at t+1, while a reader who counts
+       the buffer after the edge gets 3. The entry order, which decides
+       whether a later reserve replaces a word or adds one, was not given.
+     - minor
+     - Specification 4.3 gives the entry order (lowest free entry, lowest
+       occupied entry drained first, a word replaced at its drain edge
+       stays) and counts the buffer just before the even edge.
+     - No test. Read from the RTL (``runs/bist_restart.rst``, section 3);
+       the testbench judges only the one-group and one-bank rates
+   * - 56
+     - A second rise of ``mbist_start`` in the mode after a run has ended:
+       ``mbist_done`` falls and rises again when the restarted run ends,
+       while interface 1.1 said it stays 1 until the mode falls.
+     - minor
+     - Interface 1.1 and 4.3 say that a restart drops ``mbist_done`` and
+       ``mbist_fail`` until the restarted run ends.
+     - No committed test. A run of a testbench copy with one restart,
+       ``test=bist`` and ``test=bist_fault`` (``runs/bist_restart.rst``,
+       section 2). Result: done falls 4 cycles after the restart and rises
+       2,566 cycles after it, as in the first run

@@ -107,3 +107,4 @@ ir_origin_1_4_t,179a3e0,signoff partial,,,,,,,release_1_4.rst
 drc_draws_1_4_t,179a3e0,signoff partial,,,,,0,,release_1_4.rst
 drc_seeds_1_4_t,179a3e0,signoff partial,,,,,,,release_1_4.rst
 drop_map_1_4_t,179a3e0,diagnostic,,,,,,,release_1_4.rst
+bist_restart_probe,9f23e7f,RTL simulation,,,,,,,bist_restart.rst
