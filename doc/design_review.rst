@@ -764,10 +764,10 @@ depths 2 and 4 (24 of 24, CI on commit 179a3e0).
        Result: ``synchroniser/mbist_mode`` passes, 2 crossings, and no
        crossing is unlisted in ``func`` or ``mbist``
 
-The documents of release 1.4 hold the two faults below, found by reading the
-specification and the interface description against the RTL. Both were
-corrected in the documents alone (commit a9d4f1e), since the block's
-behaviour is the intended one.
+The documents of release 1.4 hold the three faults below, found by reading the
+specification and the interface description against the RTL. Each was
+corrected in the documents alone, since the block's behaviour is the intended
+one.
 
 .. list-table:: Findings in the map buffer and BIST documents
    :header-rows: 1
@@ -801,3 +801,15 @@ behaviour is the intended one.
        ``test=bist`` and ``test=bist_fault`` (``runs/bist_restart.rst``,
        section 2). Result: done falls 4 cycles after the restart and rises
        2,566 cycles after it, as in the first run
+   * - 57
+     - ``mbist_mode`` raised after two frame advances, with no BIST
+       started: a later read of ``FRAME`` returns 0, while specification 3
+       said that the counters stop during BIST, which reads as a count held
+       at 2. Interface 4.3 did not give ``FRAME`` in the mode.
+     - minor
+     - Specification 3 holds the counters at 0 from the start of the BIST
+       mode until the sweep after it ends, and interface 4.3 gives
+       ``FRAME`` as 0 meanwhile.
+     - No test. Read from the RTL: ``sch_timebase`` clears its counting flag
+       while ``bist_active`` is 1 and sets it at the end of the sweep, and
+       holds the phase, slot and frame counters at 0 while the flag is 0

@@ -351,11 +351,12 @@ Bit      Macro
 =======  =================================
 
 The BIST destroys the schedule. No map or grant burst is sent from the start of
-the BIST mode until the first burst after the sweep, and ``STATUS`` bit 0 is 0
-meanwhile. When ``mbist_mode`` falls, the block runs the initialization sweep,
-restarts the time base and keeps ``BIST_RESULT`` and ``STATUS`` bits 1 and 2
-until the next core reset or BIST start. A core reset while ``mbist_mode`` is 1
-leaves the block in the BIST mode, and the sweep runs when the mode falls.
+the BIST mode until the first burst after the sweep, and ``STATUS`` bit 0 and
+``FRAME`` are 0 meanwhile. When ``mbist_mode`` falls, the block runs the
+initialization sweep, restarts the time base and keeps ``BIST_RESULT`` and
+``STATUS`` bits 1 and 2 until the next core reset or BIST start. A core reset
+while ``mbist_mode`` is 1 leaves the block in the BIST mode, and the sweep runs
+when the mode falls.
 
 5 Resets
 ========

@@ -194,7 +194,8 @@ lies on that path.
 The time base counts a phase p from 0 to 7, a slot t from 0 to 127 and a frame
 count. The period of slot t is the 8 cycles in which the slot count is t. The
 counters start at phase 0 of slot 0 of frame 0 in the cycle after the
-initialization sweep ends, and stop during BIST.
+initialization sweep ends, and are held at 0 from the start of the BIST mode
+until the sweep after it ends.
 
 The edge at the end of a cycle of phase p is called edge p. Operations read the
 SRAMs at even edges and write them at odd edges. The broadcaster reads at odd
