@@ -63,6 +63,7 @@ DEMAND_RACE = 0x2B
 DEMAND_BIST = 0x2C
 BIST_SESSION = 0x2D
 LATENCY_LOAD = 0x2E
+LATENCY_QUEUE = 0x2F
 END = 0x00
 
 MAGIC = 0x4D534348
@@ -394,6 +395,18 @@ class Program:
         self.exact = False
         return outcomes
 
+    def latency_queue(self, requests, phase):
+        """Full beats with no other traffic, the first one started at the
+        given edge of the 128-edge period."""
+        beats = [requests[start:start + 4] for start in range(0, len(requests), 4)]
+        self.emit(LATENCY_QUEUE, (phase << 32) | len(beats))
+        for lanes in beats:
+            self.lines.append(beat_line(lanes))
+        outcomes = [self.model.operate(word) for word in mm.port_order(beats)]
+        self.demand_reads += len(outcomes)
+        self.exact = False
+        return outcomes
+
 
 # ----------------------------------------------------------------------------
 # Load rules for order-free traffic
@@ -579,6 +592,24 @@ def latency():
                 program.beat(lanes, gap=GAP)
                 program.read_latency()
     program.check_map()
+
+    # Six requests for every IM in one burst: three reserves, then their
+    # releases. Each queue is full at depth 6, so the last requests wait past
+    # 128 edges and must read exact. Requests are marked late only at the
+    # ticks every 128 edges, so a wrong mark shows at some start phases alone,
+    # and the bursts start at eight phases of that period.
+    program.label("queue waits")
+    for phase in range(0, 128, 16):
+        requests = []
+        for step in range(6):
+            index = step % 3
+            op = RESERVE if step < 3 else RELEASE
+            for ingress in range(MODULES):
+                egress = (ingress + 1 + index) % MODULES
+                requests.append(request_word(op, ingress, egress, 16 * index + ingress))
+        program.write(CONTROL, 2)
+        assert_all(program.latency_queue(requests, phase), ("placed", "freed"))
+    program.check_counts()
 
     # Every queue kept full while demand reads take issue slots, so that
     # waits pass 256 edges. Pair (0, 0) is read and never requested.
