@@ -258,3 +258,71 @@ and the project's own checks were not run. The proofs are not part of
 ``make ci``, which would take about 37 minutes longer with them. The bench
 and the draws of sections 1 to 4 shared the machine's cores with the proofs,
 so their times are not comparable with earlier CI times.
+
+7 LATENCY between 128 and 255 edges
+===================================
+
+A change of one line in ``sch_intake`` passed every check of ``make ci`` on
+commit 4201e55. The late-flag tick compared the edge count with 127 instead
+of 126, so it came one edge late, at counts ending in 0. A request is then
+marked late by the tick that opens the second 128-edge period after its
+arrival, and a wait of 129 to 255 edges can read 255. The only case of
+``test=latency`` with waits past 128 edges was the long-wait case, in which
+both fields read 255 with or without the change. Sign-off's mutant draw does
+not contain this line (52 mutants drawn in ``make ci`` on commit 985c42c, none
+at ``sch_intake.sv:178``).
+
+Commit 985c42c adds a case to ``test=latency``, run after the lone requests
+on every lane. A burst of 24 full beats carries six requests for each IM,
+three reserves and then their releases, each IM on slots of its own, with no
+other traffic and after a ``CONTROL`` write that clears ``LATENCY``.
+``COMPLETED`` is read back to back. A read taken at edge R counts the writes
+made at R - 1 or earlier (interface description, section 4.1), so the last
+read short of 96 and the first read of 96 bound every wait, and both fields
+must lie within those bounds. The burst is made eight times, with its first
+beat at edges 0, 16 and so on to 112 of the bench's 128-cycle count. At depth
+6 the run also fails where the bounds do not show a wait past 128 edges.
+
+The following table gives ``test=latency`` alone in the four-state simulator,
+on the bench of commit 985c42c, with the RTL unchanged and with the change on
+a copy of ``sch_intake``. Every phase gave the same bounds.
+
+=========  =====  ====================================  ==========  ===============
+RTL        Depth  ``LATENCY`` by phase                  Bounds      Result
+=========  =====  ====================================  ==========  ===============
+unchanged  6      0x0000ADAD (173) at all eight         171 to 201  ``BENCH PASS``
+unchanged  4      0x00008B8B (139) at all eight         137 to 201  ``BENCH PASS``
+unchanged  2      0x00004B4B (75) at all eight          73 to 201   ``BENCH PASS``
+changed    6      0x0000FFAD at 0, 0x0000FFFF at 96     171 to 201  3 failures
+                  and 112, 0x0000ADAD at the others
+changed    4      0x0000FF8B at 0, 96 and 112,          137 to 201  3 failures
+                  0x00008B8B at the others
+=========  =====  ====================================  ==========  ===============
+
+Whole run U, ``make signoff`` on a clean clone of commit 985c42c with an
+empty build folder, ended ``SIGNOFF PASS`` with 29 checks in 24 minutes
+(``lock`` not applicable in that folder). Its ``record`` check matched run
+T's 21 figures, so the layout is release 1.4's. In ``gatesim`` 24 of 24 runs
+passed, and the case read 0x0000ADAD at every phase on the synthesized and
+the final netlist, as on the RTL. The project's checks and the floorplan
+checks passed.
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 606 s
+   PASS  gatesim      24 of 24 items passed, 985 s
+   PASS  mutants      2 of 2 items passed, 1097 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS monetite_sch: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+The guard on the depth was seen to fail on a copy of the bench that reads
+depth 6 while the RTL is built at depth 2: all eight bursts failed with
+"the longest wait is only known to pass 73 edges, not 128". ``make ci`` on a
+clean clone of commit 985c42c passed in 337 s, with the mutant draw at 29 of
+30 and 19 of 20 and the same two survivors as run T.
+
+The upper bound is loose. Both fields read 2 edges above the lower bound and
+28 below the upper one, so a count that is up to 28 edges too long would
+still pass, while one that is more than 2 edges short would fail. At depth 2
+no wait of the case passes 128 edges, so the range is judged at depths 4 and
+6 only.
