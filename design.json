@@ -39,6 +39,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
+      "+test=latency_queue",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=rearrange",

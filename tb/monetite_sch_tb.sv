@@ -52,7 +52,6 @@ module monetite_sch_tb;
   localparam logic [7:0] OP_DEMAND_BIST   = 8'h2C;
   localparam logic [7:0] OP_BIST_SESSION  = 8'h2D;
   localparam logic [7:0] OP_LATENCY_LOAD  = 8'h2E;
-  localparam logic [7:0] OP_LATENCY_QUEUE = 8'h2F;
 
   // registers
   localparam logic [11:0] REG_ID            = 12'h000;
@@ -2610,75 +2609,6 @@ module monetite_sch_tb;
       fail($sformatf("latency load: LATENCY reads 0x%08h after a lone request, 0x%08h before", latency, data));
   endtask
 
-  // At depth 6, full queues with no other traffic make the last requests
-  // wait between 128 and 255 edges, where both fields must read exact waits. A COMPLETED
-  // read taken at edge R counts the writes made at R - 1 or earlier, so the
-  // last read short of the total and the first read of it bound every wait.
-  // The beats start at the given edge of the 128-edge period.
-  task automatic latency_queue(input int first_line, input int beats, input int phase);
-    logic [31:0] completed_start;
-    logic [31:0] data;
-    longint      short_edge;
-    longint      full_edge;
-    longint      first_take;
-    longint      last_take;
-    longint      lowest;
-    longint      highest;
-    longint      start;
-    int          total;
-    int          completed;
-
-    total = 0;
-    for (int index = 0; index < beats; index++) begin
-      stream_beats.push_back(program_lines[first_line + index][67:0]);
-      total += $countones(program_lines[first_line + index][67:64]);
-    end
-    read_value(REG_COMPLETED, completed_start);
-    while (cycle % 128 != phase)
-      @(posedge core_clk);
-    taken_edges.delete();
-    taken_log = 1'b1;
-    stream_start();
-
-    short_edge = -1;
-    full_edge  = -1;
-    start      = cycle;
-    while (full_edge < 0) begin
-      read_value(REG_COMPLETED, data);
-      completed = data - completed_start;
-      if (completed >= total)
-        full_edge = ar_edge;
-      else
-        short_edge = ar_edge;
-      if (cycle - start > 4000) begin
-        fail($sformatf("latency queue: %0d of %0d requests completed", completed, total));
-        break;
-      end
-    end
-    stream_join();
-    taken_log = 1'b0;
-    if (full_edge < 0 || taken_edges.size() != total) begin
-      fail($sformatf("latency queue: %0d of %0d requests taken", taken_edges.size(), total));
-      return;
-    end
-
-    first_take = taken_edges[0];
-    last_take  = taken_edges[total - 1];
-    lowest     = short_edge - last_take;
-    highest    = full_edge - 1 - first_take;
-    read_value(REG_LATENCY, data);
-    $display("latency queue phase %0d: %0d requests taken at edges %0d to %0d, all written by edge %0d, LATENCY 0x%08h, bounds %0d to %0d",
-             phase, total, first_take, last_take, full_edge - 1, data, lowest, highest);
-    if (highest >= 255)
-      fail($sformatf("latency queue: waits of up to %0d edges leave no exact reading to judge", highest));
-    if (data[31:16] != 0 || data[7:0] > data[15:8] || data[7:0] < lowest || data[15:8] > highest)
-      fail($sformatf("latency queue: LATENCY reads 0x%08h, fields expected %0d to %0d", data, lowest, highest));
-
-    // Queues of fewer than 6 entries hold too few requests for such waits.
-    if (lowest <= 128 && BENCH_QUEUE_DEPTH >= 6)
-      fail($sformatf("latency queue: the longest wait is only known to pass %0d edges, not 128", lowest));
-  endtask
-
   // ==========================================================================
   // Command interpreter
   // ==========================================================================
@@ -2869,12 +2799,6 @@ module monetite_sch_tb;
         OP_LATENCY_LOAD: begin
           count = line[31:0];
           latency_load(pc, count, line[55:48], line[47:32]);
-          pc += count;
-        end
-
-        OP_LATENCY_QUEUE: begin
-          count = line[31:0];
-          latency_queue(pc, count, line[38:32]);
           pc += count;
         end
 

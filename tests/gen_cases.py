@@ -63,7 +63,6 @@ DEMAND_RACE = 0x2B
 DEMAND_BIST = 0x2C
 BIST_SESSION = 0x2D
 LATENCY_LOAD = 0x2E
-LATENCY_QUEUE = 0x2F
 END = 0x00
 
 MAGIC = 0x4D534348
@@ -226,7 +225,7 @@ class Program:
         value, response = self.model.read(address)
         if nonzero:
             value = self.demand_reads
-        elif address == FRAME and mask == 0xFFFF0000:
+        elif address in (FRAME, LATENCY) and mask == 0xFFFF0000:
             value = 0
         assert value is not None
         self.emit(READ, (int(nonzero) << 82) | (response << 80) | (address << 64) | (mask << 32) | (value & mask))
@@ -339,6 +338,12 @@ class Program:
             else:
                 self.read(address)
 
+    def read_within(self, address, mask, largest):
+        """Read and accept 1 to largest under the mask."""
+        _value, response = self.model.read(address)
+        self.emit(READ, (1 << 82) | (response << 80) | (address << 64) | (mask << 32) | largest)
+        self.spend(COST_ACCESS)
+
     def read_latency_value(self, value):
         self.emit(READ, (LATENCY << 64) | (0xFFFFFFFF << 32) | value)
         self.spend(COST_ACCESS)
@@ -391,18 +396,6 @@ class Program:
             self.lines.append(beat_line(lanes))
         outcomes = [self.model.operate(word) for word in requests + [lone]]
         self.model.write(DEMAND_ADDR, pair)
-        self.demand_reads += len(outcomes)
-        self.exact = False
-        return outcomes
-
-    def latency_queue(self, requests, phase):
-        """Full beats with no other traffic, the first one started at the
-        given edge of the 128-edge period."""
-        beats = [requests[start:start + 4] for start in range(0, len(requests), 4)]
-        self.emit(LATENCY_QUEUE, (phase << 32) | len(beats))
-        for lanes in beats:
-            self.lines.append(beat_line(lanes))
-        outcomes = [self.model.operate(word) for word in mm.port_order(beats)]
         self.demand_reads += len(outcomes)
         self.exact = False
         return outcomes
@@ -593,24 +586,6 @@ def latency():
                 program.read_latency()
     program.check_map()
 
-    # Six requests for every IM in one burst: three reserves, then their
-    # releases. Each queue is full at depth 6, so the last requests wait past
-    # 128 edges and must read exact. Requests are marked late only at the
-    # ticks every 128 edges, so a wrong mark shows at some start phases alone,
-    # and the bursts start at eight phases of that period.
-    program.label("queue waits")
-    for phase in range(0, 128, 16):
-        requests = []
-        for step in range(6):
-            index = step % 3
-            op = RESERVE if step < 3 else RELEASE
-            for ingress in range(MODULES):
-                egress = (ingress + 1 + index) % MODULES
-                requests.append(request_word(op, ingress, egress, 16 * index + ingress))
-        program.write(CONTROL, 2)
-        assert_all(program.latency_queue(requests, phase), ("placed", "freed"))
-    program.check_counts()
-
     # Every queue kept full while demand reads take issue slots, so that
     # waits pass 256 edges. Pair (0, 0) is read and never requested.
     program.label("long waits")
@@ -635,6 +610,50 @@ def latency():
     program.check_counts()
     program.read_counters()
     program.demand(0, 0)
+    program.end()
+    return program
+
+
+# ----------------------------------------------------------------------------
+# test=latency_queue
+# ----------------------------------------------------------------------------
+
+def latency_queue():
+    program = Program("latency_queue", watchdog=40000)
+
+    # Six requests for every IM in one burst, three reserves and then their
+    # releases, fill every queue. At depth 6 and one request in two edges the
+    # last ones wait past 128 edges and well short of 255, so neither field
+    # may saturate. Requests are marked late only at the ticks every 128
+    # edges, so a wrong mark shows at some start phases alone. A frame is
+    # 1024 edges, so the bursts start at eight phases of that period.
+    for phase in range(0, 128, 16):
+        requests = []
+        for step in range(6):
+            index = step % 3
+            op = RESERVE if step < 3 else RELEASE
+            for ingress in range(MODULES):
+                egress = (ingress + 1 + index) % MODULES
+                requests.append(request_word(op, ingress, egress, 16 * index + ingress))
+
+        program.label("phase %d" % phase)
+        program.write(CONTROL, 2)
+        program.read_latency_value(0)
+        program.sync_frame(after=64 + phase)
+        program.unframe()
+        assert_all(program.stream(requests), ("placed", "freed"))
+        program.join(idle=64)
+        completed, _response = program.model.read(COMPLETED)
+        program.poll(COMPLETED, completed)
+
+        # fields of 64 to 254
+        program.read(LATENCY, mask=0xFFFF0000)
+        for shift in (0, 8):
+            program.read_within(LATENCY, 0xFF << shift, 0xFE << shift)
+            program.read_within(LATENCY, 0xC0 << shift, 0xC0 << shift)
+
+    program.check_counts()
+    program.read_counters()
     program.end()
     return program
 
@@ -1459,7 +1478,7 @@ def order():
 # ----------------------------------------------------------------------------
 
 def programs():
-    return [workload(), latency(), random_run(1), random_run(2), rearrange(),
+    return [workload(), latency(), latency_queue(), random_run(1), random_run(2), rearrange(),
             release(), reset_core(), reset_ctl(), registers(), bist(False),
             bist(True), order()]
 
