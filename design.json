@@ -39,7 +39,6 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=latency_queue",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=rearrange",

@@ -174,7 +174,8 @@ check-macro-clocks-bad:
 # ----------------------------------------------------------------------------
 
 # Sign-off runs the bench at the default queue depth alone. Here each run of
-# the bench in design.json is repeated at every depth of DEPTHS, in a folder
+# the bench, in design.json and as an extra bench of the sign-off
+# configuration, is repeated at every depth of DEPTHS, in a folder
 # of its own, DEPTHS_JOBS at a time. A run passes only on BENCH PASS with no
 # failure line, a zero exit, no time-out and the depth it was asked for.
 DEPTHS         ?= 2 4
@@ -185,7 +186,8 @@ DEPTHS_BENCH   ?= tb/$(TOP)_tb.sv
 DEPTHS_JOBS    ?= 4
 DEPTHS_BAD      = build/bench_depths_bad
 
-BENCH_COUNT     = $(shell python3 -c 'import json; print(len(json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_RUNS      = python3 scripts/bench_runs.py --config signoff/$(TOP).toml
+BENCH_COUNT     = $(shell $(BENCH_RUNS) | wc -l)
 DEPTH_RUNS      = $(foreach depth,$(DEPTHS),$(foreach run,$(shell seq -w $(BENCH_COUNT)),depth$(depth)_run$(run)))
 
 run_depth  = $(patsubst depth%,%,$(firstword $(subst _, ,$(1))))
@@ -204,8 +206,7 @@ bench-depths: $(CELL_MODELS)
 	    'bind $(TOP)_tb depth_report u_depth_report ();' > $(DEPTHS_DIR)/depth_report.sv
 	printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(DEPTHS_RTL) $(DEPTHS_BENCH) $(DEPTHS_DIR)/depth_report.sv \
 	    > $(DEPTHS_DIR)/files.f
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
-	    > $(DEPTHS_DIR)/plusargs.txt
+	$(BENCH_RUNS) > $(DEPTHS_DIR)/plusargs.txt
 	test "$(BENCH_COUNT)" -gt 0
 	test $$(wc -l < $(DEPTHS_DIR)/plusargs.txt) -eq $(BENCH_COUNT)
 	$(MAKE) --no-print-directory -k -j $(DEPTHS_JOBS) $(DEPTH_RUNS:%=$(DEPTHS_DIR)/%/sim.log) || true

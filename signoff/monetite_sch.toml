@@ -24,6 +24,19 @@ name = "mbist"
 sdc  = ["constraints/mbist.sdc"]
 
 # ------------------------------------------------------------------
+# Benches
+# ------------------------------------------------------------------
+
+# design.json holds twelve runs, the most that one bench may have, so the
+# full-queue latency case runs as a second bench of the same files. Sign-off
+# counts it in coverage and mutants, but not at a release or in gatesim.
+[[extra_bench]]
+top       = "monetite_sch_tb"
+files     = ["tb/monetite_sch_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=latency_queue"]
+
+# ------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------
 
