@@ -742,8 +742,8 @@ depths 2 and 4 (24 of 24, CI on commit 179a3e0).
      - Nine-bit stamps and a late flag per queue entry; waits of 256 edges
        or more read 255 (interface 4.1).
      - ``test=latency``: 1,200 reserves with back-to-back DEMAND_ADDR
-       writes, both fields 255; full queues at eight start phases, both
-       fields within the waits of 171 to 201 edges that COMPLETED bounds
+       writes, both fields 255; ``test=latency_queue``: full queues at
+       eight start phases, both fields 64 to 254
    * - 53
      - ``mbist_mode`` and ``mbist_start`` set in one cycle: where the mode's
        synchronizer resolves one edge after the start's, the start edge

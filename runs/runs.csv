@@ -110,3 +110,5 @@ drop_map_1_4_t,179a3e0,diagnostic,,,,,,,release_1_4.rst
 bist_restart_probe,9f23e7f,RTL simulation,,,,,,,bist_restart.rst
 latency_queue_probe,985c42c,RTL simulation,,,,,,,verification.rst
 signoff_u,985c42c,signoff,152.3,0,4.6,0,0,15665,verification.rst
+latency_queue_probe_2,9de75d6,RTL simulation,,,,,,,verification.rst
+signoff_v,1a66527,signoff,152.3,0,4.6,0,0,15665,verification.rst

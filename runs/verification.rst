@@ -272,57 +272,70 @@ both fields read 255 with or without the change. Sign-off's mutant draw does
 not contain this line (52 mutants drawn in ``make ci`` on commit 985c42c, none
 at ``sch_intake.sv:178``).
 
-Commit 985c42c adds a case to ``test=latency``, run after the lone requests
-on every lane. A burst of 24 full beats carries six requests for each IM,
-three reserves and then their releases, each IM on slots of its own, with no
-other traffic and after a ``CONTROL`` write that clears ``LATENCY``.
-``COMPLETED`` is read back to back. A read taken at edge R counts the writes
-made at R - 1 or earlier (interface description, section 4.1), so the last
-read short of 96 and the first read of 96 bound every wait, and both fields
-must lie within those bounds. The burst is made eight times, with its first
-beat at edges 0, 16 and so on to 112 of the bench's 128-cycle count. At depth
-6 the run also fails where the bounds do not show a wait past 128 edges.
+``test=latency_queue`` (commit 9de75d6, case file ``tests/cases/latency_queue.hex``)
+covers these waits with the testbench's existing commands, so it needs no
+change of the testbench or of the other case files. Each of its eight
+bursts writes ``CONTROL`` bit 1 and reads ``LATENCY`` as 0, waits for a frame
+and then 64 to 176 cycles in steps of 16, and sends 24 full beats at once.
+They carry six requests for each IM, three reserves and then their releases,
+each IM on slots of its own. Once ``COMPLETED`` reaches the model's count,
+bits 31:16 of ``LATENCY`` must read 0 and each field 64 to 254. A frame is
+1,024 edges, so the bursts start at eight phases of the 128-edge period,
+16 edges apart. A field of 255 is a saturated count, while the waits at
+depth 6 stay near 175 edges. A field under 64 shows that the queues did not
+fill.
 
-The following table gives ``test=latency`` alone in the four-state simulator,
-on the bench of commit 985c42c, with the RTL unchanged and with the change on
-a copy of ``sch_intake``. Every phase gave the same bounds.
+The bench allows twelve runs, so the case is a second bench of the same
+files in the sign-off configuration (``extra_bench``). Sign-off runs it in
+``coverage`` and ``mutants``, and so in ``make ci``, but not in ``bench``,
+``gatesim`` or at a release. ``make bench-depths`` runs it at depths 2 and 4
+with the other runs.
 
-=========  =====  ====================================  ==========  ===============
-RTL        Depth  ``LATENCY`` by phase                  Bounds      Result
-=========  =====  ====================================  ==========  ===============
-unchanged  6      0x0000ADAD (173) at all eight         171 to 201  ``BENCH PASS``
-unchanged  4      0x00008B8B (139) at all eight         137 to 201  ``BENCH PASS``
-unchanged  2      0x00004B4B (75) at all eight          73 to 201   ``BENCH PASS``
-changed    6      0x0000FFAD at 0, 0x0000FFFF at 96     171 to 201  3 failures
-                  and 112, 0x0000ADAD at the others
-changed    4      0x0000FF8B at 0, 96 and 112,          137 to 201  3 failures
-                  0x00008B8B at the others
-=========  =====  ====================================  ==========  ===============
+The following table gives the case in the four-state simulator with the RTL
+unchanged and with the change on a copy of ``sch_intake``. The fields were
+read by a copy of the case that expects all 32 bits of ``LATENCY`` to be 0
+in place of bits 31:16, so that the simulator prints each value it reads.
 
-Whole run U, ``make signoff`` on a clean clone of commit 985c42c with an
-empty build folder, ended ``SIGNOFF PASS`` with 29 checks in 24 minutes
-(``lock`` not applicable in that folder). Its ``record`` check matched run
-T's 21 figures, so the layout is release 1.4's. In ``gatesim`` 24 of 24 runs
-passed, and the case read 0x0000ADAD at every phase on the synthesized and
-the final netlist, as on the RTL. The project's checks and the floorplan
-checks passed.
+=========  =====  ================================================  ===============
+RTL        Depth  ``LATENCY`` by burst                              Result
+=========  =====  ================================================  ===============
+unchanged  6      0x0000AEAE (174) at all eight                     ``BENCH PASS``
+unchanged  4      0x00008B8B (139) at all eight                     ``BENCH PASS``
+unchanged  2      0x00004B4B (75) at all eight                      ``BENCH PASS``
+changed    6      0x0000FFFF at the first three, 0x0000AEAE after   6 failures
+changed    4      0x0000FFFF at the first, 0x0000FF8B at the        4 failures
+                  second and third, 0x00008B8B after
+=========  =====  ================================================  ===============
+
+The lower limit was seen to fail on a copy of the case with one reserve and
+its release for each IM in a burst: every field read under 64, and all 16
+reads of the limit failed.
+
+Whole run V, ``make signoff`` on a clean clone of commit 1a66527 with an
+empty build folder and the lock beside it, ended ``SIGNOFF PASS`` with 30
+checks in 31 minutes. Its ``record`` check matched run T's 21 figures, so
+the layout is release 1.4's. The mutant draw was 29 of 30 and 19 of 20 with
+the same two survivors as run T, and ``gatesim`` ran the twelve runs of
+``design.json`` alone. The project's checks and the floorplan checks passed.
 
 .. code-block:: text
 
-   PASS  bench        17 of 17 items passed, 606 s
-   PASS  gatesim      24 of 24 items passed, 985 s
-   PASS  mutants      2 of 2 items passed, 1097 s
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  coverage     3 of 3 items passed, 700 s
+   PASS  bench        17 of 17 items passed, 958 s
+   PASS  gatesim      24 of 24 items passed, 1093 s
+   PASS  mutants      2 of 2 items passed, 1191 s
    PASS  record       21 of 21 items passed, 0 s
-   SIGNOFF PASS monetite_sch: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   SIGNOFF PASS monetite_sch: 30 passed; not applicable: frozen, antenna, levels, faults
 
-The guard on the depth was seen to fail on a copy of the bench that reads
-depth 6 while the RTL is built at depth 2: all eight bursts failed with
-"the longest wait is only known to pass 73 edges, not 128". ``make ci`` on a
-clean clone of commit 985c42c passed in 337 s, with the mutant draw at 29 of
-30 and 19 of 20 and the same two survivors as run T.
+``make ci`` on a clean clone of commit 1a66527 with the lock beside it passed
+in 546 s, with ``make bench-depths`` at 26 of 26.
 
-The upper bound is loose. Both fields read 2 edges above the lower bound and
-28 below the upper one, so a count that is up to 28 edges too long would
-still pass, while one that is more than 2 edges short would fail. At depth 2
-no wait of the case passes 128 edges, so the range is judged at depths 4 and
-6 only.
+Run U and the probe at commit 985c42c in ``runs/runs.csv`` judged an earlier
+form of this case, which needed a testbench command of its own. Commit
+9de75d6 replaces it, so their figures do not describe the case above.
+
+The limits are loose. At depth 6 a count up to 80 edges too long would pass,
+and the case does not check that the waits pass 128 edges, which the change
+needs in order to show. At depth 2 no wait of the case passes 128 edges, so
+the change is judged at depths 4 and 6 only.
